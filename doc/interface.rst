@@ -1,0 +1,443 @@
+Interface
+=========
+
+Adamello-IOTLB serves the eight root ports of one die quadrant. A root port sends a translation request for a guest page of a domain and receives the host page with its permissions. Misses go to the page walker over a credit link, and the dirty-page bitmaps are read and written over an AXI4 manager port. Software reaches the registers over a daisy-chained register ring.
+
+This page gives everything that is seen at the ports and registers. Where two requests can meet on one address or resource, it gives the outcome or says that the order is free.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 1.0 GHz. Every port but the ring ports is timed to it.
+   * - ``rst_n``
+     - in
+     - Core reset, active low. Asserted asynchronously, released synchronously inside the block.
+   * - ``ring_clk``
+     - in
+     - Ring clock, 200 MHz, asynchronous to ``clk``.
+   * - ``ring_rst_n``
+     - in
+     - Ring reset, active low. Asserted asynchronously, released synchronously inside the block.
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Held low in functional operation.
+   * - ``test_mode``
+     - in
+     - Held high during scan test. It bypasses the reset synchronizers. Held low in functional operation.
+   * - ``scan_in[15:0]``
+     - in
+     - Scan chain inputs. Chains 0 to 14 hold ``clk`` flops and chain 15 holds ``ring_clk`` flops.
+   * - ``scan_out[15:0]``
+     - out
+     - Scan chain outputs. They are tied low in the RTL and driven by the chains after scan insertion.
+
+Each reset must be asserted for at least 40 ns, which is 40 ``clk`` cycles and 8 ``ring_clk`` cycles. This covers the other domain's two-flop synchronizer and the longest pipeline that the reset must clear. Both resets may be asserted together or apart, in any order.
+
+``rst_n`` is the reset of the whole core clock domain of the die. The page walker's link logic and the memory subordinate behind the AXI4 port are reset by it as well, so their credits and outstanding transfers restart together with the block's.
+
+While ``rst_n`` is asserted:
+
+* ``rp_req_ready``, ``rp_rsp_valid``, ``ptw_miss_valid``, ``ptw_fill_credit`` and every AXI4 valid and ready output are low.
+* The ring keeps forwarding words. A register access to this block answers with error status.
+
+After ``rst_n`` is released, every bank clears the valid bits of its tag memories in a sweep of 128 cycles. ``rp_req_ready`` stays low until the sweep ends, and register ``STATUS.ready`` reads 1 from then on. Every translation, miss, event, bitmap line and slot setting is lost.
+
+While ``ring_rst_n`` is asserted, ``ring_out_valid`` is low and ring input words are ignored. The core keeps translating. A register access that was in flight is performed at most once and is not answered.
+
+Root port requests
+------------------
+
+Each of the eight ports has its own valid/ready handshake. A transfer takes place in every cycle in which ``valid`` and ``ready`` are both high. ``rp_req_data`` and ``rp_rsp_data`` carry port ``p`` in bits ``[64*p+63:64*p]`` and ``[52*p+51:52*p]``. Port 0 is at the west end of the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``rp_req_valid``
+     - in
+     - 8
+     - A request is offered.
+   * - ``rp_req_ready``
+     - out
+     - 8
+     - The port's ingress queue has room.
+   * - ``rp_req_data``
+     - in
+     - 8 x 64
+     - Request word.
+   * - ``rp_rsp_valid``
+     - out
+     - 8
+     - A response is offered.
+   * - ``rp_rsp_ready``
+     - in
+     - 8
+     - The root port takes the response.
+   * - ``rp_rsp_data``
+     - out
+     - 8 x 52
+     - Response word.
+
+Request word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 63:48
+     - domain
+     - Domain number.
+   * - 47:12
+     - gpn
+     - Guest page number of a 4 KB page.
+   * - 11
+     - write
+     - 1 for a write, 0 for a read.
+   * - 10:0
+     - tag
+     - Returned unchanged in the response.
+
+Response word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 51:41
+     - tag
+     - The request's tag.
+   * - 40:5
+     - hpn
+     - Host page number of the 4 KB page. Zero unless status is ok.
+   * - 4:3
+     - perm
+     - Permissions of the translation: bit 4 write, bit 3 read. Zero for a translation fault or an error.
+   * - 2:1
+     - status
+     - 0 ok, 1 permission fault, 2 translation fault, 3 error.
+   * - 0
+     - logged
+     - Clear exactly when this request raised a bitmap event. Set for reads, faults, and writes in a domain that is not logged.
+
+A read needs the read permission and a write needs the write permission, otherwise the status is permission fault. A request that faults raises no event.
+
+Bank ``GPN[1:0]`` serves a request. Each bank looks up at most one request per cycle, so the block looks up at most four per cycle. With uniformly spread hits on all ports and every ``rp_rsp_ready`` high, at least 2.8 lookups per cycle are sustained.
+
+A hit that meets no contention is answered 5 cycles after it is accepted: a request accepted in cycle 0 has ``rp_rsp_valid`` high in cycle 5. The root ports' request trackers allow 8.
+
+Ordering
+~~~~~~~~
+
+* Responses to requests of one port for one bank leave in acceptance order. Across banks, and around misses, the order is free and the tag matches a response to its request.
+* Two ports that ask for the same page are served independently. If the page misses, both requests wait on the same walk.
+* A request whose page is already being walked waits on that walk and is answered from its fill, in any order with the other waiting requests.
+* A walk that was outstanding when an invalidation was accepted still answers the requests that waited on it before the acceptance, but its translation is not installed and no later request joins it. A later request for the page starts a new walk.
+
+Page walker link
+----------------
+
+The link has two directions, each with valid and data in one direction and a one-cycle credit pulse in the other. A sender may send only while it holds a credit, and each transfer uses one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``ptw_miss_valid``
+     - out
+     - 1
+     - A walk request is sent.
+   * - ``ptw_miss_data``
+     - out
+     - 56
+     - Walk request word.
+   * - ``ptw_miss_credit``
+     - in
+     - 1
+     - The walker frees one walk request buffer.
+   * - ``ptw_fill_valid``
+     - in
+     - 1
+     - A walk result is sent.
+   * - ``ptw_fill_data``
+     - in
+     - 98
+     - Walk result word.
+   * - ``ptw_fill_credit``
+     - out
+     - 1
+     - The block frees one walk result buffer.
+
+After reset the block holds 4 walk request credits and the walker holds 4 walk result credits.
+
+Walk request word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 55:52
+     - index
+     - Miss table entry. Returned unchanged in the result.
+   * - 51:36
+     - domain
+     - Domain number.
+   * - 35:0
+     - gpn
+     - Guest page number.
+
+Walk result word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 97:94
+     - index
+     - The request's miss table entry.
+   * - 93:78
+     - domain
+     - The request's domain.
+   * - 77:42
+     - gpn
+     - The request's guest page number.
+   * - 41:6
+     - hpn
+     - Host page number of the requested 4 KB page, also when the mapping is a huge page.
+   * - 5:4
+     - perm
+     - Permissions: bit 5 write, bit 4 read.
+   * - 3:2
+     - size
+     - Size of the mapping: 0 for 4 KB, 1 for 2 MB, 2 for 1 GB.
+   * - 1:0
+     - status
+     - 0 ok, 2 translation fault, 3 error.
+
+Each (domain, GPN) that misses is walked once while its walk is outstanding. Requests that miss on a page with a walk outstanding wait on it. A result whose index, domain and GPN match no live miss table entry is dropped, and its credit is returned. A result with fault or error status answers the waiting requests with that status and installs nothing.
+
+A walk result is installed as a 4 KB translation of the requested page, and the size of its mapping is kept so that an invalidation of any page of a huge mapping finds it.
+
+AXI4 manager
+------------
+
+The port is an AXI4 manager with 48-bit addresses, 256-bit data and 4-bit IDs. Only the signals below are present. Every burst is two beats of 32 bytes (``axlen`` 1, ``axsize`` 5, ``axburst`` INCR) and covers one 64-byte bitmap line. ``arid`` and ``awid`` carry the slot number of the line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Signals
+   * - write address
+     - ``axi_awvalid``, ``axi_awready``, ``axi_awid[3:0]``, ``axi_awaddr[47:0]``, ``axi_awlen[7:0]``, ``axi_awsize[2:0]``, ``axi_awburst[1:0]``
+   * - write data
+     - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[255:0]``, ``axi_wstrb[31:0]``, ``axi_wlast``
+   * - write response
+     - ``axi_bvalid``, ``axi_bready``, ``axi_bid[3:0]``, ``axi_bresp[1:0]``
+   * - read address
+     - ``axi_arvalid``, ``axi_arready``, ``axi_arid[3:0]``, ``axi_araddr[47:0]``, ``axi_arlen[7:0]``, ``axi_arsize[2:0]``, ``axi_arburst[1:0]``
+   * - read data
+     - ``axi_rvalid``, ``axi_rready``, ``axi_rid[3:0]``, ``axi_rdata[255:0]``, ``axi_rresp[1:0]``, ``axi_rlast``
+
+The memory may return a read ahead of an earlier write, and may answer out of order across IDs. Any response other than OKAY is an error.
+
+Dirty bitmap
+------------
+
+Each slot logs one domain into a bitmap in memory. The bitmap has two buffers of ``2**SIZE`` lines each. Buffer 0 starts at the slot's base address and buffer 1 follows it at ``base + 64 * 2**SIZE``. Line ``L`` of a buffer holds the bits of guest pages ``512*L`` to ``512*L + 511``, so the bit of page ``GPN`` is bit ``GPN[8:0]`` of line ``GPN[35:9]``. Bit ``b`` of a line is bit ``b mod 8`` of byte ``b / 8``. The first beat of a burst carries line bits 0 to 255.
+
+The first write through a translation of a logged domain raises an event, which sets the page's bit in the bitmap cache, and marks the translation logged so that later writes raise none. An event for a line outside the buffer (``GPN[35:9]`` at least ``2**SIZE``) sets the slot's error bit and is otherwise dropped.
+
+The bitmap cache holds 64 lines. A line is read from memory before any of its bits is set, because a flush writes whole bytes under strobes. It is written back as one burst with strobes on the bytes that hold set bits, when it is evicted and when a harvest flushes it. The block never clears a bit in memory.
+
+Every slot of every instance needs its own bitmap memory. Two instances that flush the same byte overwrite each other's bits. Software that logs one domain in several quadrants gives each instance its own bitmap and combines them after harvesting.
+
+Harvest
+~~~~~~~
+
+A harvest command for slot S is accepted in one core cycle, P. In that cycle the slot's active buffer changes, and events raised from then on go to the other buffer. The harvest completes when every write translated before P has its bit in memory in the buffer that was active before P, every line of that buffer has been written back and dropped from the cache, and every translation of slot S has its logged bit clear. Until completion no translation of slot S is marked logged, so every write through one raises an event. The harvest completes with error status if the slot's error bit is set at completion.
+
+After a harvest completes, software reads the released buffer (``SLOT_STATUS.buffer`` inverted), clears it, and only then starts the next harvest of the slot, which releases the other buffer. A write that lands after P has its bit in the newly active buffer, so clearing the released buffer can lose no page.
+
+Outcomes where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two events for one bitmap line, or one half of a line, close together
+     - Both bits are set. An event for a line that is being read from memory or updated waits for it or takes its data by bypass.
+   * - A line read against an earlier flush of the same line
+     - The read waits for the flush's write response.
+   * - A write hit and a fill to the same set and way in consecutive cycles
+     - The fill wins. The write's logged write-back to that set and way is cancelled, and the write's event is still raised.
+   * - A harvest of slot S against writes in flight
+     - A write accepted in the core before P has its bit in the released buffer. A write accepted after P has its bit in the newly active buffer. A write accepted around P may have its bit in both.
+   * - An invalidation against walks in flight
+     - See the ordering rules above. The invalidation completes after every walk outstanding at its acceptance has answered its last waiting request.
+   * - A disable of slot S against events in flight
+     - The disable completes after every queued event of the slot has reached the cache and every line of the slot has been written back and dropped. No access to the slot's bitmap follows a completed disable.
+
+Register ring
+-------------
+
+The ring is a daisy chain of one-word packets in ``ring_clk``. Every node registers its input and its output. A word is transferred in each ``ring_clk`` cycle in which ``valid`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - A word arrives from the previous node.
+   * - ``ring_in_data``
+     - in
+     - 48
+     - Ring word.
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - A word leaves to the next node.
+   * - ``ring_out_data``
+     - out
+     - 48
+     - Ring word.
+
+Ring word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 47:46
+     - kind
+     - 1 read request, 2 write request, 3 response. A word of kind 0 is forwarded unchanged.
+   * - 45:42
+     - hop
+     - For a request, the number of nodes still to pass. A node takes a request with hop 0 and forwards any other with hop decreased by one.
+   * - 41:40
+     - status
+     - In a response: 0 ok, 1 error.
+   * - 39:32
+     - address
+     - Register address.
+   * - 31:0
+     - data
+     - Write data, or read data in a response.
+
+A node forwards responses unchanged. Every request is answered, a write too, by one response that carries the request's address. The ring manager keeps one access outstanding on the whole ring, so a node never has an answer and a forwarded word for the same cycle. Should a word arrive all the same, it is forwarded first and the answer follows in the next free cycle.
+
+A register access crosses into the core clock domain with a request/acknowledge handshake and answers about 10 ring cycles after the request arrives. Command status is polled.
+
+Register map
+------------
+
+Registers are 32 bits wide. Bits that are not listed read 0 and ignore writes. An access to an unlisted address answers with error status.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Description
+   * - 0x00
+     - ``IDENT``
+     - RO
+     - 0x0001_0000 in the base revision, 0x0001_0001 in the ECO revision.
+   * - 0x01
+     - ``STATUS``
+     - RO
+     - Bit 0 ``ready``: the init sweep has ended. Bit 1 ``busy``: a command is in progress.
+   * - 0x02
+     - ``COMMAND``
+     - RW
+     - A write starts a command (below). A read gives bit 31 ``busy``, bit 30 ``error`` (status of the last completed command), bits 6:4 ``kind`` and bits 3:0 ``slot`` of the last command.
+   * - 0x03
+     - ``INV_DOMAIN``
+     - RW
+     - Bits 15:0: domain of a domain or page invalidation.
+   * - 0x04
+     - ``INV_PAGE_LO``
+     - RW
+     - Bits 31:0: GPN[31:0] of a page invalidation.
+   * - 0x05
+     - ``INV_PAGE_HI``
+     - RW
+     - Bits 3:0: GPN[35:32] of a page invalidation.
+   * - 0x06
+     - ``BITMAP_ERROR``
+     - RO
+     - Reserved for the bitmap write error flag. Reads 0 in the base revision.
+   * - 0x40 + 4s
+     - ``SLOT_CONFIG[s]``
+     - RW
+     - Bit 31 ``enable``, bits 20:16 ``size`` (0 to 27), bits 15:0 ``domain``.
+   * - 0x41 + 4s
+     - ``SLOT_BASE_LO[s]``
+     - RW
+     - Bits 31:0: base address bits 43:12.
+   * - 0x42 + 4s
+     - ``SLOT_BASE_HI[s]``
+     - RW
+     - Bits 3:0: base address bits 47:44.
+   * - 0x43 + 4s
+     - ``SLOT_STATUS[s]``
+     - RO, W1C
+     - Bit 0 ``buffer``: the active buffer (RO). Bit 1 ``error``: sticky error, cleared by writing 1. Bit 2 ``busy``: an enable, disable or harvest of the slot is in progress (RO).
+
+Commands are written to ``COMMAND`` with ``kind`` in bits 6:4 and ``slot`` in bits 3:0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - Command
+   * - 0
+     - Harvest slot ``slot``.
+   * - 1
+     - Invalidate every translation.
+   * - 2
+     - Invalidate every translation of ``INV_DOMAIN``.
+   * - 3
+     - Invalidate the translation of page ``INV_PAGE`` of ``INV_DOMAIN``, whatever the size of its mapping. Every bank is swept.
+
+One command runs at a time. A command written while ``busy`` is set, a harvest of a disabled slot, and an unknown kind are refused: the write answers with error status and changes nothing.
+
+Slot settings
+~~~~~~~~~~~~~
+
+A slot's domain, size and base can change only while it is disabled. A ``SLOT_CONFIG`` write to an enabled slot that changes ``domain`` or ``size``, and a base write to an enabled slot, are refused with error status. Enabling or disabling a slot is a command too: it is refused while ``busy`` is set, and sets ``busy`` until it completes.
+
+Enabling a slot invalidates every translation of its domain, so that refills take the logging setting. Disabling a slot invalidates them as well, waits until every queued event of the slot has reached the bitmap cache, and writes back and drops every line of the slot. It completes after the last write response. No two enabled slots may hold the same domain; the result of doing so is undefined.
+
+A read or write error on any line of a slot sets the slot's ``error`` bit. A line whose read fails is dropped without a write-back.

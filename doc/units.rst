@@ -1,0 +1,280 @@
+Units and their connections
+===========================
+
+The block is one level, ``iotlb``, built from the units below. Every signal between units is in ``clk`` except those of the ring node's crossing. Per-bank buses are packed with bank ``b`` in slice ``b``, for example ``miss_data[67*b+66:67*b]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Copies
+     - Job
+   * - ``iotlb``
+     - 1
+     - Top level. Reset synchronizers, unit instances, nothing else.
+   * - ``iotlb_ingress``
+     - 8
+     - Request queue of ``INGRESS_DEPTH`` entries, registered per-bank presence bits and oldest-entry index per bank.
+   * - ``iotlb_bank_arbiter``
+     - 4
+     - Round robin over the eight ports, the fill requester and the sweep requester, gated by credits.
+   * - ``iotlb_req_xbar``
+     - 1
+     - Lane multiplexers, split by half, and lane registers.
+   * - ``iotlb_bank``
+     - 4
+     - Memory access, tag compare, permission check, logged-bit update, fill install, init and sweeps.
+   * - ``iotlb_rsp_xbar``
+     - 1
+     - Per-bank response buffers, per-port round robin over four banks, egress registers.
+   * - ``iotlb_miss``
+     - 1
+     - Per-bank miss FIFOs, 16-entry miss table, walker link, fill ops.
+   * - ``iotlb_event_queue``
+     - 1
+     - Per-bank event FIFOs and their merge into one stream.
+   * - ``iotlb_bitmap``
+     - 1
+     - Bitmap cache of 4 ways by 16 sets, tags in flops, line read, bit set, write-back, harvest flush.
+   * - ``iotlb_axi``
+     - 1
+     - AXI4 read and write channels for line reads and write-backs.
+   * - ``iotlb_slot_table``
+     - 1
+     - Sixteen slots of domain, base, size, enable, active buffer and error.
+   * - ``iotlb_control``
+     - 1
+     - Register decode in ``clk``, command sequencer (harvest, invalidation, enable and disable).
+   * - ``iotlb_ring_node``
+     - 1
+     - Ring decode and forward in ``ring_clk``, request/acknowledge crossing.
+   * - ``iotlb_sram_128x64``
+     - 16
+     - Wrapper of ``fakeram7_128x64``.
+   * - ``iotlb_sram_64x256``
+     - 2
+     - Wrapper of ``fakeram7_64x256``.
+   * - ``iotlb_clock_gate``
+     - many
+     - Wrapper of ``ICGx1_ASAP7_75t_R``; the enable is ORed with the domain's synchronous reset by the user.
+   * - ``iotlb_sync``
+     - many
+     - Two-flop synchronizer.
+   * - ``iotlb_reset_sync``
+     - 2
+     - Reset synchronizer, asynchronous assert, synchronous release, bypassed by ``test_mode``.
+
+Reset inside the core
+---------------------
+
+``iotlb`` synchronizes ``rst_n`` into ``clk`` and into ``ring_clk``, and ``ring_rst_n`` into ``ring_clk`` and into ``clk``. Every unit receives an active-high synchronous reset named ``reset`` in its own domain. Flops use synchronous reset or none. The ring node and the core half of the crossing (in ``iotlb_control``) also receive the other domain's synchronized reset, named ``core_reset`` and ``ring_reset``, and clear the crossing while either is asserted.
+
+Memory words
+------------
+
+Bank ``b`` serves ``GPN[1:0] == b`` and indexes set ``GPN[8:2]``. Each bank has two ways, each with one tag and one data memory of 128 words of 64 bits.
+
+.. list-table:: Tag word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:46
+     - zero
+   * - 45
+     - valid
+   * - 44:29
+     - domain
+   * - 28:2
+     - page tag, ``GPN[35:9]``
+   * - 1:0
+     - size
+
+.. list-table:: Data word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:44
+     - zero
+   * - 43:8
+     - hpn
+   * - 7:6
+     - perm (7 write, 6 read)
+   * - 5
+     - log enable
+   * - 4:1
+     - log slot
+   * - 0
+     - logged
+
+A memory write never masks bits, so a change of the logged bit is a read-modify-write of the data word. Tag memory contents are unknown at power-up, which is why the init sweep writes every tag word with valid clear.
+
+Connections between the lookup path and the other units
+--------------------------------------------------------
+
+Lookup path: ingress, arbiter, crossbars, banks. Logging path: event queue, bitmap, AXI, slot table. Control path: miss table, control, ring node.
+
+Credits
+~~~~~~~
+
+Each bank arbiter holds three credit counters: the bank's response buffer (in ``iotlb_rsp_xbar``), its miss FIFO (in ``iotlb_miss``) and its event FIFO (in ``iotlb_event_queue``). A counter starts at its FIFO's depth, falls by one at each grant that needs it, and rises at each one-cycle credit pulse from the FIFO's owner. ``MISS_FIFO_DEPTH`` and ``EVENT_FIFO_DEPTH`` are 4. A port request needs all three. A fill op needs a response credit if it answers and an event credit if it may raise an event, and never a miss credit. A sweep op needs none.
+
+Miss push (bank to ``iotlb_miss``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``miss_valid[3:0]``, ``miss_data[4*67-1:0]``, and ``miss_credit[3:0]`` back to the arbiters. A push has a credit, so it is never refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 66:64
+     - port
+   * - 63:53
+     - tag
+   * - 52
+     - write
+   * - 51:36
+     - domain
+   * - 35:0
+     - gpn
+
+Fill ops (``iotlb_miss`` to the bank arbiter and bank)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fill_valid[3:0]``, ``fill_data[4*117-1:0]`` from flops of ``iotlb_miss``, and ``fill_grant[3:0]`` from the arbiters. An op is taken in the cycle in which its grant is high, and the next op (or nothing) is offered in the following cycle. The arbiter reads the op's ``answer`` and ``event`` bits to gate it on credits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 116
+     - install
+     - Write the translation into the bank. Never set with a fault or error status.
+   * - 115
+     - answer
+     - Send a response to ``port`` with ``tag``.
+   * - 114
+     - event
+     - Raise one event if ``write`` permission and ``log enable`` are set and status is ok.
+   * - 113:111
+     - port
+     -
+   * - 110:100
+     - tag
+     -
+   * - 99
+     - write
+     - The answered request is a write.
+   * - 98:83
+     - domain
+     -
+   * - 82:47
+     - gpn
+     -
+   * - 46:11
+     - hpn
+     -
+   * - 10:9
+     - perm
+     - Bit 10 write, bit 9 read.
+   * - 8:7
+     - size
+     -
+   * - 6:5
+     - status
+     - The walk's status: 0 ok, 2 translation fault, 3 error.
+   * - 4
+     - log enable
+     - The slot table found an enabled slot for ``domain`` when the walk result arrived.
+   * - 3:0
+     - log slot
+     -
+
+For each walk result the miss table sends one op per waiting request. The first op has ``event`` set if any waiting request is a write, and ``install`` set unless the status is a fault or an invalidation closed the entry. The bank installs into a way that already holds the page, else an invalid way, else the set's replacement victim. Installing writes the logged bit set if the op raises an event and slot ``log slot`` is not being harvested. An answer's status is the walk's status, or permission fault where the permission check fails. Its logged bit is clear if the answered request is a write, the status is ok and log enable is set, because the walk's first op raised the event for every write that waited on it.
+
+Events (bank to ``iotlb_event_queue``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``event_valid[3:0]``, ``event_data[4*41-1:0]`` with ``slot`` in bits 40:37, ``buffer`` in bit 36 and ``gpn`` in bits 35:0, and ``event_credit[3:0]`` back to the arbiters. ``buffer`` is the slot's active buffer as the bank reads it in the cycle that decides the event.
+
+A hit raises an event when the request is a write, the entry has write and log enable set, and either its logged bit is clear or its slot is being harvested. The write-back then sets the logged bit unless the slot is being harvested.
+
+Harvest state (``iotlb_slot_table`` and ``iotlb_control`` to the banks)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``slot_buffer[15:0]`` (each slot's active buffer) and ``harvest_active[15:0]``, both from flops.
+
+Sweeps (``iotlb_control`` to the banks)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sweep_start`` (one-cycle pulse to all four banks), ``sweep_kind[1:0]``, ``sweep_domain[15:0]``, ``sweep_gpn[35:0]``, ``sweep_slot[3:0]``, held stable until every bank's ``sweep_busy[3:0]`` bit has fallen. Each bank steps through its 128 sets as the arbiter's sweep requester.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sweep_kind
+     - Action on each way of each set
+   * - 0
+     - Clear valid.
+   * - 1
+     - Clear valid where the domain matches.
+   * - 2
+     - Clear valid where the domain matches and the entry's mapping covers ``sweep_gpn`` under its size: size 0 compares the tag and the bank and set index with ``GPN[35:0]``, size 1 the tag with ``GPN[35:9]``, size 2 the tag's top 18 bits with ``GPN[35:18]``.
+   * - 3
+     - Clear the logged bit where log enable is set and the log slot is ``sweep_slot``. This is a read-modify-write, cancelled by any other write to the same set and way in between.
+
+``sweep_busy`` is also high during the init sweep after reset, and ``iotlb_control`` starts no sweep until it has fallen.
+
+Invalidation and the miss table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``inval_start`` (pulse), ``inval_kind[1:0]`` (as sweep kinds 0 to 2), ``inval_domain``, ``inval_gpn`` from ``iotlb_control`` to ``iotlb_miss``, and ``inval_pending`` back. At the pulse, every live entry that the invalidation matches is closed: it takes no new waiting requests and installs nothing. ``inval_pending`` stays high until the closed entries have sent their last op.
+
+Slot lookup (``iotlb_miss`` to ``iotlb_slot_table``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lookup_domain[15:0]`` in, ``lookup_enable`` and ``lookup_slot[3:0]`` out, combinational over the sixteen enabled slots.
+
+Initial sweep and ready
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``init_done`` is high when every bank has finished its init sweep. The ingress queues hold ``rp_req_ready`` low until then.
+
+Connections inside the logging and control paths
+------------------------------------------------
+
+Registers (``iotlb_control`` to ``iotlb_slot_table``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``iotlb_control`` decodes every register access. For addresses 0x40 to 0x7F it passes ``slot_reg_address[5:0]`` (slot times four plus register), ``slot_reg_wdata[31:0]`` and a ``slot_reg_write`` pulse to the slot table, and reads ``slot_reg_rdata[31:0]`` and ``slot_reg_refused`` back, both combinational on address and data. ``slot_reg_refused`` is high for a write that changes the domain or size of an enabled slot, or writes the base of an enabled slot. A refused write is not pulsed. A ``SLOT_CONFIG`` write that changes ``enable`` is a command: ``iotlb_control`` refuses it while busy, and otherwise pulses the write and runs the enable or disable sequence.
+
+The slot table gives ``slot_enable[15:0]``, ``slot_domain[16*16-1:0]``, ``slot_base[16*36-1:0]``, ``slot_size[16*5-1:0]`` and ``slot_buffer[15:0]`` from flops. It takes ``buffer_toggle`` (pulse) with ``buffer_slot[3:0]`` from ``iotlb_control`` at a harvest's acceptance, ``slot_busy[15:0]`` from ``iotlb_control`` for ``SLOT_STATUS``, and ``error_set`` (pulse) with ``error_slot[3:0]`` from ``iotlb_bitmap``. It gives ``slot_error[15:0]``.
+
+Flush (``iotlb_control`` to ``iotlb_bitmap``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flush_start`` (pulse), ``flush_slot[3:0]``, ``flush_buffer``, ``flush_both`` (both buffers, for a disable), held until ``flush_busy`` falls. The bitmap unit first applies every event that it accepted before the pulse, then writes back every dirty line of the slot and buffer, drops every line of them, and lowers ``flush_busy`` after the last write response of those lines, including write-backs that were already in flight.
+
+Event drain (``iotlb_control`` to ``iotlb_event_queue``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``drain_mark`` (pulse) and ``drain_done`` (level). ``drain_done`` rises once every event that was in the four FIFOs at the pulse has been accepted by the bitmap unit, and stays high until the next pulse.
+
+Event stream (``iotlb_event_queue`` to ``iotlb_bitmap``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``merged_valid``, ``merged_ready``, ``merged_data[40:0]`` in the event format above.
+
+Command sequences (``iotlb_control``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A harvest of slot S is accepted in cycle P: the slot's buffer toggles and ``harvest_active[S]`` rises. The sequencer waits 8 cycles, so that every event that a bank decided before P has reached its event FIFO, then marks the event FIFOs and waits for ``drain_done``. It then runs sweep kind 3 for slot S and a flush of the buffer that was active before P, and completes when both have ended. ``harvest_active[S]`` then falls, and the command status is the slot's error bit.
+
+An invalidation runs its sweep and ``inval_start`` together and completes when ``sweep_busy`` and ``inval_pending`` have both fallen.
+
+Enabling slot S pulses the register write, then invalidates the slot's domain. Disabling it pulses the register write (the slot stops matching new fills), invalidates the slot's domain, waits 8 cycles, marks and waits for ``drain_done``, then flushes both buffers of the slot.
