@@ -438,6 +438,6 @@ Slot settings
 
 A slot's domain, size and base can change only while it is disabled. A ``SLOT_CONFIG`` write to an enabled slot that changes ``domain`` or ``size``, and a base write to an enabled slot, are refused with error status. Enabling or disabling a slot is a command too: it is refused while ``busy`` is set, and sets ``busy`` until it completes.
 
-Enabling a slot invalidates every translation of its domain, so that refills take the logging setting. Disabling a slot invalidates them as well, waits until every queued event of the slot has reached the bitmap cache, and writes back and drops every line of the slot. It completes after the last write response. No two enabled slots may hold the same domain; the result of doing so is undefined.
+Enabling a slot invalidates every translation of its domain, so that refills take the logging setting. Disabling a slot invalidates them as well, waits until every queued event of the slot has reached the bitmap cache, and writes back and drops every line of the slot. It completes after the last write response. No two enabled slots may hold the same domain, and the result of doing so is undefined.
 
 A read or write error on any line of a slot sets the slot's ``error`` bit. A line whose read fails is dropped without a write-back.

@@ -56,7 +56,7 @@ The block is one level, ``iotlb``, built from the units below. Every signal betw
      - Wrapper of ``fakeram7_64x256``.
    * - ``iotlb_clock_gate``
      - many
-     - Wrapper of ``ICGx1_ASAP7_75t_R``; the enable is ORed with the domain's synchronous reset by the user.
+     - Wrapper of ``ICGx1_ASAP7_75t_R``. The user ORs the enable with the domain's synchronous reset.
    * - ``iotlb_sync``
      - many
      - Two-flop synchronizer.

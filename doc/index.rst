@@ -1,0 +1,15 @@
+Adamello-IOTLB
+==============
+
+Adamello-IOTLB is the dirty-logging stage-2 translation cache of one quadrant of the server I/O die, hardened as the block ``iotlb`` in ASAP7 at 1.0 GHz.
+
+.. toctree::
+   :maxdepth: 1
+
+   specification
+   interface
+   units
+   integration
+   design_review
+
+*Specification* explains how the block works and how it is laid out and timed. *Interface* gives everything seen at the ports and registers, and *Units and their connections* the units and the signals between them. *Integration notes* are for the chip team. *Design review* lists the faults found in the plan and the tests that cover them.

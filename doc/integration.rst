@@ -1,0 +1,88 @@
+Integration notes
+=================
+
+Adamello-IOTLB is delivered as a hardened flat block, ``iotlb``, in a base revision and an ECO revision (``iotlb_eco``). The die places four instances, one in each quadrant, each serving that quadrant's eight root ports. These notes give what the block assumes of the die and what the die gets from the block. Ports and registers are specified in *Interface*.
+
+Assumptions about the die
+-------------------------
+
+* ``rst_n`` is the reset of the whole core clock domain of the quadrant. It also resets the page walker's link logic and the AXI4 subordinate that the block talks to, so that credits and outstanding bursts restart on both sides together. Each reset is held for the minimum length in *Interface*, section Clocks and resets.
+* ``ring_clk`` is asynchronous to ``clk``. The block synchronizes everything that crosses, so no phase relation is needed.
+* The die drives ``scan_en`` and ``test_mode`` low in functional operation. In scan test it holds ``test_mode`` high, which bypasses the block's reset synchronizers, and shifts all 16 chains at 100 MHz on both clocks. Chain 15 holds the ``ring_clk`` flops and the others the ``clk`` flops.
+* The ring manager keeps one register access outstanding on the whole ring and waits for its answer before it sends the next.
+* Software gives every slot of every instance its own bitmap memory and combines the bitmaps of instances that log one domain.
+* Every input is driven like ``BUFx4_ASAP7_75t_L`` and every output sees about 10 fF. The die meets the external delays of *Specification*, section Port budgets, counted from the mean clock arrival at the block's port registers.
+
+Pins
+----
+
+Signals use M1 to M7. Pins are on M5 along the south and north edges and on M4 along the west and east edges, at a pitch of 0.192 um. The die is 231 x 154 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Order
+   * - south
+     - ``rp_req_*``, ``rp_rsp_*``
+     - By port, port 0 at the west end, each port in its own eighth of the edge: request valid, ready and data, then response valid, ready and data.
+   * - west
+     - ``ptw_*``
+     - Near the north end, south to north: walk request valid, data and credit, then walk result valid, data and credit.
+   * - north
+     - ``axi_*``
+     - Centred, west to east: write address, write response, write and read data interleaved bit by bit with each strobe beside its byte, read address and read control.
+   * - east
+     - ``ring_*``, clocks, resets, test ports
+     - Near the north end, north to south: ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``rst_n``, ``clk``.
+
+The root ports of the quadrant should sit south of the block in port order, the page walker to the west, the memory fabric to the north, and the ring and clock sources to the east. The exact pin coordinates come with the LEF view.
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its pins are vertical M7 straps 0.544 um wide, one pair every 10.8 um across the width, running the full height. The die grid above feeds them where its straps cross them, and nothing else supplies the block.
+
+We assume that the die's lowest straps above M7 cross the block at a pitch of 20 um for each rail. The block's IR analysis takes those crossings as its feed points. If the die's pitch is coarser, the analysis must be run again with the die's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+   * - each ``fakeram7_128x64`` (16)
+     - 3 mW
+   * - each ``fakeram7_64x256`` (2)
+     - 5 mW
+   * - logic, at the workload on the final netlist
+     - to be measured
+   * - whole block
+     - to be measured
+
+The block's own static drop, from its feed points to any cell, is at most 3% of the supply on each rail. That is the block's share. The die's drop down to the feed points comes on top and must be budgeted by the die. The drop of each rail is to be measured on the routed block.
+
+The clock insertion delay of ``clk`` is at most 350 ps at the slow corner. The routed figure is to be measured. It will come with the Liberty view, so that the die can balance the quadrant's registers against the block's.
+
+Hand-off views
+--------------
+
+Each revision is handed over with the views below, together with the register map and pin order of *Interface* and these notes. The Makefile targets that build them are still to be written, and no view exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - The routed layout.
+   * - LEF
+     - The abstract, with pins, supply straps and obstructions.
+   * - Liberty
+     - A timing model for each corner, each written in a session with that corner alone and from constraints without the port driver, so that no arc includes a driving cell.
+   * - netlist
+     - The final Verilog netlist.
+   * - SPEF
+     - Extracted parasitics for each corner.
+   * - SDC
+     - The block's constraints for each mode, ``func`` and ``shift``.

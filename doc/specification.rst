@@ -1,0 +1,479 @@
+Specification
+=============
+
+Adamello-IOTLB caches stage-2 translations for the eight root ports of one quadrant of the server I/O die. Each of its four banks holds 256 translations, two ways of 128 sets, in single-port SRAM macros. When a device writes through a translation of a logged domain for the first time, the block sets the page's bit in a dirty bitmap in memory instead of a dirty bit in a descriptor. Software collects the bitmaps with harvest commands over a register ring. The die has four instances, one per quadrant.
+
+The block is hardened flat as the level ``iotlb`` in ASAP7, with a core clock of 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), about 50,000 placed cells and 18 macros. What is seen at the ports and registers is specified in *Interface*, and the units with the signals between them in *Units and their connections*. This document explains how the block works, then how it is laid out and timed.
+
+Lookup path
+-----------
+
+A request enters the ingress queue of its port, is granted by the arbiter of bank ``GPN[1:0]``, crosses the request crossbar to that bank, reads the bank's four macros, and returns through the response crossbar. Each stage is one core cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - accept
+     - The handshake writes the request into a queue entry. The port's per-bank presence bits and oldest-entry index per bank are registered.
+   * - 1
+     - grant
+     - Each bank arbiter picks a requester from the registered presence bits. The grants reach all eight queues, which drop the granted entries in the same cycle.
+   * - 2
+     - lane
+     - The lane multiplexer reads the granted entry and registers it beside its bank.
+   * - 3
+     - read
+     - The set index and enables go to the bank's two tag and two data macros.
+   * - 4
+     - compare
+     - Tag compare, way select, permission check and the logging decision. The result is registered.
+   * - 5
+     - respond
+     - Each port picks one of the four bank response buffers. ``rp_rsp_valid`` comes from the egress register.
+
+This gives the uncontended hit latency of *Interface*, section Root port requests, and leaves three cycles below the root ports' limit of 8 for a wire stage if the layout needs one. A port can receive up to four grants in one cycle, one from each bank, because each queue keeps a separate oldest entry per bank. A request for one bank therefore does not wait behind a request for another.
+
+There is no stall inside a bank pipeline. Flow control is done at the grant by credits. Each bank arbiter holds a credit counter for the bank's response buffer, its miss FIFO and its event FIFO, and gates each requester on the credits that this requester can use. A port request needs all three. A fill op needs response room if it answers and event room if it may raise an event, but never miss room, so a full miss table can't block the fills that free it. A sweep op needs no credit. The arbiter is a round robin over the eight ports, the fill requester and the sweep requester.
+
+The grant cycle is the block's known timing risk, because the arbiters sit at the centre of the south band and each grant must reach all eight queues and change their state in the cycle it is made. Its budget is given under Timing budgets below.
+
+Each lane multiplexer is split in two halves. The four ports of the far half are selected on their own side, so only one 62-bit bus a bank crosses the middle of the south band.
+
+Memories
+--------
+
+Each bank has a tag macro and a data macro for each way, all ``fakeram7_128x64``. The bitmap cache uses two ``fakeram7_64x256``, one for each half of a 512-bit line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Word
+   * - translation tags
+     - ``fakeram7_128x64``
+     - 8
+     - valid, domain, page tag ``GPN[35:9]``, size
+   * - translation data
+     - ``fakeram7_128x64``
+     - 8
+     - host page, permissions, log enable, log slot, logged
+   * - bitmap line bits 0 to 255 and 256 to 511
+     - ``fakeram7_64x256``
+     - 2
+     - one half line, at address set times 4 plus way
+
+The bit positions are in *Units and their connections*, section Memory words. The unused upper bits of the translation words (18 in a tag word, 20 in a data word) are written as zero from tie cells, so they need no hold buffers.
+
+The macros are single-port and have no write mask. Every change of a few bits is therefore a read-modify-write, and a write that follows a read carries its set and way. Any other write to the same set and way in between, such as a fill, cancels it. That keeps a late logged write-back from landing under a new tag. A cancelled write-back is lost, which is harmless because the event it belongs to has already been raised.
+
+Tag contents are unknown at power-up. After ``rst_n`` each bank writes all 128 tag words with valid clear, one set a cycle, and the ports stay not ready until every bank has finished.
+
+A walk result for a huge mapping is installed as the 4 KB translation that was asked for. Its size is kept in the tag word so that a page invalidation can find it from any page of the mapping.
+
+Misses and fills
+----------------
+
+A request that misses goes into its bank's miss FIFO and from there into the 16-entry miss table. The table keeps one entry for each (domain, GPN) being walked and sends a walk request while it holds a walker credit. A later request for the same page waits on the same entry, so each page is walked once however many requests miss on it.
+
+A walk result comes back with its table index, domain and GPN. The table then sends one fill op per waiting request through the bank's arbiter, as the fill requester. The first op installs the translation, and every op answers its request from the result itself. A set that thrashes can therefore not make a request miss again and again. A result with fault or error status answers the waiting requests with that status and installs nothing. A result that matches no live entry is dropped and its credit returned, which can happen around a core reset.
+
+The bank installs into a way that already holds the page, else an invalid way, else the set's replacement victim. When the walk is for a write with write permission in a logged domain, the first op raises one event for the page and installs the translation with its logged bit set, unless the slot is being harvested. The answers to those writes carry logged clear. This is how a write that misses gets logged.
+
+Ordering of responses is given in *Interface*, section Ordering.
+
+Dirty logging
+-------------
+
+Sixteen slots each log one domain into a bitmap in memory. The slot table holds each slot's domain, base, size, enable, active buffer and error bit. A fill looks up its domain in the slot table, and the result is stored in the translation's log enable and log slot fields. A lookup therefore needs no slot table access.
+
+A write hit with write permission, log enable set and logged bit clear raises an event (slot, buffer, GPN), and the bank writes the data word back with the logged bit set. Later writes through the translation raise nothing. Duplicate events are harmless, since setting a bit twice is the same as once.
+
+The events of the four banks wait in per-bank FIFOs and are merged into one stream for the bitmap unit. The bitmap cache holds 64 lines in 4 ways of 16 sets, with tags in flops. An event looks up its line. On a miss the unit allocates a way, flushes the victim if it is dirty, reads the new line from memory over AXI, and only then sets the bit. The read is needed because AXI strobes are per byte, and a byte of the line can hold bits that an earlier flush of the same line wrote.
+
+Several rules keep bits from being lost when events meet:
+
+* A way is busy from allocation until its fill data is written. An event for a busy line waits, or takes the pending data by bypass, so no bit set during a fill or a read-modify-write is overwritten.
+* Allocation waits while all four ways of the set are busy.
+* An evicted line keeps its tag in its way, marked flushing, until the write response returns. An event for it waits, and a read of the same line waits too, because AXI4 does not order a read after a write.
+* A line whose read fails is dropped without a flush.
+
+A flush writes both halves as one 2-beat burst, with strobes on the bytes that hold set bits and the slot number as its AXI ID. A read or write error on any of a slot's lines sets the slot's sticky error bit, and the next harvest of that slot completes with error status.
+
+Every slot of every instance needs its own bitmap memory, because two instances that flush the same byte overwrite each other's bits. *Interface*, section Dirty bitmap, gives the layout of the bitmap in memory.
+
+Harvest
+-------
+
+Each slot has two bitmap buffers in memory and an active-buffer bit. A harvest of slot S is accepted in one core cycle, P, in which the active buffer changes. Events decided from P on carry the new buffer, so the old one can be completed and handed to software while logging goes on.
+
+The control unit runs the harvest in four steps:
+
+#. At P the slot's buffer toggles and ``harvest_active[S]`` rises. From then on no translation of slot S gets its logged bit set, so every write through one raises an event.
+#. It waits 8 cycles, so that every event that a bank decided before P has reached its event FIFO, then marks the four FIFOs and waits until the bitmap unit has accepted everything that was in them.
+#. It sweeps the four banks' data macros to clear the logged bit of every slot S translation, and in parallel flushes the old buffer. The flush writes back every dirty line of slot S and the old buffer, drops them from the cache, and ends after their last write response, including write-backs already in flight.
+#. When both have ended, ``harvest_active[S]`` falls, and the command completes with the slot's error bit as its status.
+
+After completion software reads the released buffer, clears it, and only then starts the next harvest, which releases the other buffer. Writes that land while software clears the released buffer set bits in the active one, so clearing can lose no page. A write translated around P may have its bit in both buffers, which is allowed.
+
+Invalidation
+------------
+
+Software invalidates every translation, those of one domain, or the translation of one page of a domain. Each is a sweep of all four banks, in which each bank steps through its 128 sets as the arbiter's sweep requester and clears the valid bit of every matching way.
+
+A page invalidation compares under the size stored in each entry. A 4 KB entry matches on its tag and on the bank and set index, a 2 MB entry on its tag alone, and a 1 GB entry on the top 18 bits of its tag. A huge mapping can have 4 KB entries in every bank and set, one for each page that was used, so a single probe of the named page's set would leave the others valid. The sweep finds all of them.
+
+Walks in flight need care, because a result that comes back after the sweep could install the old translation again. When an invalidation is accepted, the miss table closes every live entry that it matches. A closed entry still answers the requests that waited on it, but takes no new requests and installs nothing. A request that misses after acceptance starts a new walk. The invalidation completes when the sweep has ended and every closed entry has sent its last op.
+
+Slot enable and disable
+-----------------------
+
+A slot's domain, base and size can change only while the slot is disabled, and enabling or disabling a slot is a command like a harvest.
+
+Enabling slot S writes the setting and then invalidates every translation of its domain, so that refills pick up log enable and log slot.
+
+Disabling slot S writes the setting first, so that new fills stop matching the slot. It then invalidates the slot's domain, waits 8 cycles, drains the event FIFOs as a harvest does, and flushes both buffers of the slot. It completes after the last write response. After that, no access to the slot's bitmap can follow, so software may free the memory.
+
+Ring and registers
+------------------
+
+Configuration and commands travel over a daisy-chained ring of one-word packets in ``ring_clk``. The ring node registers its input and output, takes requests whose hop count is zero, and forwards every other word. A register access crosses into the core with a request/acknowledge handshake, with two-flop synchronizers on the toggles and the data held stable while they travel. The core side decodes the address, performs the access and toggles the acknowledge, and the ring node sends the answer. Command status is polled.
+
+Each access is answered, and the ring manager keeps one access outstanding on the whole ring. A node therefore does not have its answer and a forwarded word for the same cycle. Should a word arrive all the same, it is forwarded first and the answer waits for the next free cycle.
+
+The word format, register map and command rules are in *Interface*, sections Register ring and Register map. The address of the bitmap write error flag is reserved and reads zero in the base revision.
+
+Protocol models
+---------------
+
+The harvest and fill rules are model-checked in Murphi before their RTL is written. ``model/iotlb_messages.m`` models the messages between banks, event FIFOs, bitmap cache, AXI and the sequencer, and treats a message that a state doesn't expect as an error. ``model/iotlb_pipeline.m`` models the bank pipeline cycle by cycle with lookup, logged write-back, fill, sweep and init, including every table it reads and writes and only the stalls and bypasses stated here. Both check ownership, data, order and deadlock at the smallest size at which requests collide. ``make model`` runs them with Rumur outside CI. The models have not been run yet, so their sizes, what they leave out and what they find are not recorded here.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode
+     - Shift mode
+     - Reaches
+   * - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+     - Every unit but the ring half of the ring node, and all 18 macros.
+   * - ``ring_clk``
+     - 200 MHz, asynchronous to ``clk``
+     - 100 MHz
+     - The ring node and the ring side of the reset synchronizers.
+
+The two clocks meet only in the ring crossing and in the reset synchronizers. Every crossing goes through ``iotlb_sync`` or ``iotlb_reset_sync``, and the data of the crossing is held stable while its toggle is synchronized.
+
+Resets
+------
+
+Each reset is synchronized into its own domain and into the other one. The synchronizers assert at once and release two edges after the pin rises. Every unit gets an active-high synchronous ``reset`` in its domain, and the two halves of the ring crossing also get the other domain's copy and clear while either is high. A reset of one side can therefore neither repeat nor lose an access.
+
+With ``rst_n`` alone, the core stops and clears. The ring node answers core register accesses with error status and keeps forwarding. ``rst_n`` is also the reset of the page walker's link logic and the AXI subordinate on the die, so the walk credits and outstanding bursts restart on both sides together. After release the init sweep runs and the ports stay not ready until it ends. Every translation, miss, event, bitmap line and slot setting is lost.
+
+With ``ring_rst_n`` alone, the ring node stops and clears and the core keeps translating. An access that was crossing is performed at most once and not answered.
+
+The minimum length of each reset is set by the slower clock, ``ring_clk``. We count what a reset must cover in the domain that sees it last:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``ring_clk`` cycles
+   * - the pin falls just after an edge, so the first edge comes up to one cycle later
+     - 1
+   * - one edge with the reset held, so every synchronous flop and both crossing halves clear while the pin is still low
+     - 1
+   * - release through the two-flop synchronizer
+     - 2
+   * - one more edge if the first synchronizer flop goes metastable at release
+     - 1
+
+That is 5 ring cycles, 25 ns, and 5 ns in ``clk``. The minimum in *Interface*, section Clocks and resets, is 8 ring cycles, which leaves three cycles of margin. No pipeline needs more, because every valid bit clears at the first edge with its reset high, and the data flops behind valid bits need no reset. The testbench applies each reset at that minimum, alone and with the other, from random states, in mid-traffic and in each cycle of a register access.
+
+Scan and clock gating
+---------------------
+
+Flops use a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. Only the two ``iotlb_reset_sync`` instances use asynchronous flops. They stay out of the chains and are bypassed while ``test_mode`` is high.
+
+Scan insertion replaces every flop outside the reset synchronizers with ``SDFHx1``, which has only an inverted output, so the chains invert. There are 16 chains. Chains 0 to 14 hold the ``clk`` flops, about 750 each, and chain 15 holds the ``ring_clk`` flops, so no chain mixes clocks and none needs a lockup latch. The chains are stitched by placement, and no chain ends on the first flop of a synchronizer. At 100 MHz a full load takes about 7.5 us.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``iotlb_clock_gate``, with the test enable on ``scan_en``. They gate the queue entries, response buffers, miss table, bitmap tags and slot table. The gate's enable includes its domain's synchronous reset. Without that term, reset would hold every functional enable low and the gated flops would keep their power-up values, such as a valid, dirty bitmap tag that flushes garbage.
+
+Floorplan
+---------
+
+The core is a 1.5:1 rectangle sized for 46% utilization of the synthesized cells and macros. The standard-cell area below is an estimate from the plan's cell counts and will be recomputed at the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area each (um2)
+     - Area (um2)
+   * - ``fakeram7_128x64``, 16.72 x 21.6 um
+     - 16
+     - 361.2
+     - 5,778
+   * - ``fakeram7_64x256``, 33.25 x 46.8 um
+     - 2
+     - 1,556.1
+     - 3,112
+   * - flops after scan insertion (``SDFHx1``)
+     - 11,000
+     - 0.365
+     - 4,010
+   * - other cells, at an average between a two-input gate (0.058) and an ``AO22x1`` (0.131)
+     - 30,000
+     - 0.085
+     - 2,550
+   * - total
+     -
+     -
+     - 15,450
+
+At 46% this needs 33,590 um2. A 1.5:1 rectangle of that area is 224.5 x 149.6 um, so the core is 225 x 150 um (45.8%). The die adds 3 um at the west and east edges and 2 um at the south and north edges for the pin stubs, which gives 231 x 154 um and keeps the 1.5:1 outline. The floorplan script snaps both to the site grid (0.054 x 0.27 um).
+
+The core is divided into three bands, from south to north. Coordinates below are in um from the core's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height
+     - Contents
+   * - south band
+     - 0 to 40
+     - Ingress queues and egress registers of ports 0 to 7 from west to east above their pins, the four arbiters at the centre, request lane multiplexers and response buffers under their banks.
+   * - bank row
+     - 40 to 88
+     - Four banks from west to east, each two columns of two ``fakeram7_128x64``.
+   * - north band
+     - 88 to 150
+     - Bitmap macros at the centre below the AXI pins, miss table in the north-west beside the walker pins, slot table, control and ring node in the north-east beside the ring and clock pins.
+
+About 40% of the cells go to the south band, 15% to the bank channels and 45% to the north band, by the plan's per-unit estimates.
+
+South band
+~~~~~~~~~~
+
+Both crossbars live in the south band, so no crossbar wire crosses the macro field, and a grant travels at most about 100 um each way between an arbiter and the farthest queue. The band's height is set by horizontal tracks rather than area. Its 40 um hold 833 tracks on M4 and 625 on M6, of which about 1,100 are usable after power straps and pin access. With split lane multiplexers, about 470 wires cross the middle (four request buses of 62 bits and about 220 response wires). The band's estimated cell area is about 2,600 um2, a third of its 9,000 um2, which leaves room for the port buffers.
+
+Bank row
+~~~~~~~~
+
+Each bank has way 0 in its west column and way 1 in its east column, with the tag macro south and the data macro north. The west column is mirrored, so both columns have their pins facing the bank's logic channel. The two macros of a column abut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - West column
+     - Channel
+     - East column
+   * - 0
+     - 0 to 16.72
+     - 16.72 to 36.53
+     - 36.53 to 53.25
+   * - 1
+     - 57.25 to 73.97
+     - 73.97 to 93.78
+     - 93.78 to 110.50
+   * - 2
+     - 114.50 to 131.22
+     - 131.22 to 151.03
+     - 151.03 to 167.75
+   * - 3
+     - 171.75 to 188.47
+     - 188.47 to 208.28
+     - 208.28 to 225.00
+
+The outer macros stand flush with the core's west and east edges. The backs of neighbouring banks stand 4 um apart, which is two macro halos of 2 um. A placement blockage covers each of these gaps, because rows there would be too short to hold a tap. Each channel is then 19.81 um wide, with 15.81 um of rows between the halos, and holds the bank's compare, write-back and install logic. The bank logic's estimated 960 um2 fills the four channels' 2,730 um2 of rows to 35%. In height, the columns take 43.2 um from 42.4 to 85.6, with 2.4 um above and below of which 2 um is halo.
+
+North band
+~~~~~~~~~~
+
+The two bitmap macros stand flush with the core's north edge (from 103.2 to 150), the west one at 54.25 to 87.5, mirrored, and the east one at 137.5 to 170.75, so their pins face each other across a 50 um channel for the bitmap, event queue and AXI logic. They keep the same 2 um halos as the bank macros. The west macro holds line bits 0 to 255 and the east one bits 256 to 511, which are also the first and second beats of a burst. Below the macros, a strip from 88 to 103.2 joins the four bank channels' north ends with the miss table, the bitmap channel and the control region. The 54 um to either side of the macros hold the miss table (west) and the slot table, control and ring node (east). After the macros and their halos, the band's free area of about 10,300 um2 is filled to about 30% by its estimated 3,000 um2.
+
+Pins
+~~~~
+
+Signal pins are on M5 along the south and north edges and on M4 along the west and east edges, placed at every fourth track (0.192 um). Signals route on M1 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Order
+   * - south
+     - ``rp_*``, 960 pins
+     - Port 0 at the west end. Each port takes one eighth of the width (28.1 um) and holds its request valid, ready and data, then its response valid, ready and data, in 23 um.
+   * - west
+     - ``ptw_*``, 158 pins
+     - In the north band beside the miss table, south to north: miss valid, data, credit, then fill valid, data, credit.
+   * - north
+     - ``axi_*``, 698 pins
+     - Centred on the bitmap channel, west to east: write address, write response, then write and read data interleaved bit by bit with each strobe beside its byte, then read address and the read control signals.
+   * - east
+     - ring, clocks, resets and test ports, 136 pins
+     - In the north band, north to south: ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``rst_n``, and ``clk`` at the south end, nearest the block's centre line.
+
+Clock tree
+----------
+
+The ``clk`` tree reaches about 11,000 flops and the 18 macro clock pins with at most 350 ps of insertion delay and 80 ps of skew at the slow corner. We plan for 300 ps of insertion, 40 ps of skew among the flops, and the macro clock pins about 30 ps ahead of the flops that launch into them, which keeps the whole spread within 70 ps.
+
+The tree is built by the flow's clock tree synthesis with ``BUFx12`` at the root, from the ``clk`` pin along the strip under the bitmap macros to the centre of the block. Clock wires are estimated on M5, route on M4 to M7, and take double width and spacing on the trunk. The root-port registers, the arbiters and the crossbar registers hang from the same taps of the south band, so the ports and the fabric see one clock.
+
+The macro clock pins are taken off the clock net before the tree is built and joined to it afterwards, one level above the leaf buffers in their channel. This clocks each macro a little ahead of the lane registers that launch its address and data. The macro's 50 ps hold is then met with few or no hold buffers, and the read path gains the same time. Without it, about 1,400 macro inputs would each need two to five hold buffers. Clock gates stand beside the registers they gate, and their branches are included when the skew is measured.
+
+The tool's skew and latency figures count only flops. A project script measures insertion and skew over every sink of ``clk``, macros included, at the slow corner, and fails ``make signoff`` above the limits.
+
+The ``ring_clk`` tree serves only the ring node's flops in the north-east and has no insertion limit beyond its port budgets.
+
+Power grid
+----------
+
+The block has one supply pair, ``VDD`` and ``VSS``. The grid uses these layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Job
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - Follow the cell rows.
+   * - M5
+     - vertical
+     - 0.12
+     - 2.16
+     - Join the rows, and the macros' M4 supply pins under them.
+   * - M6
+     - horizontal
+     - 0.288
+     - 4.32
+     - Spread current across the block.
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - Block supply pins.
+
+The M7 straps run the full height of the block and are its supply pins. They are fed by the die grid above them, and every crossing with a die strap is a feed point. The feed points are listed as ``power.sources`` from the die's strap pitch, which *Integration notes* states as an assumption. The vias between M6 and M7 are laid at a cut pitch of 0.34 x 0.08 um, because the grid tool's default spacing there breaks the deck's via spacing.
+
+The static drop on each rail must stay within 3% with the macros taken at 3 mW for each ``fakeram7_128x64`` and 5 mW for each ``fakeram7_64x256``. The logic's power comes from the workload run on the final netlist. The drop is measured on the routed block and is not estimated here.
+
+Timing budgets
+--------------
+
+Port budgets
+~~~~~~~~~~~~
+
+The external delays are counted from the mean clock arrival at the port registers, so insertion delay does not eat them. Every input is driven by ``BUFx4_ASAP7_75t_L``, every output loads 10 fF, and the uncertainty is 30 ps for setup and 8 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - External delay (ps)
+     - Left inside the block (ps)
+     - Longest wire to the register
+   * - ``rp_*``
+     - 550
+     - 420
+     - about 10 um, registers above their pins
+   * - ``ptw_*``
+     - 400
+     - 570
+     - about 20 um, miss table beside its pins
+   * - ``axi_*``
+     - 450
+     - 520
+     - about 50 um, over the bitmap macros
+   * - ``ring_*``
+     - 2,000
+     - 2,970
+     - about 20 um, ring node beside its pins
+
+The time left is the period less the external delay and the setup uncertainty, and it holds the flop's setup or clock-to-output, the port buffer, the wire, and for an input two or three gates. Every output comes straight from a flop. In shift mode every port has 30% of the 10 ns period outside, and the scan ports 30% of their clock in every mode.
+
+SRAM paths
+~~~~~~~~~~
+
+The macros come with a typical view only, so their delays carry a 10% derate. Their clock-to-output is 218 ps, or 240 ps derated, and their setup and hold are 50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget (ps)
+   * - lane register to macro input: 90 clock-to-output of the flop, 50 setup, 30 uncertainty, and the macro's clock 30 earlier
+     - 800 for buffers and up to 45 um of wire
+   * - macro output to compare register: 240 derated, 30 uncertainty, 30 setup
+     - 700 for compare, way select, permission and logging decision, about 14 gate levels
+   * - bitmap macro output to line register: the same 240, 30 and 30
+     - 700 for the bit set and the bypass multiplexer
+
+Hold at the macro inputs needs the data to arrive at least 58 ps after the macro's clock. A flop's clock-to-output at the fast corner is about 30 ps, and the macros' early clock adds about 30 ps, so few hold buffers are left to add.
+
+Grant path
+~~~~~~~~~~
+
+The grant path starts at the registered presence bits of a queue at one end of the south band, runs to the arbiter at the centre, and ends at the entry and presence registers of all eight queues.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget (ps)
+   * - clock-to-output of the presence flop
+     - 90
+   * - queue to arbiter, up to 100 um, repeated
+     - 90
+   * - credit gating and round-robin pick over ten requesters
+     - 200
+   * - arbiter to queue, up to 100 um, repeated
+     - 90
+   * - entry drop, next presence bits and oldest index
+     - 250
+   * - setup and uncertainty
+     - 60
+   * - margin for derates, skew between the arbiter's and the queues' taps, and repair
+     - 220
+
+Per-bank presence and oldest index are registered so that the arbiter starts from flops. The first placement's record checks this budget against the placed wire lengths.
+
+Ingress queue depth
+-------------------
+
+``INGRESS_DEPTH`` moves the size more than any other parameter. It is 4 as planned, and may be set from 2 to 6 at the first synthesis by this rule:
+
+#. Synthesize at depth 4 and at one neighbouring depth, and take the cell count of each depth step from the difference.
+#. Project the placed count of each depth as its synthesized count plus the placement additions: about 1,900 port buffers, 600 tree buffers, the scan hold buffers, and the hold buffers on the 1,392 driven macro inputs (1,696 inputs less the 304 tied upper bits). The plan expects these to add 8,300 to 12,500 cells.
+#. Keep the depths whose workload run sustains at least 2.8 lookups per cycle with at most 8 cycles of hit latency.
+#. Of those, take the depth whose projection lands nearest 50,000 placed cells.
+
+The choice is checked once against the cell count after the first clock tree, before the RTL is frozen. If another allowed depth then lands nearer 50,000, the depth changes once.
+
+Provision for the two ECOs
+--------------------------
+
+Both ECOs are designed in so that they fit within 300 added or moved instances. The stall term of each bank's response buffer is one signal, so ECO A can hold a head response with logged clear while its bank still has an event that the event queue has not accepted. The response's logged bit is clear only when the request raised an event, and the events and responses of one bank keep one order, so the hold releases the right response. For ECO B, the flush's AXI ID is its slot number and the register address of the error flag is reserved. The response and register regions keep placement room for about 300 cells, and new flops join existing clock leaves and scan chains.
