@@ -1,7 +1,7 @@
 // Adamello-IOTLB top level
 
 module iotlb #(
-    parameter INGRESS_DEPTH = 4
+    parameter INGRESS_DEPTH = 2
 ) (
     // clocks, resets and test
     input  wire         clk,
