@@ -1,0 +1,513 @@
+// Reference model of the block as the root ports, the walker and software see it. It predicts
+// every response from the walker's mapping, and after each harvest or disable it checks the
+// bitmap in memory against the writes made while that buffer was active.
+package iotlb_model;
+  import iotlb_tb_pkg::*;
+
+  // Requests between acceptance and response
+  typedef struct {
+    logic [15:0] domain;
+    logic [35:0] gpn;
+    bit write;
+    longint accepted;
+    int slot;
+    bit slot_stable;
+  } request_t;
+
+  request_t requests [PORTS][TAGS];
+  bit open_tag [PORTS][TAGS];
+  int open_requests = 0;
+  longint accepted_count = 0;
+  longint answered_count = 0;
+  int latency_last = 0;
+  int latency_max = 0;
+
+
+  // Responses kept for directed checks
+  logic [51:0] last_response [PORTS];
+  longint last_response_cycle [PORTS];
+  int log_port = -1;
+  logic [51:0] response_log [$];
+  int latency_min = 1000000;
+
+  // Slots as software set them up
+  typedef struct {
+    bit configured;
+    bit enabled;
+    bit changing;
+    logic [15:0] domain;
+    int size;
+    logic [47:0] base;
+    bit buffer;
+    bit harvesting;
+    longint epoch_low;
+    longint epoch_high;
+    longint harvest_low;
+    longint harvest_high;
+    longint busy_seen;
+    longint rearm;
+    longint rearm_seen;
+  } slot_t;
+
+  slot_t slots [SLOTS];
+
+  // Writes through a logged slot, kept until no harvest window can need them
+  typedef struct {
+    logic [35:0] gpn;
+    longint accepted;
+    longint answered;
+    bit optional;
+    bit logged;
+  } write_t;
+
+  write_t writes [SLOTS][$];
+  int open_writes [logic [39:0]];
+
+  // Slot errors since software last cleared them: AXI error responses and events outside the buffer
+  typedef struct {
+    logic [41:0] line;
+    longint seen;
+    bit outside;
+  } slot_error_t;
+
+  slot_error_t slot_errors [SLOTS][$];
+
+  // Lines whose bits an AXI error may have lost, until software clears the buffer
+  bit error_lines [logic [41:0]];
+
+  // Methods of a class, like the bench functions, so that the simulator does not inline them
+  class scoreboard;
+
+    static function automatic void reset_core();
+      for (int p = 0; p < PORTS; p++) begin
+        for (int t = 0; t < TAGS; t++) begin
+          open_tag[p][t] = 0;
+        end
+        last_response[p] = '0;
+        last_response_cycle[p] = 0;
+      end
+      open_requests = 0;
+      for (int s = 0; s < SLOTS; s++) begin
+        slots[s].configured = 0;
+        slots[s].enabled = 0;
+        slots[s].changing = 0;
+        slots[s].domain = '0;
+        slots[s].size = 0;
+        slots[s].base = '0;
+        slots[s].buffer = 0;
+        slots[s].harvesting = 0;
+        slots[s].epoch_low = 0;
+        slots[s].epoch_high = 0;
+        slots[s].harvest_low = 0;
+        slots[s].harvest_high = 0;
+        slots[s].busy_seen = 0;
+        slots[s].rearm = 0;
+        slots[s].rearm_seen = 0;
+        writes[s].delete();
+        slot_errors[s].delete();
+      end
+      open_writes.delete();
+      error_lines.delete();
+      for (int i = 0; i < REMAPS; i++) begin
+        if (remaps[i].old_until == NEVER) begin
+          remaps[i].old_until = cycle;
+        end
+      end
+    endfunction
+
+    static function automatic int domain_slot(logic [15:0] domain, output bit stable);
+      stable = 1;
+      for (int s = 0; s < SLOTS; s++) begin
+        if ((slots[s].enabled || slots[s].changing) && slots[s].domain == domain) begin
+          stable = !slots[s].changing;
+          return s;
+        end
+      end
+      return -1;
+    endfunction
+
+    static function automatic logic [39:0] write_key(int slot, logic [35:0] gpn);
+      return {slot[3:0], gpn};
+    endfunction
+
+    static function automatic bit write_allowed(logic [15:0] domain, logic [35:0] gpn);
+      mapping_t mapping;
+      mapping = bench::current_mapping(domain, gpn);
+      return mapping.status == STATUS_OK && mapping.perm[1];
+    endfunction
+
+    // Acceptance of a request at a root port
+    static function automatic void accept(int port, logic [63:0] word);
+      request_t request;
+      logic [10:0] tag;
+      logic [39:0] key;
+      tag = word[10:0];
+      if (open_tag[port][tag]) begin
+        bench::fail($sformatf("bench offered tag %03x on port %0d twice", tag, port));
+      end
+      request.domain = word[63:48];
+      request.gpn = word[47:12];
+      request.write = word[11];
+      request.accepted = cycle;
+      request.slot = domain_slot(request.domain, request.slot_stable);
+      if (request.slot >= 0 && request.write && write_allowed(request.domain, request.gpn)) begin
+        key = write_key(request.slot, request.gpn);
+        if (!open_writes.exists(key)) begin
+          open_writes[key] = 0;
+        end
+        open_writes[key] = open_writes[key] + 1;
+      end
+      requests[port][tag] = request;
+      open_tag[port][tag] = 1;
+      open_requests++;
+      accepted_count++;
+    endfunction
+
+    static function automatic string response_text(logic [51:0] word);
+      return $sformatf("tag %03x hpn %09x perm %0d status %0d logged %0d", word[51:41], word[40:5], word[4:3], word[2:1], word[0]);
+    endfunction
+
+    // Response fields other than logged, for one mapping
+    static function automatic logic [50:0] expected_fields(logic [10:0] tag, mapping_t mapping, bit write);
+      logic [35:0] hpn;
+      logic [1:0] perm;
+      logic [1:0] status;
+      hpn = mapping.hpn;
+      perm = mapping.perm;
+      status = STATUS_OK;
+      if (mapping.status != STATUS_OK) begin
+        status = mapping.status;
+        hpn = '0;
+        perm = '0;
+      end else if (!(write ? mapping.perm[1] : mapping.perm[0])) begin
+        status = STATUS_PERMISSION;
+        hpn = '0;
+      end
+      return {tag, hpn, perm, status};
+    endfunction
+
+    static function automatic void respond(int port, logic [51:0] word);
+      request_t request;
+      logic [10:0] tag;
+      mapping_t mapping;
+      mapping_t previous;
+      logic [50:0] expected;
+      bit logged;
+      bit raised_ok;
+      logic [39:0] key;
+      write_t record;
+      slot_error_t error;
+      int slot_now;
+      int slot;
+      bit stable_now;
+      bit certain;
+      tag = word[51:41];
+      logged = word[0];
+      if (!open_tag[port][tag]) begin
+        bench::fail($sformatf("port %0d answered tag %03x that has no request open (%s)", port, tag, response_text(word)));
+        return;
+      end
+      request = requests[port][tag];
+      open_tag[port][tag] = 0;
+      open_requests--;
+      answered_count++;
+      latency_last = int'(cycle - request.accepted);
+      if (latency_last > latency_max) begin
+        latency_max = latency_last;
+      end
+      if (latency_last < latency_min) begin
+        latency_min = latency_last;
+      end
+      if (port == log_port) begin
+        response_log.push_back(word);
+      end
+      last_response[port] = word;
+      last_response_cycle[port] = cycle;
+
+      // Translation against the current mapping, or the one before an invalidation still in progress
+      mapping = bench::current_mapping(request.domain, request.gpn);
+      expected = expected_fields(tag, mapping, request.write);
+      if (word[51:1] != expected && bench::old_mapping(request.domain, request.gpn, request.accepted, previous)) begin
+        if (word[51:1] == expected_fields(tag, previous, request.write)) begin
+          mapping = previous;
+          expected = word[51:1];
+        end
+      end
+      if (word[51:1] != expected) begin
+        bench::fail($sformatf("port %0d domain %04x gpn %09x %s accepted at %0d: got %s, expected %s", port, request.domain,
+                       request.gpn, request.write ? "write" : "read", request.accepted, response_text(word),
+                       response_text({expected, 1'b1})));
+        return;
+      end
+
+      // Logged bit. A slot enabled or disabled while the request was open leaves it free.
+      raised_ok = request.write && word[2:1] == STATUS_OK;
+      slot_now = domain_slot(request.domain, stable_now);
+      slot = request.slot >= 0 ? request.slot : slot_now;
+      certain = request.slot == slot_now && request.slot_stable && stable_now;
+      if (!raised_ok || slot < 0) begin
+        if (!logged) begin
+          bench::fail($sformatf("port %0d domain %04x gpn %09x: logged clear on a response that raises no event (%s)", port,
+                         request.domain, request.gpn, response_text(word)));
+        end
+        return;
+      end
+      if (request.slot >= 0) begin
+        key = write_key(request.slot, request.gpn);
+        open_writes[key] = open_writes[key] - 1;
+      end
+      record.gpn = request.gpn;
+      record.accepted = request.accepted;
+      record.answered = cycle;
+      record.optional = !certain;
+      record.logged = logged;
+      writes[slot].push_back(record);
+
+      // An event for a line outside the buffer sets the slot's error bit
+      if (request.gpn[35:9] >= (36'd1 << slots[slot].size)) begin
+        error.line = '0;
+        error.seen = logged ? NEVER : cycle;
+        error.outside = 1;
+        slot_errors[slot].push_back(error);
+      end
+    endfunction
+
+    // AXI error response delivered for a line of a slot
+    static function automatic void axi_error(int slot, logic [41:0] line);
+      slot_error_t error;
+      error.line = line;
+      error.seen = cycle;
+      error.outside = 0;
+      slot_errors[slot].push_back(error);
+      error_lines[line] = 1;
+    endfunction
+
+    static function automatic void error_clear(int slot);
+      slot_errors[slot].delete();
+    endfunction
+
+    static function automatic logic [41:0] buffer_line(int slot, bit buffer);
+      logic [41:0] base_line;
+      base_line = slots[slot].base[47:6];
+      if (buffer) begin
+        base_line = base_line + (42'd1 << slots[slot].size);
+      end
+      return base_line;
+    endfunction
+
+    // Software clears a released buffer
+    static function automatic void clear_buffer(int slot, bit buffer);
+      logic [41:0] first;
+      int lines;
+      first = buffer_line(slot, buffer);
+      lines = 1 << slots[slot].size;
+      for (int l = 0; l < lines; l++) begin
+        if (memory_lines.exists(first + l)) begin
+          memory_lines.delete(first + l);
+        end
+        if (error_lines.exists(first + l)) begin
+          error_lines.delete(first + l);
+        end
+      end
+    endfunction
+
+    // Bits of one buffer against the writes of its epoch, which ends in the window low to high
+    static function automatic void check_buffer(int slot, bit buffer, longint low, longint high, string what);
+      bit allowed [logic [35:0]];
+      bit required [logic [35:0]];
+      logic [41:0] first;
+      logic [511:0] data;
+      logic [35:0] gpn;
+      int lines;
+      lines = 1 << slots[slot].size;
+      first = buffer_line(slot, buffer);
+      foreach (writes[slot][i]) begin
+        if (writes[slot][i].gpn[35:9] < lines) begin
+          if (writes[slot][i].answered >= slots[slot].epoch_low && writes[slot][i].accepted <= high) begin
+            allowed[writes[slot][i].gpn] = 1;
+          end
+          if (!writes[slot][i].optional && writes[slot][i].accepted > slots[slot].epoch_high && writes[slot][i].answered < low) begin
+            required[writes[slot][i].gpn] = 1;
+          end
+        end
+      end
+      for (int l = 0; l < lines; l++) begin
+        data = bench::memory_line(first + l);
+        if (data != '0) begin
+          for (int b = 0; b < 512; b++) begin
+            if (data[b]) begin
+              gpn = 36'(l) * 512 + 36'(b);
+              if (!allowed.exists(gpn)) begin
+                bench::fail($sformatf("%s of slot %0d: buffer %0d has the bit of gpn %09x, which no write of its epoch set",
+                               what, slot, buffer, gpn));
+                return;
+              end
+            end
+          end
+        end
+      end
+      foreach (required[page]) begin
+        data = bench::memory_line(first + page[35:9]);
+        if (!error_lines.exists(first + page[35:9]) && !data[page[8:0]]) begin
+          bench::fail($sformatf("%s of slot %0d: gpn %09x was written in the epoch of buffer %0d but its bit is clear",
+                         what, slot, page, buffer));
+          return;
+        end
+      end
+    endfunction
+
+    static function automatic bit buffer_empty(int slot, bit buffer);
+      logic [41:0] first;
+      first = buffer_line(slot, buffer);
+      for (int l = 0; l < (1 << slots[slot].size); l++) begin
+        if (bench::memory_line(first + l) != '0) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // Expected error status of a harvest or disable of a slot that completed by cycle done
+    static function automatic void check_error_status(int slot, bit buffer, bit status_error, longint low, string what);
+      bit must;
+      logic [41:0] first;
+      logic [41:0] last;
+      must = 0;
+      first = buffer_line(slot, buffer);
+      last = first + (42'd1 << slots[slot].size);
+      foreach (slot_errors[slot][i]) begin
+        if (slot_errors[slot][i].seen < low) begin
+          must = 1;
+        end
+        if (!slot_errors[slot][i].outside && slot_errors[slot][i].line >= first && slot_errors[slot][i].line < last) begin
+          must = 1;
+        end
+      end
+      if (must && !status_error) begin
+        bench::fail($sformatf("%s of slot %0d completed without error status after an error on its lines", what, slot));
+      end
+      if (slot_errors[slot].size() == 0 && status_error) begin
+        bench::fail($sformatf("%s of slot %0d completed with error status but no error happened", what, slot));
+      end
+    endfunction
+
+    // Every translation of a slot is unlogged once the slot is re-armed, so a write
+    // answered with logged set after that needs an earlier event for its page: a
+    // write answered with logged clear, accepted before it was answered.
+    static function automatic void check_raised(int slot, longint answered_before, string what);
+      longint raised [logic [35:0]];
+      logic [35:0] gpn;
+      foreach (writes[slot][i]) begin
+        gpn = writes[slot][i].gpn;
+        if (!writes[slot][i].logged && writes[slot][i].answered >= slots[slot].rearm) begin
+          if (!raised.exists(gpn) || raised[gpn] > writes[slot][i].accepted) begin
+            raised[gpn] = writes[slot][i].accepted;
+          end
+        end
+      end
+      foreach (writes[slot][i]) begin
+        gpn = writes[slot][i].gpn;
+        if (writes[slot][i].logged && !writes[slot][i].optional && writes[slot][i].accepted > slots[slot].rearm_seen &&
+            writes[slot][i].answered < answered_before && (!raised.exists(gpn) || raised[gpn] >= writes[slot][i].answered) &&
+            open_writes[write_key(slot, gpn)] == 0) begin
+          bench::fail($sformatf("%s of slot %0d: write of gpn %09x answered at %0d with logged set, but no write raised an event for its page since the slot was re-armed",
+                                what, slot, gpn, writes[slot][i].answered));
+        end
+      end
+    endfunction
+
+    // Logging setting changes
+    static function automatic void enable_begin(int slot, logic [15:0] domain, int size, logic [47:0] base);
+      slots[slot].configured = 1;
+      slots[slot].changing = 1;
+      slots[slot].domain = domain;
+      slots[slot].size = size;
+      slots[slot].base = base;
+      writes[slot].delete();
+      slot_errors[slot].delete();
+      clear_buffer(slot, 0);
+      clear_buffer(slot, 1);
+    endfunction
+
+    static function automatic void enable_done(int slot, longint low, bit buffer);
+      slots[slot].enabled = 1;
+      slots[slot].changing = 0;
+      slots[slot].buffer = buffer;
+      slots[slot].epoch_low = low;
+      slots[slot].epoch_high = cycle;
+      slots[slot].rearm = low;
+      slots[slot].rearm_seen = cycle;
+    endfunction
+
+    static function automatic void disable_begin(int slot);
+      slots[slot].changing = 1;
+    endfunction
+
+    static function automatic void disable_done(int slot, longint low, longint high);
+      check_buffer(slot, slots[slot].buffer, low, high, "disable");
+      check_raised(slot, low, "disable");
+      if (!buffer_empty(slot, !slots[slot].buffer)) begin
+        bench::fail($sformatf("disable of slot %0d: the released buffer %0d holds bits after software cleared it", slot,
+                       !slots[slot].buffer));
+      end
+      slots[slot].configured = 0;
+      slots[slot].enabled = 0;
+      slots[slot].changing = 0;
+      writes[slot].delete();
+    endfunction
+
+    // Harvest of a slot: the command window, polls that saw it busy, completion
+    static function automatic void harvest_begin(int slot, longint low);
+      slots[slot].harvesting = 1;
+      slots[slot].harvest_low = low;
+      slots[slot].harvest_high = NEVER;
+      slots[slot].busy_seen = low;
+    endfunction
+
+    static function automatic void harvest_accepted(int slot, longint high);
+      slots[slot].harvest_high = high;
+    endfunction
+
+    static function automatic void harvest_refused(int slot);
+      slots[slot].harvesting = 0;
+    endfunction
+
+    static function automatic void harvest_busy(int slot, longint seen);
+      slots[slot].busy_seen = seen;
+    endfunction
+
+    static function automatic void harvest_done(int slot, bit status_error);
+      bit released;
+      write_t kept [$];
+      released = slots[slot].buffer;
+      check_error_status(slot, released, status_error, slots[slot].harvest_low, "harvest");
+      check_buffer(slot, released, slots[slot].harvest_low, slots[slot].harvest_high, "harvest");
+      check_raised(slot, slots[slot].harvest_low, "harvest");
+
+      // Writes decided while the harvest was surely running raise events
+      foreach (writes[slot][i]) begin
+        if (!writes[slot][i].optional && writes[slot][i].logged && writes[slot][i].accepted > slots[slot].harvest_high &&
+            writes[slot][i].answered < slots[slot].busy_seen) begin
+          bench::fail($sformatf("harvest of slot %0d: write of gpn %09x during the harvest answered with logged set", slot,
+                         writes[slot][i].gpn));
+        end
+      end
+
+      // The next epoch of the other buffer starts here
+      slots[slot].epoch_low = slots[slot].harvest_low;
+      slots[slot].epoch_high = slots[slot].harvest_high;
+      slots[slot].rearm = slots[slot].busy_seen;
+      slots[slot].rearm_seen = cycle;
+      slots[slot].harvesting = 0;
+      slots[slot].buffer = !released;
+      foreach (writes[slot][i]) begin
+        if (writes[slot][i].answered >= slots[slot].harvest_low) begin
+          kept.push_back(writes[slot][i]);
+        end
+      end
+      writes[slot] = kept;
+    endfunction
+
+  endclass
+
+endpackage

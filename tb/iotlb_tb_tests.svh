@@ -1,0 +1,1086 @@
+// Runs of the iotlb testbench, included in iotlb_tb
+
+// Sustained hits on all ports, after warming the translations
+task automatic test_workload();
+  logic [52:0] pages [$];
+  logic [35:0] gpn;
+  longint first;
+  longint window;
+  real rate;
+  realtime start_ns;
+  watchdog = 30000;
+  start();
+  slot_enable(1, DOMAIN_LOG_A, 6, slot_base(1));
+  for (int i = 0; i < 32; i++) begin
+    for (int b = 0; b < BANKS; b++) begin
+      gpn = bench::new_page(DOMAIN_PLAIN, KIND_READ_WRITE, b, 64);
+      pages.push_back({DOMAIN_PLAIN, gpn, 1'b1});
+      gpn = bench::new_page(DOMAIN_LOG_A, KIND_READ_WRITE, b, 64);
+      pages.push_back({DOMAIN_LOG_A, gpn, 1'b1});
+    end
+  end
+  foreach (pages[i]) begin
+    send(i % PORTS, pages[i][52:37], pages[i][36:1], 0);
+  end
+  wait_quiet(20000, "warm-up reads");
+  foreach (pages[i]) begin
+    if (pages[i][52:37] == DOMAIN_LOG_A) begin
+      send(i % PORTS, pages[i][52:37], pages[i][36:1], 1);
+    end
+  end
+  wait_quiet(20000, "warm-up writes");
+
+  // Steady window
+  traffic(pages, 100, 25);
+  step(300);
+  first = iotlb_model::answered_count;
+  window = 3000;
+  start_ns = $realtime;
+  step(int'(window));
+  rate = real'(iotlb_model::answered_count - first) / real'(window);
+  $display("FIGURE steady_start_ns %0.1f", start_ns);
+  $display("FIGURE steady_end_ns %0.1f", $realtime);
+  ports.traffic_on = 0;
+  wait_quiet(5000, "workload");
+  $display("FIGURE sustained_lookups_per_cycle %0.3f", rate);
+  if (rate < 2.8) begin
+    bench::fail($sformatf("sustained rate %0.3f lookups per cycle, below 2.8", rate));
+  end
+  harvest(1);
+endtask
+
+// Uncontended hits: a lone request, then four ports on four banks at once
+task automatic test_latency();
+  logic [51:0] pages [$];
+  logic [35:0] gpn;
+  int worst;
+  watchdog = 20000;
+  start();
+  for (int i = 0; i < 8; i++) begin
+    for (int b = 0; b < BANKS; b++) begin
+      gpn = bench::new_page(DOMAIN_PLAIN, KIND_READ_WRITE, b, 64);
+      pages.push_back({DOMAIN_PLAIN, gpn});
+    end
+  end
+  warm(pages, 0);
+  iotlb_model::latency_max = 0;
+  iotlb_model::latency_min = 1000000;
+  for (int p = 0; p < PORTS; p++) begin
+    for (int j = 0; j < 8; j++) begin
+      send(p, DOMAIN_PLAIN, pages[(p * 5 + j) % pages.size()][35:0], j % 2);
+      wait_quiet(100, "lone hit");
+      step(3);
+    end
+  end
+  for (int r = 0; r < 8; r++) begin
+    for (int b = 0; b < BANKS; b++) begin
+      send((2 * b + r) % PORTS, DOMAIN_PLAIN, pages[4 * r + b][35:0], r % 2);
+    end
+    wait_quiet(100, "hits on four banks");
+    step(3);
+  end
+  worst = iotlb_model::latency_max;
+  $display("FIGURE hit_latency_cycles %0d", worst);
+  if (iotlb_model::latency_max != 5 || iotlb_model::latency_min != 5) begin
+    bench::fail($sformatf("uncontended hit latency from %0d to %0d cycles, the interface gives 5", iotlb_model::latency_min,
+                   iotlb_model::latency_max));
+  end
+
+  // Responses of one port and bank leave in acceptance order
+  iotlb_model::log_port = 5;
+  iotlb_model::response_log.delete();
+  for (int j = 0; j < 8; j++) begin
+    send(5, DOMAIN_PLAIN, pages[4 * j + 2][35:0], 0);
+  end
+  wait_quiet(200, "hits of one port on one bank");
+  for (int j = 1; j < iotlb_model::response_log.size(); j++) begin
+    if (iotlb_model::response_log[j][51:41] != iotlb_model::response_log[j - 1][51:41] + 11'd1) begin
+      bench::fail("responses of one port and bank left out of acceptance order");
+    end
+  end
+  iotlb_model::log_port = -1;
+endtask
+
+// Misses, merged misses, walker faults and errors, stray results, and a miss storm
+task automatic test_miss();
+  logic [51:0] pages [$];
+  logic [51:0] order [$];
+  bit walks [$];
+  logic [35:0] gpn;
+  int kinds [6];
+  watchdog = 60000;
+  kinds = '{KIND_READ_WRITE, KIND_READ_ONLY, KIND_WRITE_ONLY, KIND_NO_ACCESS, KIND_FAULT, KIND_ERROR};
+  start();
+  walker_timing(4, 40, 1, 8);
+  walker.stray_permille = 20;
+  slot_enable(2, DOMAIN_LOG_A, 6, slot_base(2));
+
+  // Every kind of result, read and written from random ports
+  foreach (kinds[k]) begin
+    for (int i = 0; i < 6; i++) begin
+      pages.push_back({DOMAIN_PLAIN, bench::new_page(DOMAIN_PLAIN, kinds[k], i % BANKS, 4096)});
+    end
+  end
+  for (int i = 0; i < 8; i++) begin
+    pages.push_back({DOMAIN_LOG_A, bench::new_page(DOMAIN_LOG_A, KIND_READ_WRITE, i % BANKS, 64)});
+  end
+  for (int i = 0; i < 4; i++) begin
+    pages.push_back({DOMAIN_PLAIN, bench::new_huge_page(DOMAIN_PLAIN, 1, 20 + i, i)});
+    pages.push_back({DOMAIN_PLAIN, bench::new_huge_page(DOMAIN_PLAIN, 2, 3 * i + 1, (i + 1) % BANKS)});
+  end
+  foreach (pages[i]) begin
+    order.push_back(pages[i]);
+    order.push_back(pages[i]);
+  end
+  order.shuffle();
+  foreach (order[i]) begin
+    send(bench::random_below(PORTS), order[i][51:36], order[i][35:0], bench::random_percent(50));
+  end
+  wait_quiet(20000, "cold misses");
+
+  // Installed results hit, while faults and errors install nothing and walk again
+  walks.delete();
+  foreach (pages[i]) begin
+    walks.push_back(bench::current_mapping(pages[i][51:36], pages[i][35:0]).status != STATUS_OK);
+  end
+  expect_walks(pages, walks, "second round");
+
+  // A huge mapping is installed for the page asked for only
+  for (int i = 0; i < 4; i++) begin
+    gpn = bench::new_huge_page(DOMAIN_PLAIN, 1, 20 + i, (i + 2) % BANKS);
+    send(i, DOMAIN_PLAIN, gpn, 0);
+    wait_quiet(2000, "other page of a 2 MB mapping");
+    if (walker.walks_of(DOMAIN_PLAIN, gpn) != 1) begin
+      bench::fail($sformatf("gpn %09x of a cached 2 MB mapping did not walk", gpn));
+    end
+  end
+
+  // Miss storm: a slow walker, many more distinct pages per bank than the miss table holds
+  walker_timing(150, 300, 20, 60);
+  response_ready(70);
+  pages.delete();
+  for (int i = 0; i < 48; i++) begin
+    for (int b = 0; b < BANKS; b++) begin
+      gpn = {27'(1000 + bench::random_below(20000)), 7'(bench::random_below(128)), 2'(b)};
+      pages.push_back({DOMAIN_OTHER, gpn});
+    end
+  end
+  foreach (pages[i]) begin
+    send(bench::random_below(PORTS), pages[i][51:36], pages[i][35:0], bench::random_percent(30));
+    send(bench::random_below(PORTS), pages[i][51:36], pages[i][35:0], bench::random_percent(30));
+  end
+  wait_quiet(40000, "miss storm");
+  response_ready(100);
+
+  // Merged misses: every port asks for the same cold pages while their walks are held.
+  // The walker fails any second walk of a page while the first is outstanding.
+  for (int round = 0; round < 2; round++) begin
+    pages.delete();
+    for (int i = 0; i < 4; i++) begin
+      pages.push_back({DOMAIN_LOG_A, bench::new_page(DOMAIN_LOG_A, KIND_READ_WRITE, i, 64)});
+      pages.push_back({DOMAIN_PLAIN, bench::new_page(DOMAIN_PLAIN, KIND_READ_WRITE, i, 4096)});
+    end
+    foreach (pages[i]) begin
+      walker.hold_pages[pages[i]] = 1;
+    end
+    foreach (pages[i]) begin
+      for (int p = 0; p < PORTS; p++) begin
+        send(p, pages[i][51:36], pages[i][35:0], (p + i) % 3 == 0);
+      end
+    end
+    foreach (pages[i]) begin
+      wait_walks(pages[i][51:36], pages[i][35:0], 1, "held walk of merged misses");
+    end
+    step(200);
+    foreach (pages[i]) begin
+      walker.release_page(pages[i][51:36], pages[i][35:0]);
+    end
+    wait_quiet(5000, "merged misses");
+  end
+
+  walker_timing(4, 30, 1, 6);
+  walker.stray_permille = 0;
+endtask
+
+// Cold write misses in a logged domain, sequential writes, the logged bit, events outside the buffer
+task automatic test_logging();
+  logic [51:0] pages [$];
+  logic [35:0] gpn;
+  logic [35:0] first;
+  watchdog = 60000;
+  start();
+  walker_timing(20, 60, 1, 6);
+  slot_enable(2, DOMAIN_LOG_A, 5, slot_base(2));
+
+  // Cold write misses from three ports wait on one held walk
+  pages.delete();
+  for (int k = 0; k < 12; k++) begin
+    gpn = bench::new_page(DOMAIN_LOG_A, KIND_READ_WRITE, k % BANKS, 32);
+    pages.push_back({DOMAIN_LOG_A, gpn});
+    walker.hold_pages[{DOMAIN_LOG_A, gpn}] = 1;
+    send(k % PORTS, DOMAIN_LOG_A, gpn, 1);
+    send((k + 3) % PORTS, DOMAIN_LOG_A, gpn, 1);
+    send((k + 5) % PORTS, DOMAIN_LOG_A, gpn, 1);
+  end
+  foreach (pages[i]) begin
+    wait_walks(DOMAIN_LOG_A, pages[i][35:0], 1, "held walk of cold writes");
+  end
+  step(100);
+  foreach (pages[i]) begin
+    walker.release_page(DOMAIN_LOG_A, pages[i][35:0]);
+  end
+  wait_quiet(5000, "cold write misses");
+
+  // Reads, faults, read-only pages and an unlogged domain answer with logged set
+  for (int k = 0; k < 8; k++) begin
+    send(k, DOMAIN_LOG_A, bench::new_page(DOMAIN_LOG_A, KIND_READ_ONLY, k % BANKS, 32), 1);
+    send(k, DOMAIN_LOG_A, bench::new_page(DOMAIN_LOG_A, KIND_FAULT, k % BANKS, 32), 1);
+    send(k, DOMAIN_PLAIN, bench::new_page(DOMAIN_PLAIN, KIND_READ_WRITE, k % BANKS, 32), 1);
+    gpn = bench::new_page(DOMAIN_LOG_A, KIND_READ_WRITE, k % BANKS, 32);
+    send(k, DOMAIN_LOG_A, gpn, 0);
+    send((k + 1) % PORTS, DOMAIN_LOG_A, gpn, 0);
+  end
+  wait_quiet(5000, "reads and faults");
+  harvest(2);
+
+  // Sequential writes to consecutive pages, cold and then warm
+  for (int pass = 0; pass < 2; pass++) begin
+    for (int p = 0; p < 4; p++) begin
+      first = 36'(2048 + pass * 4096 + p * 512 + 64 * pass);
+      if (pass == 1) begin
+        for (int i = 0; i < 48; i++) begin
+          send(p, DOMAIN_LOG_A, first + 36'(i), 0);
+        end
+      end
+    end
+    wait_quiet(5000, "reads before sequential writes");
+    for (int p = 0; p < 4; p++) begin
+      first = 36'(2048 + pass * 4096 + p * 512 + 64 * pass);
+      for (int i = 0; i < 48; i++) begin
+        send(p, DOMAIN_LOG_A, first + 36'(i), 1);
+      end
+    end
+    wait_quiet(5000, "sequential writes");
+    harvest(2);
+  end
+
+  // A second write to the same pages in the next epoch raises an event again
+  for (int p = 0; p < 4; p++) begin
+    first = 36'(2048 + 4096 + p * 512 + 64);
+    for (int i = 0; i < 48; i++) begin
+      send(p + 4, DOMAIN_LOG_A, first + 36'(i), 1);
+    end
+  end
+  wait_quiet(5000, "writes after a harvest");
+  harvest(2);
+
+  // An event outside the buffer sets the slot's error bit
+  gpn = {27'(40), 7'(3), 2'(1)};
+  while (bench::page_kind(DOMAIN_LOG_A, gpn) != KIND_READ_WRITE) begin
+    gpn = gpn + 36'h200;
+  end
+  send(0, DOMAIN_LOG_A, gpn, 1);
+  wait_quiet(2000, "write outside the buffer");
+  step(100);
+  reg_expect(slot_register(2, 3), 32'h2, 32'h2, "error bit after an event outside the buffer");
+  harvest(2);
+  slot_error_clear(2);
+  harvest(2);
+endtask
+
+// Harvests against writes in flight, the double buffer, and an AXI error
+task automatic test_harvest();
+  logic [52:0] pool [$];
+  logic [35:0] gpn;
+  logic [41:0] line;
+  longint mark;
+  watchdog = 80000;
+  start();
+  walker_timing(4, 40, 1, 6);
+  memory_timing(75, 2, 20, 2, 30);
+  slot_enable(3, DOMAIN_LOG_B, 6, slot_base(3));
+  slot_enable(5, DOMAIN_LOG_C, 4, slot_base(5));
+  add_pool(pool, DOMAIN_LOG_B, 160, 64, -1);
+  add_pool(pool, DOMAIN_LOG_C, 48, 16, -1);
+  add_pool(pool, DOMAIN_PLAIN, 32, 4096, -1);
+  response_ready(80);
+  for (int p = 6; p < PORTS; p++) begin
+    ports.traffic_port[p] = 0;
+  end
+  traffic(pool, 25, 50);
+
+  for (int round = 0; round < 4; round++) begin
+    step(bench::random_range(200, 500));
+    harvest_start(3);
+
+    // A page written during the harvest and one after it land in the newly active buffer
+    gpn = bench::new_page(DOMAIN_LOG_B, KIND_READ_WRITE, round % BANKS, 64);
+    mark = cycle;
+    send(7, DOMAIN_LOG_B, gpn, 1);
+    wait_response(7, mark, "write during a harvest");
+    harvest_finish(3);
+    gpn = bench::new_page(DOMAIN_LOG_B, KIND_READ_WRITE, (round + 1) % BANKS, 64);
+    send(7, DOMAIN_LOG_B, gpn, 1);
+    if (round % 2 == 1) begin
+      harvest(5);
+    end
+  end
+  ports.traffic_on = 0;
+  wait_quiet(10000, "harvest traffic");
+  harvest(3);
+  harvest(5);
+
+  // Slow write responses keep a harvest busy, which the status registers show
+  memory_timing(75, 2, 20, 400, 500);
+  for (int i = 0; i < 8; i++) begin
+    send(i, DOMAIN_LOG_B, bench::new_page(DOMAIN_LOG_B, KIND_READ_WRITE, i % BANKS, 64), 1);
+  end
+  wait_quiet(2000, "writes before a slow harvest");
+  harvest_start(3);
+  reg_expect(slot_register(3, 3), 32'h4, 32'h4, "SLOT_STATUS of a slot being harvested");
+  reg_expect(slot_register(5, 3), 32'h4, 32'h0, "SLOT_STATUS of another slot");
+  reg_expect(REG_STATUS, 32'h2, 32'h2, "STATUS during a harvest");
+  reg_expect(REG_COMMAND, 32'h8000_007f, {1'b1, 24'd0, 3'(COMMAND_HARVEST), 4'd3}, "COMMAND during a harvest");
+  reg_write_refused(REG_COMMAND, {25'd0, 3'(COMMAND_HARVEST), 4'd5}, "harvest while another runs");
+  harvest_finish(3);
+  memory_timing(75, 2, 20, 2, 30);
+
+  // A write error on a line of the released buffer completes the harvest with error status
+  gpn = bench::new_page(DOMAIN_LOG_B, KIND_READ_WRITE, 2, 64);
+  line = iotlb_model::scoreboard::buffer_line(3, iotlb_model::slots[3].buffer) + 42'(gpn[35:9]);
+  memory.error_write[line] = 1;
+  send(6, DOMAIN_LOG_B, gpn, 1);
+  wait_quiet(2000, "write to a failing line");
+  harvest(3);
+  reg_expect(slot_register(3, 3), 32'h2, 32'h2, "error bit after a harvest with a write error");
+  memory.error_write.delete();
+  slot_error_clear(3);
+  traffic(pool, 25, 50);
+  step(400);
+  harvest(3);
+  ports.traffic_on = 0;
+  wait_quiet(10000, "harvest traffic");
+  harvest(3);
+  for (int p = 0; p < PORTS; p++) begin
+    ports.traffic_port[p] = 1;
+  end
+  response_ready(100);
+endtask
+
+// Invalidation by page, huge mapping, domain and all, against walks in flight, and a write-back against a fill
+task automatic test_invalidate();
+  logic [51:0] plain [$];
+  logic [51:0] other [$];
+  logic [51:0] mapping_2m [$];
+  logic [51:0] mapping_1g [$];
+  logic [51:0] all [$];
+  bit walks [$];
+  logic [35:0] page_x;
+  logic [35:0] page_y;
+  logic [35:0] old_x;
+  logic [35:0] old_y;
+  logic [35:0] page_a;
+  logic [35:0] page_b;
+  logic [35:0] page_c;
+  longint mark;
+  int set;
+  int line;
+  watchdog = 60000;
+  start();
+  walker_timing(4, 20, 1, 6);
+  for (int i = 0; i < 8; i++) begin
+    for (int b = 0; b < BANKS; b++) begin
+      plain.push_back({DOMAIN_PLAIN, bench::new_page(DOMAIN_PLAIN, KIND_READ_WRITE, b, 4096)});
+      other.push_back({DOMAIN_OTHER, bench::new_page(DOMAIN_OTHER, KIND_READ_WRITE, b, 4096)});
+    end
+  end
+  for (int i = 0; i < 6; i++) begin
+    mapping_2m.push_back({DOMAIN_PLAIN, bench::new_huge_page(DOMAIN_PLAIN, 1, 4, i % BANKS)});
+    mapping_1g.push_back({DOMAIN_PLAIN, bench::new_huge_page(DOMAIN_PLAIN, 2, 37 * i + 3, (i + 1) % BANKS)});
+  end
+  all = {plain, other, mapping_2m, mapping_1g};
+  warm(all, 0);
+
+  // One 4 KB page, remapped
+  bench::remap(DOMAIN_PLAIN, plain[5][35:0], 36'h0_1234_5671);
+  invalidate(COMMAND_INVALIDATE_PAGE, DOMAIN_PLAIN, plain[5][35:0]);
+  walks.delete();
+  foreach (all[i]) begin
+    walks.push_back(i == 5);
+  end
+  expect_walks(all, walks, "page invalidation");
+
+  // A 2 MB mapping, by a page that was never cached
+  bench::remap(DOMAIN_PLAIN, mapping_2m[0][35:0], 36'h0_0345_6789);
+  invalidate(COMMAND_INVALIDATE_PAGE, DOMAIN_PLAIN, {REGION_2M, 9'd4, 9'h1ff});
+  walks.delete();
+  foreach (all[i]) begin
+    walks.push_back(i >= plain.size() + other.size() && i < plain.size() + other.size() + mapping_2m.size());
+  end
+  expect_walks(all, walks, "2 MB mapping invalidation");
+
+  // A 1 GB mapping, by a page in another 2 MB block of it
+  bench::remap(DOMAIN_PLAIN, mapping_1g[0][35:0], 36'h0_0002_a5a5);
+  invalidate(COMMAND_INVALIDATE_PAGE, DOMAIN_PLAIN, {REGION_1G, 18'h3_fff7});
+  walks.delete();
+  foreach (all[i]) begin
+    walks.push_back(i >= plain.size() + other.size() + mapping_2m.size());
+  end
+  expect_walks(all, walks, "1 GB mapping invalidation");
+
+  // One domain, then everything
+  invalidate(COMMAND_INVALIDATE_DOMAIN, DOMAIN_OTHER, '0);
+  walks.delete();
+  foreach (all[i]) begin
+    walks.push_back(i >= plain.size() && i < plain.size() + other.size());
+  end
+  expect_walks(all, walks, "domain invalidation");
+  invalidate(COMMAND_INVALIDATE_ALL, '0, '0);
+  walks.delete();
+  foreach (all[i]) begin
+    walks.push_back(1);
+  end
+  expect_walks(all, walks, "invalidation of all");
+
+  // Walks in flight: the old walks answer their waiters, later requests walk again
+  page_x = bench::new_page(DOMAIN_PLAIN, KIND_READ_WRITE, 1, 4096);
+  page_y = bench::new_page(DOMAIN_PLAIN, KIND_READ_WRITE, 2, 4096);
+  walker.hold_pages[{DOMAIN_PLAIN, page_x}] = 1;
+  walker.hold_pages[{DOMAIN_PLAIN, page_y}] = 1;
+  iotlb_model::log_port = 0;
+  iotlb_model::response_log.delete();
+  send(0, DOMAIN_PLAIN, page_x, 0);
+  send(0, DOMAIN_PLAIN, page_y, 1);
+  wait_walks(DOMAIN_PLAIN, page_x, 1, "held walk");
+  wait_walks(DOMAIN_PLAIN, page_y, 1, "held walk");
+  walker.hold_pages.delete();
+  old_x = bench::current_mapping(DOMAIN_PLAIN, page_x).hpn;
+  old_y = bench::current_mapping(DOMAIN_PLAIN, page_y).hpn;
+  bench::remap(DOMAIN_PLAIN, page_x, 36'h0_0000_0ff1);
+  bench::remap(DOMAIN_PLAIN, page_y, 36'h0_0000_0ff3);
+  invalidate_start(COMMAND_INVALIDATE_DOMAIN, DOMAIN_PLAIN, '0);
+  mark = cycle;
+  send(1, DOMAIN_PLAIN, page_x, 0);
+  wait_walks(DOMAIN_PLAIN, page_x, 2, "request after the invalidation was accepted");
+  wait_response(1, mark, "request after the invalidation was accepted");
+  if (iotlb_model::last_response[1][40:5] != bench::current_mapping(DOMAIN_PLAIN, page_x).hpn) begin
+    bench::fail("request after the invalidation was accepted got the old host page");
+  end
+  reg_expect(REG_STATUS, 32'h2, 32'h2, "invalidation with walks outstanding");
+  walker.release_first(DOMAIN_PLAIN, page_x);
+  walker.release_first(DOMAIN_PLAIN, page_y);
+  invalidate_finish(COMMAND_INVALIDATE_DOMAIN, DOMAIN_PLAIN, '0);
+  wait_quiet(2000, "held walks");
+  if (iotlb_model::response_log.size() != 2) begin
+    bench::fail("the walks outstanding at the invalidation did not answer their waiters");
+  end
+  foreach (iotlb_model::response_log[i]) begin
+    if (iotlb_model::response_log[i][40:5] != old_x && iotlb_model::response_log[i][40:5] != old_y) begin
+      bench::fail("a walk outstanding at the invalidation answered with another host page than its own");
+    end
+  end
+  iotlb_model::log_port = -1;
+  send(2, DOMAIN_PLAIN, page_x, 0);
+  send(2, DOMAIN_PLAIN, page_y, 0);
+  wait_quiet(2000, "requests after the invalidation");
+  if (walker.walks_of(DOMAIN_PLAIN, page_y) != 2) begin
+    bench::fail("a request after the invalidation completed did not walk again");
+  end
+
+  // A write hit and a fill to the same set and way in consecutive cycles, then a lookup of the filled page
+  slot_enable(4, DOMAIN_LOG_C, 6, slot_base(4));
+  for (int trial = 0; trial < 16; trial++) begin
+    set = 9 + 7 * trial;
+    line = 3 * trial;
+    page_a = {27'(line), 7'(set), 2'd1};
+    while (bench::page_kind(DOMAIN_LOG_C, page_a) != KIND_READ_WRITE) begin
+      page_a = page_a + 36'h200;
+    end
+    page_b = page_a + 36'h200;
+    while (bench::page_kind(DOMAIN_LOG_C, page_b) != KIND_READ_WRITE) begin
+      page_b = page_b + 36'h200;
+    end
+    page_c = page_b + 36'h200;
+    while (bench::page_kind(DOMAIN_LOG_C, page_c) != KIND_READ_WRITE) begin
+      page_c = page_c + 36'h200;
+    end
+    send(3, DOMAIN_LOG_C, page_a, 0);
+    send(4, DOMAIN_LOG_C, page_b, 0);
+    wait_quiet(500, "set warm-up");
+    walker.hold_pages[{DOMAIN_LOG_C, page_c}] = 1;
+    send(0, DOMAIN_LOG_C, page_c, 0);
+    wait_walks(DOMAIN_LOG_C, page_c, walker.walks_of(DOMAIN_LOG_C, page_c) + 1, "held fill");
+    step(4);
+    if (trial < 6) begin
+      send(1, DOMAIN_LOG_C, page_a, 1);
+      send(2, DOMAIN_LOG_C, page_b, 1);
+      step(trial);
+      walker.release_page(DOMAIN_LOG_C, page_c);
+    end else begin
+      walker.release_page(DOMAIN_LOG_C, page_c);
+      step(trial - 6);
+      send(1, DOMAIN_LOG_C, page_a, 1);
+      send(2, DOMAIN_LOG_C, page_b, 1);
+    end
+    wait_quiet(500, "write hit against a fill");
+    send(5, DOMAIN_LOG_C, page_c, 0);
+    send(6, DOMAIN_LOG_C, page_a, 0);
+    send(7, DOMAIN_LOG_C, page_b, 0);
+    wait_quiet(500, "lookup of the filled page");
+    send(5, DOMAIN_LOG_C, page_c, 1);
+    wait_quiet(500, "write of the filled page");
+  end
+  harvest(4);
+endtask
+
+// AXI: reads ahead of writes, read and write errors outside and inside a harvest
+task automatic test_axi();
+  logic [35:0] gpn;
+  logic [41:0] line;
+  int slot;
+  watchdog = 80000;
+  slot = 6;
+  start();
+  walker_timing(4, 20, 1, 6);
+  memory_timing(70, 1, 6, 40, 150);
+  slot_enable(slot, DOMAIN_LOG_A, 7, slot_base(slot));
+
+  // More lines than the bitmap cache holds, twice, with slow write responses
+  for (int pass = 0; pass < 2; pass++) begin
+    for (int l = 0; l < 100; l++) begin
+      gpn = {27'(l), 7'(bench::random_below(128)), 2'(bench::random_below(4))};
+      if (bench::page_kind(DOMAIN_LOG_A, gpn) == KIND_READ_WRITE) begin
+        send(bench::random_below(PORTS), DOMAIN_LOG_A, gpn, 1);
+      end
+    end
+    wait_quiet(20000, "writes over many lines");
+  end
+  harvest(slot);
+
+  // Read error outside a harvest: the line is dropped and the slot's error bit set
+  gpn = {27'(110), 7'(5), 2'(1)};
+  while (bench::page_kind(DOMAIN_LOG_A, gpn) != KIND_READ_WRITE) begin
+    gpn = gpn + 36'h4;
+  end
+  line = iotlb_model::scoreboard::buffer_line(slot, iotlb_model::slots[slot].buffer) + 42'(gpn[35:9]);
+  memory.error_read[line] = 1;
+  send(0, DOMAIN_LOG_A, gpn, 1);
+  wait_quiet(2000, "write to a line whose read fails");
+  step(300);
+  reg_expect(slot_register(slot, 3), 32'h2, 32'h2, "error bit after a failed line read");
+  memory.error_read.delete();
+  send(1, DOMAIN_LOG_A, gpn + 36'h4, 1);
+  wait_quiet(2000, "write to the line after its failed read");
+  harvest(slot);
+  slot_error_clear(slot);
+
+  // Write error outside a harvest, on a line pushed out by many others
+  gpn = {27'(111), 7'(9), 2'(2)};
+  while (bench::page_kind(DOMAIN_LOG_A, gpn) != KIND_READ_WRITE) begin
+    gpn = gpn + 36'h4;
+  end
+  line = iotlb_model::scoreboard::buffer_line(slot, iotlb_model::slots[slot].buffer) + 42'(gpn[35:9]);
+  memory.error_write[line] = 1;
+  send(2, DOMAIN_LOG_A, gpn, 1);
+  wait_quiet(2000, "write to a line whose write-back fails");
+  for (int l = 0; l < 90; l++) begin
+    gpn = {27'(l), 7'(bench::random_below(128)), 2'(bench::random_below(4))};
+    if (bench::page_kind(DOMAIN_LOG_A, gpn) == KIND_READ_WRITE) begin
+      send(bench::random_below(PORTS), DOMAIN_LOG_A, gpn, 1);
+    end
+  end
+  wait_quiet(20000, "writes that evict the failing line");
+  step(400);
+  harvest(slot);
+  memory.error_write.delete();
+  slot_error_clear(slot);
+
+  // Write error inside a harvest
+  gpn = {27'(112), 7'(17), 2'(3)};
+  while (bench::page_kind(DOMAIN_LOG_A, gpn) != KIND_READ_WRITE) begin
+    gpn = gpn + 36'h4;
+  end
+  line = iotlb_model::scoreboard::buffer_line(slot, iotlb_model::slots[slot].buffer) + 42'(gpn[35:9]);
+  memory.error_write[line] = 1;
+  send(3, DOMAIN_LOG_A, gpn, 1);
+  wait_quiet(2000, "write to a line whose flush fails");
+  harvest(slot);
+  memory.error_write.delete();
+  slot_error_clear(slot);
+
+  // Read error inside a harvest, on a line of the newly active buffer
+  harvest_start(slot);
+  gpn = {27'(113), 7'(33), 2'(0)};
+  while (bench::page_kind(DOMAIN_LOG_A, gpn) != KIND_READ_WRITE) begin
+    gpn = gpn + 36'h4;
+  end
+  line = iotlb_model::scoreboard::buffer_line(slot, !iotlb_model::slots[slot].buffer) + 42'(gpn[35:9]);
+  memory.error_read[line] = 1;
+  send(4, DOMAIN_LOG_A, gpn, 1);
+  harvest_finish(slot);
+  wait_quiet(2000, "write during a harvest to a line whose read fails");
+  step(300);
+  memory.error_read.delete();
+  harvest(slot);
+  slot_error_clear(slot);
+  harvest(slot);
+endtask
+
+// Registers, refused writes, unknown addresses, busy commands, forwarding, slot enable and disable
+task automatic test_ring();
+  logic [52:0] pool [$];
+  logic [51:0] warm_pages [$];
+  logic [35:0] gpn;
+  logic [31:0] data;
+  logic [47:0] word;
+  logic [7:0] unknown [6];
+  bit answered;
+  logic [1:0] status;
+  watchdog = 60000;
+  unknown = '{8'h07, 8'h20, 8'h3f, 8'h80, 8'hc3, 8'hff};
+  start();
+  walker_timing(4, 20, 1, 6);
+
+  // Reset values that the interface gives
+  reg_expect(REG_IDENT, 32'hffff_ffff, IDENT_BASE, "IDENT");
+  reg_expect(REG_STATUS, 32'hffff_ffff, 32'h1, "STATUS after the init sweep");
+  reg_expect(REG_COMMAND, 32'hc000_0000, 32'h0, "COMMAND after reset");
+  reg_expect(REG_BITMAP_ERROR, 32'hffff_ffff, 32'h0, "BITMAP_ERROR");
+  for (int s = 0; s < SLOTS; s++) begin
+    reg_expect(slot_register(s, 0), 32'hffe0_0000, 32'h0, "SLOT_CONFIG after reset");
+    reg_expect(slot_register(s, 3), 32'hffff_fffe, 32'h0, "SLOT_STATUS after reset");
+  end
+
+  // Translation goes on under the register traffic
+  add_pool(pool, DOMAIN_PLAIN, 32, 4096, KIND_READ_WRITE);
+  traffic(pool, 20, 30);
+
+  // Read and write, with bits that are not listed
+  reg_write(REG_INV_DOMAIN, 32'hdead_beef);
+  reg_expect(REG_INV_DOMAIN, 32'hffff_ffff, 32'h0000_beef, "INV_DOMAIN");
+  reg_write(REG_INV_PAGE_LO, 32'ha5a5_5a5a);
+  reg_expect(REG_INV_PAGE_LO, 32'hffff_ffff, 32'ha5a5_5a5a, "INV_PAGE_LO");
+  reg_write(REG_INV_PAGE_LO, 32'h5a5a_a5a5);
+  reg_expect(REG_INV_PAGE_LO, 32'hffff_ffff, 32'h5a5a_a5a5, "INV_PAGE_LO");
+  reg_write(REG_INV_PAGE_HI, 32'hffff_ffff);
+  reg_expect(REG_INV_PAGE_HI, 32'hffff_ffff, 32'h0000_000f, "INV_PAGE_HI");
+  reg_write(REG_INV_PAGE_HI, 32'h0000_0005);
+  reg_expect(REG_INV_PAGE_HI, 32'hffff_ffff, 32'h0000_0005, "INV_PAGE_HI");
+  for (int s = 0; s < SLOTS; s += 5) begin
+    reg_write(slot_register(s, 0), {1'b0, 10'h3ff, 5'd27, 16'hbeef});
+    reg_expect(slot_register(s, 0), 32'hffff_ffff, {1'b0, 10'h0, 5'd27, 16'hbeef}, "SLOT_CONFIG");
+    reg_write(slot_register(s, 0), {1'b0, 10'h0, 5'd3, 16'h4321});
+    reg_expect(slot_register(s, 0), 32'hffff_ffff, {1'b0, 10'h0, 5'd3, 16'h4321}, "SLOT_CONFIG");
+    reg_write(slot_register(s, 1), 32'hffff_ffff);
+    reg_expect(slot_register(s, 1), 32'hffff_ffff, 32'hffff_ffff, "SLOT_BASE_LO");
+    reg_write(slot_register(s, 1), 32'h1234_5678);
+    reg_expect(slot_register(s, 1), 32'hffff_ffff, 32'h1234_5678, "SLOT_BASE_LO");
+    reg_write(slot_register(s, 2), 32'hffff_ffff);
+    reg_expect(slot_register(s, 2), 32'hffff_ffff, 32'h0000_000f, "SLOT_BASE_HI");
+    reg_write(slot_register(s, 2), 32'h0000_0009);
+    reg_expect(slot_register(s, 2), 32'hffff_ffff, 32'h0000_0009, "SLOT_BASE_HI");
+    reg_write_status(slot_register(s, 3), 32'hffff_ffff, status);
+    reg_expect(slot_register(s, 3), 32'hffff_fffe, 32'h0, "SLOT_STATUS after a write");
+  end
+
+  // Read-only registers keep their values
+  reg_write_status(REG_IDENT, 32'h1234_5678, status);
+  reg_expect(REG_IDENT, 32'hffff_ffff, IDENT_BASE, "IDENT after a write");
+  reg_write_status(REG_STATUS, 32'hffff_ffff, status);
+  reg_expect(REG_STATUS, 32'hffff_ffff, 32'h1, "STATUS after a write");
+  reg_write_status(REG_BITMAP_ERROR, 32'hffff_ffff, status);
+  reg_expect(REG_BITMAP_ERROR, 32'hffff_ffff, 32'h0, "BITMAP_ERROR after a write");
+
+  // Unknown addresses answer with error
+  foreach (unknown[i]) begin
+    ring_access(2'd1, unknown[i], 32'h0, answered, status, data);
+    if (status != 2'd1) begin
+      bench::fail($sformatf("read of unknown address %02x answered with status %0d", unknown[i], status));
+    end
+    reg_write_refused(unknown[i], 32'hffff_ffff, "unknown address");
+  end
+
+  // Refused commands change nothing
+  invalidate(COMMAND_INVALIDATE_ALL, '0, '0);
+  for (int kind = 4; kind < 8; kind++) begin
+    reg_write_refused(REG_COMMAND, {25'd0, 3'(kind), 4'd2}, "unknown command kind");
+  end
+  reg_write_refused(REG_COMMAND, {25'd0, 3'(COMMAND_HARVEST), 4'd9}, "harvest of a disabled slot");
+  reg_expect(REG_COMMAND, 32'hc000_007f, {2'b00, 23'd0, 3'(COMMAND_INVALIDATE_ALL), 4'd0}, "COMMAND after refusals");
+
+  // A command while busy: a held walk keeps an invalidation running
+  gpn = bench::new_page(DOMAIN_OTHER, KIND_READ_WRITE, 1, 4096);
+  walker.hold_pages[{DOMAIN_OTHER, gpn}] = 1;
+  send(0, DOMAIN_OTHER, gpn, 0);
+  wait_walks(DOMAIN_OTHER, gpn, 1, "held walk");
+  invalidate_start(COMMAND_INVALIDATE_DOMAIN, DOMAIN_OTHER, '0);
+  reg_expect(REG_COMMAND, 32'hc000_0070, {2'b10, 23'd0, 3'(COMMAND_INVALIDATE_DOMAIN), 4'd0}, "COMMAND while busy");
+  reg_expect(REG_STATUS, 32'h3, 32'h3, "STATUS while busy");
+  reg_write_refused(REG_COMMAND, {25'd0, 3'(COMMAND_INVALIDATE_ALL), 4'd0}, "command while busy");
+  reg_write(slot_register(2, 1), 32'h0010_0000);
+  reg_write(slot_register(2, 2), 32'h0000_0001);
+  reg_write(slot_register(2, 0), {11'd0, 5'd4, DOMAIN_LOG_C});
+  reg_write_refused(slot_register(2, 0), {1'b1, 10'd0, 5'd4, DOMAIN_LOG_C}, "enable while busy");
+  reg_expect(slot_register(2, 0), 32'hffff_ffff, {1'b0, 10'd0, 5'd4, DOMAIN_LOG_C}, "SLOT_CONFIG after a refused enable");
+  reg_expect(REG_COMMAND, 32'hc000_0070, {2'b10, 23'd0, 3'(COMMAND_INVALIDATE_DOMAIN), 4'd0}, "COMMAND after a refusal");
+  walker.release_page(DOMAIN_OTHER, gpn);
+  invalidate_finish(COMMAND_INVALIDATE_DOMAIN, DOMAIN_OTHER, '0);
+  reg_expect(REG_STATUS, 32'h3, 32'h1, "STATUS after the command");
+
+  // An enabled slot refuses a new domain, size or base
+  slot_enable(4, DOMAIN_LOG_C, 4, slot_base(4));
+  reg_write_refused(slot_register(4, 0), {1'b1, 10'd0, 5'd4, DOMAIN_LOG_B}, "domain of an enabled slot");
+  reg_write_refused(slot_register(4, 0), {1'b1, 10'd0, 5'd5, DOMAIN_LOG_C}, "size of an enabled slot");
+  reg_write_refused(slot_register(4, 1), 32'h0000_1000, "base of an enabled slot");
+  reg_write_refused(slot_register(4, 2), 32'h0000_0002, "base of an enabled slot");
+  reg_write(slot_register(4, 0), {1'b1, 10'd0, 5'd4, DOMAIN_LOG_C});
+  reg_expect(slot_register(4, 0), 32'hffff_ffff, {1'b1, 10'd0, 5'd4, DOMAIN_LOG_C}, "SLOT_CONFIG after refusals");
+  reg_expect(slot_register(4, 1), 32'hffff_ffff, 32'(slot_base(4) >> 12), "SLOT_BASE_LO after refusals");
+  reg_expect(slot_register(4, 2), 32'hffff_ffff, 32'(slot_base(4) >> 44), "SLOT_BASE_HI after refusals");
+
+  // Words for other nodes and responses pass through
+  for (int hop = 1; hop < 16; hop++) begin
+    word = {2'(1 + hop % 2), 4'(hop), 2'd0, 8'(bench::random_below(256)), 32'(bench::random_word())};
+    ring_word_transfer(word, 1);
+  end
+  for (int i = 0; i < 6; i++) begin
+    ring_word_transfer({2'd3, 4'(bench::random_below(16)), 2'(bench::random_below(2)), 8'(bench::random_below(256)), 32'(bench::random_word())}, 1);
+    ring_word_transfer({2'd0, 4'(bench::random_below(16)), 2'(bench::random_below(4)), 8'(bench::random_below(256)), 32'(bench::random_word())}, 1);
+  end
+
+  // Slot traffic across a disable: nothing reaches the bitmap after it completes
+  ports.traffic_on = 0;
+  wait_quiet(5000, "register traffic");
+  add_pool(pool, DOMAIN_LOG_C, 48, 16, -1);
+  traffic(pool, 30, 40);
+  step(800);
+  slot_disable(4);
+  step(800);
+  reg_write_refused(REG_COMMAND, {25'd0, 3'(COMMAND_HARVEST), 4'd4}, "harvest of a disabled slot");
+  ports.traffic_on = 0;
+endtask
+
+// Core reset alone: mid-traffic, a ring access meanwhile, idle after, and in each cycle of an access crossing
+task automatic test_reset_core();
+  logic [52:0] pool [$];
+  logic [31:0] data;
+  logic [1:0] status;
+  longint walks;
+  longint lines;
+  longint reset_cycle;
+  longint target;
+  int latency;
+  bit answered;
+  watchdog = 120000;
+  start();
+  walker_timing(10, 80, 1, 10);
+  memory_timing(70, 2, 20, 2, 40);
+  slot_enable(1, DOMAIN_LOG_A, 5, slot_base(1));
+  add_pool(pool, DOMAIN_LOG_A, 48, 32, -1);
+  add_pool(pool, DOMAIN_PLAIN, 48, 4096, -1);
+  response_ready(80);
+
+  // Reset in mid-traffic. The ports keep offering, so a request waits in the first cycle after reset.
+  traffic(pool, 50, 40);
+  step(bench::random_range(300, 600));
+  harvest_start(1);
+  step(bench::random_range(5, 60));
+  core_reset_assert();
+  step(40);
+  core_reset_release();
+  wait_ready("reset in mid-traffic");
+  step(500);
+  ports.traffic_on = 0;
+  wait_quiet(10000, "traffic after reset");
+
+  // A ring access during a core reset answers with error
+  core_reset_assert();
+  step(10);
+  ring_access(2'd1, REG_IDENT, 32'h0, answered, status, data);
+  if (status != 2'd1) begin
+    bench::fail($sformatf("read during core reset answered with status %0d", status));
+  end
+  ring_access(2'd2, REG_INV_DOMAIN, 32'h0000_1234, answered, status, data);
+  if (status != 2'd1) begin
+    bench::fail($sformatf("write during core reset answered with status %0d", status));
+  end
+  step(20);
+  core_reset_release();
+  wait_ready("long reset");
+
+  // Nothing starts on the walker link or the AXI port without a request
+  settle("idle after reset");
+  walks = walker.walks_total;
+  lines = memory.reads_total + memory.writes_total;
+  step(400);
+  if (walker.walks_total != walks || memory.reads_total + memory.writes_total != lines) begin
+    bench::fail("walker or AXI transfer after reset without a request");
+  end
+
+  // Minimum-length reset in each cycle of a register write crossing into the core
+  reg_write(slot_register(7, 0), {11'd0, 5'd3, DOMAIN_OTHER});
+  latency = int'(ring.answer_cycle - ring.sent_cycle);
+  for (int offset = 0; offset < latency + 10; offset++) begin
+    ring.post({2'd2, 4'd0, 2'd0, slot_register(7, 0), 1'b1, 10'd0, 5'd3, DOMAIN_OTHER}, 0);
+    wait (ring.taken == ring.posted);
+    target = ring.sent_cycle + longint'(offset);
+    @(negedge clk);
+    while (cycle < target) begin
+      @(negedge clk);
+    end
+    reset_cycle = cycle;
+    core_reset_assert();
+    step(40);
+    core_reset_release();
+    wait (ring.finished == ring.posted);
+    @(negedge clk);
+    answered = ring.answered;
+    status = ring.answer_word[41:40];
+    if (!answered) begin
+      bench::fail($sformatf("register write met by a core reset %0d cycles after it was sent was not answered", offset));
+    end
+    wait_ready("reset during a register write");
+    reg_read(slot_register(7, 0), data);
+    if (data[31] && status != 2'd0) begin
+      bench::fail($sformatf("register write met by a core reset at offset %0d answered error but was performed", offset));
+    end
+    if (data[31] && ring.answer_cycle < reset_cycle) begin
+      bench::fail($sformatf("register write answered before a core reset at offset %0d was performed again after it",
+                     offset));
+    end
+    if (data[31]) begin
+      reg_write(slot_register(7, 0), {11'd0, 5'd3, DOMAIN_OTHER});
+      wait_idle(cycle, target, "disable after a reset");
+    end
+  end
+
+  // Normal operation afterwards
+  slot_enable(1, DOMAIN_LOG_A, 5, slot_base(1));
+  traffic(pool, 40, 40);
+  step(600);
+  ports.traffic_on = 0;
+  wait_quiet(10000, "traffic after the resets");
+  harvest(1);
+  response_ready(100);
+endtask
+
+// Ring reset alone at minimum length in each cycle of a register access, while the core keeps translating
+task automatic test_reset_ring();
+  logic [52:0] pool [$];
+  logic [31:0] data;
+  logic [31:0] value;
+  logic [31:0] previous;
+  longint answered_before;
+  int latency;
+  bit answered_early;
+  logic [1:0] status;
+  watchdog = 60000;
+  start();
+  walker_timing(4, 20, 1, 6);
+  add_pool(pool, DOMAIN_PLAIN, 64, 4096, -1);
+  traffic(pool, 40, 30);
+  reg_write(REG_INV_PAGE_LO, 32'h0000_1111);
+  latency = int'((ring.answer_cycle - ring.sent_cycle) / 5);
+  previous = 32'h0000_1111;
+  for (int offset = 0; offset < latency + 3; offset++) begin
+    for (int phase = 0; phase < 2; phase++) begin
+      value = 32'h5000_0000 + 32'(offset * 2 + phase);
+      ring.post({2'd2, 4'd0, 2'd0, REG_INV_PAGE_LO, value}, 0);
+      wait (ring.taken == ring.posted);
+      repeat (offset) @(posedge ring_clk);
+      if (phase == 0) begin
+        #1.3;
+      end else begin
+        #3.7;
+      end
+      answered_early = ring.done() && ring.answered;
+      status = ring.answer_word[41:40];
+      answered_before = iotlb_model::answered_count;
+      ring_rst_n = 0;
+      repeat (8) @(posedge ring_clk);
+      #1.1;
+      ring_rst_n = 1;
+      if (iotlb_model::answered_count == answered_before) begin
+        bench::fail("no translation answered during a ring reset");
+      end
+      wait (ring.finished == ring.posted);
+      repeat (3) @(posedge ring_clk);
+      @(negedge clk);
+      reg_read(REG_INV_PAGE_LO, data);
+      if (answered_early && status == 2'd0 && data != value) begin
+        bench::fail($sformatf("write answered before a ring reset at offset %0d was lost", offset));
+      end
+      if (answered_early && status != 2'd0 && data != previous) begin
+        bench::fail($sformatf("write answered with error before a ring reset at offset %0d was performed", offset));
+      end
+      if (data != value && data != previous) begin
+        bench::fail($sformatf("INV_PAGE_LO reads %08x after a ring reset, expected %08x or %08x", data, value, previous));
+      end
+      step(60);
+      reg_expect(REG_INV_PAGE_LO, 32'hffff_ffff, data, "INV_PAGE_LO some time after a ring reset");
+      previous = data;
+    end
+  end
+
+  // A word that arrives during a ring reset is ignored
+  @(negedge ring_clk);
+  ring_rst_n = 0;
+  repeat (2) @(posedge ring_clk);
+  ring.post({2'd2, 4'd0, 2'd0, REG_INV_PAGE_LO, 32'h0bad_0bad}, 1);
+  repeat (7) @(posedge ring_clk);
+  #1.1;
+  ring_rst_n = 1;
+  step(100);
+  reg_expect(REG_INV_PAGE_LO, 32'hffff_ffff, previous, "INV_PAGE_LO after a word during ring reset");
+  ports.traffic_on = 0;
+endtask
+
+// Both resets, together and overlapping, from random states, then normal operation
+task automatic full_check();
+  logic [51:0] pages [$];
+  bit walks [$];
+  reg_expect(REG_IDENT, 32'hffff_ffff, IDENT_BASE, "IDENT after reset");
+  reg_expect(REG_STATUS, 32'hffff_ffff, 32'h1, "STATUS after reset");
+  for (int s = 0; s < SLOTS; s++) begin
+    reg_expect(slot_register(s, 0), 32'h8000_0000, 32'h0, "slot disabled after reset");
+  end
+  slot_enable(2, DOMAIN_LOG_B, 4, slot_base(2));
+  for (int i = 0; i < 16; i++) begin
+    pages.push_back({DOMAIN_LOG_B, bench::new_page(DOMAIN_LOG_B, -1, i % BANKS, 16)});
+    pages.push_back({DOMAIN_PLAIN, bench::new_page(DOMAIN_PLAIN, -1, i % BANKS, 4096)});
+  end
+  foreach (pages[i]) begin
+    send(bench::random_below(PORTS), pages[i][51:36], pages[i][35:0], 1);
+    send(bench::random_below(PORTS), pages[i][51:36], pages[i][35:0], 0);
+  end
+  wait_quiet(10000, "cold traffic after reset");
+  foreach (pages[i]) begin
+    walks.push_back(bench::current_mapping(pages[i][51:36], pages[i][35:0]).status != STATUS_OK);
+  end
+  expect_walks(pages, walks, "hits after reset");
+  harvest(2);
+  invalidate(COMMAND_INVALIDATE_PAGE, pages[0][51:36], pages[0][35:0]);
+  slot_disable(2);
+endtask
+
+task automatic test_reset_both();
+  logic [52:0] pool [$];
+  watchdog = 80000;
+  start();
+  for (int round = 0; round < 3; round++) begin
+    bench::pages_reset();
+    pool.delete();
+    walker_timing(5, 60, 1, 10);
+    memory_timing(70, 2, 20, 2, 40);
+    response_ready(80);
+    slot_enable(1, DOMAIN_LOG_A, 5, slot_base(1));
+    add_pool(pool, DOMAIN_LOG_A, 48, 32, -1);
+    add_pool(pool, DOMAIN_PLAIN, 48, 4096, -1);
+    traffic(pool, 50, 40);
+    step(bench::random_range(200, 600));
+    harvest_start(1);
+    step(bench::random_range(1, 80));
+    ring.post({2'd1, 4'd0, 2'd0, REG_STATUS, 32'd0}, 0);
+    step(bench::random_range(0, 12));
+    if (round == 0) begin
+      core_reset_assert();
+      ring_rst_n = 0;
+      #40;
+      core_reset_release();
+      ring_rst_n = 1;
+    end else if (round == 1) begin
+      core_reset_assert();
+      #17;
+      ring_rst_n = 0;
+      #23;
+      core_reset_release();
+      #17;
+      ring_rst_n = 1;
+    end else begin
+      ring_rst_n = 0;
+      #9;
+      core_reset_assert();
+      #31;
+      ring_rst_n = 1;
+      #9;
+      core_reset_release();
+    end
+    wait (ring.finished == ring.posted);
+    @(negedge clk);
+    ports.traffic_on = 0;
+    wait_ready("reset of both domains");
+    wait_quiet(10000, "traffic after both resets");
+    response_ready(100);
+    full_check();
+  end
+endtask
+
+// Long mixed random traffic with harvests, invalidations, remapping, register accesses and slot changes
+task automatic test_random();
+  logic [52:0] pool [$];
+  logic [52:0] pick;
+  logic [31:0] data;
+  int slot_of [3];
+  logic [15:0] domain_of [3];
+  int size_of [3];
+  int action;
+  int which;
+  longint finish;
+  watchdog = 60000;
+  slot_of = '{1, 6, 9};
+  domain_of = '{DOMAIN_LOG_A, DOMAIN_LOG_B, DOMAIN_LOG_C};
+  size_of = '{6, 5, 4};
+  start();
+  walker_timing(3, 60, 1, 12);
+  walker.stray_permille = 5;
+  memory_timing(75, 1, 40, 1, 60);
+  response_ready(85);
+  for (int i = 0; i < 3; i++) begin
+    slot_enable(slot_of[i], domain_of[i], size_of[i], slot_base(slot_of[i]));
+    add_pool(pool, domain_of[i], 70, 1 << size_of[i], -1);
+  end
+  add_pool(pool, DOMAIN_PLAIN, 60, 8192, -1);
+  add_pool(pool, DOMAIN_OTHER, 40, 8192, -1);
+  for (int i = 0; i < 8; i++) begin
+    pool.push_back({DOMAIN_PLAIN, bench::new_huge_page(DOMAIN_PLAIN, 1, 7 + i % 3, i % BANKS), 1'b1});
+    pool.push_back({DOMAIN_OTHER, bench::new_huge_page(DOMAIN_OTHER, 2, i, i % BANKS), 1'b1});
+  end
+  traffic(pool, 40, 40);
+  finish = cycle + 14000;
+  while (cycle < finish) begin
+    action = bench::random_below(10);
+    which = bench::random_below(3);
+    pick = pool[bench::random_below(pool.size())];
+    case (action)
+      0, 1, 2: harvest(slot_of[which]);
+      3: begin
+        bench::remap(pick[52:37], pick[36:1], 36'(bench::random_word()));
+        invalidate(COMMAND_INVALIDATE_PAGE, pick[52:37], pick[36:1]);
+      end
+      4: begin
+        bench::remap(pick[52:37], pick[36:1], 36'(bench::random_word()));
+        invalidate(COMMAND_INVALIDATE_DOMAIN, pick[52:37], '0);
+      end
+      5: invalidate(COMMAND_INVALIDATE_ALL, '0, '0);
+      6: begin
+        data = 32'(bench::random_word());
+        reg_write(REG_INV_PAGE_LO, data);
+        reg_expect(REG_INV_PAGE_LO, 32'hffff_ffff, data, "INV_PAGE_LO");
+        response_ready(bench::random_range(50, 100));
+      end
+      7: begin
+        slot_disable(slot_of[which]);
+        step(bench::random_range(50, 300));
+        slot_enable(slot_of[which], domain_of[which], size_of[which], slot_base(slot_of[which]));
+      end
+      default: step(bench::random_range(100, 400));
+    endcase
+  end
+  ports.traffic_on = 0;
+  wait_quiet(20000, "random traffic");
+  for (int i = 0; i < 3; i++) begin
+    harvest(slot_of[i]);
+  end
+  walker.stray_permille = 0;
+  response_ready(100);
+endtask
