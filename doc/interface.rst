@@ -43,7 +43,7 @@ Each reset must be asserted for at least 40 ns, which is 40 ``clk`` cycles and 8
 
 ``rst_n`` is the reset of the whole core clock domain of the die. The page walker's link logic and the memory subordinate behind the AXI4 port are reset by it as well, so their credits and outstanding transfers restart together with the block's.
 
-While ``rst_n`` is asserted:
+From the first ``clk`` edge after ``rst_n`` is asserted until the block is out of reset:
 
 * ``rp_req_ready``, ``rp_rsp_valid``, ``ptw_miss_valid``, ``ptw_fill_credit`` and every AXI4 valid and ready output are low.
 * The ring keeps forwarding words. A register access to this block answers with error status.
@@ -55,7 +55,7 @@ While ``ring_rst_n`` is asserted, ``ring_out_valid`` is low and ring input words
 Root port requests
 ------------------
 
-Each of the eight ports has its own valid/ready handshake. A transfer takes place in every cycle in which ``valid`` and ``ready`` are both high. ``rp_req_data`` and ``rp_rsp_data`` carry port ``p`` in bits ``[64*p+63:64*p]`` and ``[52*p+51:52*p]``. Port 0 is at the west end of the south edge.
+Each of the eight ports has its own valid/ready handshake. A transfer takes place in every cycle in which ``valid`` and ``ready`` are both high. Once ``rp_rsp_valid`` is high, the response word is held unchanged until it is taken. ``rp_req_data`` and ``rp_rsp_data`` carry port ``p`` in bits ``[64*p+63:64*p]`` and ``[52*p+51:52*p]``. Port 0 is at the west end of the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -235,14 +235,14 @@ Walk result word:
      - status
      - 0 ok, 2 translation fault, 3 error.
 
-Each (domain, GPN) that misses is walked once while its walk is outstanding. Requests that miss on a page with a walk outstanding wait on it. A result whose index, domain and GPN match no live miss table entry is dropped, and its credit is returned. A result with fault or error status answers the waiting requests with that status and installs nothing.
+Each (domain, GPN) that misses is walked once while its walk is outstanding. Requests that miss on a page with a walk outstanding wait on it. A request that is looked up after its page's walk result has arrived may either hit the installed translation or start a new walk, because the result's answers and its install are still passing through the bank. A result whose index, domain and GPN match no live miss table entry is dropped, and its credit is returned. A result with fault or error status answers the waiting requests with that status and installs nothing.
 
 A walk result is installed as a 4 KB translation of the requested page, and the size of its mapping is kept so that an invalidation of any page of a huge mapping finds it.
 
 AXI4 manager
 ------------
 
-The port is an AXI4 manager with 48-bit addresses, 256-bit data and 4-bit IDs. Only the signals below are present. Every burst is two beats of 32 bytes (``axlen`` 1, ``axsize`` 5, ``axburst`` INCR) and covers one 64-byte bitmap line. ``arid`` and ``awid`` carry the slot number of the line.
+The port is an AXI4 manager with 48-bit addresses, 256-bit data and 4-bit IDs. Only the signals below are present. At most four reads and four writes are outstanding. Every burst is two beats of 32 bytes (``axlen`` 1, ``axsize`` 5, ``axburst`` INCR) and covers one 64-byte bitmap line. ``arid`` and ``awid`` carry the slot number of the line.
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +361,7 @@ A register access crosses into the core clock domain with a request/acknowledge 
 Register map
 ------------
 
-Registers are 32 bits wide. Bits that are not listed read 0 and ignore writes. An access to an unlisted address answers with error status.
+Registers are 32 bits wide. Bits that are not listed read 0 and ignore writes. A write to a read-only register is ignored and answers ok. The response to a write carries data 0. An access to an unlisted address answers with error status. Every register resets to 0 except ``IDENT``.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +436,7 @@ One command runs at a time. A command written while ``busy`` is set, a harvest o
 Slot settings
 ~~~~~~~~~~~~~
 
-A slot's domain, size and base can change only while it is disabled. A ``SLOT_CONFIG`` write to an enabled slot that changes ``domain`` or ``size``, and a base write to an enabled slot, are refused with error status. Enabling or disabling a slot is a command too: it is refused while ``busy`` is set, and sets ``busy`` until it completes.
+A slot's domain, size and base can change only while it is disabled and not busy. A ``SLOT_CONFIG`` write to an enabled or busy slot that changes ``domain`` or ``size``, a base write to an enabled or busy slot, and a ``size`` above 27 are refused with error status. Enabling or disabling a slot is a command too: it is refused while ``busy`` is set, and sets ``busy`` until it completes. It leaves the ``COMMAND`` fields of the last command as they were.
 
 Enabling a slot invalidates every translation of its domain, so that refills take the logging setting. Disabling a slot invalidates them as well, waits until every queued event of the slot has reached the bitmap cache, and writes back and drops every line of the slot. It completes after the last write response. No two enabled slots may hold the same domain, and the result of doing so is undefined.
 

@@ -278,3 +278,17 @@ A harvest of slot S is accepted in cycle P: the slot's buffer toggles and ``harv
 An invalidation runs its sweep and ``inval_start`` together and completes when ``sweep_busy`` and ``inval_pending`` have both fallen.
 
 Enabling slot S pulses the register write, then invalidates the slot's domain. Disabling it pulses the register write (the slot stops matching new fills), invalidates the slot's domain, waits 8 cycles, marks and waits for ``drain_done``, then flushes both buffers of the slot.
+
+Details settled in the RTL
+--------------------------
+
+* ``iotlb`` has four reset synchronizers: ``rst_n`` into ``clk`` and into ``ring_clk``, and ``ring_rst_n`` into both. Every unit with clock gates also takes ``scan_en`` for their test enable.
+* ``init_done`` comes from ``iotlb_rsp_xbar``, which collects the banks' init sweeps.
+* A bank takes a granted fill op into its own register, so it accepts at most one fill op every third cycle. An invalidation sweep of kinds 0 to 2 cancels the install of an op held there.
+* Besides the owners' credit pulses, a bank returns the response, miss and event credits that a granted request turned out not to need (a hit needs no miss room, a read no event room).
+* The ring crossing is ``access_request`` (a toggle), ``access_write``, ``access_address[7:0]`` and ``access_wdata[31:0]`` from ``iotlb_ring_node``, and ``access_acknowledge`` (a toggle), ``access_error`` and ``access_rdata[31:0]`` back from ``iotlb_control``. The ring node's clock port is ``ring_clk``.
+* ``iotlb_bitmap`` talks to ``iotlb_axi`` over three channels: ``read_*`` (a line read with its cache entry, slot and first bit), ``fill_*`` (each returned beat with its entry, slot and error) and ``write_*`` (a whole line with its entry and slot), with ``write_done`` and ``write_done_entry`` for each write response. ``write_error`` and ``write_error_slot`` report a failed write response.
+* ``sweep_busy``, ``flush_busy`` and ``inval_pending`` are high from the cycle after their start pulse, and ``drain_done`` is low in the cycle of ``drain_mark``. ``iotlb_control`` reads none of them before the second cycle after its pulse.
+* ``error_set`` carries one slot a cycle, and ``flush_busy`` stays high until a flush's errors have been delivered.
+* ``iotlb_miss`` registers ``inval_start`` before comparing, so a miss may still join a closing entry in the cycle after the pulse. That miss entered the block before the invalidation, and a fill op granted in that cycle comes before every sweep step of its bank.
+* A page invalidation closes every walk in the page's 1 GB region, because a walk's mapping size is not known until its result arrives.

@@ -142,12 +142,17 @@ module iotlb_slot_table (
         endcase
     end
 
-    // refusal of setting changes on an enabled slot
+    // refusal of setting changes on an enabled or busy slot
     wire setting_change = (slot_reg_wdata[15:0] != read_domain) || (slot_reg_wdata[20:16] != read_size);
+    wire setting_register = (addressed_register == REGISTER_BASE_LO) || (addressed_register == REGISTER_BASE_HI);
+    wire size_illegal = (addressed_register == REGISTER_CONFIG) && (slot_reg_wdata[20:16] > 5'd27);
 
-    assign slot_reg_refused = read_enable && (((addressed_register == REGISTER_CONFIG) && setting_change)
-                                              || (addressed_register == REGISTER_BASE_LO)
-                                              || (addressed_register == REGISTER_BASE_HI));
+    // A disable is still writing back lines from the old base while the slot is busy.
+    wire slot_locked = read_enable || slot_busy[addressed_slot];
+
+    assign slot_reg_refused = size_illegal
+                           || (slot_locked && (((addressed_register == REGISTER_CONFIG) && setting_change)
+                                               || setting_register));
 
     // domain lookup over enabled slots
     // Enabled slots hold distinct domains, so at most one matches and an OR encoder is enough.
