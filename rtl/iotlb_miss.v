@@ -306,9 +306,17 @@ module iotlb_miss (
     wire [3:0] walk_index = walk_queue[4*walk_read_pointer +: 4];
     wire       walk_send = (walk_count != 5'd0) && (walk_credits != 3'd0);
 
+    // Slots are written at constant offsets. Yosys turns a write at the
+    // pointer's offset into a part-select at a negative offset, which a
+    // model built by Verilator takes as zero, so every slot but the first
+    // would load zeros.
+    integer queue_slot;
+
     always @(posedge clk) begin
-        if (allocate) begin
-            walk_queue[4*walk_write_pointer +: 4] <= allocate_index;
+        for (queue_slot = 0; queue_slot < ENTRIES; queue_slot = queue_slot + 1) begin
+            if (allocate && (walk_write_pointer == queue_slot[3:0])) begin
+                walk_queue[4*queue_slot +: 4] <= allocate_index;
+            end
         end
     end
 
