@@ -1,0 +1,87 @@
+# Adamello-IOTLB build: RTL to placed database in ASAP7
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build/iotlb
+RESULTS := $(BUILD)
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+FLOW_SDC ?= constraints/iotlb_func.sdc
+
+# The RTL list is the design description's.
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export FLOW_HOME THREADS FLOW_SDC RTL_FILES
+export RESULTS_DIR := $(RESULTS)
+export REPORTS_DIR := $(REPORTS)
+
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+PLATFORM_SCRIPT := flow/platform.tcl
+
+.PHONY: all synth floorplan place model bench ci clean FORCE
+all: place
+
+synth: $(RESULTS)/1_synth.v
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+
+$(REPORTS) $(LOGS) $(STAMPS):
+	mkdir -p $@
+
+# Content stamps
+# A stage depends on a stamp holding the hash of its inputs' content, and the
+# stamp is rewritten only when that hash changes. A fresh checkout, whose
+# files all have new dates, then redoes nothing that it need not.
+define stamp
+$(STAMPS)/$(1).hash: $(2) FORCE | $(STAMPS)
+	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call stamp,synth,flow/synth.tcl $(RTL_FILES),$(RTL_FILES)))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/1_synth.v))
+$(eval $(call stamp,scan,flow/scan.tcl $(RESULTS)/2_1_floorplan.odb))
+$(eval $(call stamp,pdn,flow/pdn.tcl $(RESULTS)/2_2_scan.odb))
+$(eval $(call stamp,global_place,flow/global_place.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/2_floorplan.odb))
+$(eval $(call stamp,stitch,flow/stitch.tcl $(RESULTS)/3_1_global.odb))
+$(eval $(call stamp,place,flow/place.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/3_2_stitch.odb))
+
+# stages
+$(RESULTS)/1_synth.v: $(STAMPS)/synth.hash | $(REPORTS) $(LOGS)
+	yosys -q -c flow/synth.tcl -l $(LOGS)/1_synth.log
+
+$(RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan.hash | $(REPORTS) $(LOGS)
+	$(OPENROAD) flow/floorplan.tcl | tee $(LOGS)/2_1_floorplan.log
+
+$(RESULTS)/2_2_scan.odb: $(STAMPS)/scan.hash
+	$(OPENROAD) flow/scan.tcl | tee $(LOGS)/2_2_scan.log
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/pdn.hash
+	$(OPENROAD) flow/pdn.tcl | tee $(LOGS)/2_3_pdn.log
+
+$(RESULTS)/3_1_global.odb: $(STAMPS)/global_place.hash
+	$(OPENROAD) flow/global_place.tcl | tee $(LOGS)/3_1_global.log
+
+$(RESULTS)/3_2_stitch.odb: $(STAMPS)/stitch.hash
+	$(OPENROAD) flow/stitch.tcl | tee $(LOGS)/3_2_stitch.log
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.hash
+	$(OPENROAD) flow/place.tcl | tee $(LOGS)/3_place.log
+
+# checks and other work
+model:
+	$(MAKE) -C model
+
+bench:
+	signoff run signoff/iotlb.toml --only lock,design,bench --out build/signoff-bench
+
+ci: bench $(RESULTS)/3_place.odb
+	signoff run signoff/iotlb.toml --early $(RESULTS)/3_place.odb --out build/signoff-early
+	$(OPENROAD) scripts/check_floorplan.tcl | tee $(LOGS)/check_floorplan.log
+
+clean:
+	rm -rf $(BUILD) build/signoff-bench build/signoff-early

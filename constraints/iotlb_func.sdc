@@ -1,0 +1,112 @@
+# Functional mode: clk at 1.0 GHz, ring_clk at 200 MHz, times in ps and loads in fF
+
+# clocks
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# mode
+# Scan shift and the reset synchronizers' test bypass are off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, so they get twice the usual derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# port budgets count from the mean register clock arrival
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# root ports
+set root_inputs [get_ports {rp_req_valid* rp_req_data* rp_rsp_ready*}]
+set root_outputs [get_ports {rp_req_ready* rp_rsp_valid* rp_rsp_data*}]
+set_input_delay {*}$core_clock -max 550 $root_inputs
+set_input_delay {*}$core_clock -min 0 $root_inputs
+set_output_delay {*}$core_clock -max 550 $root_outputs
+set_output_delay {*}$core_clock -min 0 $root_outputs
+
+# page walker
+set walker_inputs [get_ports {ptw_miss_credit ptw_fill_valid ptw_fill_data*}]
+set walker_outputs [get_ports {ptw_miss_valid ptw_miss_data* ptw_fill_credit}]
+set_input_delay {*}$core_clock -max 400 $walker_inputs
+set_input_delay {*}$core_clock -min 0 $walker_inputs
+set_output_delay {*}$core_clock -max 400 $walker_outputs
+set_output_delay {*}$core_clock -min 0 $walker_outputs
+
+# AXI4 manager
+set memory_inputs [get_ports -filter "direction == input" axi_*]
+set memory_outputs [get_ports -filter "direction == output" axi_*]
+set_input_delay {*}$core_clock -max 450 $memory_inputs
+set_input_delay {*}$core_clock -min 0 $memory_inputs
+set_output_delay {*}$core_clock -max 450 $memory_outputs
+set_output_delay {*}$core_clock -min 0 $memory_outputs
+
+# register ring
+set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+set_input_delay {*}$ring_clock -max 2000 $ring_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_inputs
+set_output_delay {*}$ring_clock -max 2000 $ring_outputs
+set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# scan, 30% of each chain's clock: chains 0 to 14 on clk, chain 15 on ring_clk
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_clock -max 300 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max 300 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+set_input_delay {*}$ring_clock -max 1500 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_clock -max 1500 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[15]}]
+
+# The scan enable reaches flops and clock gates of both domains.
+set_input_delay {*}$core_clock -max 300 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+set_input_delay {*}$ring_clock -max 1500 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
+
+# resets
+# Both resets assert asynchronously from the pin: through the synchronizers'
+# clear arcs they reach every synchronous reset input, which must settle
+# within a core cycle. Release is timed inside by the synchronizers.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# No hold check on an asynchronous assertion
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# ring crossing
+# The ring node raises a request toggle and holds the access fields until the
+# acknowledge toggle returns. The core reads the fields two synchronizer
+# cycles after the toggle, so both are bounded to one core cycle and their
+# skew stays well inside that margin.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] \
+    -to [get_cells {u_control.request_sync.stage_first* u_control.captured_*}]
+# Toggle and held fields from the ring node change only while the core ignores them.
+set_false_path -hold -from [get_clocks ring_clk] \
+    -to [get_cells {u_control.request_sync.stage_first* u_control.captured_*}]
+
+# The core answers with an acknowledge toggle and holds the error and read data,
+# which the ring node takes after synchronizing the toggle.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] \
+    -to [get_cells {u_ring_node.acknowledge_sync.stage_first* u_ring_node.answer_*}]
+# Acknowledge toggle and held answer change only while the ring node ignores them.
+set_false_path -hold -from [get_clocks clk] \
+    -to [get_cells {u_ring_node.acknowledge_sync.stage_first* u_ring_node.answer_*}]
