@@ -77,7 +77,7 @@ model:
 	$(MAKE) -C model
 
 bench:
-	signoff run signoff/iotlb.toml --only lock,design,bench --out build/signoff-bench
+	signoff run signoff/iotlb.toml -j 6 --only lock,design,bench,mutants --out build/signoff-bench
 
 ci: bench $(RESULTS)/3_place.odb
 	signoff run signoff/iotlb.toml --early $(RESULTS)/3_place.odb --out build/signoff-early
