@@ -22,7 +22,7 @@ export REPORTS_DIR := $(REPORTS)
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 PLATFORM_SCRIPT := flow/platform.tcl
 
-.PHONY: all synth floorplan place model bench ci clean FORCE
+.PHONY: all synth floorplan place model bench early ci clean FORCE
 all: place
 
 synth: $(RESULTS)/1_synth.v
@@ -74,14 +74,20 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.hash
 
 # checks and other work
 model:
+	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C model
 
 bench:
 	signoff run signoff/iotlb.toml -j 6 --only lock,design,bench,mutants --out build/signoff-bench
 
-ci: bench $(RESULTS)/3_place.odb
+# constraints and taps of the placed block, then its floorplan and scan targets
+early: $(RESULTS)/3_place.odb
 	signoff run signoff/iotlb.toml --early $(RESULTS)/3_place.odb --out build/signoff-early
 	$(OPENROAD) scripts/check_floorplan.tcl | tee $(LOGS)/check_floorplan.log
+
+# The bench runs beside the flow, and either failing fails the run.
+ci:
+	$(MAKE) -k -j2 bench early
 
 clean:
 	rm -rf $(BUILD) build/signoff-bench build/signoff-early

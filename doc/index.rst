@@ -11,5 +11,6 @@ Adamello-IOTLB is the dirty-logging stage-2 translation cache of one quadrant of
    units
    integration
    design_review
+   models
 
-*Specification* explains how the block works and how it is laid out and timed. *Interface* gives everything seen at the ports and registers, and *Units and their connections* the units and the signals between them. *Integration notes* are for the chip team. *Design review* lists the faults found in the plan and the tests that cover them.
+*Specification* explains how the block works and how it is laid out and timed. *Interface* gives everything seen at the ports and registers, and *Units and their connections* the units and the signals between them. *Integration notes* are for the chip team. *Design review* lists the faults found in the plan and the tests that cover them, and *Protocol models* the Murphi models of the harvest and fill protocol and what they found.

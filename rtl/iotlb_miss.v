@@ -168,7 +168,6 @@ module iotlb_miss (
     reg  [ENTRIES-1:0]          entry_walked;
     reg  [ENTRIES-1:0]          entry_has_result;
     reg  [ENTRIES-1:0]          entry_closed;
-    reg  [ENTRIES-1:0]          entry_has_write;
     wire [KEY_WIDTH*ENTRIES-1:0] entry_keys;
 
     reg  [WAITERS-1:0]          waiter_valid;
@@ -179,7 +178,6 @@ module iotlb_miss (
     reg [MISS_WIDTH-1:0] request;
 
     wire [KEY_WIDTH-1:0] request_key = request[51:0];
-    wire                 request_write = request[52];
     wire [14:0]          request_answer = request[66:52];
 
     // The invalidation pulse is registered to keep the compare off the join
@@ -509,7 +507,10 @@ module iotlb_miss (
 
     wire op_install = sequence_first && (head_status == 2'd0)
                    && !entry_closed[head_index] && !closing[head_index];
-    wire op_event = sequence_first && entry_has_write[head_index];
+    // Every answered write raises its own event, decided with the buffer its
+    // bank reads then: a harvest accepted between two ops of one walk must
+    // see the later write in its new buffer.
+    wire op_event = picked_answer[0];
     wire [OP_WIDTH-1:0] op_next = {op_install, 1'b1, op_event, picked_answer, head_key,
                                    head_hpn, head_perm, head_size, head_status,
                                    head_log_enable, head_log_slot};
@@ -574,7 +575,6 @@ module iotlb_miss (
             entry_walked <= {ENTRIES{1'b0}};
             entry_has_result <= {ENTRIES{1'b0}};
             entry_closed <= {ENTRIES{1'b0}};
-            entry_has_write <= {ENTRIES{1'b0}};
         end else begin
             for (index = 0; index < ENTRIES; index = index + 1) begin
                 if (entry_allocate[index]) begin
@@ -582,11 +582,7 @@ module iotlb_miss (
                     entry_walked[index] <= 1'b0;
                     entry_has_result[index] <= 1'b0;
                     entry_closed[index] <= 1'b0;
-                    entry_has_write[index] <= request_write;
                 end else begin
-                    if (act && match[index] && request_write) begin
-                        entry_has_write[index] <= 1'b1;
-                    end
                     if (walk_send && (walk_index == index[3:0])) begin
                         entry_walked[index] <= 1'b1;
                     end
