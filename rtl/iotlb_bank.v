@@ -146,9 +146,21 @@ module iotlb_bank #(
     // An invalidation takes back the install of a held op, because the op can
     // wait for its grant until after the sweep has passed its set, and its walk
     // may be one that the invalidation closes. An op granted two cycles or more
-    // before the start lands its install before the first sweep read.
+    // before the start lands its install before the first sweep read. The miss
+    // table closes its entries a cycle after the start, so an op loaded in that
+    // cycle is taken back as well.
+    reg  sweep_start_seen;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            sweep_start_seen <= 1'b0;
+        end else begin
+            sweep_start_seen <= sweep_start;
+        end
+    end
+
     reg  fill_install;
-    wire install_cancel = sweep_start && (sweep_kind != SWEEP_LOGGED);
+    wire install_cancel = (sweep_start || sweep_start_seen) && (sweep_kind != SWEEP_LOGGED);
 
     always @(posedge clk) begin
         if (reset) begin

@@ -301,6 +301,27 @@ module iotlb_tb;
 
   // Register accesses over the ring
 
+  // A read-write page of a line, bank set and bank, or of a later line
+  function automatic logic [35:0] page_in_line(logic [15:0] domain, int line, int set, int bank);
+    logic [35:0] gpn;
+    gpn = {27'(line), 7'(set), 2'(bank)};
+    while (bench::page_kind(domain, gpn) != KIND_READ_WRITE) begin
+      gpn = gpn + 36'h200;
+    end
+    return gpn;
+  endfunction
+
+  // Ring reset alone at its minimum length, with no access outstanding
+  task automatic ring_reset_pulse();
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (8) @(posedge ring_clk);
+    #1.1;
+    ring_rst_n = 1;
+    repeat (3) @(posedge ring_clk);
+    step(20);
+  endtask
+
   function automatic logic [7:0] slot_register(int slot, int offset);
     return 8'h40 + 8'(slot * 4 + offset);
   endfunction

@@ -7,6 +7,10 @@ package iotlb_tb_pkg;
   localparam int TAGS = 2048;
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
 
+  // Longest hit latency under light traffic while a sweep runs. A bank's round robin over ten
+  // requesters gives a sweep one grant in turn, so a hit waits for a few grants, not for 128 sets.
+  localparam int SWEEP_HIT_LATENCY = 40;
+
   // Register addresses
   localparam logic [7:0] REG_IDENT = 8'h00;
   localparam logic [7:0] REG_STATUS = 8'h01;

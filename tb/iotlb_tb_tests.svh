@@ -52,6 +52,7 @@ endtask
 // Uncontended hits: a lone request, then four ports on four banks at once
 task automatic test_latency();
   logic [51:0] pages [$];
+  logic [52:0] pool [$];
   logic [35:0] gpn;
   int worst;
   watchdog = 20000;
@@ -84,6 +85,21 @@ task automatic test_latency();
   if (iotlb_model::latency_max != 5 || iotlb_model::latency_min != 5) begin
     bench::fail($sformatf("uncontended hit latency from %0d to %0d cycles, the interface gives 5", iotlb_model::latency_min,
                    iotlb_model::latency_max));
+  end
+
+  // A sweep takes one turn in each bank's round robin, so hits stay quick while an invalidation runs
+  foreach (pages[i]) begin
+    pool.push_back({pages[i], 1'b0});
+  end
+  traffic(pool, 30, 0);
+  step(200);
+  iotlb_model::latency_max = 0;
+  invalidate(COMMAND_INVALIDATE_DOMAIN, DOMAIN_OTHER, '0);
+  ports.traffic_on = 0;
+  wait_quiet(1000, "hits during an invalidation");
+  $display("FIGURE hit_latency_during_sweep_cycles %0d", iotlb_model::latency_max);
+  if (iotlb_model::latency_max > SWEEP_HIT_LATENCY) begin
+    bench::fail($sformatf("a hit waited %0d cycles during an invalidation sweep", iotlb_model::latency_max));
   end
 
   // Responses of one port and bank leave in acceptance order
@@ -374,7 +390,10 @@ task automatic test_invalidate();
   logic [51:0] mapping_2m [$];
   logic [51:0] mapping_1g [$];
   logic [51:0] all [$];
+  logic [51:0] pair [$];
   bit walks [$];
+  int target;
+  int walks_before;
   logic [35:0] page_x;
   logic [35:0] page_y;
   logic [35:0] old_x;
@@ -410,6 +429,21 @@ task automatic test_invalidate();
   end
   expect_walks(all, walks, "page invalidation");
 
+  // Another 4 KB page, with GPN bit 3 of the other value
+  target = 0;
+  foreach (plain[i]) begin
+    if (target == 0 && plain[i][3] != plain[5][3]) begin
+      target = i;
+    end
+  end
+  bench::remap(DOMAIN_PLAIN, plain[target][35:0], 36'h0_0765_4323);
+  invalidate(COMMAND_INVALIDATE_PAGE, DOMAIN_PLAIN, plain[target][35:0]);
+  walks.delete();
+  foreach (all[i]) begin
+    walks.push_back(i == target);
+  end
+  expect_walks(all, walks, "page invalidation");
+
   // A 2 MB mapping, by a page that was never cached
   bench::remap(DOMAIN_PLAIN, mapping_2m[0][35:0], 36'h0_0345_6789);
   invalidate(COMMAND_INVALIDATE_PAGE, DOMAIN_PLAIN, {REGION_2M, 9'd4, 9'h1ff});
@@ -441,6 +475,24 @@ task automatic test_invalidate();
     walks.push_back(1);
   end
   expect_walks(all, walks, "invalidation of all");
+
+  // Two pages of one bank set fill both ways, and both hit
+  pair.delete();
+  for (int b = 0; b < BANKS; b++) begin
+    set = 0;
+    while (set_use[b][set] != 0) begin
+      set++;
+    end
+    set_use[b][set] = 2;
+    pair.push_back({DOMAIN_PLAIN, page_in_line(DOMAIN_PLAIN, 700, set, b)});
+    pair.push_back({DOMAIN_OTHER, page_in_line(DOMAIN_OTHER, 900, set, b)});
+  end
+  warm(pair, 0);
+  walks.delete();
+  foreach (pair[i]) begin
+    walks.push_back(0);
+  end
+  expect_walks(pair, walks, "both ways of a set");
 
   // Walks in flight: the old walks answer their waiters, later requests walk again
   page_x = bench::new_page(DOMAIN_PLAIN, KIND_READ_WRITE, 1, 4096);
@@ -531,6 +583,49 @@ task automatic test_invalidate();
     wait_quiet(500, "write of the filled page");
   end
   harvest(4);
+
+  // A walk result released in each cycle up to the start of an invalidation installs nothing after
+  // it: a request after completion walks again. Stalled responses hold the fill op in its bank until
+  // the sweep has passed.
+  reg_write(REG_INV_DOMAIN, {16'd0, DOMAIN_OTHER});
+  pair.delete();
+  for (int i = 0; i < 8; i++) begin
+    pair.push_back({DOMAIN_PLAIN, bench::new_page(DOMAIN_PLAIN, KIND_READ_WRITE, 1, 4096)});
+  end
+  warm(pair, 0);
+  for (int offset = 0; offset < 40; offset++) begin
+    page_x = page_in_line(DOMAIN_OTHER, 600 + 8 * offset, offset % 2, 1);
+    walks_before = walker.walks_of(DOMAIN_OTHER, page_x);
+    walker.hold_pages[{DOMAIN_OTHER, page_x}] = 1;
+    send(0, DOMAIN_OTHER, page_x, 0);
+    wait_walks(DOMAIN_OTHER, page_x, 1, "held walk before an invalidation");
+    response_ready(0);
+    for (int i = 0; i < 24; i++) begin
+      send(i % PORTS, DOMAIN_PLAIN, pair[i % 8][35:0], 0);
+    end
+    step(40);
+    walker.invalidation_seen = NEVER;
+    @(negedge ring_clk);
+    ring.post({2'd2, 4'd0, 2'd0, REG_COMMAND, 25'd0, 3'(COMMAND_INVALIDATE_DOMAIN), 4'd0}, 0);
+    step(offset);
+    walker.release_page(DOMAIN_OTHER, page_x);
+    step(500);
+    response_ready(100);
+    wait (ring.finished == ring.posted);
+    @(negedge clk);
+    if (!ring.answered || ring.answer_word[41:40] != 2'd0) begin
+      bench::fail("invalidation against a walk result not accepted");
+    end
+    wait_idle(cycle, mark, "invalidation against a walk result");
+    walker.invalidation_seen = cycle;
+    wait_quiet(2000, "walk result around an invalidation");
+    send(2, DOMAIN_OTHER, page_x, 0);
+    wait_quiet(2000, "request after an invalidation");
+    if (walker.walks_of(DOMAIN_OTHER, page_x) != walks_before + 2) begin
+      bench::fail($sformatf("gpn %09x, walked before an invalidation and released %0d cycles after it was sent, hit after it completed",
+                            page_x, offset));
+    end
+  end
 endtask
 
 // AXI: reads ahead of writes, read and write errors outside and inside a harvest
@@ -555,6 +650,22 @@ task automatic test_axi();
     end
     wait_quiet(20000, "writes over many lines");
   end
+  harvest(slot);
+
+  // Eight lines of one bitmap set, written in turn while their write-backs are slow, so that every
+  // eviction meets ways that are still being read or written back
+  for (int round = 0; round < 8; round++) begin
+    for (int k = 0; k < 8; k++) begin
+      gpn = {27'(17 * k), 9'(bench::random_below(512))};
+      while (bench::page_kind(DOMAIN_LOG_A, gpn) != KIND_READ_WRITE || page_used.exists({DOMAIN_LOG_A, gpn})) begin
+        gpn = {gpn[35:9], gpn[8:0] + 9'd1};
+      end
+      page_used[{DOMAIN_LOG_A, gpn}] = 1;
+      send(k, DOMAIN_LOG_A, gpn, 1);
+    end
+    step(bench::random_range(0, 40));
+  end
+  wait_quiet(20000, "writes to one bitmap set");
   harvest(slot);
 
   // Read error outside a harvest: the line is dropped and the slot's error bit set
@@ -681,6 +792,18 @@ task automatic test_ring();
     reg_expect(slot_register(s, 2), 32'hffff_ffff, 32'h0000_0009, "SLOT_BASE_HI");
     reg_write_status(slot_register(s, 3), 32'hffff_ffff, status);
     reg_expect(slot_register(s, 3), 32'hffff_fffe, 32'h0, "SLOT_STATUS after a write");
+  end
+
+  // Every slot's registers hold their own values
+  for (int s = 0; s < SLOTS; s++) begin
+    reg_write(slot_register(s, 0), {1'b0, 10'h0, 5'(s), 16'h5100 + 16'(s)});
+    reg_write(slot_register(s, 1), 32'h7700_0000 + 32'(s * 257));
+    reg_write(slot_register(s, 2), 32'(s));
+  end
+  for (int s = 0; s < SLOTS; s++) begin
+    reg_expect(slot_register(s, 0), 32'hffff_ffff, {1'b0, 10'h0, 5'(s), 16'h5100 + 16'(s)}, "SLOT_CONFIG of each slot");
+    reg_expect(slot_register(s, 1), 32'hffff_ffff, 32'h7700_0000 + 32'(s * 257), "SLOT_BASE_LO of each slot");
+    reg_expect(slot_register(s, 2), 32'hffff_ffff, 32'(s), "SLOT_BASE_HI of each slot");
   end
 
   // Read-only registers keep their values
@@ -870,6 +993,7 @@ task automatic test_reset_ring();
   logic [31:0] data;
   logic [31:0] value;
   logic [31:0] previous;
+  logic [35:0] gpn;
   longint answered_before;
   int latency;
   bit answered_early;
@@ -932,6 +1056,27 @@ task automatic test_reset_ring();
   ring_rst_n = 1;
   step(100);
   reg_expect(REG_INV_PAGE_LO, 32'hffff_ffff, previous, "INV_PAGE_LO after a word during ring reset");
+
+  ports.traffic_on = 0;
+  wait_quiet(5000, "translation during ring resets");
+
+  // A ring reset repeats no completed access. The last access before the second reset clears the
+  // slot's error bit, and an event outside the buffer sets it again, which must stay set.
+  slot_enable(3, DOMAIN_LOG_A, 0, slot_base(3));
+  gpn = page_in_line(DOMAIN_LOG_A, 2, 11, 0);
+  send(0, DOMAIN_LOG_A, gpn, 1);
+  wait_quiet(2000, "write outside the buffer");
+  step(200);
+  reg_expect(slot_register(3, 3), 32'h2, 32'h2, "error bit after an event outside the buffer");
+  ring_reset_pulse();
+  slot_error_clear(3);
+  reg_write(slot_register(3, 3), 32'h0000_0002);
+  gpn = page_in_line(DOMAIN_LOG_A, 3, 12, 1);
+  send(1, DOMAIN_LOG_A, gpn, 1);
+  wait_quiet(2000, "second write outside the buffer");
+  step(200);
+  ring_reset_pulse();
+  reg_expect(slot_register(3, 3), 32'h2, 32'h2, "error bit after a ring reset that followed its clear");
   ports.traffic_on = 0;
 endtask
 
