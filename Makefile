@@ -89,5 +89,10 @@ early: $(RESULTS)/3_place.odb
 ci:
 	$(MAKE) -k -j2 bench early
 
+# layout picture of the placed database for the run records
+picture: $(RESULTS)/3_place.odb
+	ODB=$< BOXES=$(REPORTS)/3_place_boxes.txt $(OPENROAD) scripts/layout_boxes.tcl
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(REPORTS)/3_place_boxes.txt -rd png=$(REPORTS)/3_place.png
+
 clean:
 	rm -rf $(BUILD) build/signoff-bench build/signoff-early

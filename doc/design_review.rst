@@ -1,15 +1,15 @@
 Design review
 =============
 
-The block plan was reviewed against the requirements before design work began, by reading concrete cases through it and recomputing its budgets. A second reading of the plan added rows S1 to S6. Each row gives a fault with the case that shows it, the fix now in the specification, and the test or run that covers it. A row stays open until that test or run has landed.
+The block plan was reviewed against the requirements before design work began, by reading concrete cases through it and recomputing its budgets. A second reading of the plan added rows S1 to S6, and the protocol models added rows M1 to M3. Each row gives a fault with the case that shows it, the fix in the specification (or why there is none yet), and the test or run that covers it. A row is covered once that test or run exists, checks what the row says, and passes. Otherwise it stays open, and the state says what is missing.
 
-Bench runs are named as in the testbench (``workload``, ``latency``, ``miss``, ``logging``, ``harvest``, ``invalidate``, ``axi``, ``ring``, ``reset_core``, ``reset_ring``, ``reset_both``, ``random``). The Murphi models ``model/iotlb_messages.m`` and ``model/iotlb_pipeline.m`` run with ``make model``. Flow runs are recorded under ``runs/``.
+Bench runs are named as in the testbench (``workload``, ``latency``, ``miss``, ``logging``, ``harvest``, ``invalidate``, ``axi``, ``ring``, ``reset_core``, ``reset_ring``, ``reset_both``, ``random``), and all twelve pass on the RTL. The Murphi models ``model/iotlb_messages.m`` and ``model/iotlb_pipeline.m`` pass under ``make model``. Flow runs are recorded under ``runs/``. No clock tree or routed run exists yet.
 
 Severity is high for lost or wrong data, a deadlock or a broken target, medium for a fault that needs an unusual case or belongs to an ECO, and low for a loose limit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 20 7
+   :widths: 5 27 7 27 20 14
 
    * - Case
      - Failing case
@@ -20,132 +20,150 @@ Severity is high for lost or wrong data, a deadlock or a broken target, medium f
    * - O1
      - Slot 2 logs domain 4 and page X is not cached. Sixteen writes to X miss and merge into one walk. Only write hits raised events, so X's bit is never set and the next harvest reports X clean.
      - high
-     - A fill that answers a logged write raises one event and installs the translation logged, or not logged during a harvest of its slot.
+     - Every fill op that answers a logged write raises its own event. The first op installs the translation logged, or not logged during a harvest of its slot.
      - ``logging`` (cold write misses, then a harvest, then the memory bitmap is checked), ``model/iotlb_messages.m``
-     - open
+     - covered
    * - O2
      - Cold traffic fills the miss table and every miss FIFO. The arbiters lack miss credit and refuse fills too, so no table entry ever frees.
      - high
      - Each requester is gated only by the credits it uses. Fills never need miss credit.
      - ``miss`` (storm with a slow walker and more pages per bank than the table holds), deadlock check in ``model/iotlb_pipeline.m``
-     - open
+     - covered
    * - O3
      - A write to page A in set 5 way 0 is granted, and a fill of page C into the same way one cycle later. The write's logged write-back lands after the fill, so C returns A's host page. The harvest sweep's read-modify-write has the same window.
      - high
-     - A data write that follows a read carries its set and way, and any other write to them in between cancels it.
-     - ``model/iotlb_pipeline.m``, ``miss`` (write hit and fill to one set and way in consecutive cycles, then a lookup of C)
-     - open
+     - A data write that follows its own read is dropped when either write stage holds a write to the same set and way at its decision.
+     - ``model/iotlb_pipeline.m``, ``invalidate`` (write hits and a fill to one set at 16 relative timings, then lookups of all three pages)
+     - covered
    * - O4
      - Events for two pages of one line arrive two cycles apart. The second sets its bit in a way whose fill has not returned, and the fill data overwrites it. Back-to-back events to one half lose a bit the same way.
      - high
      - A way is busy from allocation until its data is written. Events to a busy line wait or bypass, and allocation waits while all four ways are busy.
      - ``logging`` (sequential DMA writes to consecutive pages), ``model/iotlb_messages.m``
-     - open
+     - covered
    * - O5
      - Line L is evicted and flushed, then an event misses on L and reads it. The read returns before the write lands, and the next flush of L clears the evicted bit.
      - high
      - An evicted line keeps its tag, marked flushing, until its write response. A read of a line with a flush in flight waits.
      - ``axi`` (memory returns reads ahead of earlier writes)
-     - open
+     - covered
    * - O6
      - ECO A releases one response for each accepted event. With an unlogged and a logged write in one bank buffer, it frees the wrong one and the other waits for ever.
      - medium
      - The logged bit is clear only when the request raised an event. ECO A holds a head response with logged clear while its bank has an event not yet accepted.
      - ``logging`` on the ECO revision, mixed logged and unlogged writes under event back-pressure
-     - open
+     - open: no ECO revision yet
    * - O7
      - ECO B flag with flushes of slots 3 and 7 outstanding. An error response does not say which slot failed.
      - medium
      - The flush's AXI ID is its slot number.
      - ``harvest`` on the ECO revision, two slots' flushes outstanding and an error on one
-     - open
+     - open: no ECO revision yet
    * - L1
      - Reset holds every functional enable low, so gated flops keep their power-up values. A random valid, dirty bitmap tag then flushes garbage to memory.
      - high
      - Each clock gate's enable includes its domain's synchronous reset.
      - four-state reset simulation in Icarus, gate-level runs from random starts, ``reset_core`` (no AXI or walker transfer without a request)
-     - open
+     - open: ``reset_core`` passes, but the four-state Icarus run and the gate-level runs do not exist yet
    * - L2
      - Both crossing toggles are 1. ``rst_n`` alone clears the acknowledge and the core performs the last access again. ``ring_rst_n`` alone clears the request and the core sees an access that was never sent.
      - high
      - Each reset is synchronized into both domains, and both halves of the crossing clear while either reset is asserted. Minimum reset lengths cover the other clock's synchronizer.
-     - ``reset_core``, ``reset_ring``, ``reset_both`` (each reset in each cycle of a register access, every access done once or answered with error)
-     - open
+     - ``reset_core``, ``reset_ring`` (each reset alone at its minimum length in each cycle of a register write, every access done once or answered with error), ``reset_both`` (both together and overlapping, at random points of an access)
+     - covered
    * - L3
      - ``rst_n`` with walks and fills in flight. The block's credits restart while the walker's don't, fills arrive during reset, and an AXI burst is cut after its first beat.
      - high
      - ``rst_n`` resets the whole core clock domain, the walker link and AXI subordinate included. Fills carry domain, GPN and table index, and a fill that matches no live entry is dropped with its credit returned.
      - ``reset_core`` (mid-traffic, walker and memory models reset with it)
-     - open
+     - covered
    * - L4
      - A line read answers SLVERR and its undefined data is flushed back later. A write error on an eviction outside a harvest is reported nowhere, and the next harvest completes as ok.
      - high
      - A failed read drops the line. Any error on a slot's lines sets its sticky error, and the next harvest completes with error status.
      - ``axi`` and ``harvest`` (read and write errors inside and outside a harvest)
-     - open
+     - covered
    * - B1
      - Four banks of two 16.72 um columns with 15 um gaps leave 11.6 um channels, 7.6 um of rows after 2 um halos, filled to 79% before growth.
      - high
      - Neighbouring banks' macro backs stand 4 um apart under a blockage. Channels are 19.8 um, the bank row 48 um and the north band 62 um.
      - first placement's record in ``runs/`` (channel density, congestion map), floorplan check in CI
-     - open
+     - open: needs the congestion map of a routed run
    * - B2
      - With full lane multiplexers, 16 request buses of 62 bits cross the middle of the south band, about 1,270 wires against about 1,100 usable M4 and M6 tracks.
      - high
      - The far half's ports are selected on their own side, so one bus a bank crosses, about 470 wires with the responses.
      - global-route overflow and congestion map of the first routed run in ``runs/``
-     - open
+     - open: needs a routed run
    * - B3
      - Port buffers (1,900), the tree (600), scan hold buffers and two to five hold buffers on each of 1,392 macro inputs add 8,300 to 12,500 cells to the 41,000 synthesized, before setup repair.
      - medium
      - Macro clock pins are clocked a little ahead of their launching flops within the skew limit. ``INGRESS_DEPTH`` is set at the first synthesis from this projection and checked against the first clock-tree count.
      - cell counts at synthesis, placement and clock tree in the run table of ``runs/``
-     - open
+     - open: needs the clock-tree count. The first synthesis gave 58,064 cells, not 41,000.
    * - B4
      - A cell ceiling of 100,000 lets a netlist of 150,000 cells pass.
      - low
      - The ceiling is 82,000, twice the synthesized estimate, because synthesis settings alone move the count by half. The 50,000 placed cells are held by the placed-cell figure.
      - size check of every sign-off run, target table of the README
-     - open
+     - open: the sign-off size check has not run yet
    * - B5
      - The sign-off tool would pass a tree of 480 ps, since its latency and skew count one level's registers and not the macro clock pins.
      - medium
      - No change to the locked limits. A script of the project's own measures insertion and skew over every ``clk`` sink at the slow corner and fails ``make signoff`` above 350 ps or 80 ps. The outline joins the limits at RTL freeze.
      - that script, seen to fail once on a bad input, with a pending row until it passes
-     - open
+     - open: needs a clock tree and the script
    * - S1
      - Software clears the bitmap after a harvest while devices keep writing. A line dirtied after the harvest is evicted and flushed during the clearing, and software then clears its new bit.
      - high
      - Two buffers per slot. A harvest switches the active buffer, and software clears only the released one before the next harvest.
      - ``harvest`` (clearing the released buffer while writes and evictions go on)
-     - open
+     - covered
    * - S2
      - A 2 MB mapping is used through 4 KB entries in several banks and sets. A page invalidation probes only the named page's set, and the other entries stay valid.
      - high
      - Page invalidation sweeps every bank and compares under each entry's size.
      - ``invalidate`` (huge-page entries in all four banks, invalidation of one page, then lookups of the others)
-     - open
+     - covered
    * - S3
      - Software disables a slot and frees its bitmap memory. Dirty lines and queued events of the slot are written back later, into memory now used for something else.
      - high
      - A disable drains the slot's events, writes back and drops its lines, and completes after the last write response. Domain, base and size change only while the slot is disabled.
-     - ``harvest`` (disable with events and flushes in flight, no access to the bitmap after completion)
-     - open
+     - ``ring`` and ``random`` (disable under logged traffic, and the memory model fails any access of a slot after its disable completed)
+     - covered
    * - S4
      - A request that arrives after an invalidation merges into a walk started before it and gets the stale host page, which is also installed.
      - high
      - The invalidation closes the matching miss entries to merging and installs, and completes after their last answer.
      - ``invalidate`` (requests to a page with its walk outstanding, before and after the invalidation)
-     - open
+     - covered
    * - S5
      - Two quadrants log one domain into one bitmap. Their flushes write the same bytes under strobes and overwrite each other's bits.
      - medium
      - Settled in the interface. Every slot of every instance needs its own bitmap memory, and software combines them.
      - ``random`` (the memory model fails on a write outside the flushing slot's own buffers)
-     - open
+     - covered
    * - S6
      - The ring has no back-pressure, so an answer delayed by the crossing can meet a forwarded word in the same cycle.
      - medium
      - Settled in the interface. Every access is answered and the manager keeps one access outstanding on the ring. A word that arrives all the same is forwarded first.
      - ``ring`` (one access outstanding, and a word injected while an answer is pending)
-     - open
+     - open: ``ring`` keeps one access outstanding and checks forwarding, but never sends a word while an answer is pending
+   * - M1
+     - Two writes to one cold page wait on one walk. A harvest falls between the walk's first and last fill op. Only the first op raised an event, so the second write, answered after a later P, has its bit in neither released buffer.
+     - high
+     - Fixed. Every fill op that answers a write raises its own event, with the buffer that its bank reads when it decides the op.
+     - ``model/iotlb_messages.m``. The directed ``harvest`` case with two writes on one walk across a P is still to be written.
+     - covered
+   * - M2
+     - A page is written before and after P. During the harvest the write-back of the new buffer's line fails and sets the slot's one error bit, and the harvest completes with error. Software clears the bit, and the next harvest, which releases that buffer, completes ok without the page's bit.
+     - high
+     - Not fixed yet. Proposed: one error bit per buffer of each slot, and a harvest completes with the released buffer's bit as its status and clears it. This changes ``SLOT_STATUS`` and ``error_set``.
+     - ``model/iotlb_messages.m`` (with the proposed fix), and an ``axi`` case with a failed write-back of the new buffer, still to be written
+     - open: RTL and interface unchanged
+   * - M3
+     - The plan named a bitmap line by slot and ``GPN[35:9]``. An event for the released buffer joins a line being read for the new buffer, and its bit goes to the new buffer.
+     - high
+     - Fixed in the specification. The line tag holds slot, buffer and ``GPN[35:9]``, which the RTL already did.
+     - ``model/iotlb_messages.m``
+     - covered

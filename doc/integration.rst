@@ -16,7 +16,7 @@ Assumptions about the die
 Pins
 ----
 
-Signals use M1 to M7. Pins are on M5 along the south and north edges and on M4 along the west and east edges, at a pitch of 0.192 um. The die is 231 x 154 um.
+Signals use M1 to M7. Pins are on M5 along the south and north edges and on M4 along the west and east edges, each group spread evenly over its span on the track grid. The bands named below are those of *Specification*, section Floorplan. The die is 245.376 x 164.160 um, sized from the first synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -26,16 +26,16 @@ Signals use M1 to M7. Pins are on M5 along the south and north edges and on M4 a
      - Order
    * - south
      - ``rp_req_*``, ``rp_rsp_*``
-     - By port, port 0 at the west end, each port in its own eighth of the edge: request valid, ready and data, then response valid, ready and data.
+     - By port, port 0 at the west end, each port in its own eighth of the core width: request valid, ready and data, then response valid, ready and data.
    * - west
      - ``ptw_*``
-     - Near the north end, south to north: walk request valid, data and credit, then walk result valid, data and credit.
+     - Along the north band, south to north: the walk request signals, then the walk result signals.
    * - north
      - ``axi_*``
-     - Centred, west to east: write address, write response, write and read data interleaved bit by bit with each strobe beside its byte, read address and read control.
+     - Centred over 60% of the width, west to east by channel: write address, write data, write response, read address, read data.
    * - east
      - ``ring_*``, clocks, resets, test ports
-     - Near the north end, north to south: ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``rst_n``, ``clk``.
+     - ``ring_in_*`` and ``ring_out_*`` along the north band, ``clk``, ``rst_n``, ``ring_clk`` and ``ring_rst_n`` along the bank row, and ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` along the south band, each group south to north.
 
 The root ports of the quadrant should sit south of the block in port order, the page walker to the west, the memory fabric to the north, and the ring and clock sources to the east. The exact pin coordinates come with the LEF view.
 

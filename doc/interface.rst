@@ -146,7 +146,8 @@ Ordering
 * Responses to requests of one port for one bank leave in acceptance order. Across banks, and around misses, the order is free and the tag matches a response to its request.
 * Two ports that ask for the same page are served independently. If the page misses, both requests wait on the same walk.
 * A request whose page is already being walked waits on that walk and is answered from its fill, in any order with the other waiting requests.
-* A walk that was outstanding when an invalidation was accepted still answers the requests that waited on it before the acceptance, but its translation is not installed and no later request joins it. A later request for the page starts a new walk.
+* An invalidation closes the walks that it may cover. An invalidation of everything closes every outstanding walk, and one of a domain every walk of that domain. A page invalidation closes every walk of its domain in the page's 1 GB region, because the size of a walk's mapping is not known until its result arrives. A closed walk still answers the requests that waited on it before the acceptance, but its translation is not installed and no later request joins it. A later request for the page starts a new walk.
+* A response decided before an invalidation completed may still leave the block after the completion, with the translation from before the invalidation.
 
 Page walker link
 ----------------
@@ -278,7 +279,7 @@ Harvest
 
 A harvest command for slot S is accepted in one core cycle, P. In that cycle the slot's active buffer changes, and events raised from then on go to the other buffer. The harvest completes when every write translated before P has its bit in memory in the buffer that was active before P, every line of that buffer has been written back and dropped from the cache, and every translation of slot S has its logged bit clear. Until completion no translation of slot S is marked logged, so every write through one raises an event. The harvest completes with error status if the slot's error bit is set at completion.
 
-After a harvest completes, software reads the released buffer (``SLOT_STATUS.buffer`` inverted), clears it, and only then starts the next harvest of the slot, which releases the other buffer. A write that lands after P has its bit in the newly active buffer, so clearing the released buffer can lose no page.
+After a harvest completes, software reads the released buffer (``SLOT_STATUS.buffer`` inverted), clears it, and only then starts the next harvest of the slot, which releases the other buffer. A write accepted after P has its bit in the newly active buffer, so clearing the released buffer can lose no page.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -295,9 +296,9 @@ Outcomes where requests meet
    * - A write hit and a fill to the same set and way in consecutive cycles
      - The fill wins. The write's logged write-back to that set and way is cancelled, and the write's event is still raised.
    * - A harvest of slot S against writes in flight
-     - A write accepted in the core before P has its bit in the released buffer. A write accepted after P has its bit in the newly active buffer. A write accepted around P may have its bit in both.
+     - A write whose response left the block before P has its bit in the released buffer. A write accepted after P has its bit in the newly active buffer. Any other write (accepted before P and answered from P on, for example while it waited in its queue or on a walk) has its bit in at least one of them.
    * - An invalidation against walks in flight
-     - See the ordering rules above. The invalidation completes after every walk outstanding at its acceptance has answered its last waiting request.
+     - See the ordering rules above. The invalidation completes after every walk that it closed has answered its last waiting request.
    * - A disable of slot S against events in flight
      - The disable completes after every queued event of the slot has reached the cache and every line of the slot has been written back and dropped. No access to the slot's bitmap follows a completed disable.
 

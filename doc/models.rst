@@ -64,7 +64,7 @@ Left out: reads, permission faults, the ingress queue and the crossbars, respons
 Findings
 --------
 
-The message model found three faults in the protocol as the documents state it. They change the RTL.
+The message model found three faults in the protocol as the documents stated it. The fix of the first is in the RTL, the second is still open, and the third needed only the plan's wording.
 
 #. **A write answered by a later fill op of its walk is never logged in its buffer.** *Units and their connections*, section Fill ops, and *Specification*, section Misses and fills, let only the first op of a walk raise an event. In the counterexample, two writes to page 0 miss and wait on one walk. A harvest is accepted, and the first op is decided during it, so it installs the entry unlogged and raises its event in the new buffer. A second harvest is accepted (P), and after P the second op answers the other write without an event. That write was decided while the buffer released by the third harvest was active, but that buffer is clean. The same happens whenever a P falls between a walk's first and last op, which the response credit can stretch without limit. The fix is that every fill op that answers a write raises its own event, with the buffer that its bank reads when it decides the op. Each such op is gated on an event credit, and the response's logged bit is then clear exactly when its request raised an event, as *Interface* states. ``iotlb_miss`` must set ``event`` on every op whose answered request is a write, not only on the first.
 #. **One sticky error bit per slot can report a lost bit against the wrong harvest.** In the counterexample, page 1 is written before P and again after it. During the harvest, the write-back of the new buffer's line fails, so the error bit is set and the harvest completes with error. Software clears the bit, and the next harvest, which releases the new buffer, completes OK although page 1's bit never reached it. The fix is one error bit per buffer of each slot. A harvest completes with the released buffer's bit as its status and clears it, which is safe because the released buffer gets no access until a later harvest makes it active again. This changes ``SLOT_STATUS`` in *Interface*, section Register map, and ``error_set`` from the bitmap unit must carry the buffer.
@@ -91,7 +91,7 @@ The pipeline model found no fault in the bank as the RTL builds it, but the spec
 Bench cases
 -----------
 
-Each counterexample becomes a directed case in the testbench run named first.
+Each counterexample is to become a directed case in the testbench run named first. None is in the testbench under these names yet. Two are covered by cases of the ``invalidate`` run: write hits against a fill of the same set at 16 relative timings, and a walk result released in each cycle around an invalidation's start while stalled responses hold its fill op in the bank.
 
 .. list-table::
    :header-rows: 1

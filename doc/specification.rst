@@ -8,7 +8,7 @@ The block is hardened flat as the level ``iotlb`` in ASAP7, with a core clock of
 Lookup path
 -----------
 
-A request enters the ingress queue of its port, is granted by the arbiter of bank ``GPN[1:0]``, crosses the request crossbar to that bank, reads the bank's four macros, and returns through the response crossbar. Each stage is one core cycle.
+A request enters the ingress queue of its port, is granted by the arbiter of bank ``GPN[1:0]``, crosses the request crossbar to that bank, reads the bank's four macros, and returns through the response crossbar. The table gives the cycle of each step for a hit accepted in cycle 0.
 
 .. list-table::
    :header-rows: 1
@@ -21,27 +21,29 @@ A request enters the ingress queue of its port, is granted by the arbiter of ban
      - The handshake writes the request into a queue entry. The port's per-bank presence bits and oldest-entry index per bank are registered.
    * - 1
      - grant
-     - Each bank arbiter picks a requester from the registered presence bits. The grants reach all eight queues, which drop the granted entries in the same cycle.
+     - Each bank arbiter picks a requester from the registered presence bits. The grants reach all eight queues, which drop the granted entries and register which entry each bank reads, in the same cycle.
    * - 2
-     - lane
-     - The lane multiplexer reads the granted entry and registers it beside its bank.
+     - lane and read
+     - The lane multiplexer selects the granted entry. Its set index goes straight to the bank's two tag and two data macros, which read at the end of the cycle, and the rest of the request is registered.
    * - 3
-     - read
-     - The set index and enables go to the bank's two tag and two data macros.
-   * - 4
      - compare
-     - Tag compare, way select, permission check and the logging decision. The result is registered.
-   * - 5
+     - Tag compare, way select, permission check and the logging decision, into the bank's result registers.
+   * - 4
      - respond
-     - Each port picks one of the four bank response buffers. ``rp_rsp_valid`` comes from the egress register.
+     - Each port picks one of the four banks' responses into its egress register.
+   * - 5
+     - out
+     - ``rp_rsp_valid`` is high, driven by the egress register.
 
 This gives the uncontended hit latency of *Interface*, section Root port requests, and leaves three cycles below the root ports' limit of 8 for a wire stage if the layout needs one. A port can receive up to four grants in one cycle, one from each bank, because each queue keeps a separate oldest entry per bank. A request for one bank therefore does not wait behind a request for another.
 
 There is no stall inside a bank pipeline. Flow control is done at the grant by credits. Each bank arbiter holds a credit counter for the bank's response buffer, its miss FIFO and its event FIFO, and gates each requester on the credits that this requester can use. A port request needs all three. A fill op needs response room if it answers and event room if it may raise an event, but never miss room, so a full miss table can't block the fills that free it. A sweep op needs no credit. The arbiter is a round robin over the eight ports, the fill requester and the sweep requester.
 
+The macros are single-port, so a write takes the place of a read. A write that a decision needs (a logged write-back, an install or a sweep step) lands two cycles after the decision, at the end of cycle g+4 for an op granted in cycle g. The bank's arbiter grants nothing in g+3, the cycle before the write, because a grant there would read in the cycle of the write. Writes therefore happen in grant order and reads never stall. Each such write costs its bank one grant.
+
 The grant cycle is the block's known timing risk, because the arbiters sit at the centre of the south band and each grant must reach all eight queues and change their state in the cycle it is made. Its budget is given under Timing budgets below.
 
-Each lane multiplexer is split in two halves. The four ports of the far half are selected on their own side, so only one 62-bit bus a bank crosses the middle of the south band.
+Each lane multiplexer is split in two halves. The four ports of each half are selected and registered on their own side, so for each bank only the far half's 7-bit set index (in cycle 2) and its 62-bit registered request (in cycle 3) cross the middle of the south band.
 
 Memories
 --------
@@ -70,7 +72,7 @@ Each bank has a tag macro and a data macro for each way, all ``fakeram7_128x64``
 
 The bit positions are in *Units and their connections*, section Memory words. The unused upper bits of the translation words (18 in a tag word, 20 in a data word) are written as zero from tie cells, so they need no hold buffers.
 
-The macros are single-port and have no write mask. Every change of a few bits is therefore a read-modify-write, and a write that follows a read carries its set and way. Any other write to the same set and way in between, such as a fill, cancels it. That keeps a late logged write-back from landing under a new tag. A cancelled write-back is lost, which is harmless because the event it belongs to has already been raised.
+The macros have no write mask, so every change of a few bits is a read-modify-write. Such a write (the logged write-back, and the harvest sweep's clear of the logged bit) is dropped when either write stage holds a write to the same set and way at its decision. For example, a fill of page C granted one cycle before a write hit on page A, in the way that C replaces, would otherwise leave A's data word under C's tag. A dropped write-back is harmless because its event has already been raised. A dropped clear is harmless too, because the write that displaced it never sets the logged bit of a slot being harvested. Installs and the valid clears of an invalidation are never dropped.
 
 Tag contents are unknown at power-up. After ``rst_n`` each bank writes all 128 tag words with valid clear, one set a cycle, and the ports stay not ready until every bank has finished.
 
@@ -83,7 +85,9 @@ A request that misses goes into its bank's miss FIFO and from there into the 16-
 
 A walk result comes back with its table index, domain and GPN. The table then sends one fill op per waiting request through the bank's arbiter, as the fill requester. The first op installs the translation, and every op answers its request from the result itself. A set that thrashes can therefore not make a request miss again and again. A result with fault or error status answers the waiting requests with that status and installs nothing. A result that matches no live entry is dropped and its credit returned, which can happen around a core reset.
 
-The bank installs into a way that already holds the page, else an invalid way, else the set's replacement victim. When the walk is for a write with write permission in a logged domain, the first op raises one event for the page and installs the translation with its logged bit set, unless the slot is being harvested. The answers to those writes carry logged clear. This is how a write that misses gets logged.
+The bank installs into a way that already holds the page, else an invalid way, else the set's replacement victim. Every op that answers a write with write permission in a logged domain raises its own event for the page, with the buffer that the bank reads in the cycle that decides the op, and its answer carries logged clear. This is how a write that misses gets logged. One event for the whole walk is not enough, because a harvest can fall between two ops of a walk and the later write must then reach the new buffer. The first op installs the translation with its logged bit set if it raised an event, unless the slot is being harvested.
+
+A bank holds one fill op at a time and takes the next no earlier than two cycles after its arbiter grants the one it holds. With the write slot, two fill ops that install are granted at least four cycles apart, so the second reads the tags that the first installed, and two walks of one page in a row do not install the page in both ways.
 
 Ordering of responses is given in *Interface*, section Ordering.
 
@@ -94,7 +98,7 @@ Sixteen slots each log one domain into a bitmap in memory. The slot table holds 
 
 A write hit with write permission, log enable set and logged bit clear raises an event (slot, buffer, GPN), and the bank writes the data word back with the logged bit set. Later writes through the translation raise nothing. Duplicate events are harmless, since setting a bit twice is the same as once.
 
-The events of the four banks wait in per-bank FIFOs and are merged into one stream for the bitmap unit. The bitmap cache holds 64 lines in 4 ways of 16 sets, with tags in flops. An event looks up its line. On a miss the unit allocates a way, flushes the victim if it is dirty, reads the new line from memory over AXI, and only then sets the bit. The read is needed because AXI strobes are per byte, and a byte of the line can hold bits that an earlier flush of the same line wrote.
+The events of the four banks wait in per-bank FIFOs and are merged into one stream for the bitmap unit. The bitmap cache holds 64 lines in 4 ways of 16 sets, with tags in flops. A line is named by slot, buffer and ``GPN[35:9]``, and an event looks up its line. On a miss the unit allocates a way, flushes the victim if it is dirty, reads the new line from memory over AXI, and only then sets the bit. The read is needed because AXI strobes are per byte, and a byte of the line can hold bits that an earlier flush of the same line wrote.
 
 Several rules keep bits from being lost when events meet:
 
@@ -103,7 +107,7 @@ Several rules keep bits from being lost when events meet:
 * An evicted line keeps its tag in its way, marked flushing, until the write response returns. An event for it waits, and a read of the same line waits too, because AXI4 does not order a read after a write.
 * A line whose read fails is dropped without a flush.
 
-A flush writes both halves as one 2-beat burst, with strobes on the bytes that hold set bits and the slot number as its AXI ID. A read or write error on any of a slot's lines sets the slot's sticky error bit, and the next harvest of that slot completes with error status.
+A flush writes both halves as one 2-beat burst, with strobes on the bytes that hold set bits and the slot number as its AXI ID. A read or write error on any of a slot's lines sets the slot's sticky error bit, and the next harvest of that slot completes with error status. One bit per slot can lose a failure of the new buffer's write-back during a harvest, which is an open fault in *Design review* (M2).
 
 Every slot of every instance needs its own bitmap memory, because two instances that flush the same byte overwrite each other's bits. *Interface*, section Dirty bitmap, gives the layout of the bitmap in memory.
 
@@ -115,11 +119,13 @@ Each slot has two bitmap buffers in memory and an active-buffer bit. A harvest o
 The control unit runs the harvest in four steps:
 
 #. At P the slot's buffer toggles and ``harvest_active[S]`` rises. From then on no translation of slot S gets its logged bit set, so every write through one raises an event.
-#. It waits 8 cycles, so that every event that a bank decided before P has reached its event FIFO, then marks the four FIFOs and waits until the bitmap unit has accepted everything that was in them.
+#. It waits 8 cycles, which covers the path from a bank's decision to its event FIFO, so that every event that a bank decided before P is in a FIFO. It then marks the four FIFOs and waits until the bitmap unit has accepted everything that was in them. The pipeline model passes with a wait of one cycle, so the 8 cycles leave margin.
 #. It sweeps the four banks' data macros to clear the logged bit of every slot S translation, and in parallel flushes the old buffer. The flush writes back every dirty line of slot S and the old buffer, drops them from the cache, and ends after their last write response, including write-backs already in flight.
 #. When both have ended, ``harvest_active[S]`` falls, and the command completes with the slot's error bit as its status.
 
-After completion software reads the released buffer, clears it, and only then starts the next harvest, which releases the other buffer. Writes that land while software clears the released buffer set bits in the active one, so clearing can lose no page. A write translated around P may have its bit in both buffers, which is allowed.
+After completion software reads the released buffer, clears it, and only then starts the next harvest, which releases the other buffer. Writes that land while software clears the released buffer set bits in the active one, so clearing can lose no page.
+
+The promise is made at the cycle in which a bank decides a write. A write decided before P has its bit in the released buffer, and one decided from P on has it in the new buffer. A request can wait in its ingress queue or on its walk across P, so the ports see a weaker rule, which *Interface*, section Outcomes where requests meet, states. A write may have its bit in both buffers, which is allowed.
 
 Invalidation
 ------------
@@ -128,7 +134,11 @@ Software invalidates every translation, those of one domain, or the translation 
 
 A page invalidation compares under the size stored in each entry. A 4 KB entry matches on its tag and on the bank and set index, a 2 MB entry on its tag alone, and a 1 GB entry on the top 18 bits of its tag. A huge mapping can have 4 KB entries in every bank and set, one for each page that was used, so a single probe of the named page's set would leave the others valid. The sweep finds all of them.
 
-Walks in flight need care, because a result that comes back after the sweep could install the old translation again. When an invalidation is accepted, the miss table closes every live entry that it matches. A closed entry still answers the requests that waited on it, but takes no new requests and installs nothing. A request that misses after acceptance starts a new walk. The invalidation completes when the sweep has ended and every closed entry has sent its last op.
+Walks in flight need care, because a result that comes back after the sweep could install the old translation again. When an invalidation is accepted, the miss table closes every live entry that it may cover. A page invalidation closes every walk of its domain in the page's 1 GB region, not only a walk of the same page, because a walk's mapping size is not known until its result arrives. A closed entry still answers the requests that waited on it, but takes no new requests and installs nothing. A request that misses after acceptance starts a new walk.
+
+A fill op can also wait in its bank for its grant while the sweep passes its set. The start of the sweep therefore takes back the install of every fill op that a bank holds and has not yet decided. An op decided before the start lands before the sweep's first read, because of the write slot. Each bank's sweep counts as busy until the write of its last step has landed, four cycles after that step's grant. The invalidation completes when every bank's sweep has ended and every closed entry has sent its last op.
+
+Completion promises that no lookup that reads the memories after it finds a translation that the invalidation covers and that was installed before it. A response decided before completion can still wait in a response buffer and leave after it.
 
 Slot enable and disable
 -----------------------
@@ -151,7 +161,9 @@ The word format, register map and command rules are in *Interface*, sections Reg
 Protocol models
 ---------------
 
-The harvest and fill rules are model-checked in Murphi before their RTL is written. ``model/iotlb_messages.m`` models the messages between banks, event FIFOs, bitmap cache, AXI and the sequencer, and treats a message that a state doesn't expect as an error. ``model/iotlb_pipeline.m`` models the bank pipeline cycle by cycle with lookup, logged write-back, fill, sweep and init, including every table it reads and writes and only the stalls and bypasses stated here. Both check ownership, data, order and deadlock at the smallest size at which requests collide. ``make model`` runs them with Rumur outside CI. The models have not been run yet, so their sizes, what they leave out and what they find are not recorded here.
+The harvest and fill rules were model-checked in Murphi before their RTL was relied on. One model follows the messages between the banks, the event FIFOs, the bitmap cache, AXI and the harvest sequencer. The other follows one bank cycle by cycle, with its memories, write stages, arbiter, credits and the miss table behind it. ``make model`` runs both with Rumur outside CI, and both pass. Their sizes, state counts, run times, what they leave out and what they found are in *Protocol models*.
+
+The message model found three faults, listed in *Design review* as M1 to M3. The fix of M1, an event for every write that a fill op answers, changed the RTL. The pipeline model found no fault in the bank, but made the specification state ten rules, each in its section above: the write slot and fills that need no miss credit (Lookup path), the cancel rule (Memories), the fill op spacing (Misses and fills), the harvest wait and what a harvest promises (Harvest), and closing walks in a huge mapping, taking back installs, the sweep end and what an invalidation promises (Invalidation).
 
 Clocks
 ------
@@ -204,16 +216,16 @@ That is 5 ring cycles, 25 ns, and 5 ns in ``clk``. The minimum in *Interface*, s
 Scan and clock gating
 ---------------------
 
-Flops use a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. Only the two ``iotlb_reset_sync`` instances use asynchronous flops. They stay out of the chains and are bypassed while ``test_mode`` is high.
+Flops use a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. Only the four ``iotlb_reset_sync`` instances use asynchronous flops. They stay out of the chains and are bypassed while ``test_mode`` is high.
 
-Scan insertion replaces every flop outside the reset synchronizers with ``SDFHx1``, which has only an inverted output, so the chains invert. There are 16 chains. Chains 0 to 14 hold the ``clk`` flops, about 750 each, and chain 15 holds the ``ring_clk`` flops, so no chain mixes clocks and none needs a lockup latch. The chains are stitched by placement, and no chain ends on the first flop of a synchronizer. At 100 MHz a full load takes about 7.5 us.
+Scan insertion replaces every flop outside the reset synchronizers with ``SDFHx1``, which has only an inverted output, so the chains invert. There are 16 chains. Chains 0 to 14 hold the ``clk`` flops, up to 1,064 each, and chain 15 holds the 177 ``ring_clk`` flops, so no chain mixes clocks and none needs a lockup latch. The chains are stitched by placement, and no chain ends on the first flop of a synchronizer. At 100 MHz a full load takes about 10.6 us.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``iotlb_clock_gate``, with the test enable on ``scan_en``. They gate the queue entries, response buffers, miss table, bitmap tags and slot table. The gate's enable includes its domain's synchronous reset. Without that term, reset would hold every functional enable low and the gated flops would keep their power-up values, such as a valid, dirty bitmap tag that flushes garbage.
 
 Floorplan
 ---------
 
-The core is a 1.5:1 rectangle sized for 46% utilization of the synthesized cells and macros. The standard-cell area below is an estimate from the plan's cell counts and will be recomputed at the first synthesis.
+The core is a 1.5:1 rectangle sized for 46% utilization by the synthesized cells and the macros. The floorplan script computes it from the netlist. The figures below are the first synthesis's, at ``INGRESS_DEPTH`` 2.
 
 .. list-table::
    :header-rows: 1
@@ -230,20 +242,16 @@ The core is a 1.5:1 rectangle sized for 46% utilization of the synthesized cells
      - 2
      - 1,556.1
      - 3,112
-   * - flops after scan insertion (``SDFHx1``)
-     - 11,000
-     - 0.365
-     - 4,010
-   * - other cells, at an average between a two-input gate (0.058) and an ``AO22x1`` (0.131)
-     - 30,000
-     - 0.085
-     - 2,550
+   * - standard cells, 16,134 of them flops
+     - 58,064
+     -
+     - 8,925
    * - total
      -
      -
-     - 15,450
+     - 17,816
 
-At 46% this needs 33,590 um2. A 1.5:1 rectangle of that area is 224.5 x 149.6 um, so the core is 225 x 150 um (45.8%). The die adds 3 um at the west and east edges and 2 um at the south and north edges for the pin stubs, which gives 231 x 154 um and keeps the 1.5:1 outline. The floorplan script snaps both to the site grid (0.054 x 0.27 um).
+At 46% this needs 38,730 um2, and a 1.5:1 rectangle of that area is 241.0 x 160.7 um. The script rounds the width to 0.432 um, a whole number of sites (0.054 um) and M5 tracks (0.048 um), and the height, two thirds of the width, to 2.16 um, whole rows (0.27 um) and M4 tracks. That gives a core of 241.056 x 159.840 um at 46.2%. The die adds 2.16 um on every side for the pins, which gives 245.376 x 164.160 um. The plan had estimated 6,560 um2 of cells and a core of 225 x 150 um. Scan insertion then replaces the flops with ``SDFHx1``, which adds about 1,180 um2 and raises the utilization to about 49% before placement.
 
 The core is divided into three bands, from south to north. Coordinates below are in um from the core's south-west corner.
 
@@ -254,21 +262,21 @@ The core is divided into three bands, from south to north. Coordinates below are
      - Height
      - Contents
    * - south band
-     - 0 to 40
+     - 0 to 41.2
      - Ingress queues and egress registers of ports 0 to 7 from west to east above their pins, the four arbiters at the centre, request lane multiplexers and response buffers under their banks.
    * - bank row
-     - 40 to 88
+     - 41.2 to 88.4
      - Four banks from west to east, each two columns of two ``fakeram7_128x64``.
    * - north band
-     - 88 to 150
-     - Bitmap macros at the centre below the AXI pins, miss table in the north-west beside the walker pins, slot table, control and ring node in the north-east beside the ring and clock pins.
+     - 88.4 to 159.84
+     - Bitmap macros at the centre below the AXI pins, miss table in the north-west beside the walker pins, slot table, control and ring node in the north-east beside the ring pins.
 
-About 40% of the cells go to the south band, 15% to the bank channels and 45% to the north band, by the plan's per-unit estimates.
+The bank row's macros start at 27% of the core height, rounded to 2.16 um, which is 43.2 um. About 40% of the cells go to the south band, 15% to the bank channels and 45% to the north band, by the plan's per-unit estimates. The first synthesis has 36% more cell area than the plan, so each band's fill rises by about that much.
 
 South band
 ~~~~~~~~~~
 
-Both crossbars live in the south band, so no crossbar wire crosses the macro field, and a grant travels at most about 100 um each way between an arbiter and the farthest queue. The band's height is set by horizontal tracks rather than area. Its 40 um hold 833 tracks on M4 and 625 on M6, of which about 1,100 are usable after power straps and pin access. With split lane multiplexers, about 470 wires cross the middle (four request buses of 62 bits and about 220 response wires). The band's estimated cell area is about 2,600 um2, a third of its 9,000 um2, which leaves room for the port buffers.
+Both crossbars live in the south band, so no crossbar wire crosses the macro field, and a grant travels at most about 105 um each way between an arbiter and the farthest queue. The band's height is set by horizontal tracks rather than area. Its 41.2 um hold 858 tracks on M4 and 643 on M6, of which about 1,100 are usable after power straps and pin access. With split lane multiplexers, about 500 wires cross the middle (four request buses of 62 bits with their 7-bit set indexes, and about 220 response wires). The band's cell area is about 2,600 um2 by the plan's estimate, a quarter of its 9,900 um2, which leaves room for the port buffers.
 
 Bank row
 ~~~~~~~~
@@ -284,32 +292,32 @@ Each bank has way 0 in its west column and way 1 in its east column, with the ta
      - East column
    * - 0
      - 0 to 16.72
-     - 16.72 to 36.53
-     - 36.53 to 53.25
+     - 16.72 to 40.61
+     - 40.61 to 57.33
    * - 1
-     - 57.25 to 73.97
-     - 73.97 to 93.78
-     - 93.78 to 110.50
+     - 61.34 to 78.06
+     - 78.06 to 101.95
+     - 101.95 to 118.67
    * - 2
-     - 114.50 to 131.22
-     - 131.22 to 151.03
-     - 151.03 to 167.75
+     - 122.69 to 139.41
+     - 139.41 to 162.86
+     - 162.86 to 179.58
    * - 3
-     - 171.75 to 188.47
-     - 188.47 to 208.28
-     - 208.28 to 225.00
+     - 183.60 to 200.32
+     - 200.32 to 224.21
+     - 224.21 to 240.93
 
-The outer macros stand flush with the core's west and east edges. The backs of neighbouring banks stand 4 um apart, which is two macro halos of 2 um. A placement blockage covers each of these gaps, because rows there would be too short to hold a tap. Each channel is then 19.81 um wide, with 15.81 um of rows between the halos, and holds the bank's compare, write-back and install logic. The bank logic's estimated 960 um2 fills the four channels' 2,730 um2 of rows to 35%. In height, the columns take 43.2 um from 42.4 to 85.6, with 2.4 um above and below of which 2 um is halo.
+The outer macros stand at the core's west and east edges. The backs of neighbouring banks stand 4 um apart, which is two macro halos of 2 um. A placement blockage covers each of these gaps, because rows there would be too short to hold a tap. The width that is left goes to the four channels, 23.8 um each before the columns are rounded to the 0.432 um grid, with about 19.8 um of rows between the halos. The bank logic's estimated 960 um2 fills the four channels' 3,400 um2 of rows to 28%. In height, the columns take 43.2 um from 43.2 to 86.4, with a 2 um halo above and below.
 
 North band
 ~~~~~~~~~~
 
-The two bitmap macros stand flush with the core's north edge (from 103.2 to 150), the west one at 54.25 to 87.5, mirrored, and the east one at 137.5 to 170.75, so their pins face each other across a 50 um channel for the bitmap, event queue and AXI logic. They keep the same 2 um halos as the bank macros. The west macro holds line bits 0 to 255 and the east one bits 256 to 511, which are also the first and second beats of a burst. Below the macros, a strip from 88 to 103.2 joins the four bank channels' north ends with the miss table, the bitmap channel and the control region. The 54 um to either side of the macros hold the miss table (west) and the slot table, control and ring node (east). After the macros and their halos, the band's free area of about 10,300 um2 is filled to about 30% by its estimated 3,000 um2.
+The two bitmap macros stand against the core's north edge (from 113.04 to 159.84), the west one at 67.39 to 100.64, mirrored, and the east one at 140.40 to 173.65, so their pins face each other across a 40 um channel for the bitmap, event queue and AXI logic. They keep the same 2 um halos as the bank macros. The west macro holds line bits 0 to 255 and the east one bits 256 to 511, which are also the first and second beats of a burst. Below the macros, a strip from 88.4 to 111.0 joins the four bank channels' north ends with the miss table, the bitmap channel and the control region. The 65 um to either side of the macros hold the miss table (west) and the slot table, control and ring node (east). After the macros and their halos, the band's free area of about 13,600 um2 is filled to about 22% by its estimated 3,000 um2.
 
 Pins
 ~~~~
 
-Signal pins are on M5 along the south and north edges and on M4 along the west and east edges, placed at every fourth track (0.192 um). Signals route on M1 to M7.
+Signal pins are on M5 along the south and north edges and on M4 along the west and east edges. Each group is spread evenly over its span of the edge, on the track grid. Signals route on M1 to M7.
 
 .. list-table::
    :header-rows: 1
@@ -319,25 +327,25 @@ Signal pins are on M5 along the south and north edges and on M4 along the west a
      - Order
    * - south
      - ``rp_*``, 960 pins
-     - Port 0 at the west end. Each port takes one eighth of the width (28.1 um) and holds its request valid, ready and data, then its response valid, ready and data, in 23 um.
+     - Port 0 at the west end. Each port takes one eighth of the core width (30.1 um) and holds its request valid, ready and data, then its response valid, ready and data.
    * - west
      - ``ptw_*``, 158 pins
-     - In the north band beside the miss table, south to north: miss valid, data, credit, then fill valid, data, credit.
+     - Along the north band beside the miss table, south to north: the walk request signals, then the walk result signals.
    * - north
      - ``axi_*``, 698 pins
-     - Centred on the bitmap channel, west to east: write address, write response, then write and read data interleaved bit by bit with each strobe beside its byte, then read address and the read control signals.
+     - Centred, over 60% of the core width, west to east by channel: write address, write data, write response, read address, read data.
    * - east
      - ring, clocks, resets and test ports, 136 pins
-     - In the north band, north to south: ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``rst_n``, and ``clk`` at the south end, nearest the block's centre line.
+     - ``ring_in_*`` and ``ring_out_*`` along the north band beside the ring node. ``clk``, ``rst_n``, ``ring_clk`` and ``ring_rst_n`` along the bank row, nearest the block's centre line. ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` along the south band.
 
 Clock tree
 ----------
 
-The ``clk`` tree reaches about 11,000 flops and the 18 macro clock pins with at most 350 ps of insertion delay and 80 ps of skew at the slow corner. We plan for 300 ps of insertion, 40 ps of skew among the flops, and the macro clock pins about 30 ps ahead of the flops that launch into them, which keeps the whole spread within 70 ps.
+The ``clk`` tree reaches about 16,000 flops and the 18 macro clock pins with at most 350 ps of insertion delay and 80 ps of skew at the slow corner. We plan for 300 ps of insertion, 40 ps of skew among the flops, and the macro clock pins about 30 ps ahead of the flops that launch into them, which keeps the whole spread within 70 ps.
 
 The tree is built by the flow's clock tree synthesis with ``BUFx12`` at the root, from the ``clk`` pin along the strip under the bitmap macros to the centre of the block. Clock wires are estimated on M5, route on M4 to M7, and take double width and spacing on the trunk. The root-port registers, the arbiters and the crossbar registers hang from the same taps of the south band, so the ports and the fabric see one clock.
 
-The macro clock pins are taken off the clock net before the tree is built and joined to it afterwards, one level above the leaf buffers in their channel. This clocks each macro a little ahead of the lane registers that launch its address and data. The macro's 50 ps hold is then met with few or no hold buffers, and the read path gains the same time. Without it, about 1,400 macro inputs would each need two to five hold buffers. Clock gates stand beside the registers they gate, and their branches are included when the skew is measured.
+The macro clock pins are taken off the clock net before the tree is built and joined to it afterwards, one level above the leaf buffers in their channel. This clocks each macro a little ahead of the registers that launch its address and data (the queues' entry-select registers and the bank's second write stage). The macro's 50 ps hold is then met with few or no hold buffers, and the read path gains the same time. Without it, about 1,400 macro inputs would each need two to five hold buffers. Clock gates stand beside the registers they gate, and their branches are included when the skew is measured.
 
 The tool's skew and latency figures count only flops. A project script measures insertion and skew over every sink of ``clk``, macros included, at the slow corner, and fails ``make signoff`` above the limits.
 
@@ -425,10 +433,10 @@ The macros come with a typical view only, so their delays carry a 10% derate. Th
 
    * - Path
      - Budget (ps)
-   * - lane register to macro input: 90 clock-to-output of the flop, 50 setup, 30 uncertainty, and the macro's clock 30 earlier
-     - 800 for buffers and up to 45 um of wire
-   * - macro output to compare register: 240 derated, 30 uncertainty, 30 setup
-     - 700 for compare, way select, permission and logging decision, about 14 gate levels
+   * - queue's entry-select register to macro address in cycle 2: 90 clock-to-output of the flop, 50 setup, 30 uncertainty, and the macro's clock 30 earlier
+     - 800 for the entry select, the lane OR of both halves, the bank's set multiplexer (about 8 gate levels) and up to about 230 um of repeated wire from a queue at one end of the south band to a bank at the other
+   * - macro output to the bank's result registers: 240 derated, 30 uncertainty, 30 setup
+     - 700 for compare, way select, permission and logging decision, about 14 gate levels. The registered request reaches the compare from its lane register well before the macro output.
    * - bitmap macro output to line register: the same 240, 30 and 30
      - 700 for the bit set and the bypass multiplexer
 
@@ -446,32 +454,32 @@ The grant path starts at the registered presence bits of a queue at one end of t
      - Budget (ps)
    * - clock-to-output of the presence flop
      - 90
-   * - queue to arbiter, up to 100 um, repeated
-     - 90
+   * - queue to arbiter, up to about 105 um, repeated
+     - 95
    * - credit gating and round-robin pick over ten requesters
      - 200
-   * - arbiter to queue, up to 100 um, repeated
-     - 90
-   * - entry drop, next presence bits and oldest index
+   * - arbiter to queue, up to about 105 um, repeated
+     - 95
+   * - entry drop, next presence bits, oldest index and entry select
      - 250
    * - setup and uncertainty
      - 60
    * - margin for derates, skew between the arbiter's and the queues' taps, and repair
-     - 220
+     - 210
 
-Per-bank presence and oldest index are registered so that the arbiter starts from flops. The first placement's record checks this budget against the placed wire lengths.
+Per-bank presence and oldest index are registered so that the arbiter starts from flops. The bank's hold for the write slot is a second start point. It comes from a flop in the bank's channel, at most about 120 um from the arbiter, so its first two rows take about 200 ps instead of 185, which the margin covers. The first placement's record checks this budget against the placed wire lengths.
 
 Ingress queue depth
 -------------------
 
-``INGRESS_DEPTH`` moves the size more than any other parameter. It is 4 as planned, and may be set from 2 to 6 at the first synthesis by this rule:
+``INGRESS_DEPTH`` moves the size more than any other parameter. The plan set it to 4, to be moved within 2 to 6 at the first synthesis by this rule:
 
 #. Synthesize at depth 4 and at one neighbouring depth, and take the cell count of each depth step from the difference.
 #. Project the placed count of each depth as its synthesized count plus the placement additions: about 1,900 port buffers, 600 tree buffers, the scan hold buffers, and the hold buffers on the 1,392 driven macro inputs (1,696 inputs less the 304 tied upper bits). The plan expects these to add 8,300 to 12,500 cells.
 #. Keep the depths whose workload run sustains at least 2.8 lookups per cycle with at most 8 cycles of hit latency.
 #. Of those, take the depth whose projection lands nearest 50,000 placed cells.
 
-The choice is checked once against the cell count after the first clock tree, before the RTL is frozen. If another allowed depth then lands nearer 50,000, the depth changes once.
+The first synthesis at depth 4 gave 64,322 cells and 17,654 flops, and at depth 2, 58,064 cells and 16,134 flops. One entry on each of the eight ports therefore costs about 3,130 cells, 760 of them flops. Depth 2 projects to 66,000 to 71,000 placed cells and every larger depth lands further above 50,000, because the plan's estimate of 41,000 synthesized cells was low. ``INGRESS_DEPTH`` is therefore 2, the smallest allowed depth, and the workload run still sustains 3.27 lookups a cycle with 5 cycles of hit latency. The count after the first clock tree is still recorded, but no allowed depth is smaller, so it can't move the choice.
 
 Provision for the two ECOs
 --------------------------

@@ -61,7 +61,7 @@ The block is one level, ``iotlb``, built from the units below. Every signal betw
      - many
      - Two-flop synchronizer.
    * - ``iotlb_reset_sync``
-     - 2
+     - 4
      - Reset synchronizer, asynchronous assert, synchronous release, bypassed by ``test_mode``.
 
 Reset inside the core
@@ -144,7 +144,7 @@ Miss push (bank to ``iotlb_miss``)
 Fill ops (``iotlb_miss`` to the bank arbiter and bank)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``fill_valid[3:0]``, ``fill_data[4*117-1:0]`` from flops of ``iotlb_miss``, and ``fill_grant[3:0]`` from the arbiters. An op is taken in the cycle in which its grant is high, and the next op (or nothing) is offered in the following cycle. The arbiter reads the op's ``answer`` and ``event`` bits to gate it on credits.
+``fill_valid[3:0]``, ``fill_data[4*117-1:0]`` from flops of ``iotlb_miss``, and ``fill_grant[3:0]`` from the arbiters. An op is taken into the bank's op register in the cycle in which its ``fill_grant`` is high, and the next op (or nothing) is offered in the following cycle. The arbiter reads the op's ``answer`` and ``event`` bits to gate it on credits, and grants the held op as its fill requester.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +160,7 @@ Fill ops (``iotlb_miss`` to the bank arbiter and bank)
      - Send a response to ``port`` with ``tag``.
    * - 114
      - event
-     - Raise one event if ``write`` permission and ``log enable`` are set and status is ok.
+     - Set on every op whose answered request is a write. The op raises one event if ``write`` permission and ``log enable`` are set and status is ok.
    * - 113:111
      - port
      -
@@ -195,7 +195,9 @@ Fill ops (``iotlb_miss`` to the bank arbiter and bank)
      - log slot
      -
 
-For each walk result the miss table sends one op per waiting request. The first op has ``event`` set if any waiting request is a write, and ``install`` set unless the status is a fault or an invalidation closed the entry. The bank installs into a way that already holds the page, else an invalid way, else the set's replacement victim. Installing writes the logged bit set if the op raises an event and slot ``log slot`` is not being harvested. An answer's status is the walk's status, or permission fault where the permission check fails. Its logged bit is clear if the answered request is a write, the status is ok and log enable is set, because the walk's first op raised the event for every write that waited on it.
+For each walk result the miss table sends one op per waiting request. The first op has ``install`` set unless the status is a fault or an error, or an invalidation closed the entry. Every op that answers a write raises its own event, with the buffer that its bank reads in the cycle that decides the op. One event for the whole walk is not enough, because a harvest accepted between two ops of the walk must find the later write in its new buffer. The bank installs into a way that already holds the page, else an invalid way, else the set's replacement victim. Installing writes the logged bit set if that op raises an event and slot ``log slot`` is not being harvested. An answer's status is the walk's status, or permission fault where the permission check fails. Its logged bit is clear exactly when the op raised an event.
+
+The bank takes the next fill op no earlier than two cycles after the arbiter grants the op that the bank holds. With the write slot below, two fill ops that install are therefore granted at least four cycles apart, and the second reads the tags that the first installed. Without this spacing two walks of one page in a row would install the page in both ways.
 
 Events (bank to ``iotlb_event_queue``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -203,6 +205,13 @@ Events (bank to ``iotlb_event_queue``)
 ``event_valid[3:0]``, ``event_data[4*41-1:0]`` with ``slot`` in bits 40:37, ``buffer`` in bit 36 and ``gpn`` in bits 35:0, and ``event_credit[3:0]`` back to the arbiters. ``buffer`` is the slot's active buffer as the bank reads it in the cycle that decides the event.
 
 A hit raises an event when the request is a write, the entry has write and log enable set, and either its logged bit is clear or its slot is being harvested. The write-back then sets the logged bit unless the slot is being harvested.
+
+Write slot (bank to its arbiter)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros are single-port, so a write takes the place of a read. An op granted in cycle g reads the memories at the end of g+1 and is decided in g+2. A write that the decision needs (logged write-back, install, sweep step) goes through two write stages and lands at the end of g+4. The bank raises ``hold`` in g+3, the cycle after a decision to write, and during the init sweep, and the arbiter grants nothing while ``hold`` is high. Writes therefore land in grant order and reads never stall. Each write costs one grant.
+
+A data write that follows its own read (the logged write-back, and the clear of sweep kind 3) is dropped when either write stage holds a write to the same set and way at its decision. Installs and the valid clears of sweep kinds 0 to 2 are never dropped.
 
 Harvest state (``iotlb_slot_table`` and ``iotlb_control`` to the banks)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -226,14 +235,16 @@ Sweeps (``iotlb_control`` to the banks)
    * - 2
      - Clear valid where the domain matches and the entry's mapping covers ``sweep_gpn`` under its size: size 0 compares the tag and the bank and set index with ``GPN[35:0]``, size 1 the tag with ``GPN[35:9]``, size 2 the tag's top 18 bits with ``GPN[35:18]``.
    * - 3
-     - Clear the logged bit where log enable is set and the log slot is ``sweep_slot``. This is a read-modify-write, cancelled by any other write to the same set and way in between.
+     - Clear the logged bit where log enable is set and the log slot is ``sweep_slot``. This is a read-modify-write under the cancel rule of the write slot.
 
-``sweep_busy`` is also high during the init sweep after reset, and ``iotlb_control`` starts no sweep until it has fallen.
+``sweep_busy`` stays high until the write of the last step has landed, four cycles after that step's grant, so an invalidation can't complete while its last clear is still in a write stage. It is also high during the init sweep after reset, and ``iotlb_control`` starts no sweep until it has fallen.
+
+A sweep of kinds 0 to 2 takes back the install of a fill op that its bank holds and has not yet decided, because the op can wait for its grant until the sweep has passed its set. An op already decided at the start keeps its install, which lands before the sweep's first read because of the write slot.
 
 Invalidation and the miss table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``inval_start`` (pulse), ``inval_kind[1:0]`` (as sweep kinds 0 to 2), ``inval_domain``, ``inval_gpn`` from ``iotlb_control`` to ``iotlb_miss``, and ``inval_pending`` back. At the pulse, every live entry that the invalidation matches is closed: it takes no new waiting requests and installs nothing. ``inval_pending`` stays high until the closed entries have sent their last op.
+``inval_start`` (pulse), ``inval_kind[1:0]`` (as sweep kinds 0 to 2), ``inval_domain``, ``inval_gpn`` from ``iotlb_control`` to ``iotlb_miss``, and ``inval_pending`` back. At the pulse, every live entry that the invalidation matches is closed. It takes no new waiting requests and installs nothing, and an op of it that waits in the miss table loses its install. Kind 0 closes every entry and kind 1 every entry of the domain. Kind 2 closes every entry of the domain in the page's 1 GB region (``GPN[35:18]``), because a walk's mapping size is not known until its result arrives. ``inval_pending`` stays high until the closed entries have sent their last op.
 
 Slot lookup (``iotlb_miss`` to ``iotlb_slot_table``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -284,11 +295,9 @@ Details settled in the RTL
 
 * ``iotlb`` has four reset synchronizers: ``rst_n`` into ``clk`` and into ``ring_clk``, and ``ring_rst_n`` into both. Every unit with clock gates also takes ``scan_en`` for their test enable.
 * ``init_done`` comes from ``iotlb_rsp_xbar``, which collects the banks' init sweeps.
-* A bank takes a granted fill op into its own register, so it accepts at most one fill op every third cycle. An invalidation sweep of kinds 0 to 2 cancels the install of an op held there.
 * Besides the owners' credit pulses, a bank returns the response, miss and event credits that a granted request turned out not to need (a hit needs no miss room, a read no event room).
 * The ring crossing is ``access_request`` (a toggle), ``access_write``, ``access_address[7:0]`` and ``access_wdata[31:0]`` from ``iotlb_ring_node``, and ``access_acknowledge`` (a toggle), ``access_error`` and ``access_rdata[31:0]`` back from ``iotlb_control``. The ring node's clock port is ``ring_clk``.
 * ``iotlb_bitmap`` talks to ``iotlb_axi`` over three channels: ``read_*`` (a line read with its cache entry, slot and first bit), ``fill_*`` (each returned beat with its entry, slot and error) and ``write_*`` (a whole line with its entry and slot), with ``write_done`` and ``write_done_entry`` for each write response. ``write_error`` and ``write_error_slot`` report a failed write response.
 * ``sweep_busy``, ``flush_busy`` and ``inval_pending`` are high from the cycle after their start pulse, and ``drain_done`` is low in the cycle of ``drain_mark``. ``iotlb_control`` reads none of them before the second cycle after its pulse.
 * ``error_set`` carries one slot a cycle, and ``flush_busy`` stays high until a flush's errors have been delivered.
 * ``iotlb_miss`` registers ``inval_start`` before comparing, so a miss may still join a closing entry in the cycle after the pulse. That miss entered the block before the invalidation, and a fill op granted in that cycle comes before every sweep step of its bank.
-* A page invalidation closes every walk in the page's 1 GB region, because a walk's mapping size is not known until its result arrives.

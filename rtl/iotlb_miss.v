@@ -3,7 +3,7 @@
 // request, or opens a new entry, and entries are walked once each in the order
 // they were opened while a walk credit is held. A walk result that matches its
 // entry is answered with one fill op per waiting request, the first op
-// carrying the install and the event.
+// carrying the install and every op that answers a write raising an event.
 
 module iotlb_miss (
     input  wire             clk,

@@ -1,0 +1,60 @@
+Runs
+====
+
+One row for each run that decided something. Timing is setup in ``func`` at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, from placement-based parasitics and ideal clocks until the clock tree is built. Hold, routing overflow and DRC count need a clock tree and routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - :doc:`r01_synthesis` at depth 4
+     - 348f6b1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 9,564
+     - 64,322
+   * - :doc:`r01_synthesis` at depth 2
+     - 0332cf8
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 8,573
+     - 58,064
+   * - :doc:`r02_placement`, before the walk queue fix
+     - 0332cf8 with the slot table change
+     - detailed placement
+     - -28.6
+     - -241.5
+     - not run
+     - not routed
+     - not routed
+     - 19,720 (51%)
+     - 68,693
+   * - :doc:`r02_placement`
+     - dde45e4
+     - detailed placement
+     - +0.3
+     - 0.0
+     - not run
+     - not routed
+     - not routed
+     - 19,722 (51%)
+     - 68,611
+
+Cell area at placement counts macros, cells, taps and end caps over the core, as the placer's ``report_design_area`` does; at synthesis it counts standard cells only.

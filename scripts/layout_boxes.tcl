@@ -1,0 +1,25 @@
+# Instance boxes by unit for the layout picture: one line per instance, "unit x0 y0 x1 y1" in um
+read_db $::env(ODB)
+set out [open $::env(BOXES) w]
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" && ![$master isBlock]} {
+        continue
+    }
+    set name [string map {\\ ""} [$inst getName]]
+    if {[$master isBlock]} {
+        set unit macro
+    } elseif {[regexp {^(u_[a-z_]+|bank_slice\[[0-9]\]|port_slice\[[0-9]\])} $name match]} {
+        set unit [regsub {\[[0-9]\]} $match ""]
+    } else {
+        set unit other
+    }
+    set box [$inst getBBox]
+    puts $out [format "%s %.3f %.3f %.3f %.3f" $unit \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+set die [$block getDieArea]
+puts $out [format "die %.3f %.3f %.3f %.3f" 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+close $out
