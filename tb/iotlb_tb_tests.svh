@@ -290,7 +290,8 @@ task automatic test_logging();
   wait_quiet(5000, "writes after a harvest");
   harvest(2);
 
-  // An event outside the buffer sets the slot's error bit
+  // An event outside the buffer sets the slot's error bit, which is clear before it
+  slot_error_clear(2);
   gpn = {27'(40), 7'(3), 2'(1)};
   while (bench::page_kind(DOMAIN_LOG_A, gpn) != KIND_READ_WRITE) begin
     gpn = gpn + 36'h200;
@@ -299,6 +300,19 @@ task automatic test_logging();
   wait_quiet(2000, "write outside the buffer");
   step(100);
   reg_expect(slot_register(2, 3), 32'h2, 32'h2, "error bit after an event outside the buffer");
+  harvest(2);
+  slot_error_clear(2);
+  harvest(2);
+
+  // The same outside event queued behind an event whose line is still being read from memory
+  first = 36'(2048 + 4096 + 64);
+  send(1, DOMAIN_LOG_A, first, 1);
+  send(2, DOMAIN_LOG_A, first + 36'd1, 1);
+  step(4);
+  send(0, DOMAIN_LOG_A, gpn, 1);
+  wait_quiet(2000, "write outside the buffer behind a line read");
+  step(100);
+  reg_expect(slot_register(2, 3), 32'h2, 32'h2, "error bit after an event outside the buffer behind a line read");
   harvest(2);
   slot_error_clear(2);
   harvest(2);
