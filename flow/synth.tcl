@@ -52,8 +52,10 @@ dfflibmap -liberty $sequential_lib {*}$dont_use_args
 opt
 setundef -zero
 
-# Logic mapping without the platform's adder cells: ABC's delay-oriented
-# structural script gave faster logic than FAx1/HAxp5 chains at this size.
+# logic
+# The platform's FAx1 and HAxp5 adder cells are not mapped, since their chains
+# are slower at this size than what ABC's structural script builds. ABC aims
+# at the 1000 ps period, with each gate loaded by about four buffer inputs.
 set abc_steps {&get -n; &st; &dch; &nf}
 for {set pass 0} {$pass < 5} {incr pass} {
     append abc_steps {; &st; &syn2; &if -g -K 6; &synch2; &nf}
@@ -97,6 +99,10 @@ foreach line [split [read $handle] "\n"] {
     set area($kind) [expr {$area($kind) + $cell_area}]
 }
 close $handle
+set handle [open $reports/synth_kinds.txt w]
 foreach kind {flops gates logic macros} {
-    puts [format "synth %-7s %7d cells %10.1f um2" $kind $count($kind) $area($kind)]
+    set line [format "synth %-7s %7d cells %10.1f um2" $kind $count($kind) $area($kind)]
+    puts $line
+    puts $handle $line
 }
+close $handle
