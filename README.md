@@ -6,7 +6,7 @@ Adamello-IOTLB is the dirty-logging stage-2 translation cache of the server I/O 
 
 ## Status
 
-The RTL, testbench, constraints and flow through detailed placement are in. The design is not signed off: clock tree, routing, GDS and the whole sign-off run come next, and the RTL is not frozen. Layout figures come from commit dde45e4 (runs/r02); bench figures from commit aa0575d.
+The RTL, testbench, constraints and flow through detailed placement are in. The design is not signed off: clock tree, routing, GDS and the whole sign-off run come next, and the RTL is not frozen. Layout figures come from commit dde45e4 (runs/r02); bench figures from commit 4765498.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -19,7 +19,21 @@ The RTL, testbench, constraints and flow through detailed placement are in. The 
 | SLVT share | at most 32% of cells | 0.1% | runs/r02 |
 | Hold, insertion delay, skew, IR drop, DRC, LVS | see the specification | not measured yet: no clock tree or routing | |
 
-Open items stand in `signoff/pending` with their figures. The bench passes all twelve runs; the mutant check catches 24 of 30 mutants over all modules (26 needed) and 17 of 20 in control logic.
+The bench passes all twelve runs, and the mutant check catches 30 of 30 mutants over all modules and 19 of 20 in control logic (commit 4765498). Nothing stands in `signoff/pending` yet, because only the lock, design, bench, mutant and early checks have run.
+
+### Closed
+- Specification, interface, unit connections, integration notes and the design review table (doc/).
+- Murphi models of the harvest and fill protocol, which found that a write answered by a later fill op of its walk was never logged (fixed: every answered write raises its own event).
+- Full RTL, testbench and reference model; `INGRESS_DEPTH` set to 2 at the first synthesis (runs/r01).
+- Constraints for `func` and `shift`, and the flow through detailed placement with scan flops stitched into 16 chains (runs/r02).
+
+### Open
+- Clock tree, routing, GDS and the whole sign-off run; the project's own sign-off scripts (scan shift simulation, four-state run, insertion and skew, IR drop feed points); hand-off views; RTL freeze; both ECOs.
+- The placed cell count is about 37% over the 50,000 target (runs/r01 gives the cause).
+- The worst placed paths start at `rp_rsp_ready` and end in the response buffers' pop logic, with no margin (runs/r02).
+- One sticky error bit per slot can lose a failed write-back of the new buffer during a harvest (review item M2); the fix is an error bit per buffer.
+- Review rows still open: O6 and O7 (ECO revision), L1 (four-state and gate-level runs), S6 (a directed ring collision test), B1 to B5 (clock tree and routing runs) and M2.
+- Mutant 100 (the bitmap unit's outside-buffer flag held in its next register) survives the bench.
 
 ## Layout of the repository
 
