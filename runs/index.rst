@@ -56,5 +56,15 @@ One row for each run that decided something. Timing is setup in ``func`` at the 
      - not routed
      - 19,722 (51%)
      - 68,611
+   * - :doc:`r02_placement`, final flow of this round
+     - 598adac
+     - detailed placement
+     - -0.5
+     - -0.5
+     - not run
+     - not routed
+     - not routed
+     - 19,718 (51%)
+     - 68,743
 
 Cell area at placement counts macros, cells, taps and end caps over the core, as the placer's ``report_design_area`` does; at synthesis it counts standard cells only.

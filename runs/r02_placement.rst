@@ -51,3 +51,6 @@ An earlier run of the same flow (RTL of commit 0332cf8, before the walk queue fi
      - 0.1%
 
 Early sign-off (``signoff run --early``) on this database passed placement, sdc, constrained and exceptions, and the floorplan check passed. Not checked yet: hold (no clock tree), routing overflow and DRC (no routing), IR drop and every layout check of the whole sign-off run.
+
+The last run of this round (commit 598adac, the same flow with the scan enable buffered as a two-level tree before placement and timing-driven placement re-weighted once) ended at -0.5 ps WNS and -0.5 ps TNS with 68,743 cells. Its worst path runs from the synchronized core reset through its buffer tree and one gate to ``rp_rsp_valid[3]``, which masks the output while ``rst_n`` is asserted and so has only 420 ps after the 550 ps output budget. A registered mask, or a copy of the reset flop near the egress registers, takes it off that path. ``make ci`` took 17 minutes 38 seconds from a clean clone at that commit.
+

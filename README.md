@@ -6,15 +6,15 @@ Adamello-IOTLB is the dirty-logging stage-2 translation cache of the server I/O 
 
 ## Status
 
-The RTL, testbench, constraints and flow through detailed placement are in. The design is not signed off: clock tree, routing, GDS and the whole sign-off run come next, and the RTL is not frozen. Layout figures come from commit dde45e4 (runs/r02); bench figures from commit 4765498.
+The RTL, testbench, constraints and flow through detailed placement are in. The design is not signed off: clock tree, routing, GDS and the whole sign-off run come next, and the RTL is not frozen. Layout figures come from commit 598adac and the picture from dde45e4 (runs/r02); bench figures from commit 4765498.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained lookups per cycle, uniform hits on all ports | at least 2.8 | 3.273 | bench `test=workload` |
 | Uncontended hit latency | at most 8 cycles | 5 | bench `test=latency` |
-| Setup at the slow corner, `func`, after placement | WNS no worse than -50 ps at this stage | +0.3 ps (TNS 0) | runs/r02 |
-| Placed cells | about 50,000 | 68,611 (37% over, see runs/r01) | runs/r02 |
-| Synthesized cells | at most 82,000 | 57,976 | runs/r02 |
+| Setup at the slow corner, `func`, after placement | WNS no worse than -50 ps at this stage | -0.5 ps (TNS -0.5 ps) at 598adac, +0.3 ps at dde45e4 | runs/r02 |
+| Placed cells | about 50,000 | 68,743 (37% over, see runs/r01) | runs/r02 |
+| Synthesized cells | at most 82,000 | 57,992 | runs/r02 |
 | Outline | 1.5:1, 46% starting utilization | core 241.056 x 159.840 um, 46.2% | runs/r02 |
 | SLVT share | at most 32% of cells | 0.1% | runs/r02 |
 | Hold, insertion delay, skew, IR drop, DRC, LVS | see the specification | not measured yet: no clock tree or routing | |
@@ -30,7 +30,7 @@ The bench passes all twelve runs, and the mutant check catches 30 of 30 mutants 
 ### Open
 - Clock tree, routing, GDS and the whole sign-off run; the project's own sign-off scripts (scan shift simulation, four-state run, insertion and skew, IR drop feed points); hand-off views; RTL freeze; both ECOs.
 - The placed cell count is about 37% over the 50,000 target (runs/r01 gives the cause).
-- The worst placed paths start at `rp_rsp_ready` and end in the response buffers' pop logic, with no margin (runs/r02).
+- The worst placed paths run from the synchronized reset to `rp_rsp_valid` and from `rp_rsp_ready` into the response buffers' pop logic, with no margin (runs/r02).
 - One sticky error bit per slot can lose a failed write-back of the new buffer during a harvest (review item M2); the fix is an error bit per buffer.
 - Review rows still open: O6 and O7 (ECO revision), L1 (four-state and gate-level runs), S6 (a directed ring collision test), B1 to B5 (clock tree and routing runs) and M2.
 - Mutant 100 (the bitmap unit's outside-buffer flag held in its next register) survives the bench.
