@@ -35,8 +35,9 @@ module iotlb_ingress #(
     wire [1:0]       request_bank = rp_req_data[13:12];
     wire [WIDTH-1:0] request_word = {rp_req_data[63:14], rp_req_data[11:0]};
 
-    // The ready is masked from the moment the asynchronously asserted reset rises.
-    assign rp_req_ready = init_done && !(&entry_valid) && !reset;
+    // init_done clears at the first edge of the asynchronously asserted reset,
+    // so the ready needs no mask by the reset.
+    assign rp_req_ready = init_done && !(&entry_valid);
 
     genvar entry;
     generate

@@ -354,8 +354,9 @@ module iotlb_miss (
         end
     end
 
-    // Outputs are masked from the moment the asynchronously asserted reset rises.
-    assign ptw_miss_valid = walk_out_valid && !reset;
+    // Both walker outputs are registers that clear at the first edge of the
+    // asynchronously asserted reset, so they need no mask by the reset.
+    assign ptw_miss_valid = walk_out_valid;
 
     // walk results
 
@@ -457,7 +458,7 @@ module iotlb_miss (
         end
     end
 
-    assign ptw_fill_credit = fill_credit_out && !reset;
+    assign ptw_fill_credit = fill_credit_out;
 
     // fill ops, one per waiting request of the result at the buffer head
 

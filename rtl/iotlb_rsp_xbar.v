@@ -141,8 +141,11 @@ module iotlb_rsp_xbar #(
     // Port selection and egress
     // ------------------------------------------------------------------
 
+    // A port takes a new head only while its spare register is empty, so
+    // that rp_rsp_ready reaches no FIFO pop in the same cycle. A word that
+    // arrives while the output register is stalled waits in the spare.
     wire [7:0]    egress_valid;
-    wire [7:0]    egress_free = ~egress_valid | rp_rsp_ready;
+    wire [7:0]    egress_free;
     wire [8*4-1:0] taken;
 
     genvar port;
@@ -174,40 +177,67 @@ module iotlb_rsp_xbar #(
                 pick = seen_above ? first_above : first_any;
             end
 
-            wire load = egress_free[port] && (|want);
             reg  valid;
+            reg  spare_valid;
+            wire load = !spare_valid && (|want);
+            wire advance = !valid || rp_rsp_ready[port];
+            wire fill_output = advance && (spare_valid || load);
+            wire fill_spare = load && !advance;
 
             always @(posedge clk) begin
                 if (reset) begin
                     start_mask <= 4'd0;
                     valid <= 1'b0;
+                    spare_valid <= 1'b0;
                 end else begin
                     if (load) begin
                         start_mask <= {pick[2:0] | {pick[1:0], 1'b0} | {pick[0], 2'b00}, 1'b0};
                     end
-                    if (egress_free[port]) begin
-                        valid <= |want;
+                    if (advance) begin
+                        valid <= spare_valid || load;
+                        spare_valid <= 1'b0;
+                    end else if (load) begin
+                        spare_valid <= 1'b1;
                     end
                 end
             end
 
+            assign egress_free[port] = !spare_valid;
             assign egress_valid[port] = valid;
 
+            wire [51:0] picked = ({52{pick[0]}} & head_word[0 +: 52])
+                               | ({52{pick[1]}} & head_word[52 +: 52])
+                               | ({52{pick[2]}} & head_word[104 +: 52])
+                               | ({52{pick[3]}} & head_word[156 +: 52]);
+
+            // spare word
+            wire       spare_clock;
+            reg [51:0] spare_word;
+
+            iotlb_clock_gate spare_gate (
+                .clk         (clk),
+                .enable      (fill_spare || reset),
+                .test_enable (scan_en),
+                .gated_clk   (spare_clock)
+            );
+
+            always @(posedge spare_clock) begin
+                spare_word <= picked;
+            end
+
+            // output word
             wire       gated_clock;
             reg [51:0] word;
 
             iotlb_clock_gate gate (
                 .clk         (clk),
-                .enable      (load || reset),
+                .enable      (fill_output || reset),
                 .test_enable (scan_en),
                 .gated_clk   (gated_clock)
             );
 
             always @(posedge gated_clock) begin
-                word <= ({52{pick[0]}} & head_word[0 +: 52])
-                      | ({52{pick[1]}} & head_word[52 +: 52])
-                      | ({52{pick[2]}} & head_word[104 +: 52])
-                      | ({52{pick[3]}} & head_word[156 +: 52]);
+                word <= spare_valid ? spare_word : picked;
             end
 
             assign taken[4*port +: 4] = egress_free[port] ? pick : 4'd0;
@@ -218,8 +248,9 @@ module iotlb_rsp_xbar #(
     assign pop = taken[0 +: 4] | taken[4 +: 4] | taken[8 +: 4] | taken[12 +: 4]
                | taken[16 +: 4] | taken[20 +: 4] | taken[24 +: 4] | taken[28 +: 4];
 
-    // The valid is masked from the moment the asynchronously asserted reset rises.
-    assign rp_rsp_valid = egress_valid & {8{!reset}};
+    // The valid register clears at the first edge of the asynchronously
+    // asserted reset, as the interface asks, so no mask follows it.
+    assign rp_rsp_valid = egress_valid;
 
     always @(posedge clk) begin
         if (reset) begin
