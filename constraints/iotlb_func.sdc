@@ -62,10 +62,10 @@ set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 2000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
-# scan, 30% of each chain's clock: chains 0 to 14 on clk, chain 15 on ring_clk
+# scan, 30% of each chain's clock: chains 0 to 21 on clk, chain 22 on ring_clk
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 15} {incr chain} {
+for {set chain 0} {$chain < 22} {incr chain} {
     lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -73,10 +73,10 @@ set_input_delay {*}$core_clock -max 300 $core_scan_inputs
 set_input_delay {*}$core_clock -min 0 $core_scan_inputs
 set_output_delay {*}$core_clock -max 300 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
-set_input_delay {*}$ring_clock -max 1500 [get_ports {scan_in[15]}]
-set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$ring_clock -max 1500 [get_ports {scan_out[15]}]
-set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[15]}]
+set_input_delay {*}$ring_clock -max 1500 [get_ports {scan_in[22]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[22]}]
+set_output_delay {*}$ring_clock -max 1500 [get_ports {scan_out[22]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[22]}]
 
 # The scan enable reaches flops and clock gates of both domains.
 set_input_delay {*}$core_clock -max 300 [get_ports scan_en]

@@ -48,10 +48,10 @@ set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 3000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
-# scan chains: 0 to 14 on clk, 15 on ring_clk
+# scan chains: 0 to 21 on clk, 22 on ring_clk
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 15} {incr chain} {
+for {set chain 0} {$chain < 22} {incr chain} {
     lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -59,10 +59,10 @@ set_input_delay {*}$core_clock -max 3000 $core_scan_inputs
 set_input_delay {*}$core_clock -min 0 $core_scan_inputs
 set_output_delay {*}$core_clock -max 3000 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
-set_input_delay {*}$ring_clock -max 3000 [get_ports {scan_in[15]}]
-set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$ring_clock -max 3000 [get_ports {scan_out[15]}]
-set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[15]}]
+set_input_delay {*}$ring_clock -max 3000 [get_ports {scan_in[22]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[22]}]
+set_output_delay {*}$ring_clock -max 3000 [get_ports {scan_out[22]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[22]}]
 
 # controls and resets of both domains
 set shared_inputs [get_ports {scan_en test_mode rst_n ring_rst_n}]

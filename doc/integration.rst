@@ -8,7 +8,7 @@ Assumptions about the die
 
 * ``rst_n`` is the reset of the whole core clock domain of the quadrant. It also resets the page walker's link logic and the AXI4 subordinate that the block talks to, so that credits and outstanding bursts restart on both sides together. Each reset is held for the minimum length in *Interface*, section Clocks and resets.
 * ``ring_clk`` is asynchronous to ``clk``. The block synchronizes everything that crosses, so no phase relation is needed.
-* The die drives ``scan_en`` and ``test_mode`` low in functional operation. In scan test it holds ``test_mode`` high, which bypasses the block's reset synchronizers, and shifts all 16 chains at 100 MHz on both clocks. Chain 15 holds the ``ring_clk`` flops and the others the ``clk`` flops.
+* The die drives ``scan_en`` and ``test_mode`` low in functional operation. In scan test it holds ``test_mode`` high, which bypasses the block's reset synchronizers, and shifts all 23 chains at 100 MHz on both clocks. Chain 22 holds the ``ring_clk`` flops and the others the ``clk`` flops.
 * The ring manager keeps one register access outstanding on the whole ring and waits for its answer before it sends the next.
 * Software gives every slot of every instance its own bitmap memory and combines the bitmaps of instances that log one domain.
 * Every input is driven like ``BUFx4_ASAP7_75t_L`` and every output sees about 10 fF. The die meets the external delays of *Specification*, section Port budgets, counted from the mean clock arrival at the block's port registers.

@@ -32,10 +32,10 @@ Clocks and resets
    * - ``test_mode``
      - in
      - Held high during scan test. It bypasses the reset synchronizers. Held low in functional operation.
-   * - ``scan_in[15:0]``
+   * - ``scan_in[22:0]``
      - in
-     - Scan chain inputs. Chains 0 to 14 hold ``clk`` flops and chain 15 holds ``ring_clk`` flops.
-   * - ``scan_out[15:0]``
+     - Scan chain inputs. Chains 0 to 21 hold ``clk`` flops and chain 22 holds ``ring_clk`` flops.
+   * - ``scan_out[22:0]``
      - out
      - Scan chain outputs. They are tied low in the RTL and driven by the chains after scan insertion.
 

@@ -218,7 +218,7 @@ Scan and clock gating
 
 Flops use a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. Only the four ``iotlb_reset_sync`` instances use asynchronous flops. They stay out of the chains and are bypassed while ``test_mode`` is high.
 
-Scan insertion replaces every flop outside the reset synchronizers with ``SDFHx1``, which has only an inverted output, so the chains invert. There are 16 chains. Chains 0 to 14 hold the ``clk`` flops, up to 1,064 each, and chain 15 holds the 177 ``ring_clk`` flops, so no chain mixes clocks and none needs a lockup latch. The chains are stitched by placement, and no chain ends on the first flop of a synchronizer. At 100 MHz a full load takes about 10.6 us.
+Scan insertion replaces every flop outside the reset synchronizers with ``SDFHx1``, which has only an inverted output, so the chains invert. There are 23 chains. Chains 0 to 21 hold the ``clk`` flops, about 750 each, and chain 22 holds the 177 ``ring_clk`` flops, so no chain mixes clocks and none needs a lockup latch. The chains are stitched by placement, and no chain ends on the first flop of a synchronizer. At 100 MHz a full load takes about 7.5 us.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``iotlb_clock_gate``, with the test enable on ``scan_en``. They gate the queue entries, response buffers, miss table, bitmap tags and slot table. The gate's enable includes its domain's synchronous reset. Without that term, reset would hold every functional enable low and the gated flops would keep their power-up values, such as a valid, dirty bitmap tag that flushes garbage.
 

@@ -1,4 +1,4 @@
-# Scan chains by location: chains 0 to 14 share the clk flops, chain 15 takes the ring_clk flops
+# Scan chains by location: chains 0 to 21 share the clk flops, chain 22 takes the ring_clk flops
 set results $::env(RESULTS_DIR)
 read_db $results/3_1_global.odb
 set block [ord::get_db_block]
@@ -112,13 +112,13 @@ proc stitch {chain flops} {
 }
 
 set core_flops [by_location [dict get $domain_flops clk]]
-set chains 15
+set chains 22
 set length [expr {([llength $core_flops] + $chains - 1) / $chains}]
 for {set chain 0} {$chain < $chains} {incr chain} {
     stitch $chain [lrange $core_flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
 }
-stitch 15 [by_location [dict get $domain_flops ring_clk]]
-puts "stitch [llength $core_flops] clk flops in $chains chains of up to $length, [llength [dict get $domain_flops ring_clk]] ring_clk flops in chain 15"
+stitch $chains [by_location [dict get $domain_flops ring_clk]]
+puts "stitch [llength $core_flops] clk flops in $chains chains of up to $length, [llength [dict get $domain_flops ring_clk]] ring_clk flops in chain $chains"
 
 # Constants that fed the scan outputs and now drive nothing
 foreach inst [$block getInsts] {

@@ -11,9 +11,9 @@ module iotlb #(
     input  wire         scan_en,
     input  wire         test_mode,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [15:0]  scan_in,
+    input  wire [22:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [15:0]  scan_out,
+    output wire [22:0]  scan_out,
 
     // root ports
     input  wire [7:0]   rp_req_valid,
@@ -72,7 +72,7 @@ module iotlb #(
     localparam RESPONSE_DEPTH = 6;
 
     // Scan insertion drives these.
-    assign scan_out = 16'd0;
+    assign scan_out = 23'd0;
 
     // ------------------------------------------------------------------
     // Resets

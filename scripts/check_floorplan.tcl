@@ -263,7 +263,7 @@ proc next_in_chain {net {depth 0}} {
 }
 
 set stitched 0
-for {set chain 0} {$chain < 16} {incr chain} {
+for {set chain 0} {$chain < 23} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     set ending ""
@@ -280,6 +280,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
     if {$ending ne "scan_out\[$chain\]"} {
         miss "chain $chain from scan_in\[$chain\] ends at '$ending' after $length flops"
     }
+    # clk chains about 750 flops each; the ring_clk chain holds its domain
+    if {$chain < 22 && ($length < 650 || $length > 850)} {
+        miss "chain $chain has $length flops, against about 750"
+    }
     incr stitched $length
     puts "chain $chain: $length flops"
 }
@@ -287,7 +291,7 @@ if {[dict size $scan_flops]} {
     miss "[dict size $scan_flops] scan flops are in no chain"
 }
 
-puts [format "check_floorplan: core %.2f x %.2f um, starting utilization %.1f%%, %d flops in 16 chains" \
+puts [format "check_floorplan: core %.2f x %.2f um, starting utilization %.1f%%, %d flops in 23 chains" \
     $core_width $core_height $utilization $stitched]
 if {[llength $misses]} {
     puts "check_floorplan: FAIL, [llength $misses] misses"
