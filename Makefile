@@ -22,12 +22,17 @@ export REPORTS_DIR := $(REPORTS)
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 PLATFORM_SCRIPT := flow/platform.tcl
 
-.PHONY: all synth floorplan place model bench early ci clean FORCE
-all: place
+.PHONY: all synth floorplan place cts route final gds model bench early ci clean FORCE
+.PHONY: signoff signoff-run own-checks check-floorplan check-clock-tree check-vt-share scan-shift-sim reset-xcheck-sim
+all: gds
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_2_route.odb
+final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
 
 $(REPORTS) $(LOGS) $(STAMPS):
 	mkdir -p $@
@@ -49,6 +54,11 @@ $(eval $(call stamp,pdn,flow/pdn.tcl $(RESULTS)/2_2_scan.odb))
 $(eval $(call stamp,global_place,flow/global_place.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/2_floorplan.odb))
 $(eval $(call stamp,stitch,flow/stitch.tcl $(RESULTS)/3_1_global.odb))
 $(eval $(call stamp,place,flow/place.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/3_2_stitch.odb))
+$(eval $(call stamp,cts,flow/cts.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/3_place.odb))
+$(eval $(call stamp,global_route,flow/global_route.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/4_cts.odb))
+$(eval $(call stamp,detail_route,flow/detail_route.tcl $(PLATFORM_SCRIPT) $(RESULTS)/5_1_grt.odb))
+$(eval $(call stamp,final,flow/final.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/5_2_route.odb))
+$(eval $(call stamp,gds,scripts/gds.sh $(RESULTS)/6_final.def))
 
 # stages
 $(RESULTS)/1_synth.v: $(STAMPS)/synth.hash | $(REPORTS) $(LOGS)
@@ -72,6 +82,24 @@ $(RESULTS)/3_2_stitch.odb: $(STAMPS)/stitch.hash
 $(RESULTS)/3_place.odb: $(STAMPS)/place.hash
 	$(OPENROAD) flow/place.tcl | tee $(LOGS)/3_place.log
 
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
+	$(OPENROAD) flow/cts.tcl | tee $(LOGS)/4_cts.log
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.hash
+	$(OPENROAD) flow/global_route.tcl | tee $(LOGS)/5_1_grt.log
+
+$(RESULTS)/5_2_route.odb: $(STAMPS)/detail_route.hash
+	$(OPENROAD) flow/detail_route.tcl | tee $(LOGS)/5_2_route.log
+
+# 6_final.def, .v, .sdc and .spef come with the database
+$(RESULTS)/6_final.odb: $(STAMPS)/final.hash
+	$(OPENROAD) flow/final.tcl | tee $(LOGS)/6_final.log
+
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb
+
+$(RESULTS)/6_final.gds: $(STAMPS)/gds.hash
+	scripts/gds.sh $(RESULTS) | tee $(LOGS)/6_gds.log
+
 # checks and other work
 model:
 	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
@@ -88,6 +116,31 @@ early: $(RESULTS)/3_place.odb
 # The bench runs beside the flow, and either failing fails the run.
 ci:
 	$(MAKE) -k -j2 bench early
+
+# Sign-off: the command on the final layout, then the project's own checks.
+# Either failing fails the target, and every failure has a pending row.
+signoff: gds
+	$(MAKE) -k signoff-run own-checks
+
+signoff-run:
+	signoff run signoff/iotlb.toml -j 8 --out build/signoff/iotlb
+
+own-checks: check-floorplan check-clock-tree check-vt-share scan-shift-sim reset-xcheck-sim
+
+check-floorplan: $(RESULTS)/6_final.odb
+	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl | tee $(REPORTS)/check_floorplan.txt
+
+check-clock-tree: $(RESULTS)/6_final.odb
+	$(OPENROAD) scripts/check_clock_tree.tcl | tee $(LOGS)/check_clock_tree.log
+
+check-vt-share: $(RESULTS)/6_final.odb
+	$(OPENROAD) scripts/check_vt_share.tcl | tee $(REPORTS)/check_vt_share.txt
+
+scan-shift-sim: $(RESULTS)/6_final.v
+	python3 scripts/scan_shift_sim.py $< --work build/scan_sim | tee $(LOGS)/scan_shift_sim.log
+
+reset-xcheck-sim: $(RESULTS)/6_final.v
+	python3 scripts/reset_xcheck_sim.py $< --work build/reset_xcheck | tee $(LOGS)/reset_xcheck_sim.log
 
 # layout picture of the placed database for the run records
 picture: $(RESULTS)/3_place.odb

@@ -97,11 +97,14 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # acknowledge toggle returns. The core reads the fields two synchronizer
 # cycles after the toggle, so both are bounded to one core cycle and their
 # skew stays well inside that margin.
+# The flat netlist names the captured address and write data after the
+# nets that they drive, slot_reg_address and slot_reg_wdata.
+set core_capture [get_cells {u_control.request_sync.stage_first* u_control.captured_* slot_reg_address* slot_reg_wdata*}]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] \
-    -to [get_cells {u_control.request_sync.stage_first* u_control.captured_*}]
+    -to $core_capture
 # Toggle and held fields from the ring node change only while the core ignores them.
 set_false_path -hold -from [get_clocks ring_clk] \
-    -to [get_cells {u_control.request_sync.stage_first* u_control.captured_*}]
+    -to $core_capture
 
 # The core answers with an acknowledge toggle and holds the error and read data,
 # which the ring node takes after synchronizing the toggle.

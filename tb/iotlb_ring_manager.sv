@@ -33,6 +33,18 @@ module iotlb_ring_manager
   longint sent_cycle = 0;
   longint answer_cycle = 0;
   int reset_edges = 0;
+  int release_edges = 0;
+
+  // Words from the rest of the ring that arrive while an access is outstanding. Each must
+  // leave as a lone forwarded word does, and the answer must still follow intact.
+  longint ring_cycle = 0;
+  longint sent_ring_cycle = 0;
+  int forward_latency = 0;
+  int answer_latency = 0;
+  logic [47:0] inject_words [$];
+  int inject_delay = 0;
+  logic [47:0] pass_words [$];
+  longint pass_due [$];
 
   initial begin
     ring_in_valid = 0;
@@ -63,6 +75,15 @@ module iotlb_ring_manager
     posted = posted + 1;
   endfunction
 
+  // The next access brings these words, the first one delay ring cycles after the access itself
+  function automatic void inject(logic [47:0] words [$], int delay);
+    if (forward_latency == 0) begin
+      bench::fail("ring words injected before a forwarded word has shown the node's latency");
+    end
+    inject_words = words;
+    inject_delay = delay;
+  endfunction
+
   function automatic bit done();
     return finished == posted;
   endfunction
@@ -70,11 +91,15 @@ module iotlb_ring_manager
   always @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       reset_edges++;
+      release_edges = 0;
       if (reset_edges > 2 && ring_out_valid) begin
         bench::fail("ring_out_valid high during ring reset");
       end
 
       // The access in flight is lost, and a word offered now must be ignored
+      inject_words.delete();
+      pass_words.delete();
+      pass_due.delete();
       if (waiting) begin
         waiting = 0;
         answered = 0;
@@ -94,8 +119,22 @@ module iotlb_ring_manager
       end
     end else begin
       reset_edges = 0;
+      release_edges++;
+      ring_cycle++;
 
-      if (ring_out_valid) begin
+      // An injected word leaves in its own cycle, ahead of any answer
+      if (pass_due.size() != 0 && pass_due[0] == ring_cycle) begin
+        if (!ring_out_valid || ring_out_data != pass_words[0]) begin
+          bench::fail($sformatf("injected ring word due as %012x in ring cycle %0d, but the node sent %0d %012x",
+                                pass_words[0], ring_cycle, ring_out_valid, ring_out_data));
+        end
+        void'(pass_words.pop_front());
+        void'(pass_due.pop_front());
+        if (answered && pass_words.size() == 0 && inject_words.size() == 0) begin
+          waiting = 0;
+          finished = taken;
+        end
+      end else if (ring_out_valid) begin
         if (!waiting) begin
           bench::fail($sformatf("ring word %012x leaves the node with no access outstanding", ring_out_data));
         end else if (sent_forward) begin
@@ -103,6 +142,7 @@ module iotlb_ring_manager
             bench::fail($sformatf("ring word %012x forwarded as %012x, expected %012x", sent_word, ring_out_data,
                            forwarded(sent_word)));
           end
+          forward_latency = int'(ring_cycle - sent_ring_cycle);
           waiting = 0;
           finished = taken;
         end else begin
@@ -110,11 +150,17 @@ module iotlb_ring_manager
             bench::fail($sformatf("ring access %012x answered by %012x, expected a response for its address", sent_word,
                            ring_out_data));
           end
+          if (answered) begin
+            bench::fail($sformatf("ring access %012x answered twice, the second time by %012x", sent_word, ring_out_data));
+          end
           answered = 1;
           answer_word = ring_out_data;
           answer_cycle = cycle;
-          waiting = 0;
-          finished = taken;
+          answer_latency = int'(ring_cycle - sent_ring_cycle);
+          if (pass_words.size() == 0 && inject_words.size() == 0) begin
+            waiting = 0;
+            finished = taken;
+          end
         end
       end
 
@@ -125,17 +171,26 @@ module iotlb_ring_manager
         end
       end
 
-      if (posted != taken && !waiting) begin
+      // The node leaves reset two edges after the pin rises, so a word held through a
+      // reset goes out at the second edge and reaches the node in its first cycle out of reset.
+      if (posted != taken && !waiting && release_edges >= 2) begin
         ring_in_valid <= 1;
         ring_in_data <= post_word;
         sent_word = post_word;
         sent_forward = post_forward;
         sent_cycle = cycle;
+        sent_ring_cycle = ring_cycle;
         taken = posted;
         waiting = 1;
         waited = 0;
         answered = 0;
         post_in_reset = 0;
+      end else if (waiting && inject_words.size() != 0 && ring_cycle >= sent_ring_cycle + longint'(inject_delay)) begin
+        ring_in_valid <= 1;
+        ring_in_data <= inject_words[0];
+        pass_words.push_back(forwarded(inject_words[0]));
+        pass_due.push_back(ring_cycle + longint'(forward_latency));
+        void'(inject_words.pop_front());
       end else begin
         ring_in_valid <= 0;
       end

@@ -8,8 +8,9 @@ module iotlb_tb;
   logic ring_clk = 0;
   logic rst_n = 0;
   logic ring_rst_n = 0;
+  logic test_mode = 0;
 
-  logic [15:0] scan_out;
+  logic [22:0] scan_out;
   logic [7:0] rp_req_valid;
   logic [7:0] rp_req_ready;
   logic [511:0] rp_req_data;
@@ -62,8 +63,8 @@ module iotlb_tb;
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .scan_en(1'b0),
-    .test_mode(1'b0),
-    .scan_in(16'h0000),
+    .test_mode(test_mode),
+    .scan_in(23'h000000),
     .scan_out(scan_out),
     .rp_req_valid(rp_req_valid),
     .rp_req_ready(rp_req_ready),
@@ -447,6 +448,12 @@ module iotlb_tb;
   endtask
 
   task automatic harvest_finish(int slot);
+    harvest_complete(slot);
+    iotlb_model::scoreboard::clear_buffer(slot, !iotlb_model::slots[slot].buffer);
+  endtask
+
+  // Completion and its checks, leaving the released buffer for software to read
+  task automatic harvest_complete(int slot);
     logic [31:0] data;
     longint last_busy;
     wait_idle(iotlb_model::slots[slot].harvest_low, last_busy, "harvest");
@@ -461,8 +468,28 @@ module iotlb_tb;
       bench::fail($sformatf("SLOT_STATUS[%0d] reads %08x after its harvest, expected buffer %0d and not busy", slot, data,
                      iotlb_model::slots[slot].buffer));
     end
-    iotlb_model::scoreboard::clear_buffer(slot, !iotlb_model::slots[slot].buffer);
   endtask
+
+  // The bit of a page in one buffer of a slot, as memory holds it
+  function automatic bit bitmap_bit(int slot, bit buffer, logic [35:0] gpn);
+    logic [511:0] data;
+    data = bench::memory_line(iotlb_model::scoreboard::buffer_line(slot, buffer) + 42'(gpn[35:9]));
+    return data[gpn[8:0]];
+  endfunction
+
+  // A 4 KB read-write page in a given bitmap line and bank, at a fresh bank set
+  function automatic logic [35:0] page_at_line(logic [15:0] domain, int line, int bank);
+    logic [35:0] gpn;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      gpn = {27'(line), 7'(bench::take_set(bank)), 2'(bank)};
+      if (bench::page_kind(domain, gpn) == KIND_READ_WRITE && !page_used.exists({domain, gpn})) begin
+        page_used[{domain, gpn}] = 1;
+        return gpn;
+      end
+    end
+    bench::fail($sformatf("bench found no read-write page in line %0d of bank %0d", line, bank));
+    return '0;
+  endfunction
 
   task automatic harvest(int slot);
     harvest_start(slot);

@@ -223,6 +223,7 @@ task automatic test_logging();
   logic [51:0] pages [$];
   logic [35:0] gpn;
   logic [35:0] first;
+  logic [35:0] second;
   watchdog = 60000;
   start();
   walker_timing(20, 60, 1, 6);
@@ -316,14 +317,39 @@ task automatic test_logging();
   harvest(2);
   slot_error_clear(2);
   harvest(2);
+
+  // An outside event, beyond both buffers, waits while the event ahead of it waits for a slow line read
+  first = page_at_line(DOMAIN_LOG_A, 6, 2);
+  second = page_at_line(DOMAIN_LOG_A, 6, 0);
+  gpn = page_at_line(DOMAIN_LOG_A, 100, 3);
+  send(0, DOMAIN_LOG_A, first, 0);
+  send(1, DOMAIN_LOG_A, second, 0);
+  send(2, DOMAIN_LOG_A, gpn, 0);
+  wait_quiet(2000, "reads before an outside event");
+  memory_timing(80, 150, 200, 2, 12);
+  send(3, DOMAIN_LOG_A, first, 1);
+  step(12);
+  send(4, DOMAIN_LOG_A, second, 1);
+  step(12);
+  send(5, DOMAIN_LOG_A, gpn, 1);
+  wait_quiet(2000, "outside event behind a slow line read");
+  step(300);
+  reg_expect(slot_register(2, 3), 32'h2, 32'h2, "error bit after an outside event behind a slow line read");
+  memory_timing(80, 2, 12, 2, 12);
+  harvest(2);
+  slot_error_clear(2);
+  harvest(2);
 endtask
 
 // Harvests against writes in flight, the double buffer, and an AXI error
 task automatic test_harvest();
   logic [52:0] pool [$];
+  logic [51:0] blockers [$];
   logic [35:0] gpn;
   logic [41:0] line;
   longint mark;
+  int early;
+  int late;
   watchdog = 80000;
   start();
   walker_timing(4, 40, 1, 6);
@@ -395,6 +421,78 @@ task automatic test_harvest();
     ports.traffic_port[p] = 1;
   end
   response_ready(100);
+
+  // Eight writes to one cold page of bank 3 wait on one walk, and a P falls between its fill ops.
+  // Memory stops answering and events of slot 8 fill the bitmap unit, so bank 3 decides fill ops
+  // only while its event FIFO has room. Those decided before P have their responses out before
+  // the harvest command is sent. The rest wait for event room until memory answers again, after
+  // the command was answered, so they raise their events from P on.
+  slot_enable(8, DOMAIN_LOG_A, 7, slot_base(8));
+  blockers.delete();
+  for (int g = 0; g < 5; g++) begin
+    blockers.push_back({DOMAIN_LOG_A, page_at_line(DOMAIN_LOG_A, 16 * g, g % 3)});
+    blockers.push_back({DOMAIN_LOG_A, page_at_line(DOMAIN_LOG_A, 17 * g + 80, (g + 1) % 3)});
+  end
+  warm(blockers, 0);
+  gpn = bench::new_page(DOMAIN_LOG_B, KIND_READ_WRITE, 3, 64);
+  walker.hold_pages[{DOMAIN_LOG_B, gpn}] = 1;
+  for (int p = 0; p < PORTS; p++) begin
+    send(p, DOMAIN_LOG_B, gpn, 1);
+  end
+  wait_walks(DOMAIN_LOG_B, gpn, 1, "held walk of eight writes");
+  step(100);
+  memory_timing(0, 2, 20, 2, 30);
+  foreach (blockers[i]) begin
+    send(i % PORTS, blockers[i][51:36], blockers[i][35:0], 1);
+  end
+  step(200);
+  walker.release_page(DOMAIN_LOG_B, gpn);
+  step(300);
+  early = 0;
+  foreach (iotlb_model::writes[3][i]) begin
+    if (iotlb_model::writes[3][i].gpn == gpn) begin
+      early++;
+    end
+  end
+  if (early == 0 || early == PORTS) begin
+    bench::fail($sformatf("fill ops across a P: %0d of %0d writes answered before the harvest, expected some", early,
+                          PORTS));
+  end
+  mark = cycle;
+  harvest_start(3);
+  step(100);
+  foreach (iotlb_model::writes[3][i]) begin
+    if (iotlb_model::writes[3][i].gpn == gpn && iotlb_model::writes[3][i].answered >= mark) begin
+      bench::fail("fill ops across a P: a write was answered while memory was stopped");
+    end
+  end
+  memory_timing(75, 2, 20, 2, 30);
+  wait_quiet(5000, "writes on one walk across a P");
+  late = 0;
+  foreach (iotlb_model::writes[3][i]) begin
+    if (iotlb_model::writes[3][i].gpn == gpn && iotlb_model::writes[3][i].answered >= mark) begin
+      late++;
+      if (iotlb_model::writes[3][i].logged) begin
+        bench::fail("fill ops across a P: a write answered during the harvest raised no event");
+      end
+    end
+  end
+  $display("harvest: %0d writes on one walk answered before P and %0d after it", early, late);
+  if (early + late != PORTS) begin
+    bench::fail($sformatf("fill ops across a P: %0d writes answered, expected %0d", early + late, PORTS));
+  end
+  harvest_complete(3);
+  if (!bitmap_bit(3, !iotlb_model::slots[3].buffer, gpn)) begin
+    bench::fail($sformatf("gpn %09x, written before P, is missing from the released buffer", gpn));
+  end
+  iotlb_model::scoreboard::clear_buffer(3, !iotlb_model::slots[3].buffer);
+  harvest_start(3);
+  harvest_complete(3);
+  if (!bitmap_bit(3, !iotlb_model::slots[3].buffer, gpn)) begin
+    bench::fail($sformatf("gpn %09x, written from P on, is missing from the buffer that the next harvest released", gpn));
+  end
+  iotlb_model::scoreboard::clear_buffer(3, !iotlb_model::slots[3].buffer);
+  harvest(8);
 endtask
 
 // Invalidation by page, huge mapping, domain and all, against walks in flight, and a write-back against a fill
@@ -759,6 +857,11 @@ task automatic test_ring();
   logic [31:0] data;
   logic [47:0] word;
   logic [7:0] unknown [6];
+  logic [47:0] injected [$];
+  logic [31:0] value;
+  longint lines_written;
+  int lone_latency;
+  int delayed;
   bit answered;
   logic [1:0] status;
   watchdog = 60000;
@@ -885,6 +988,57 @@ task automatic test_ring();
     ring_word_transfer({2'd0, 4'(bench::random_below(16)), 2'(bench::random_below(4)), 8'(bench::random_below(256)), 32'(bench::random_word())}, 1);
   end
 
+  // A word from the rest of the ring while an answer is pending is forwarded first, in its own
+  // cycle, and the answer follows intact. The injection sweeps every cycle of the answer's latency.
+  ring_word_transfer({2'd0, 4'd3, 2'd1, 8'h5a, 32'h0f0f_3c3c}, 1);
+  value = 32'h1357_9bdf;
+  reg_write(REG_INV_PAGE_LO, value);
+  lone_latency = 0;
+  for (int i = 0; i < 8; i++) begin
+    reg_expect(REG_INV_PAGE_LO, 32'hffff_ffff, value, "INV_PAGE_LO before injected words");
+    if (ring.answer_latency > lone_latency) begin
+      lone_latency = ring.answer_latency;
+    end
+  end
+  delayed = 0;
+  for (int count = 1; count <= 3; count++) begin
+    for (int delay = 1; delay <= lone_latency + 1; delay++) begin
+      injected.delete();
+      for (int k = 0; k < count; k++) begin
+        case (bench::random_below(3))
+          0: word = {2'd0, 4'(bench::random_below(16)), 2'(bench::random_below(4)), 8'(bench::random_below(256)), 32'(bench::random_word())};
+          1: word = {2'd3, 4'(bench::random_below(16)), 2'(bench::random_below(2)), 8'(bench::random_below(256)), 32'(bench::random_word())};
+          default: word = {2'(1 + bench::random_below(2)), 4'(1 + bench::random_below(15)), 2'd0, 8'(bench::random_below(256)), 32'(bench::random_word())};
+        endcase
+        injected.push_back(word);
+      end
+      ring.inject(injected, delay);
+      if (delay % 2 == 0) begin
+        value = 32'(bench::random_word());
+        ring_access(2'd2, REG_INV_PAGE_LO, value, answered, status, data);
+      end else begin
+        ring_access(2'd1, REG_INV_PAGE_LO, 32'd0, answered, status, data);
+      end
+      if (!answered || status != 2'd0 || (delay % 2 == 0 ? data != 32'd0 : data != value)) begin
+        bench::fail($sformatf("access met by %0d injected words after %0d ring cycles: answered %0d status %0d data %08x",
+                              count, delay, answered, status, data));
+      end
+      if (ring.answer_latency > lone_latency + count + 2) begin
+        bench::fail($sformatf("answer behind %0d injected words took %0d ring cycles, %0d alone", count,
+                              ring.answer_latency, lone_latency));
+      end
+      if (ring.answer_latency > lone_latency) begin
+        delayed++;
+      end
+    end
+  end
+  reg_expect(REG_INV_PAGE_LO, 32'hffff_ffff, value, "INV_PAGE_LO after injected words");
+  $display("ring: %0d of %0d answers waited behind injected words, %0d ring cycles alone", delayed,
+           3 * (lone_latency + 1), lone_latency);
+  if (delayed == 0) begin
+    bench::fail("no injected word met a pending answer");
+  end
+
   // Slot traffic across a disable: nothing reaches the bitmap after it completes
   ports.traffic_on = 0;
   wait_quiet(5000, "register traffic");
@@ -895,6 +1049,24 @@ task automatic test_ring();
   step(800);
   reg_write_refused(REG_COMMAND, {25'd0, 3'(COMMAND_HARVEST), 4'd4}, "harvest of a disabled slot");
   ports.traffic_on = 0;
+  wait_quiet(5000, "slot traffic after a disable");
+
+  // With the cache empty, a line is written back only by a harvest
+  slot_enable(4, DOMAIN_LOG_C, 4, slot_base(4));
+  lines_written = memory.writes_total;
+  gpn = page_in_line(DOMAIN_LOG_C, 3, 40, 1);
+  send(0, DOMAIN_LOG_C, gpn, 1);
+  send(1, DOMAIN_LOG_C, page_in_line(DOMAIN_LOG_C, 3, 41, 2), 1);
+  wait_quiet(2000, "writes after a re-enable");
+  step(400);
+  if (memory.writes_total != lines_written) begin
+    bench::fail($sformatf("%0d lines written back with nothing evicted and no harvest running",
+                          memory.writes_total - lines_written));
+  end
+  harvest(4);
+  if (memory.writes_total == lines_written) begin
+    bench::fail("harvest after a re-enable wrote no line back");
+  end
 endtask
 
 // Core reset alone: mid-traffic, a ring access meanwhile, idle after, and in each cycle of an access crossing
@@ -943,6 +1115,14 @@ task automatic test_reset_core();
   end
   step(20);
   core_reset_release();
+
+  // A command written during the init sweep waits for the sweep and completes
+  step(15);
+  invalidate_start(COMMAND_INVALIDATE_ALL, '0, '0);
+  if (ports.ready_seen) begin
+    bench::fail("the command after reset was accepted only after the init sweep");
+  end
+  invalidate_finish(COMMAND_INVALIDATE_ALL, '0, '0);
   wait_ready("long reset");
 
   // Nothing starts on the walker link or the AXI port without a request
@@ -1144,7 +1324,13 @@ task automatic test_reset_both();
     if (round == 0) begin
       core_reset_assert();
       ring_rst_n = 0;
-      #40;
+
+      // test_mode bypasses the reset synchronizers. Raised inside the reset, it changes nothing.
+      #10;
+      test_mode = 1;
+      #20;
+      test_mode = 0;
+      #10;
       core_reset_release();
       ring_rst_n = 1;
     end else if (round == 1) begin

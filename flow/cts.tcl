@@ -1,0 +1,241 @@
+# Clock trees, SRAM clock pins on the register tree, then setup and hold repair
+read_db $::env(RESULTS_DIR)/3_place.odb
+set corners {slow fast}
+source [file dirname [info script]]/platform.tcl
+read_constraints $::env(FLOW_SDC)
+set block [ord::get_db_block]
+
+proc report_stage {stage} {
+    set time [clock format [clock seconds] -format %T]
+    set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+    set total [expr {1e12 * [sta::total_negative_slack_cmd max]}]
+    set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
+    puts [format "%s %s: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d cells" \
+        $time $stage $setup $total $hold [llength [get_cells *]]]
+}
+
+# buffers on the clock ports
+# Placement repair treats the port nets as long wires and buffers them. The
+# tree builder starts from the port, so those buffers go.
+set port_buffers {}
+foreach port {clk ring_clk} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend port_buffers [$inst getName]
+        }
+    }
+}
+if {[llength $port_buffers]} {
+    remove_buffers {*}$port_buffers
+}
+puts "clock ports: [llength $port_buffers] buffers removed"
+
+# SRAM clock pins off the tree
+# The tree builder would give the 18 SRAMs a macro tree of their own, clocked
+# well apart from the registers. They are taken off here and hung on the
+# register tree once it is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        lappend sram_pins $pin [$pin getNet]
+        $pin disconnect
+    }
+}
+
+# clock gate clones
+# Synthesis gives one gate to each enable, and some gates reach registers
+# 200 um apart. Each gate is cloned for every group of its registers that
+# lies within 20 um and counts at most 16, and each clone is placed at its
+# group's centre. The gates then sit at the leaves of the register tree and
+# drive their registers directly. A gate's size follows its load, so that
+# small and full groups see about the same delay.
+proc sized {kind count} {
+    set strength [expr {$count <= 5 ? 1 : ($count <= 10 ? 2 : 3)}]
+    if {$kind eq "gate"} {
+        return [[ord::get_db] findMaster ICGx${strength}_ASAP7_75t_L]
+    }
+    set strength [expr {$strength == 3 ? 3 : 2}]
+    return [[ord::get_db] findMaster BUFx${strength}_ASAP7_75t_L]
+}
+
+proc split_group {sinks} {
+    set xs [lmap sink $sinks { lindex [$sink getAvgXY] 1 }]
+    set ys [lmap sink $sinks { lindex [$sink getAvgXY] 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set reach [ord::microns_to_dbu 20.0]
+    if {[llength $sinks] <= 16 && $width <= $reach && $height <= $reach} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -command [list compare_axis $axis] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]]] [split_group [lrange $sorted $half end]]]
+}
+
+proc compare_axis {axis first second} {
+    return [expr {[lindex [$first getAvgXY] $axis] - [lindex [$second getAvgXY] $axis]}]
+}
+
+proc centre {sinks} {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        lassign [$sink getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+set gates [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+set clone_count 0
+foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks [lmap iterm [$gated_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $sinks] == 0} {
+        continue
+    }
+    set groups [split_group $sinks]
+    $gate swapMaster [sized gate [llength [lindex $groups 0]]]
+    $gate setLocation {*}[centre [lindex $groups 0]]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set name [$gate getName]_clone_$index
+        set clone [odb::dbInst_create $block [sized gate [llength $group]] $name]
+        set clone_net [odb::dbNet_create $block ${name}_gclk]
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$clone findITerm GCLK] connect $clone_net
+        foreach sink $group {
+            $sink disconnect
+            $sink connect $clone_net
+        }
+        $clone setLocation {*}[centre $group]
+        $clone setPlacementStatus PLACED
+        incr clone_count
+    }
+}
+puts "clock gates: [llength $gates] gates, $clone_count clones"
+
+# leaf drivers of the free registers
+# The registers that no gate drives get a buffer for each group of the same
+# size, at its centre. Every register then hangs one stage below a tree
+# leaf, and a buffer that is about as slow as a gate keeps the gated and
+# free registers together.
+set clock_net [[$block findBTerm clk] getNet]
+set free_sinks {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![string match ICG* [[$inst getMaster] getName]]} {
+        lappend free_sinks $iterm
+    }
+}
+set leaf_count 0
+foreach group [split_group $free_sinks] {
+    set name clock_leaf_$leaf_count
+    set leaf [odb::dbInst_create $block [sized buffer [llength $group]] $name]
+    set leaf_net [odb::dbNet_create $block ${name}_net]
+    [$leaf findITerm A] connect $clock_net
+    [$leaf findITerm Y] connect $leaf_net
+    foreach sink $group {
+        $sink disconnect
+        $sink connect $leaf_net
+    }
+    $leaf setLocation {*}[centre $group]
+    $leaf setPlacementStatus PLACED
+    incr leaf_count
+}
+puts "clock leaves: [llength $free_sinks] free registers under $leaf_count buffers"
+
+# trees
+# Buffers on M5 and above, LVT so that the clock buffers match the flops.
+# Only the two port nets get trees: the gates and leaf buffers drive their
+# registers, and the tree above them sees about 1,500 sinks.
+# Without -no_insertion_delay the builder puts the gates on a tree of their
+# own, clustered as it would cluster SRAMs (four over 94 um), which reached
+# them 200 ps apart from the registers. One tree serves both here.
+clock_tree_synthesis \
+    -clk_nets {clk ring_clk} \
+    -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx16f_ASAP7_75t_L \
+    -sink_clustering_enable \
+    -sink_clustering_size 12 \
+    -sink_clustering_max_diameter 35 \
+    -no_insertion_delay \
+    -dont_use_dummy_load \
+    -repair_clock_nets
+report_cts
+
+# SRAM clock pins on the register tree
+# Each pin joins the output net of the tree leaf nearest to it, beside the
+# gates and leaf buffers, so that the SRAM is clocked one stage ahead of the
+# registers around it. Its output then starts earlier, which its 218 ps
+# clock-to-output needs more than its inputs need the margin.
+proc leaf_buffers {block} {
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_*_clk [$inst getName]]} {
+            continue
+        }
+        lappend leaves $inst
+    }
+    return $leaves
+}
+set leaves [leaf_buffers $block]
+if {[llength $leaves] == 0} {
+    error "no leaf clock buffers named clkbuf_leaf_* after the tree"
+}
+foreach {pin old_net} $sram_pins {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set net [[$best findITerm Y] getNet]
+    $pin connect $net
+    puts [format "%s/clk on %s, %.1f um from leaf %s" [[$pin getInst] getName] [$net getName] \
+        [ord::dbu_to_microns $best_distance] [$best getName]]
+}
+
+write_db $results/4_1_tree.odb
+
+# propagated clocks and budgets
+# Port budgets are set again from the built tree's mean arrival.
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_stage "clock tree"
+report_clock_skew
+report_clock_latency
+
+# electrical, setup, then hold
+# The gate clones multiply the loads of the enable nets, which need buffers
+# before timing repair can judge them. The SRAMs need about 50 ps of hold on
+# every input at every corner.
+repair_design
+report_stage "electrical repair"
+repair_timing -setup -repair_tns 100 -max_utilization 70
+report_stage "setup repair"
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30 -max_utilization 75
+report_stage "hold repair"
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_stage "detailed placement"
+
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/4_cts_setup.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/4_cts_hold.txt
+write_db $results/4_cts.odb

@@ -1,0 +1,34 @@
+# Fill, supply connections, extraction and the hand-off views
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+source [file dirname [info script]]/platform.tcl
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+
+# fill and decoupling
+# Decap cells go first, so that the rows' gaps add charge next to the logic.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $results/6_final.v
+write_sdc -no_timestamp $results/6_final.sdc
+
+# extraction, one rule set for every corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_final.spef
+read_spef $results/6_final.spef
+
+foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+        > $reports/6_final_setup_$corner.txt
+    report_checks -corner $corner -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+        > $reports/6_final_hold_$corner.txt
+}
+report_wns
+report_tns
+report_worst_slack -min
+report_design_area

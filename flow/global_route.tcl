@@ -1,0 +1,41 @@
+# Global route, then electrical, setup and hold repair on its parasitics
+read_db $::env(RESULTS_DIR)/4_cts.odb
+set corners {slow fast}
+source [file dirname [info script]]/platform.tcl
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+
+proc report_stage {stage} {
+    set time [clock format [clock seconds] -format %T]
+    set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+    set total [expr {1e12 * [sta::total_negative_slack_cmd max]}]
+    set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
+    puts [format "%s %s: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d cells" \
+        $time $stage $setup $total $hold [llength [get_cells *]]]
+}
+
+# routing resources
+# M2 and M3 carry the pin access of rows that are 0.27 um tall, so they are
+# derated most. The SRAM pins on M4 along each macro's edge need their
+# channel's M4 and M5.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.20
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage "global route"
+
+# repair on routed parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_utilization 72
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_utilization 76
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_incremental.rpt
+estimate_parasitics -global_routing
+report_stage "repair"
+
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/5_1_setup.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/5_1_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_electrical.txt
+write_db $results/5_1_grt.odb
