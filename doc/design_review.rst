@@ -147,13 +147,13 @@ Severity is high for lost or wrong data, a deadlock or a broken target, medium f
      - The ring has no back-pressure, so an answer delayed by the crossing can meet a forwarded word in the same cycle.
      - medium
      - Settled in the interface. Every access is answered and the manager keeps one access outstanding on the ring. A word that arrives all the same is forwarded first.
-     - ``ring`` (one access outstanding, and a word injected while an answer is pending)
-     - open: ``ring`` keeps one access outstanding and checks forwarding, but never sends a word while an answer is pending
+     - ``ring`` (one access outstanding, and 1 to 3 words of other nodes injected at every delay from 1 to 8 ring cycles while an answer is pending)
+     - covered. Each injected word must leave at the lone forwarding delay, and each answer must arrive once and intact. The answer's delay is checked only against a bound (lone answer time plus the injected words plus 2 ring cycles), not to the cycle.
    * - M1
      - Two writes to one cold page wait on one walk. A harvest falls between the walk's first and last fill op. Only the first op raised an event, so the second write, answered after a later P, has its bit in neither released buffer.
      - high
      - Fixed. Every fill op that answers a write raises its own event, with the buffer that its bank reads when it decides the op.
-     - ``model/iotlb_messages.m``. The directed ``harvest`` case with two writes on one walk across a P is still to be written.
+     - ``model/iotlb_messages.m``, and the ``harvest`` run: eight writes to one cold page wait on one walk, four are answered before the harvest command and four after it, each of the late four raises its own event, and the page's bit must be in the buffer that this harvest releases and in the one that the next harvest releases.
      - covered
    * - M2
      - A page is written before and after P. During the harvest the write-back of the new buffer's line fails and sets the slot's one error bit, and the harvest completes with error. Software clears the bit, and the next harvest, which releases that buffer, completes ok without the page's bit.

@@ -91,7 +91,7 @@ The pipeline model found no fault in the bank as the RTL builds it, but the spec
 Bench cases
 -----------
 
-Each counterexample is to become a directed case in the testbench run named first. None is in the testbench under these names yet. Two are covered by cases of the ``invalidate`` run: write hits against a fill of the same set at 16 relative timings, and a walk result released in each cycle around an invalidation's start while stalled responses hold its fill op in the bank.
+Each counterexample is to become a directed case in the testbench run named first. Only the first is in the testbench so far: the ``harvest`` run has eight writes to one cold page on one walk, answered on both sides of a harvest's acceptance, and checks both buffers that the next two harvests release. Two more are covered by cases of the ``invalidate`` run: write hits against a fill of the same set at 16 relative timings, and a walk result released in each cycle around an invalidation's start while stalled responses hold its fill op in the bank.
 
 .. list-table::
    :header-rows: 1
