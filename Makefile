@@ -106,7 +106,7 @@ model:
 	$(MAKE) -C model
 
 bench:
-	signoff run signoff/iotlb.toml -j 6 --only lock,design,bench,mutants --out build/signoff-bench
+	signoff run signoff/iotlb.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # constraints and taps of the placed block, then its floorplan and scan targets
 early: $(RESULTS)/3_place.odb

@@ -29,13 +29,17 @@ proc snap {value pitch {offset 0.0}} {
 
 # outline
 # The core is sized for 46% utilization by the synthesized cells and the SRAMs,
-# at 1.5:1. Widths are rounded to 0.432 um, a whole number of sites (0.054)
-# and of M5 tracks (0.048); heights to 2.16 um, whole rows (0.27) and M4
-# tracks. The die leaves one such step around the core for the pins.
+# at 1.5:1, with each flop counted at the size of the scan flop that replaces
+# it. Widths are rounded to 0.432 um, a whole number of sites (0.054) and of
+# M5 tracks (0.048); heights to 2.16 um, whole rows (0.27) and M4 tracks. The
+# die leaves one such step around the core for the pins.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavor]} {
+        set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+    }
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]

@@ -24,11 +24,13 @@ if {abs($aspect - 1.5) > 0.015} {
     miss [format "core is %.2f x %.2f um, %.3f:1 against 1.5:1" $core_width $core_height $aspect]
 }
 
-# starting utilization, 46% of the core by the synthesized cells and the SRAMs
+# starting utilization, 46% of the core by the synthesized cells, their flops
+# counted as scan flops, and the SRAMs
 set synthesized_area 0.0
 set handle [open $results/1_synth.v]
 while {[gets $handle line] >= 0} {
     if {[regexp {^\s+(\S+)\s+\S+\s*\($} $line -> cell]} {
+        regsub {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} $cell {SDFHx\1_ASAP7_75t_\2} cell
         set master [$db findMaster $cell]
         if {$master eq "NULL"} {
             miss "netlist cell $cell has no LEF"
