@@ -22,7 +22,7 @@ export REPORTS_DIR := $(REPORTS)
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 PLATFORM_SCRIPT := flow/platform.tcl
 
-.PHONY: all synth floorplan place cts route final gds model bench early ci clean FORCE
+.PHONY: all synth floorplan place cts route final gds views model bench early ci clean FORCE
 .PHONY: signoff signoff-run own-checks check-floorplan check-clock-tree check-vt-share scan-shift-sim reset-xcheck-sim
 all: gds
 
@@ -33,6 +33,7 @@ cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_2_route.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
+views: $(RESULTS)/views/iotlb_slow.lib $(RESULTS)/views/iotlb_fast.lib $(RESULTS)/views/iotlb_typical.lib
 
 $(REPORTS) $(LOGS) $(STAMPS):
 	mkdir -p $@
@@ -99,6 +100,10 @@ $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef: $(RESULTS)/
 
 $(RESULTS)/6_final.gds: $(STAMPS)/gds.hash
 	scripts/gds.sh $(RESULTS) | tee $(LOGS)/6_gds.log
+
+# hand-off views, one corner a session; the LEF comes with the slow corner
+$(RESULTS)/views/iotlb_%.lib: $(RESULTS)/6_final.odb flow/views.tcl
+	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl | tee $(LOGS)/views_$*.log
 
 # checks and other work
 model:

@@ -214,6 +214,16 @@ write_db $results/4_1_tree.odb
 # Port budgets are set again from the built tree's mean arrival.
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
+# Scan enable and test mode switch in scan test, so the flow leaves them free
+# and repairs the nets that sign-off's modes hold by case analysis. The scan
+# enable's budgets of both clocks would then time a static pin from one
+# clock into the other, and the test mode's reset bypass would put the reset
+# pins' 1 ns bound on the whole reset tree, so those paths are left out of
+# the flow. Their nets are still repaired for slew and load.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -from [get_ports {rst_n ring_rst_n test_mode}]
 estimate_parasitics -placement
 report_stage "clock tree"
 report_clock_skew
@@ -227,7 +237,12 @@ repair_design
 report_stage "electrical repair"
 repair_timing -setup -repair_tns 100 -max_utilization 70
 report_stage "setup repair"
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30 -max_utilization 75
+# The kit's delay cells (HB*) fix a hold miss with one cell where two or
+# three small buffers would be needed; the platform's *xp* pattern bars them.
+# The margin is small here because global route repairs hold again on
+# better parasitics.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -max_utilization 75
 report_stage "hold repair"
 
 detailed_placement
@@ -236,6 +251,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage "detailed placement"
 
+write_db $results/4_cts.odb
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/4_cts_setup.txt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/4_cts_hold.txt
-write_db $results/4_cts.odb
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.txt

@@ -6,8 +6,14 @@ read_constraints $::env(FLOW_SDC)
 
 # fill and decoupling
 # Decap cells go first, so that the rows' gaps add charge next to the logic.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The placer fills beside each threshold flavour with that flavour's cells.
+set fill_cells {}
+foreach flavor {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    }
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
