@@ -19,7 +19,7 @@ python=${PYTHON_EXE:-python3}
     --reference-dir "$results"
 
 # The SRAMs have no layout in the kit and stay as their LEF outlines.
-klayout -zz \
+GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz \
     -rd design_name=iotlb \
     -rd in_def="$results/6_final.def" \
     -rd in_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds" \
