@@ -16,7 +16,7 @@ Assumptions about the die
 Pins
 ----
 
-Signals use M1 to M7. Pins are on M5 along the south and north edges and on M4 along the west and east edges, each group spread evenly over its span on the track grid. The bands named below are those of *Specification*, section Floorplan. The die is 245.376 x 164.160 um, sized from the first synthesis.
+Signals use M1 to M7. Pins are on M5 along the south and north edges and on M4 along the west and east edges, each group spread evenly over its span on the track grid. The bands named below are those of *Specification*, section Floorplan. The die is 254.448 x 170.640 um, sized from the synthesized netlist with its flops counted as scan flops.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +44,7 @@ Supply
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its pins are vertical M7 straps 0.544 um wide, one pair every 10.8 um across the width, running the full height. The die grid above feeds them where its straps cross them, and nothing else supplies the block.
 
-We assume that the die's lowest straps above M7 cross the block at a pitch of 20 um for each rail. The block's IR analysis takes those crossings as its feed points. If the die's pitch is coarser, the analysis must be run again with the die's figure.
+We assume that the die's lowest straps above M7 run east to west and cross the block every 21.6 um for each rail, VDD and VSS alternating every 10.8 um on the block's own strap grid. The block's IR analysis takes those crossings as its feed points: 184 for ``VDD`` and 161 for ``VSS``, one where each of the die's straps crosses a block strap of its rail (``scripts/feed_points.py`` writes them into the sign-off configuration from the power grid's report). A pitch of about 20 um is what a die grid of M8 and M9 straps commonly has, and it is coarser than the block's own 10.8 um, so the block's drop is not understated. If the die's pitch is coarser, the analysis must be run again with the die's figure.
 
 .. list-table::
    :header-rows: 1
