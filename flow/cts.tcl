@@ -152,6 +152,17 @@ foreach group [split_group $free_sinks] {
 }
 puts "clock leaves: [llength $free_sinks] free registers under $leaf_count buffers"
 
+# clock of each gate and leaf buffer, for the check after the tree
+set sink_clock {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        dict set sink_clock [$inst getName] [[[$inst findITerm CLK] getNet] getName]
+    } elseif {[string match clock_leaf_* [$inst getName]]} {
+        dict set sink_clock [$inst getName] [[[$inst findITerm A] getNet] getName]
+    }
+}
+
 # trees
 # Buffers on M5 and above, LVT so that the clock buffers match the flops.
 # Only the two port nets get trees: the gates and leaf buffers drive their
@@ -176,37 +187,47 @@ report_cts
 # gates and leaf buffers, so that the SRAM is clocked one stage ahead of the
 # registers around it. Its output then starts earlier, which its 218 ps
 # clock-to-output needs more than its inputs need the margin.
-proc leaf_buffers {block} {
-    set leaves {}
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf_leaf_*_clk [$inst getName]]} {
-            continue
-        }
-        lappend leaves $inst
-    }
-    return $leaves
-}
-set leaves [leaf_buffers $block]
-if {[llength $leaves] == 0} {
-    error "no leaf clock buffers named clkbuf_leaf_* after the tree"
-}
-foreach {pin old_net} $sram_pins {
+proc nearest_leaf {block clock pin} {
     lassign [$pin getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 0
-    foreach leaf $leaves {
-        lassign [$leaf getLocation] x y
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_*_$clock [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
+            set best $inst
             set best_distance $distance
         }
     }
+    if {$best eq ""} {
+        error "no leaf buffer of $clock after the tree"
+    }
     set net [[$best findITerm Y] getNet]
     $pin connect $net
-    puts [format "%s/clk on %s, %.1f um from leaf %s" [[$pin getInst] getName] [$net getName] \
-        [ord::dbu_to_microns $best_distance] [$best getName]]
+    puts [format "%s/%s on %s, %.1f um from its leaf" [[$pin getInst] getName] [[$pin getMTerm] getName] \
+        [$net getName] [ord::dbu_to_microns $best_distance]]
 }
+foreach {pin old_net} $sram_pins {
+    nearest_leaf $block clk $pin
+}
+
+# sinks that the builder left off
+# In one run the tree builder left a gate clone with no clock net, and its
+# registers unclocked. Any such gate or leaf buffer joins the nearest leaf
+# of its own clock.
+set orphans 0
+dict for {name clock} $sink_clock {
+    set inst [$block findInst $name]
+    set pin [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {[$pin getNet] eq "NULL"} {
+        nearest_leaf $block $clock $pin
+        incr orphans
+    }
+}
+puts "clock sinks left off by the tree builder: $orphans"
 
 write_db $results/4_1_tree.odb
 
