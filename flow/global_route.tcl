@@ -36,13 +36,18 @@ estimate_parasitics -global_routing
 report_stage "global route"
 
 # repair on routed parasitics
-global_route -start_incremental
+# Incremental global routing stopped after these repairs with GRT-0229 (an
+# edge usage of 65535), so the repaired placement is routed again in full.
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 72
+# Hold repair on routed parasitics reroutes the design's dirty nets after
+# every buffer (23 minutes without one buffer placed at 78,000 cells), so
+# hold is repaired on placement parasitics with a wider margin.
+estimate_parasitics -placement
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_utilization 76
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30 -max_utilization 76
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_incremental.rpt
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
 report_stage "repair"
 
