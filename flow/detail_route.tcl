@@ -2,10 +2,9 @@
 read_db $::env(RESULTS_DIR)/5_1_grt.odb
 source [file dirname [info script]]/platform.tcl
 
-# M1 serves pin access only; signals run on M2 to M7.
+# M1 serves pin access only; signals run on M2 to M7, as the platform
+# script's set_routing_layers gives them.
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -output_drc $reports/5_2_route_drc.rpt \
     -droute_end_iter 64 \
     -save_guide_updates \
