@@ -128,7 +128,7 @@ signoff: gds
 	$(MAKE) -k signoff-run own-checks
 
 signoff-run:
-	signoff run signoff/iotlb.toml -j 8 --out build/signoff/iotlb
+	signoff run signoff/iotlb.toml -j 12 --record --out build/signoff/iotlb
 
 own-checks: check-floorplan check-clock-tree check-vt-share scan-shift-sim reset-xcheck-sim
 

@@ -64,7 +64,7 @@ Severity is high for lost or wrong data, a deadlock or a broken target, medium f
      - high
      - Each clock gate's enable includes its domain's synchronous reset.
      - four-state reset simulation in Icarus, gate-level runs from random starts, ``reset_core`` (no AXI or walker transfer without a request)
-     - open: ``reset_core`` passes, but the four-state Icarus run and the gate-level runs do not exist yet
+     - open: ``reset_core`` passes, and ``scripts/reset_xcheck_sim.py`` (four-state, Icarus) passes on the netlist after the clock tree, with every valid, ready and credit output known after reset. The sign-off gate-level runs from random starts have not passed yet (runs/r04).
    * - L2
      - Both crossing toggles are 1. ``rst_n`` alone clears the acknowledge and the core performs the last access again. ``ring_rst_n`` alone clears the request and the core sees an access that was never sent.
      - high
@@ -88,19 +88,19 @@ Severity is high for lost or wrong data, a deadlock or a broken target, medium f
      - high
      - Neighbouring banks' macro backs stand 4 um apart under a blockage. Channels are 19.8 um, the bank row 48 um and the north band 62 um.
      - first placement's record in ``runs/`` (channel density, congestion map), floorplan check in CI
-     - open: needs the congestion map of a routed run
+     - covered: the first routed run's global route had no overflow on any layer, M2 to M4 at 38% to 41% of their capacity (runs/r04)
    * - B2
      - With full lane multiplexers, 16 request buses of 62 bits cross the middle of the south band, about 1,270 wires against about 1,100 usable M4 and M6 tracks.
      - high
      - The far half's ports are selected on their own side, so one bus a bank crosses, about 470 wires with the responses.
      - global-route overflow and congestion map of the first routed run in ``runs/``
-     - open: needs a routed run
+     - covered: no global-route overflow in the first routed run (runs/r04)
    * - B3
      - Port buffers (1,900), the tree (600), scan hold buffers and two to five hold buffers on each of 1,392 macro inputs add 8,300 to 12,500 cells to the 41,000 synthesized, before setup repair.
      - medium
      - Macro clock pins are clocked a little ahead of their launching flops within the skew limit. ``INGRESS_DEPTH`` is set at the first synthesis from this projection and checked against the first clock-tree count.
      - cell counts at synthesis, placement and clock tree in the run table of ``runs/``
-     - open: needs the clock-tree count. The first synthesis gave 58,064 cells, not 41,000.
+     - open: the first synthesis gave 58,064 cells, not 41,000, and the first clock tree 77,801 cells, with 5,774 of them hold cells. Global-route hold repair with a 15 ps margin took the count to 87,089 (runs/r04). No allowed ``INGRESS_DEPTH`` is smaller.
    * - B4
      - A cell ceiling of 100,000 lets a netlist of 150,000 cells pass.
      - low

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is setup in ``func`` at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, from placement-based parasitics and ideal clocks until the clock tree is built. Hold, routing overflow and DRC count need a clock tree and routing, which no run has reached yet.
+One row for each run that decided something. Timing is setup in ``func`` at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, from placement-based parasitics and ideal clocks until the clock tree is built. From the clock tree on, clocks are propagated and hold is at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -66,5 +66,45 @@ One row for each run that decided something. Timing is setup in ``func`` at the 
      - not routed
      - 19,718 (51%)
      - 68,743
+   * - :doc:`r03_clock_tree`, stock tree
+     - trial scripts on the r02 placement
+     - clock tree
+     - -198.8
+     - -5,788.6
+     - -286.5
+     - not routed
+     - not routed
+     -
+     - 70,720
+   * - :doc:`r04_first_pass`, placement
+     - db98657
+     - detailed placement
+     - +20.1
+     - 0.0
+     - not timed
+     - not routed
+     - not routed
+     -
+     - 69,884
+   * - :doc:`r04_first_pass`, clock tree
+     - db98657
+     - clock tree
+     - +0.2
+     - 0.0
+     - +1.3
+     - not routed
+     - not routed
+     -
+     - 77,801
+   * - :doc:`r04_first_pass`, global route
+     - db98657
+     - global route
+     - -6.7
+     - -28.1
+     - +1.5
+     - none
+     - not routed
+     -
+     - 87,089
 
 Cell area at placement counts macros, cells, taps and end caps over the core, as the placer's ``report_design_area`` does; at synthesis it counts standard cells only.

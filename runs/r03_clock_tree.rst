@@ -72,5 +72,5 @@ What the trials showed beside the tree
 
 - The clones multiply the loads of the enable nets. Right after the tree the worst setup path ended at a gate enable at -267 ps, through a 2-input gate driving 41 enables with a 435 ps slew. ``repair_design`` now runs before timing repair in the clock tree stage.
 - The flat netlist names the captured ring address and write data ``slot_reg_address`` and ``slot_reg_wdata``, after the nets they drive, so the crossing exceptions missed them and they had ordinary hold checks from ``ring_clk`` (-119 ps at the fast corner). The SDCs now name them too.
-- Hold repair with small buffers only added 13,446 cells to 70,780. With the kit's delay cells (``HB1xp67`` to ``HB4xp67``) allowed for hold repair and a 5 ps margin at this stage, the next run added 5,763.
+- Hold repair with small buffers only added 13,446 cells to 70,780. With the kit's delay cells (``HB1xp67`` to ``HB4xp67``) allowed for hold repair and a 5 ps margin at this stage, the next run added 5,763 (5,774 in runs/r04).
 - In the func SDC, case analysis on ``scan_en`` and ``test_mode`` made the bypass and enable nets constant, so repair left a 2-input gate driving 51 loads with a 2.2 ns slew, which the shift mode would see. The flow now leaves both inputs free from the clock tree on.

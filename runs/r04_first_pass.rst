@@ -1,0 +1,97 @@
+First full pass
+===============
+
+The flow ran from synthesis on the frozen RTL (9fd3c91) with the scripts of commit db98657, 8 threads, one stage after another through ``make gds``. Stages were restarted from the one whose script changed, as the faults below were found. This record gives the figures of the last pass of each stage.
+
+Placement
+---------
+
+The core is now sized with each flop counted at the area of its scan flop. Before that change the same netlist left 48.9% of a 242.352 x 162.000 um core used once the scan flops were in.
+
+::
+
+    floorplan cells 10296.8 um2, macros 8890.6 um2, core 250.128 x 166.320 um, die 254.448 x 170.640 um, utilization 46.1%
+    stitch 16361 clk flops in 22 chains of up to 744, 177 ring_clk flops in chain 22
+    01:50:21 repair_design: WNS 21.1 ps, TNS 0.0 ps, 69884 cells
+    01:50:52 detailed_placement: WNS 20.1 ps, TNS 0.0 ps, 69884 cells
+
+The spare egress register took ``rp_rsp_ready`` off the pop logic, and the worst placed path gained 20 ps over runs/r02.
+
+Clock tree
+----------
+
+The tree of runs/r03 was built on this placement. Three faults came up on the way, each fixed in ``flow/cts.tcl`` before the pass recorded here:
+
+- Case analysis on ``scan_en`` and ``test_mode`` made the bypass and enable nets constant, so nothing repaired them: a 2-input gate drove 51 loads at 2.2 ns of slew, which the ``shift`` mode would see. Both inputs are free from the tree on. Freed, the scan enable's ``ring_clk`` budget timed the static pin into ``clk`` registers (-1.8 ns), and the reset bypass put the reset pins' 1 ns bound on the whole reset tree, so the flow leaves those paths out and still repairs their nets.
+- The tree builder left one gate clone of the event queue without a clock net. The scan shift simulation of the netlist found it, because its trace stopped at the unclocked gate. Any such gate or leaf buffer now joins the nearest leaf of its clock (one in this pass).
+- With small buffers alone, hold repair added 13,446 cells. With the kit's delay cells it added 5,774.
+
+::
+
+    clock gates: 270 gates, 1169 clones
+    clock leaves: 3997 free registers under 298 buffers
+    clock sinks left off by the tree builder: 1
+    03:07:48 electrical repair: WNS -232.5 ps, TNS -278927.5 ps, hold WNS -60.8 ps, 72020 cells
+    03:10:05 setup repair: WNS -1.5 ps, TNS -1.5 ps, hold WNS -60.8 ps, 72027 cells
+    03:12:18 hold repair: WNS -1.5 ps, TNS -1.5 ps, hold WNS 5.0 ps, 77801 cells
+    03:12:51 detailed placement: WNS 0.2 ps, TNS 0.0 ps, hold WNS 1.3 ps, 77801 cells
+
+``scripts/check_clock_tree.tcl`` on the global-route database (placement parasitics, late arrivals with the SDC's 5% derate) gives:
+
+::
+
+    slow: insertion 384.4 ps, register skew 94.6 ps (289.9 to 384.4, mean 347.5), SRAM lead -4.4 to 45.2 ps, skew over all sinks 94.6 ps
+    fast: insertion 236.9 ps, register skew 49.2 ps (187.7 to 236.9, mean 215.2), SRAM lead -4.1 to 26.0 ps, skew over all sinks 49.2 ps
+    typical: insertion 287.1 ps, register skew 63.0 ps (224.2 to 287.1, mean 262.4), SRAM lead -3.8 to 32.9 ps, skew over all sinks 63.0 ps
+    check_clock_tree: FAIL
+
+Both limits are missed at the slow corner, by 34 ps and 15 ps. The tree has a root buffer, four levels of ``BUFx12f`` and ``BUFx16f``, a leaf of ``BUFx8`` and the gate or leaf buffer, all LVT. The kit's SLVT buffers are about 13% faster, which would take the insertion to about 335 ps and the spread to about 82 ps, so the tree's cells go to SLVT next. The SRAM lead is smaller than planned where an SRAM's nearest leaf also drives a slow gate group.
+
+Global route
+------------
+
+Incremental global routing stopped after the repairs with ``GRT-0229`` (an edge usage of 65535), and hold repair on routed parasitics rerouted the dirty nets after every buffer, so that it placed none in 23 minutes. The stage now repairs setup on routed parasitics, hold on placement parasitics with a 15 ps margin, and routes the result again in full.
+
+::
+
+    03:36:16 global route: WNS -56.0 ps, TNS -5554.8 ps, hold WNS -5.7 ps, 77801 cells
+    03:46:49 repair: WNS -6.7 ps, TNS -28.1 ps, hold WNS 1.5 ps, 87089 cells
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              616499        252887           41.02%             0 /  0 /  0
+    M3              993758        400820           40.33%             0 /  0 /  0
+    M4              926490        348210           37.58%             0 /  0 /  0
+    M5              985119        129602           13.16%             0 /  0 /  0
+    M6              803136        188250           23.44%             0 /  0 /  0
+    M7              815366          4585            0.56%             0 /  0 /  0
+
+The 15 ps margin cost 9,288 hold cells for a stage that had only 5.7 ps to mend, which is too dear: the next run repairs hold to a smaller margin. 288 pins still exceed the slew or fanout limits on routed parasitics (``reports/5_1_electrical.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Cells
+   * - detailed placement (ideal clocks)
+     - +20.1
+     - 0.0
+     - not timed
+     - 69,884
+   * - clock tree, after repair
+     - +0.2
+     - 0.0
+     - +1.3
+     - 77,801
+   * - global route, before repair
+     - -56.0
+     - -5,554.8
+     - -5.7
+     - 77,801
+   * - global route, after repair
+     - -6.7
+     - -28.1
+     - +1.5
+     - 87,089

@@ -6,34 +6,52 @@ Adamello-IOTLB is the dirty-logging stage-2 translation cache of the server I/O 
 
 ## Status
 
-The RTL, testbench, constraints and flow through detailed placement are in. The design is not signed off: clock tree, routing, GDS and the whole sign-off run come next, and the RTL is not frozen. Layout figures come from commit 598adac and the picture from dde45e4 (runs/r02); bench figures from commit 4765498.
+The first full pass has reached detailed routing: RTL, testbench, constraints, floorplan, scan, power grid, placement, clock tree and global route are in and scripted, and the RTL is frozen (below). The design is not signed off. Layout figures come from run r05 of commit db98657 (runs/r04), bench, coverage and mutant figures from commit 02e2aa0, and the picture from runs/r02.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained lookups per cycle, uniform hits on all ports | at least 2.8 | 3.273 | bench `test=workload` |
 | Uncontended hit latency | at most 8 cycles | 5 | bench `test=latency` |
-| Setup at the slow corner, `func`, after placement | WNS no worse than -50 ps at this stage | -0.5 ps (TNS -0.5 ps) at 598adac, +0.3 ps at dde45e4 | runs/r02 |
-| Placed cells | about 50,000 | 68,743 (37% over, see runs/r01) | runs/r02 |
+| Setup at the slow corner, `func` | no negative slack at sign-off | -6.7 ps (TNS -28.1 ps) after global route, routed-wire estimates | runs/r04 |
+| Hold at the fast corner | no negative slack at sign-off | +1.5 ps after global route | runs/r04 |
+| Global route overflow | none | none, M2 to M4 at 38% to 41% | runs/r04 |
+| Placed cells | about 50,000 | 69,884 after placement, 87,089 after global route (74% over, runs/r04) | runs/r04 |
 | Synthesized cells | at most 82,000 | 57,992 | runs/r02 |
-| Outline | 1.5:1, 46% starting utilization | core 241.056 x 159.840 um, 46.2% | runs/r02 |
-| SLVT share | at most 32% of cells | 0.1% | runs/r02 |
-| Hold, insertion delay, skew, IR drop, DRC, LVS | see the specification | not measured yet: no clock tree or routing | |
+| Outline | 1.5:1, 46% starting utilization | core 250.128 x 166.320 um, 46.1% with scan flops | runs/r04 |
+| `clk` insertion delay, slow corner | at most 350 ps | 384.4 ps, late arrival with the 5% derate, placement parasitics | runs/r04 |
+| `clk` skew over all sinks, slow corner | at most 80 ps | 94.6 ps | runs/r04 |
+| SLVT share | at most 32% of cells | 0.1% | runs/r04 |
+| Scan chains | about 750 flops each, separate for each clock | 22 `clk` chains of 737 to 744, one `ring_clk` chain of 177 | runs/r04 |
+| IR drop, DRC, LVS, power | see the specification | not measured yet: detailed routing had not finished | |
 
-The bench passes all twelve runs, and the mutant check catches 30 of 30 mutants over all modules and 19 of 20 in control logic (commit 4765498). Nothing stands in `signoff/pending` yet, because only the lock, design, bench, mutant and early checks have run.
+The bench passes all twelve runs, coverage is 100% of lines and 99.8% of branches, and the mutant check catches 30 of 30 mutants over all modules and 20 of 20 in control logic. `signoff/pending` does not exist yet, because the whole sign-off run has not been made on a routed layout. The block is one level, so the flat timing of that run is the sign-off timing itself.
+
+### RTL freeze
+
+The RTL is frozen at commit 9fd3c91 (`rtl/` is unchanged since). Later RTL changes need a reason from a report, a review or a failing test.
+
+| Figure | Value |
+|---|---|
+| Synthesized standard-cell area, flops counted as scan flops | 10,296.8 um2 (58,850 cells) |
+| Macro area, 16 `fakeram7_128x64` and 2 `fakeram7_64x256` | 8,890.6 um2 |
+| Core at 46% and 1.5:1 | 250.128 x 166.320 um (46.1% after rounding to the site and track grid) |
+| Die, one 2.16 um step for the pins around the core | 254.448 x 170.640 um |
 
 ### Closed
 - Specification, interface, unit connections, integration notes and the design review table (doc/).
-- Murphi models of the harvest and fill protocol, which found that a write answered by a later fill op of its walk was never logged (fixed: every answered write raises its own event).
+- Murphi models of the harvest and fill protocol, and the directed bench cases for review rows S6 and M1.
 - Full RTL, testbench and reference model; `INGRESS_DEPTH` set to 2 at the first synthesis (runs/r01).
-- Constraints for `func` and `shift`, and the flow through detailed placement with scan flops stitched into 16 chains (runs/r02).
+- `rp_rsp_ready` reaches only a spare egress register per port, and the registered outputs lost their reset masks, which removed the zero-margin paths of runs/r02.
+- Constraints for `func` and `shift`; the flow through global route (runs/r04), with scan flops in 23 chains and a clock tree built from gate clones and leaf buffers (runs/r03).
+- The project's own sign-off scripts, each seen to fail on a planted fault: scan shift simulation, four-state reset simulation, clock insertion and skew, SLVT share, and the floorplan and scan check.
+- Coverage in CI beside the bench and mutants.
 
 ### Open
-- Clock tree, routing, GDS and the whole sign-off run; the project's own sign-off scripts (scan shift simulation, four-state run, insertion and skew, IR drop feed points); hand-off views; RTL freeze; both ECOs.
-- The placed cell count is about 37% over the 50,000 target (runs/r01 gives the cause).
-- The worst placed paths run from the synchronized reset to `rp_rsp_valid` and from `rp_rsp_ready` into the response buffers' pop logic, with no margin (runs/r02).
+- Detailed routing, fill, extraction and GDS of this pass, the whole sign-off run on them, its record and `signoff/pending`; the hand-off views (`make views`) have not been built yet.
+- The clock tree misses both limits at the slow corner (384.4 ps insertion, 94.6 ps skew). Clock buffers, gate clones and leaf buffers in SLVT, which take about 13% off the tree's delay, are the next change.
+- The cell count: about 74% over the 50,000 target after global route. The storage the plan did not count (runs/r01) and the hold cells (5,774 at the tree, 9,288 more from a 15 ps margin at global route) are the cause; the margin is the next change.
 - One sticky error bit per slot can lose a failed write-back of the new buffer during a harvest (review item M2); the fix is an error bit per buffer.
-- Review rows still open: O6 and O7 (ECO revision), L1 (four-state and gate-level runs), S6 (a directed ring collision test), B1 to B5 (clock tree and routing runs) and M2.
-- Mutant 100 (the bitmap unit's outside-buffer flag held in its next register) survives the bench.
+- Review rows still open: O6 and O7 (ECO revision), L1 (gate-level runs), B3 to B5 and M2.
 
 ## Layout of the repository
 
@@ -45,20 +63,23 @@ The bench passes all twelve runs, and the mutant check catches 30 of 30 mutants 
 | `model/` | Murphi models of the harvest and fill protocol (`make model`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | Floorplan check and layout picture |
+| `scripts/` | Own sign-off checks (floorplan and scan, clock tree, SLVT share, scan shift and reset simulations), GDS stream, feed points, layout picture |
+| `tests/` | Planted faults for the own checks, and the benches of the two simulations |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `doc/` | Specification, interface, units, design review, integration notes, protocol models |
 | `runs/` | Run table and records |
 
 ## Building
 
-The tools are the machine's: Yosys, OpenROAD, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The project's sign-off is the installed command `signoff`, which the project needs and does not carry; only its SIGNOFF PASS counts as signed off. `make model` needs Debian's `rumur`.
+The tools are the machine's: Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The project's sign-off is the installed command `signoff`, which the project needs and does not carry; only its SIGNOFF PASS counts as signed off. `make model` needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench and mutant check through `signoff`, the flow through placement, early sign-off of the placed database and the floorplan check |
-| `make synth`, `make floorplan`, `make place` | Flow stages, each saving its checkpoint under `build/iotlb/`; a stage reruns when the content of its inputs changes |
-| `make bench` | `signoff run signoff/iotlb.toml --only lock,design,bench,mutants` |
+| `make ci` | The test command: the bench, coverage and mutant checks through `signoff`, the flow through placement, early sign-off of the placed database and the floorplan check (16 minutes on a clean checkout) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make gds` | Flow stages, each saving its checkpoint under `build/iotlb/`; a stage reruns when the content of its inputs changes |
+| `make views` | Liberty timing models of the three corners, one session each, and the abstract LEF; the netlist, SDC and SPEF come with `make final` |
+| `make signoff` | Rebuilds everything to GDS, then runs the whole `signoff run signoff/iotlb.toml` and the own checks; either failing fails it |
+| `make bench` | `signoff run signoff/iotlb.toml --only lock,design,bench,coverage,mutants` |
 | `make model` | Both Murphi models, five minutes each at most |
 
 Set `THREADS` to pin the thread count of the flow (8 by default).
