@@ -112,7 +112,7 @@ Severity is high for lost or wrong data, a deadlock or a broken target, medium f
      - medium
      - No change to the locked limits. A script of the project's own measures insertion and skew over every ``clk`` sink at the slow corner and fails ``make signoff`` above 350 ps or 80 ps. The outline joins the limits at RTL freeze.
      - that script, seen to fail once on a bad input, with a pending row until it passes
-     - open: needs a clock tree and the script
+     - open: ``scripts/check_clock_tree.tcl`` exists, fails on two planted faults, and fails the first tree at the slow corner (384.4 ps insertion, 94.6 ps spread, runs/r04)
    * - S1
      - Software clears the bitmap after a harvest while devices keep writing. A line dirtied after the harvest is evicted and flushed during the clearing, and software then clears its new bit.
      - high
