@@ -80,6 +80,12 @@ command = "openroad -exit -no_init scripts/check_vt_share.tcl"
 says = "check_vt_share: FAIL"
 needs = ["build/iotlb/6_final.odb"]
 
+# netlist structure
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_awlen", "axi_awsize", "axi_awburst", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
+reason = "every AXI4 transfer is one bitmap line of 64 bytes, a 2-beat INCR burst of 32-byte beats at a line-aligned address, so the burst fields and the address's low six bits are constants"
+
 # clock-domain crossings
 [[crossing]]
 scheme = "reset"
