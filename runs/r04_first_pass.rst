@@ -95,3 +95,41 @@ The 15 ps margin cost 9,288 hold cells for a stage that had only 5.7 ps to mend,
      - -28.1
      - +1.5
      - 87,089
+
+Logic checks on the global-route database
+-----------------------------------------
+
+While detailed routing ran, ``signoff run`` judged the netlist of the global-route database with a scratch copy of the configuration that names ``5_1_grt.odb`` as the layout (``--only size,structure,crossings,equiv,rtl`` and ``--only gatesim,structure``, 6 and 4 cores). These are partial runs on a database before detailed routing, not the sign-off run. The first showed the AXI burst fields and line offset as unlisted constant outputs, which are now listed with their reason; the second passed with them listed.
+
+::
+
+    PASS  size         2 of 2 items passed, 45 s
+    PASS  equiv        6 of 6 items passed, 73 s
+    PASS  crossings    7 of 7 items passed, 139 s
+    PASS  rtl          6 of 6 items passed, 1073 s
+    PASS  structure    7 of 7 items passed, 46 s
+            note: constant outputs that are listed: 38
+    PASS  gatesim      24 of 24 items passed, 437 s
+
+Detailed route
+--------------
+
+``flow/detail_route.tcl`` started at 03:55 with 8 threads. Its first pass and first two optimization iterations took 93 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Time (min)
+     - Violations
+   * - first pass
+     - 33
+     - 23,112
+   * - 1
+     - 38
+     - 3,577
+   * - 2
+     - 22
+     - 2,277
+
+The first pass's markers were mostly end-of-line keep-outs and spacing on M2 (6,777 and 540), shorts on M2 (1,871) and rechecks on M2 and M3. The run was still converging when the session's time ran out, so this pass has no routed database, GDS or sign-off run. Three changes should shorten the next route: fewer hold cells (the 15 ps margin at global route added 9,288), the SLVT clock tree, which needs no new routing resources, and 12 threads for a route that runs alone.

@@ -6,7 +6,7 @@ Adamello-IOTLB is the dirty-logging stage-2 translation cache of the server I/O 
 
 ## Status
 
-The first full pass has reached detailed routing: RTL, testbench, constraints, floorplan, scan, power grid, placement, clock tree and global route are in and scripted, and the RTL is frozen (below). The design is not signed off. Layout figures come from run r05 of commit db98657 (runs/r04), bench, coverage and mutant figures from commit 02e2aa0, and the picture from runs/r02.
+The first full pass has reached detailed routing: RTL, testbench, constraints, floorplan, scan, power grid, placement, clock tree and global route are in and scripted, and the RTL is frozen (below). Detailed routing had come down to 2,277 violations after its second iteration when the session's time ran out, so there is no routed database, GDS or whole sign-off run yet, and the design is not signed off. Layout figures come from the pass of commit db98657 recorded in runs/r04, bench, coverage and mutant figures from commit 02e2aa0, and the picture from runs/r02.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -22,9 +22,10 @@ The first full pass has reached detailed routing: RTL, testbench, constraints, f
 | `clk` skew over all sinks, slow corner | at most 80 ps | 94.6 ps | runs/r04 |
 | SLVT share | at most 32% of cells | 0.1% | runs/r04 |
 | Scan chains | about 750 flops each, separate for each clock | 22 `clk` chains of 737 to 744, one `ring_clk` chain of 177 | runs/r04 |
-| IR drop, DRC, LVS, power | see the specification | not measured yet: detailed routing had not finished | |
+| Detailed route violations | none | 2,277 after the second of up to 64 iterations, still converging | runs/r04 |
+| IR drop, DRC, LVS, power, sign-off timing | see the specification | not measured yet: no routed database | |
 
-The bench passes all twelve runs, coverage is 100% of lines and 99.8% of branches, and the mutant check catches 30 of 30 mutants over all modules and 20 of 20 in control logic. `signoff/pending` does not exist yet, because the whole sign-off run has not been made on a routed layout. The block is one level, so the flat timing of that run is the sign-off timing itself.
+The bench passes all twelve runs, coverage is 100% of lines and 99.8% of branches, and the mutant check catches 30 of 30 mutants over all modules and 20 of 20 in control logic. On the global-route netlist, partial sign-off runs passed size, structure, crossings, equivalence, RTL match and the gate-level bench (runs/r04). `signoff/pending` does not exist yet, because the whole sign-off run has not been made on a routed layout. The block is one level, so the flat timing of that run will be the sign-off timing itself.
 
 ### RTL freeze
 
@@ -47,7 +48,8 @@ The RTL is frozen at commit 9fd3c91 (`rtl/` is unchanged since). Later RTL chang
 - Coverage in CI beside the bench and mutants.
 
 ### Open
-- Detailed routing, fill, extraction and GDS of this pass, the whole sign-off run on them, its record and `signoff/pending`; the hand-off views (`make views`) have not been built yet.
+- Detailed routing, fill, extraction and GDS of this pass, the whole sign-off run on them, its record and `signoff/pending`; `make signoff` has not been run from a clean checkout, and the hand-off views (`make views`), the final stage and the GDS stream have run only on a trial database.
+- The own checks have run only on earlier databases: the scan shift simulation found an unclocked gate clone in the clock-tree netlist (fixed in the flow, not yet rerun), the reset simulation passed on that netlist, and the SLVT share passed (0.1%).
 - The clock tree misses both limits at the slow corner (384.4 ps insertion, 94.6 ps skew). Clock buffers, gate clones and leaf buffers in SLVT, which take about 13% off the tree's delay, are the next change.
 - The cell count: about 74% over the 50,000 target after global route. The storage the plan did not count (runs/r01) and the hold cells (5,774 at the tree, 9,288 more from a 15 ps margin at global route) are the cause; the margin is the next change.
 - One sticky error bit per slot can lose a failed write-back of the new buffer during a harvest (review item M2); the fix is an error bit per buffer.
