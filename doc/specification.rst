@@ -345,11 +345,11 @@ The ``clk`` tree reaches about 16,000 flops and the 18 macro clock pins with at 
 
 The tree has three parts, built in ``flow/cts.tcl``.
 
-#. **Leaf drivers.** Synthesis gives one clock gate to each enable, and some gates reach registers 200 um apart (the miss table's result gates span the width of the block). Before the tree is built, every gate is cloned for each group of its registers that lies within 20 um and counts at most 16, and each clone is placed at its group's centre. The registers that no gate drives get a leaf buffer for each group of the same size. A gate or buffer is sized by its group (``ICGx1``/``BUFx2`` up to 5 registers, ``ICGx2``/``BUFx2`` up to 10, ``ICGx3``/``BUFx3`` above), so that a small group and a full one see about the same delay. With about 16,000 registers this gives about 1,550 gates and 300 leaf buffers.
-#. **Tree.** Clock tree synthesis then builds one tree from the ``clk`` pin over those 1,850 sinks, clustered by 12 within 35 um, with ``BUFx16f`` at the root and ``BUFx8`` to ``BUFx12f`` below. Its wires are estimated on M5 and routed on M4 to M7. Without ``-no_insertion_delay`` the builder put the gates on a tree of their own, clustered as it clusters SRAMs, which reached them about 200 ps apart from the registers. The root-port registers, the arbiters and the crossbar registers hang from the same taps as every other register, so the ports and the fabric see one clock.
+#. **Leaf drivers.** Synthesis gives one clock gate to each enable, and some gates reach registers 200 um apart (the miss table's result gates span the width of the block). Before the tree is built, every gate is cloned for each group of its registers that lies within 20 um and counts at most 16, and each clone is placed at its group's centre. The registers that no gate drives get a leaf buffer for each group of the same size. A gate or buffer is sized by its group (``ICGx1`` and ``BUFx2`` up to 5 registers, ``ICGx2`` and ``BUFx2`` up to 10, ``ICGx3`` and ``BUFx3`` above), so that a small group and a full one see about the same delay. With about 16,000 registers this gives about 1,550 gates and 300 leaf buffers.
+#. **Tree.** Clock tree synthesis then builds one tree from the ``clk`` pin over those 1,850 sinks, clustered by 12 within 35 um, with ``BUFx16f`` at the root and ``BUFx8`` to ``BUFx12f`` below. The tree's buffers, the gates and the leaf buffers are SLVT, which is about 13% faster than LVT and brought the insertion under 350 ps. Its wires are estimated on M5 and routed on M4 to M7. Without ``-no_insertion_delay`` the builder put the gates on a tree of their own, clustered as it clusters SRAMs, which reached them about 200 ps apart from the registers. The root-port registers, the arbiters and the crossbar registers hang from the same taps as every other register, so the ports and the fabric see one clock.
 #. **Macro clock pins.** The 18 macro clock pins are taken off the clock net before the tree is built and joined afterwards to the output net of the tree leaf nearest to each, beside the gates and leaf buffers. Each macro is then clocked one gate delay (about 40 ps at the slow corner) ahead of the registers that launch its address and data, within the skew limit. This gives the macro's read path the same time, and its 50 ps hold needs fewer hold buffers.
 
-Every register is thus one gate or buffer below a tree leaf, and gated and free registers differ only by the spread of those delays. On the trial placement the registers' latencies at the slow corner spread over 84 ps with the largest at 348 ps (placement parasitics), against 270 ps of spread with the stock tree.
+Every register is thus one gate or buffer below a tree leaf, and gated and free registers differ only by the spread of those delays. On the placement of the first full pass the LVT tree reached its registers at the slow corner between 288 and 382 ps, and the SLVT tree between 255 and 333 ps (placement parasitics, late arrivals with the 5% derate). The stock tree spread them over about 350 ps.
 
 The tool's skew and latency figures count only flops. A project script measures insertion and skew over every sink of ``clk``, macros included, at the slow corner, and fails ``make signoff`` above the limits.
 

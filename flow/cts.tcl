@@ -54,10 +54,10 @@ foreach inst [$block getInsts] {
 proc sized {kind count} {
     set strength [expr {$count <= 5 ? 1 : ($count <= 10 ? 2 : 3)}]
     if {$kind eq "gate"} {
-        return [[ord::get_db] findMaster ICGx${strength}_ASAP7_75t_L]
+        return [[ord::get_db] findMaster ICGx${strength}_ASAP7_75t_SL]
     }
     set strength [expr {$strength == 3 ? 3 : 2}]
-    return [[ord::get_db] findMaster BUFx${strength}_ASAP7_75t_L]
+    return [[ord::get_db] findMaster BUFx${strength}_ASAP7_75t_SL]
 }
 
 proc split_group {sinks} {
@@ -164,7 +164,9 @@ foreach inst [$block getInsts] {
 }
 
 # trees
-# Buffers on M5 and above, LVT so that the clock buffers match the flops.
+# Buffers on M5 and above. The tree's buffers, gates and leaf buffers are
+# SLVT: in LVT the tree missed 350 ps of insertion and 80 ps of spread at the
+# slow corner (381.9 and 93.9 ps), in SLVT it came to 332.6 and 77.7 ps.
 # Only the two port nets get trees: the gates and leaf buffers drive their
 # registers, and the tree above them sees about 1,500 sinks.
 # Without -no_insertion_delay the builder puts the gates on a tree of their
@@ -172,8 +174,8 @@ foreach inst [$block getInsts] {
 # them 200 ps apart from the registers. One tree serves both here.
 clock_tree_synthesis \
     -clk_nets {clk ring_clk} \
-    -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+    -root_buf BUFx16f_ASAP7_75t_SL \
     -sink_clustering_enable \
     -sink_clustering_size 12 \
     -sink_clustering_max_diameter 35 \

@@ -45,7 +45,16 @@ The tree of runs/r03 was built on this placement. Three faults came up on the wa
     typical: insertion 287.1 ps, register skew 63.0 ps (224.2 to 287.1, mean 262.4), SRAM lead -3.8 to 32.9 ps, skew over all sinks 63.0 ps
     check_clock_tree: FAIL
 
-Both limits are missed at the slow corner, by 34 ps and 15 ps. The tree has a root buffer, four levels of ``BUFx12f`` and ``BUFx16f``, a leaf of ``BUFx8`` and the gate or leaf buffer, all LVT. The kit's SLVT buffers are about 13% faster, which would take the insertion to about 335 ps and the spread to about 82 ps, so the tree's cells go to SLVT next. The SRAM lead is smaller than planned where an SRAM's nearest leaf also drives a slow gate group.
+Both limits are missed at the slow corner, by 34 ps and 15 ps. The tree has a root buffer, four levels of ``BUFx12f`` and ``BUFx16f``, a leaf of ``BUFx8`` and the gate or leaf buffer, all LVT. The kit's SLVT buffers are about 13% faster. The same tree built from the same placement with SLVT buffers, gates and leaf buffers (tree only, before repair, placement parasitics) met both limits, and ``flow/cts.tcl`` now builds it so:
+
+::
+
+    LVT   slow: insertion 381.9 ps, register skew 93.9 ps (287.9 to 381.9, mean 345.3), SRAM lead -5.2 to 44.1 ps
+    SLVT  slow: insertion 332.6 ps, register skew 77.7 ps (254.9 to 332.6, mean 301.5), SRAM lead -8.1 to 35.6 ps
+    SLVT  fast: insertion 216.0 ps, register skew 41.1 ps (174.9 to 216.0, mean 199.1), SRAM lead -6.5 to 21.9 ps
+    check_clock_tree: PASS
+
+The SLVT tree adds about 1,800 cells of 78,000 to the SLVT share, which stays far below 32%. The SRAM lead is smaller than planned where an SRAM's nearest leaf also drives a slow gate group.
 
 Global route
 ------------
@@ -65,7 +74,7 @@ Incremental global routing stopped after the repairs with ``GRT-0229`` (an edge 
     M6              803136        188250           23.44%             0 /  0 /  0
     M7              815366          4585            0.56%             0 /  0 /  0
 
-The 15 ps margin cost 9,288 hold cells for a stage that had only 5.7 ps to mend, which is too dear: the next run repairs hold to a smaller margin. 288 pins still exceed the slew or fanout limits on routed parasitics (``reports/5_1_electrical.txt``).
+The 15 ps margin on placement parasitics left +1.5 ps on routed parasitics, so routed wires read about 13 ps worse for hold than the placement estimate, and the margin was not wider than needed. It cost 9,288 hold cells. Shorter clock paths, which carry less of the 5% derate between launch and capture, are the fix that needs no margin cut. 288 pins still exceed the slew or fanout limits on routed parasitics (``reports/5_1_electrical.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -132,4 +141,4 @@ Detailed route
      - 22
      - 2,277
 
-The first pass's markers were mostly end-of-line keep-outs and spacing on M2 (6,777 and 540), shorts on M2 (1,871) and rechecks on M2 and M3. The run was still converging when the session's time ran out, so this pass has no routed database, GDS or sign-off run. Three changes should shorten the next route: fewer hold cells (the 15 ps margin at global route added 9,288), the SLVT clock tree, which needs no new routing resources, and 12 threads for a route that runs alone.
+The first pass's markers were mostly end-of-line keep-outs and spacing on M2 (6,777 and 540), shorts on M2 (1,871) and rechecks on M2 and M3. The run was still converging when the session's time ran out, so this pass has no routed database, GDS or sign-off run. Fewer hold cells and 12 threads for a route that runs alone should shorten the next one.

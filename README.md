@@ -50,8 +50,8 @@ The RTL is frozen at commit 9fd3c91 (`rtl/` is unchanged since). Later RTL chang
 ### Open
 - Detailed routing, fill, extraction and GDS of this pass, the whole sign-off run on them, its record and `signoff/pending`; `make signoff` has not been run from a clean checkout, and the hand-off views (`make views`), the final stage and the GDS stream have run only on a trial database.
 - The own checks have run only on earlier databases: the scan shift simulation found an unclocked gate clone in the clock-tree netlist (fixed in the flow, not yet rerun), the reset simulation passed on that netlist, and the SLVT share passed (0.1%).
-- The clock tree misses both limits at the slow corner (384.4 ps insertion, 94.6 ps skew). Clock buffers, gate clones and leaf buffers in SLVT, which take about 13% off the tree's delay, are the next change.
-- The cell count: about 74% over the 50,000 target after global route. The storage the plan did not count (runs/r01) and the hold cells (5,774 at the tree, 9,288 more from a 15 ps margin at global route) are the cause; the margin is the next change.
+- The first pass's clock tree misses both limits at the slow corner (384.4 ps insertion, 94.6 ps skew). `flow/cts.tcl` now builds the tree in SLVT, which met them on the same placement (332.6 ps and 77.7 ps, tree only, runs/r04); the flow has not been run through with it.
+- The cell count: about 74% over the 50,000 target after global route. The storage the plan did not count (runs/r01) and the hold cells (5,774 at the tree, 9,288 more at global route, where routed wires read about 13 ps worse for hold than the placement estimate) are the cause.
 - One sticky error bit per slot can lose a failed write-back of the new buffer during a harvest (review item M2); the fix is an error bit per buffer.
 - Review rows still open: O6 and O7 (ECO revision), L1 (gate-level runs), B3 to B5 and M2.
 
