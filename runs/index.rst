@@ -106,5 +106,15 @@ One row for each run that decided something. Timing is setup in ``func`` at the 
      - not routed
      -
      - 87,089
+   * - :doc:`r04_first_pass`, detailed route
+     - db98657
+     - detailed route, still iterating
+     -
+     -
+     -
+     - none
+     - 8 markers from iteration 3 to 33
+     -
+     - 87,089
 
 Cell area at placement counts macros, cells, taps and end caps over the core, as the placer's ``report_design_area`` does; at synthesis it counts standard cells only.

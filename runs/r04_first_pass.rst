@@ -123,7 +123,7 @@ While detailed routing ran, ``signoff run`` judged the netlist of the global-rou
 Detailed route
 --------------
 
-``flow/detail_route.tcl`` started at 03:55 with 8 threads. Its first pass and first two optimization iterations took 93 minutes:
+``flow/detail_route.tcl`` started at 03:55 with 8 threads. Its first pass and first two optimization iterations took 93 minutes, and the third brought the markers down to 8:
 
 .. list-table::
    :header-rows: 1
@@ -140,5 +140,11 @@ Detailed route
    * - 2
      - 22
      - 2,277
+   * - 3
+     - about 10
+     - 8
+   * - 4 to 33
+     - about 27 together
+     - 8
 
-The first pass's markers were mostly end-of-line keep-outs and spacing on M2 (6,777 and 540), shorts on M2 (1,871) and rechecks on M2 and M3. The run was still converging when the session's time ran out, so this pass has no routed database, GDS or sign-off run. Fewer hold cells and 12 threads for a route that runs alone should shorten the next one.
+The first pass's markers were mostly end-of-line keep-outs and spacing on M2 (6,777 and 540), shorts on M2 (1,871) and rechecks on M2 and M3. The same 8 markers then stood through iteration 33 of the 64 allowed, at about a minute each, and the router had not finished when the session's time ran out, so this pass has no routed database, GDS or sign-off run. Which rules the 8 markers break is in the router's report, written only at its end. Fewer hold cells and 12 threads for a route that runs alone should shorten the next one.

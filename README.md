@@ -6,7 +6,7 @@ Adamello-IOTLB is the dirty-logging stage-2 translation cache of the server I/O 
 
 ## Status
 
-The first full pass has reached detailed routing: RTL, testbench, constraints, floorplan, scan, power grid, placement, clock tree and global route are in and scripted, and the RTL is frozen (below). Detailed routing had come down to 2,277 violations after its second iteration when the session's time ran out, so there is no routed database, GDS or whole sign-off run yet, and the design is not signed off. Layout figures come from the pass of commit db98657 recorded in runs/r04, bench, coverage and mutant figures from commit 02e2aa0, and the picture from runs/r02.
+The first full pass has reached detailed routing: RTL, testbench, constraints, floorplan, scan, power grid, placement, clock tree and global route are in and scripted, and the RTL is frozen (below). Detailed routing had come down to 8 violations, which still stood at its 33rd iteration when the session's time ran out, so there is no routed database, GDS or whole sign-off run yet, and the design is not signed off. Layout figures come from the pass of commit db98657 recorded in runs/r04, bench, coverage and mutant figures from commit 02e2aa0, and the picture from runs/r02.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -22,7 +22,7 @@ The first full pass has reached detailed routing: RTL, testbench, constraints, f
 | `clk` skew over all sinks, slow corner | at most 80 ps | 94.6 ps | runs/r04 |
 | SLVT share | at most 32% of cells | 0.1% | runs/r04 |
 | Scan chains | about 750 flops each, separate for each clock | 22 `clk` chains of 737 to 744, one `ring_clk` chain of 177 | runs/r04 |
-| Detailed route violations | none | 2,277 after the second of up to 64 iterations, still converging | runs/r04 |
+| Detailed route violations | none | 8 from the third iteration on, still standing at the 33rd of up to 64 | runs/r04 |
 | IR drop, DRC, LVS, power, sign-off timing | see the specification | not measured yet: no routed database | |
 
 The bench passes all twelve runs, coverage is 100% of lines and 99.8% of branches, and the mutant check catches 30 of 30 mutants over all modules and 20 of 20 in control logic. On the global-route netlist, partial sign-off runs passed size, structure, crossings, equivalence, RTL match and the gate-level bench (runs/r04). `signoff/pending` does not exist yet, because the whole sign-off run has not been made on a routed layout. The block is one level, so the flat timing of that run will be the sign-off timing itself.
