@@ -16,9 +16,9 @@ The first full pass has reached detailed routing: RTL, testbench, constraints, f
 | Hold at the fast corner | no negative slack at sign-off | +1.5 ps after global route | runs/r04 |
 | Global route overflow | none | none, M2 to M4 at 38% to 41% | runs/r04 |
 | Placed cells | about 50,000 | 69,884 after placement, 87,089 after global route (74% over, runs/r04) | runs/r04 |
-| Synthesized cells | at most 82,000 | 57,992 | runs/r02 |
+| Synthesized cells | at most 82,000 | 58,852; the sign-off size check passed on the global-route netlist | runs/r04 |
 | Outline | 1.5:1, 46% starting utilization | core 250.128 x 166.320 um, 46.1% with scan flops | runs/r04 |
-| `clk` insertion delay, slow corner | at most 350 ps | 384.4 ps, late arrival with the 5% derate, placement parasitics | runs/r04 |
+| `clk` insertion delay, slow corner | at most 350 ps | 384.4 ps on the global-route database, late arrival with the 5% derate, placement parasitics | runs/r04 |
 | `clk` skew over all sinks, slow corner | at most 80 ps | 94.6 ps | runs/r04 |
 | SLVT share | at most 32% of cells | 0.1% | runs/r04 |
 | Scan chains | about 750 flops each, separate for each clock | 22 `clk` chains of 737 to 744, one `ring_clk` chain of 177 | runs/r04 |
@@ -48,7 +48,7 @@ The RTL is frozen at commit 9fd3c91 (`rtl/` is unchanged since). Later RTL chang
 - Coverage in CI beside the bench and mutants.
 
 ### Open
-- Detailed routing, fill, extraction and GDS of this pass, the whole sign-off run on them, its record and `signoff/pending`; `make signoff` has not been run from a clean checkout, and the hand-off views (`make views`), the final stage and the GDS stream have run only on a trial database.
+- Detailed routing, fill, extraction and GDS of this pass, the whole sign-off run on them, its record and `signoff/pending`; `make signoff` has not been run from a clean checkout, the final stage and the GDS stream have run only on a trial database, and the hand-off views (`make views`) not at all.
 - The own checks have run only on earlier databases: the scan shift simulation found an unclocked gate clone in the clock-tree netlist (fixed in the flow, not yet rerun), the reset simulation passed on that netlist, and the SLVT share passed (0.1%).
 - The first pass's clock tree misses both limits at the slow corner (384.4 ps insertion, 94.6 ps skew). `flow/cts.tcl` now builds the tree in SLVT, which met them on the same placement (332.6 ps and 77.7 ps, tree only, runs/r04); the flow has not been run through with it.
 - The cell count: about 74% over the 50,000 target after global route. The storage the plan did not count (runs/r01) and the hold cells (5,774 at the tree, 9,288 more at global route, where routed wires read about 13 ps worse for hold than the placement estimate) are the cause.
