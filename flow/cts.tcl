@@ -163,6 +163,9 @@ foreach inst [$block getInsts] {
     }
 }
 
+# scan chains through one leaf after another
+source [file dirname [info script]]/restitch.tcl
+
 # trees
 # Buffers on M5 and above. The tree's buffers, gates and leaf buffers are
 # SLVT: in LVT the tree missed 350 ps of insertion and 80 ps of spread at the

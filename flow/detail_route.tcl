@@ -1,13 +1,84 @@
 # Detailed route on the global routes and guides of the repaired database
 read_db $::env(RESULTS_DIR)/5_1_grt.odb
 source [file dirname [info script]]/platform.tcl
+set block [ord::get_db_block]
 
+# markers in a router report: the signal nets that each one names
+proc marker_nets {report} {
+    set count 0
+    set nets {}
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
+        }
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source [regexp -all -inline {\S+} $sources] {
+                if {[regexp {^net:(.+)$} $source -> name]} {
+                    lappend nets $name
+                }
+            }
+        }
+    }
+    close $file
+    return [list $count [lsort -unique $nets]]
+}
+
+# The first pass of this block kept 8 M4 spacing markers from the third
+# iteration to the 41st of 64, at about three minutes an iteration. The
+# router stops at 20 here and writes its markers every iteration.
 # M1 serves pin access only; signals run on M2 to M7, as the platform
 # script's set_routing_layers gives them.
 detailed_route \
     -output_drc $reports/5_2_route_drc.rpt \
-    -droute_end_iter 64 \
+    -drc_report_iter_step 1 \
+    -droute_end_iter 20 \
     -save_guide_updates \
     -verbose 1
+
+write_db $results/5_2_route_first.odb
+
+# repair of what is left
+# The wires of every signal net that a marker names are taken out and the
+# router runs again on its guides, up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+    lassign [marker_nets $reports/5_2_route_drc.rpt] markers names
+    puts "route repair round $round: $markers markers, [llength $names] signal nets named"
+    if {$markers == 0} {
+        break
+    }
+    file copy -force $reports/5_2_route_drc.rpt $reports/5_2_route_drc_before_$round.rpt
+    set ripped 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            puts "route repair: net $name of a marker not found"
+            continue
+        }
+        if {[$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr ripped
+        }
+    }
+    if {$ripped == 0} {
+        puts "route repair: no signal net to reroute"
+        break
+    }
+    detailed_route \
+        -output_drc $reports/5_2_route_drc.rpt \
+        -droute_end_iter 10 \
+        -save_guide_updates \
+        -verbose 1
+}
+lassign [marker_nets $reports/5_2_route_drc.rpt] markers names
+puts "detailed route: $markers markers left"
+
 check_antennas -report_file $reports/5_2_antenna.txt
 write_db $results/5_2_route.odb
