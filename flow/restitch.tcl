@@ -161,6 +161,31 @@ proc restitch {} {
         lappend out_buffers [scan_out_buffer $block $chain]
     }
 
+    # the scan inputs' port buffers, whose outputs start the chains
+    set in_buffers {}
+    set heads_in {}
+    for {set chain 0} {$chain <= $chains} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set buffer ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [restitch_is_buffer $inst]} {
+                set buffer $inst
+            }
+        }
+        if {$buffer eq "" || [llength [$net getITerms]] != 1} {
+            error "scan_in\[$chain\] does not drive one port buffer alone"
+        }
+        lappend in_buffers $buffer
+        set out ""
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set out [$iterm getNet]
+            }
+        }
+        lappend heads_in $out
+    }
+
     # every scan input off its net, then the buffers that drove only scan
     # inputs: placement repair may have put some on the old chains
     foreach inst [$block getInsts] {
@@ -176,7 +201,7 @@ proc restitch {} {
     while {$found} {
         set found 0
         foreach inst [$block getInsts] {
-            if {![restitch_is_buffer $inst] || [lsearch -exact $out_buffers $inst] >= 0} {
+            if {![restitch_is_buffer $inst] || [lsearch -exact $out_buffers $inst] >= 0 || [lsearch -exact $in_buffers $inst] >= 0} {
                 continue
             }
             set out ""
@@ -213,12 +238,7 @@ proc restitch {} {
         if {[restitch_first_stage [lindex $flops end]]} {
             set flops [linsert [lrange $flops 0 end-2] end [lindex $flops end] [lindex $flops end-1]]
         }
-        set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-        if {$port_net eq "NULL"} {
-            set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
-            [$block findBTerm "scan_in\[$chain\]"] connect $port_net
-        }
-        set previous $port_net
+        set previous [lindex $heads_in $chain]
         set previous_clock ""
         foreach inst $flops {
             [$inst findITerm SI] connect $previous
