@@ -188,10 +188,10 @@ clock_tree_synthesis \
 report_cts
 
 # SRAM clock pins on the register tree
-# Each pin joins the output net of the tree leaf nearest to it, beside the
-# gates and leaf buffers, so that the SRAM is clocked one stage ahead of the
-# registers around it. Its output then starts earlier, which its 218 ps
-# clock-to-output needs more than its inputs need the margin.
+# Each SRAM is clocked one stage ahead of the registers around it. Its
+# output then starts earlier, which its 218 ps clock-to-output needs more
+# than its inputs need the margin. nearest_leaf joins a pin to the output
+# net of the tree leaf nearest to it, beside the gates and leaf buffers.
 proc nearest_leaf {block clock pin} {
     lassign [$pin getAvgXY] found pin_x pin_y
     set best ""
@@ -215,8 +215,49 @@ proc nearest_leaf {block clock pin} {
     puts [format "%s/%s on %s, %.1f um from its leaf" [[$pin getInst] getName] [[$pin getMTerm] getName] \
         [$net getName] [ord::dbu_to_microns $best_distance]]
 }
+# An SRAM pin on a leaf net is one more load at the end of a wire of up to
+# 23 um, and two such pins saw 80 and 83 ps of clock slew at the typical
+# corner, against sign-off's 60. Each SRAM therefore gets a buffer of its
+# own beside its clock pin, fed from the net above its nearest leaf: it is
+# then clocked one stage ahead of the registers, as planned, by a driver
+# that serves it alone.
+proc sram_driver {block pin index} {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_*_clk [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no leaf buffer of clk after the tree"
+    }
+    set parent [[$best findITerm A] getNet]
+    set name clock_sram_$index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    # The pins are on the macros' west edges: the buffer goes just west of
+    # the edge, and detailed placement takes it to the nearest free site.
+    set edge [[[$pin getInst] getBBox] xMin]
+    $buffer setLocation [expr {$edge - [ord::microns_to_dbu 2.0]}] $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s/%s under %s on %s, above %s at %.1f um" [[$pin getInst] getName] [[$pin getMTerm] getName] \
+        $name [$parent getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+set index 0
 foreach {pin old_net} $sram_pins {
-    nearest_leaf $block clk $pin
+    sram_driver $block $pin $index
+    incr index
 }
 
 # sinks that the builder left off
@@ -241,15 +282,17 @@ write_db $results/4_1_tree.odb
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 # Scan enable and test mode switch in scan test, so the flow leaves them free
-# and repairs the nets that sign-off's modes hold by case analysis. The scan
-# enable's budgets of both clocks would then time a static pin from one
-# clock into the other, and the test mode's reset bypass would put the reset
-# pins' 1 ns bound on the whole reset tree, so those paths are left out of
-# the flow. Their nets are still repaired for slew and load.
+# and repairs the nets that sign-off's modes hold by case analysis. Their
+# paths are left out of the flow's timing: both sign-off modes hold them
+# constant, and the scan enable settles over a 10 ns shift cycle. Timed at
+# 1 GHz, setup repair took buffers off the designed scan enable tree until
+# one BUFx16f drove 45 enable pins at 520 ps of slew (the first global route
+# of the reordered chains), and its budgets of both clocks timed a static
+# pin from one clock into the other. The test mode's reset bypass would put
+# the reset pins' 1 ns bound on the whole reset tree. The nets are still
+# repaired for slew and load.
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_ports {rst_n ring_rst_n test_mode}]
+set_false_path -from [get_ports {scan_en rst_n ring_rst_n test_mode}]
 estimate_parasitics -placement
 report_stage "clock tree"
 report_clock_skew

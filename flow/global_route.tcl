@@ -5,15 +5,17 @@ source [file dirname [info script]]/platform.tcl
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 # Scan enable and test mode switch in scan test, so the flow leaves them free
-# and repairs the nets that sign-off's modes hold by case analysis. The scan
-# enable's budgets of both clocks would then time a static pin from one
-# clock into the other, and the test mode's reset bypass would put the reset
-# pins' 1 ns bound on the whole reset tree, so those paths are left out of
-# the flow. Their nets are still repaired for slew and load.
+# and repairs the nets that sign-off's modes hold by case analysis. Their
+# paths are left out of the flow's timing: both sign-off modes hold them
+# constant, and the scan enable settles over a 10 ns shift cycle. Timed at
+# 1 GHz, setup repair took buffers off the designed scan enable tree until
+# one BUFx16f drove 45 enable pins at 520 ps of slew (the first global route
+# of the reordered chains), and its budgets of both clocks timed a static
+# pin from one clock into the other. The test mode's reset bypass would put
+# the reset pins' 1 ns bound on the whole reset tree. The nets are still
+# repaired for slew and load.
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_ports {rst_n ring_rst_n test_mode}]
+set_false_path -from [get_ports {scan_en rst_n ring_rst_n test_mode}]
 
 proc report_stage {stage} {
     set time [clock format [clock seconds] -format %T]

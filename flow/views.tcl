@@ -4,13 +4,27 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set corners [list $corner]
 source [file dirname [info script]]/platform.tcl
 set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-read_spef $results/6_final.spef
 file mkdir $results/views
 
-# The SDC's driving cell would be counted into every arc of the model, and
-# the top adds its own, so the ports get sharp edges here instead.
+# The SDC's driving cell would be counted into every arc of the model (about
+# 25 ps on the clock port), and the top adds its own driver, so the views
+# are written from a copy of the SDC without it, and the ports get sharp
+# edges instead.
+set file [open $::env(FLOW_SDC)]
+set text [read $file]
+close $file
+set drivers [regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text]
+if {$drivers == 0} {
+    error "$::env(FLOW_SDC) sets no driving cell, so this script's copy is out of date"
+}
+set view_sdc $results/views/iotlb_views_$corner.sdc
+set file [open $view_sdc w]
+puts $file "# written by flow/views.tcl from $::env(FLOW_SDC), without set_driving_cell"
+puts $file $text
+close $file
+read_constraints $view_sdc
 set_input_transition 0 [all_inputs]
+read_spef $results/6_final.spef
 
 # One corner a session: with several loaded, a fast view takes slow
 # clock-to-output times and hides hold misses at the top.
