@@ -246,10 +246,17 @@ proc sram_driver {block pin index} {
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    # The pins are on the macros' west edges: the buffer goes just west of
-    # the edge, and detailed placement takes it to the nearest free site.
-    set edge [[[$pin getInst] getBBox] xMin]
-    $buffer setLocation [expr {$edge - [ord::microns_to_dbu 2.0]}] $pin_y
+    # The pins are on one vertical edge of each macro, west or east as it
+    # is mirrored: the buffer goes 2 um outside that edge, and detailed
+    # placement takes it to the nearest free site.
+    set box [[$pin getInst] getBBox]
+    set gap [ord::microns_to_dbu 2.0]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+        set x [expr {[$box xMin] - $gap - [[[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] getWidth]}]
+    } else {
+        set x [expr {[$box xMax] + $gap}]
+    }
+    $buffer setLocation $x $pin_y
     $buffer setPlacementStatus PLACED
     puts [format "%s/%s under %s on %s, above %s at %.1f um" [[$pin getInst] getName] [[$pin getMTerm] getName] \
         $name [$parent getName] [$best getName] [ord::dbu_to_microns $best_distance]]
