@@ -22,7 +22,7 @@ export REPORTS_DIR := $(REPORTS)
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 PLATFORM_SCRIPT := flow/platform.tcl
 
-.PHONY: all synth floorplan place cts route final gds views model bench early ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views model bench early ci clean FORCE
 .PHONY: signoff signoff-run own-checks check-floorplan check-clock-tree check-vt-share scan-shift-sim reset-xcheck-sim
 all: gds
 
@@ -31,6 +31,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_2_route.odb
+eco: $(RESULTS)/5_3_eco.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 views: $(RESULTS)/views/iotlb_slow.lib $(RESULTS)/views/iotlb_fast.lib $(RESULTS)/views/iotlb_typical.lib
@@ -58,7 +59,8 @@ $(eval $(call stamp,place,flow/place.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULT
 $(eval $(call stamp,cts,flow/cts.tcl flow/restitch.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/3_place.odb))
 $(eval $(call stamp,global_route,flow/global_route.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/4_cts.odb))
 $(eval $(call stamp,detail_route,flow/detail_route.tcl $(PLATFORM_SCRIPT) $(RESULTS)/5_1_grt.odb))
-$(eval $(call stamp,final,flow/final.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/5_2_route.odb))
+$(eval $(call stamp,eco,flow/eco.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/5_2_route.odb))
+$(eval $(call stamp,final,flow/final.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/5_3_eco.odb))
 $(eval $(call stamp,gds,scripts/gds.sh $(RESULTS)/6_final.def))
 
 # stages
@@ -91,6 +93,9 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.hash
 
 $(RESULTS)/5_2_route.odb: $(STAMPS)/detail_route.hash
 	$(OPENROAD) flow/detail_route.tcl | tee $(LOGS)/5_2_route.log
+
+$(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.hash
+	$(OPENROAD) flow/eco.tcl | tee $(LOGS)/5_3_eco.log
 
 # 6_final.def, .v, .sdc and .spef come with the database
 $(RESULTS)/6_final.odb: $(STAMPS)/final.hash

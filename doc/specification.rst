@@ -218,7 +218,9 @@ Scan and clock gating
 
 Flops use a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. Only the four ``iotlb_reset_sync`` instances use asynchronous flops. They stay out of the chains and are bypassed while ``test_mode`` is high.
 
-Scan insertion replaces every flop outside the reset synchronizers with ``SDFHx1``, which has only an inverted output, so the chains invert. There are 23 chains. Chains 0 to 21 hold the ``clk`` flops, about 750 each, and chain 22 holds the 177 ``ring_clk`` flops, so no chain mixes clocks and none needs a lockup latch. The chains are stitched by placement, and no chain ends on the first flop of a synchronizer. At 100 MHz a full load takes about 7.5 us.
+Scan insertion replaces every flop outside the reset synchronizers with ``SDFHx1``, which has only an inverted output, so the chains invert. There are 23 chains. Chains 0 to 21 hold the ``clk`` flops, about 750 each, and chain 22 holds the 177 ``ring_clk`` flops, so no chain mixes clocks and none needs a lockup latch. The chains are first stitched by location after global placement, and ordered again in the clock tree stage, once every register hangs on a gate clone or leaf buffer: each chain then runs through the registers of one leaf before it moves to the next, so that only about 1,700 of the 16,500 shift paths join registers on two leaves and need hold margin. No chain ends on the first flop of a synchronizer. At 100 MHz a full load takes about 7.5 us.
+
+The scan enable reaches its pins through ``BUFx4`` leaf buffers of 48 pins each under ``BUFx8`` trunk buffers, built before global placement. Both sign-off modes hold it constant, and it settles over a 10 ns shift cycle, so the flow repairs its nets for slew and load but leaves its paths untimed. Timed at the 1 GHz clock, setup repair had taken buffers off that tree until one drove 45 enable pins at 520 ps of slew.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``iotlb_clock_gate``, with the test enable on ``scan_en``. They gate the queue entries, response buffers, miss table, bitmap tags and slot table. The gate's enable includes its domain's synchronous reset. Without that term, reset would hold every functional enable low and the gated flops would keep their power-up values, such as a valid, dirty bitmap tag that flushes garbage.
 
@@ -347,7 +349,7 @@ The tree has three parts, built in ``flow/cts.tcl``.
 
 #. **Leaf drivers.** Synthesis gives one clock gate to each enable, and some gates reach registers 200 um apart (the miss table's result gates span the width of the block). Before the tree is built, every gate is cloned for each group of its registers that lies within 20 um and counts at most 16, and each clone is placed at its group's centre. The registers that no gate drives get a leaf buffer for each group of the same size. A gate or buffer is sized by its group (``ICGx1`` and ``BUFx2`` up to 5 registers, ``ICGx2`` and ``BUFx2`` up to 10, ``ICGx3`` and ``BUFx3`` above), so that a small group and a full one see about the same delay. With about 16,000 registers this gives about 1,550 gates and 300 leaf buffers.
 #. **Tree.** Clock tree synthesis then builds one tree from the ``clk`` pin over those 1,850 sinks, clustered by 12 within 35 um, with ``BUFx16f`` at the root and ``BUFx8`` to ``BUFx12f`` below. The tree's buffers, the gates and the leaf buffers are SLVT, which is about 13% faster than LVT and brought the insertion under 350 ps. Its wires are estimated on M5 and routed on M4 to M7. Without ``-no_insertion_delay`` the builder put the gates on a tree of their own, clustered as it clusters SRAMs, which reached them about 200 ps apart from the registers. The root-port registers, the arbiters and the crossbar registers hang from the same taps as every other register, so the ports and the fabric see one clock.
-#. **Macro clock pins.** The 18 macro clock pins are taken off the clock net before the tree is built and joined afterwards to the output net of the tree leaf nearest to each, beside the gates and leaf buffers. Each macro is then clocked one gate delay (about 40 ps at the slow corner) ahead of the registers that launch its address and data, within the skew limit. This gives the macro's read path the same time, and its 50 ps hold needs fewer hold buffers.
+#. **Macro clock pins.** The 18 macro clock pins are taken off the clock net before the tree is built. Afterwards each gets a ``BUFx4f`` of its own, 2 um outside its pin edge, fed from the net above the tree leaf nearest to it, so that it sits at the level of the gates and leaf buffers and its clock pin sees one short wire. Each macro is then clocked one gate delay (about 40 ps at the slow corner) ahead of the registers that launch its address and data, within the skew limit. A macro pin joined to a leaf net directly saw up to 83 ps of clock slew at the typical corner, against sign-off's 60 ps. This gives the macro's read path the same time, and its 50 ps hold needs fewer hold buffers.
 
 Every register is thus one gate or buffer below a tree leaf, and gated and free registers differ only by the spread of those delays. On the placement of the first full pass the LVT tree reached its registers at the slow corner between 288 and 382 ps, and the SLVT tree between 255 and 333 ps (placement parasitics, late arrivals with the 5% derate). The stock tree spread them over about 350 ps.
 

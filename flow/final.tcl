@@ -1,5 +1,5 @@
 # Fill, supply connections, extraction and the hand-off views
-read_db $::env(RESULTS_DIR)/5_2_route.odb
+read_db $::env(RESULTS_DIR)/5_3_eco.odb
 source [file dirname [info script]]/platform.tcl
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
@@ -26,7 +26,11 @@ write_sdc -no_timestamp $results/6_final.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
-read_spef $results/6_final.spef
+# Read once without a corner, a SPEF left fast-corner hold a few ps off
+# sign-off's: each corner reads it for itself.
+foreach corner $corners {
+    read_spef -corner $corner $results/6_final.spef
+}
 
 foreach corner {slow fast} {
     report_checks -corner $corner -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
@@ -38,3 +42,4 @@ report_wns
 report_tns
 report_worst_slack -min
 report_design_area
+report_check_types -max_slew -max_fanout -violators > $reports/6_final_electrical.txt
