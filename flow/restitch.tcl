@@ -42,19 +42,24 @@ proc restitch_is_buffer {inst} {
     return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
-# the buffer that drives a scan output, and the first buffer of the run of
-# buffers between it and the chain's last register
+# the first buffer of the run of buffers that drive a scan output and
+# nothing else, back from the port towards the chain's last register
 proc scan_out_buffer {block chain} {
     set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set buffer ""
     while {1} {
         set driver ""
+        set loads [llength [$net getBTerms]]
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
+            } else {
+                incr loads
             }
         }
-        if {$driver eq "" || ![restitch_is_buffer $driver]} {
+        # A buffer that also drives logic belongs to the register's
+        # function: the walk ends before it.
+        if {$driver eq "" || ![restitch_is_buffer $driver] || $loads != 1} {
             break
         }
         set buffer $driver
