@@ -3,9 +3,13 @@ read_db $::env(RESULTS_DIR)/5_1_grt.odb
 source [file dirname [info script]]/platform.tcl
 set block [ord::get_db_block]
 
-# markers in a router report: the signal nets that each one names
+# markers in a router report: their count, and the signal nets named by the
+# markers that name no instance. A marker against an instance's own shapes
+# (an SRAM's obstruction) stays where the instance stands, and rerouting
+# cannot clear it.
 proc marker_nets {report} {
     set count 0
+    set fixed 0
     set nets {}
     set file [open $report]
     while {[gets $file line] >= 0} {
@@ -13,20 +17,31 @@ proc marker_nets {report} {
             incr count
         }
         if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            set names {}
+            set instances 0
             foreach source [regexp -all -inline {\S+} $sources] {
                 if {[regexp {^net:(.+)$} $source -> name]} {
-                    lappend nets $name
+                    lappend names $name
+                } elseif {[string match inst:* $source]} {
+                    incr instances
                 }
+            }
+            if {$instances} {
+                incr fixed
+            } else {
+                lappend nets {*}$names
             }
         }
     }
     close $file
-    return [list $count [lsort -unique $nets]]
+    return [list $count $fixed [lsort -unique $nets]]
 }
 
 # The first pass of this block kept 8 M4 spacing markers from the third
 # iteration to the 41st of 64, at about three minutes an iteration. The
-# router stops at 20 here and writes its markers every iteration.
+# router stops at 20 here and writes its markers every iteration. Those 8
+# lie between the lowest pin of each data SRAM, 48 nm above its bottom
+# edge, and the obstruction of the tag SRAM that abuts it below.
 # M1 serves pin access only; signals run on M2 to M7, as the platform
 # script's set_routing_layers gives them.
 detailed_route \
@@ -39,12 +54,13 @@ detailed_route \
 write_db $results/5_2_route_first.odb
 
 # repair of what is left
-# The wires of every signal net that a marker names are taken out and the
-# router runs again on its guides, up to three rounds.
+# The wires of every signal net that a marker between wires names are taken
+# out and the router runs again on its guides, up to three rounds. Each
+# round costs the router's pin access again (about 12 minutes).
 for {set round 1} {$round <= 3} {incr round} {
-    lassign [marker_nets $reports/5_2_route_drc.rpt] markers names
-    puts "route repair round $round: $markers markers, [llength $names] signal nets named"
-    if {$markers == 0} {
+    lassign [marker_nets $reports/5_2_route_drc.rpt] markers fixed names
+    puts "route repair round $round: $markers markers, $fixed against an instance, [llength $names] signal nets named by the others"
+    if {[llength $names] == 0} {
         break
     }
     file copy -force $reports/5_2_route_drc.rpt $reports/5_2_route_drc_before_$round.rpt
@@ -77,8 +93,8 @@ for {set round 1} {$round <= 3} {incr round} {
         -save_guide_updates \
         -verbose 1
 }
-lassign [marker_nets $reports/5_2_route_drc.rpt] markers names
-puts "detailed route: $markers markers left"
+lassign [marker_nets $reports/5_2_route_drc.rpt] markers fixed names
+puts "detailed route: $markers markers left, $fixed of them against an instance"
 
 check_antennas -report_file $reports/5_2_antenna.txt
 write_db $results/5_2_route.odb
