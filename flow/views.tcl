@@ -1,7 +1,8 @@
 # Hand-off views of the final layout: a Liberty timing model of one corner, and the abstract LEF
-set corner $::env(VIEW_CORNER)
+# The name is not 'corner': the platform script loops over corners with it.
+set view_corner $::env(VIEW_CORNER)
 read_db $::env(RESULTS_DIR)/6_final.odb
-set corners [list $corner]
+set corners [list $view_corner]
 source [file dirname [info script]]/platform.tcl
 set ::clock_tree_built 1
 file mkdir $results/views
@@ -17,7 +18,7 @@ set drivers [regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text]
 if {$drivers == 0} {
     error "$::env(FLOW_SDC) sets no driving cell, so this script's copy is out of date"
 }
-set view_sdc $results/views/iotlb_views_$corner.sdc
+set view_sdc $results/views/iotlb_views_$view_corner.sdc
 set file [open $view_sdc w]
 puts $file "# written by flow/views.tcl from $::env(FLOW_SDC), without set_driving_cell"
 puts $file $text
@@ -28,7 +29,7 @@ read_spef $results/6_final.spef
 
 # One corner a session: with several loaded, a fast view takes slow
 # clock-to-output times and hides hold misses at the top.
-write_timing_model -library_name iotlb_$corner -cell_name iotlb $results/views/iotlb_$corner.lib
-if {$corner eq "slow"} {
+write_timing_model -library_name iotlb_$view_corner -cell_name iotlb $results/views/iotlb_$view_corner.lib
+if {$view_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $results/views/iotlb.lef
 }
