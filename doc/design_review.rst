@@ -3,7 +3,7 @@ Design review
 
 The block plan was reviewed against the requirements before design work began, by reading concrete cases through it and recomputing its budgets. A second reading of the plan added rows S1 to S6, and the protocol models added rows M1 to M3. Each row gives a fault with the case that shows it, the fix in the specification (or why there is none yet), and the test or run that covers it. A row is covered once that test or run exists, checks what the row says, and passes. Otherwise it stays open, and the state says what is missing.
 
-Bench runs are named as in the testbench (``workload``, ``latency``, ``miss``, ``logging``, ``harvest``, ``invalidate``, ``axi``, ``ring``, ``reset_core``, ``reset_ring``, ``reset_both``, ``random``), and all twelve pass on the RTL. The Murphi models ``model/iotlb_messages.m`` and ``model/iotlb_pipeline.m`` pass under ``make model``. Flow runs are recorded under ``runs/``. No clock tree or routed run exists yet.
+Bench runs are named as in the testbench (``workload``, ``latency``, ``miss``, ``logging``, ``harvest``, ``invalidate``, ``axi``, ``ring``, ``reset_core``, ``reset_ring``, ``reset_both``, ``random``), and all twelve pass on the RTL. The Murphi models ``model/iotlb_messages.m`` and ``model/iotlb_pipeline.m`` pass under ``make model``. Flow runs are recorded under ``runs/``; runs/r05 is the first routed pass with a whole sign-off run.
 
 Severity is high for lost or wrong data, a deadlock or a broken target, medium for a fault that needs an unusual case or belongs to an ECO, and low for a loose limit.
 
@@ -64,7 +64,7 @@ Severity is high for lost or wrong data, a deadlock or a broken target, medium f
      - high
      - Each clock gate's enable includes its domain's synchronous reset.
      - four-state reset simulation in Icarus, gate-level runs from random starts, ``reset_core`` (no AXI or walker transfer without a request)
-     - open: ``reset_core`` passes, and ``scripts/reset_xcheck_sim.py`` (four-state, Icarus) passes on the netlist after the clock tree, with every valid, ready and credit output known after reset. The sign-off gate-level runs from random starts have not passed yet (runs/r04).
+     - covered: ``reset_core`` passes, ``scripts/reset_xcheck_sim.py`` (four-state, Icarus) passes on the final netlist with every valid, ready and credit output known after reset, and the sign-off gate-level bench passes on the final netlist from three random starts and from all ones (runs/r05)
    * - L2
      - Both crossing toggles are 1. ``rst_n`` alone clears the acknowledge and the core performs the last access again. ``ring_rst_n`` alone clears the request and the core sees an access that was never sent.
      - high
@@ -106,13 +106,13 @@ Severity is high for lost or wrong data, a deadlock or a broken target, medium f
      - low
      - The ceiling is 82,000, twice the synthesized estimate, because synthesis settings alone move the count by half. The 50,000 placed cells are held by the placed-cell figure.
      - size check of every sign-off run, target table of the README
-     - open: the sign-off size check has not run yet
+     - covered: the whole sign-off run of the first routed pass passed its size check with 58,852 synthesized cells against the ceiling of 82,000 (runs/r05)
    * - B5
      - The sign-off tool would pass a tree of 480 ps, since its latency and skew count one level's registers and not the macro clock pins.
      - medium
      - No change to the locked limits. A script of the project's own measures insertion and skew over every ``clk`` sink at the slow corner and fails ``make signoff`` above 350 ps or 80 ps. The outline joins the limits at RTL freeze.
      - that script, seen to fail once on a bad input, with a pending row until it passes
-     - open: ``scripts/check_clock_tree.tcl`` exists, fails on two planted faults, and fails the first tree at the slow corner (384.4 ps insertion, 94.6 ps spread, runs/r04)
+     - open: ``scripts/check_clock_tree.tcl`` runs in ``make signoff`` and fails on two planted faults. On the routed, extracted layout of runs/r05 it measures 324.8 ps of insertion and 83.7 ps of skew at the slow corner, so the skew still misses its limit and stands in ``signoff/pending``.
    * - S1
      - Software clears the bitmap after a harvest while devices keep writing. A line dirtied after the harvest is evicted and flushed during the clearing, and software then clears its new bit.
      - high

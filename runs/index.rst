@@ -117,4 +117,35 @@ One row for each run that decided something. Timing is setup in ``func`` at the 
      -
      - 87,089
 
+   * - :doc:`r05_full_pass`, clock tree
+     - 24a42b5
+     - clock tree
+     - +2.7
+     - 0.0
+     - +2.1
+     - not routed
+     - not routed
+     -
+     - 74,752
+   * - :doc:`r05_full_pass`, global route
+     - 24a42b5
+     - global route
+     - +2.5
+     - 0.0
+     - +2.2
+     - none
+     - not routed
+     -
+     - 77,604
+   * - :doc:`r05_full_pass`, sign-off of the routed layout
+     - 79f38b3
+     - GDS, whole sign-off run
+     - -4.5
+     - -8.7
+     - -3.3
+     - none
+     - 8 router markers at the SRAM stacks; DRC and LVS pass
+     - 20,909 (50%)
+     - 77,604
+
 Cell area at placement counts macros, cells, taps and end caps over the core, as the placer's ``report_design_area`` does; at synthesis it counts standard cells only.

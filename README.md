@@ -2,30 +2,33 @@
 
 Adamello-IOTLB is the dirty-logging stage-2 translation cache of the server I/O die's IOMMU, one instance per quadrant of eight root ports. Four banks of two ways by 128 sets translate up to four requests a cycle at 1.0 GHz, misses go to the page walker over a credit link, and the first write through a translation of a logged domain sets the page's bit in a bitmap cache that is written back over AXI4 and harvested over a register ring. The block is hardened flat as the level `iotlb` in ASAP7, with 16 `fakeram7_128x64` and 2 `fakeram7_64x256` macros.
 
-![Placed layout, instances coloured by unit: ingress blue, banks green, miss table red, response crossbar purple, bitmap olive, AXI brown, slot table pink; macros dark grey; unnamed logic light grey](runs/r02_place.png)
+![Routed layout of runs/r05: metal layers M2 to M7 and cell outlines; the white blocks are the 18 SRAM macros, shown by their outlines only, since the kit has no layout for them](runs/r05_layout.png)
 
 ## Status
 
-The first full pass has reached detailed routing: RTL, testbench, constraints, floorplan, scan, power grid, placement, clock tree and global route are in and scripted, and the RTL is frozen (below). Detailed routing had come down to 8 violations, which still stood at its 33rd iteration when the session's time ran out, so there is no routed database, GDS or whole sign-off run yet, and the design is not signed off. Layout figures come from the pass of commit db98657 recorded in runs/r04, bench, coverage and mutant figures from commit 02e2aa0, and the picture from runs/r02.
+The first full pass is routed, filled, extracted and streamed to GDS, and the whole sign-off run has been made on it (runs/r05). The design is **not signed off**: the run ended SIGNOFF FAIL (25 checks passed; routing, slack, electrical and faults failed), made before `signoff/pending` existed; every one of its 20 failing items and the failing own check now stand there with their figures. The RTL is frozen (below). Layout and sign-off figures come from the pass recorded in runs/r05, built by the scripts of commit 79f38b3 and signed off by `make signoff` at that commit; bench, coverage and mutant figures come from the same run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained lookups per cycle, uniform hits on all ports | at least 2.8 | 3.273 | bench `test=workload` |
 | Uncontended hit latency | at most 8 cycles | 5 | bench `test=latency` |
-| Setup at the slow corner, `func` | no negative slack at sign-off | -6.7 ps (TNS -28.1 ps) after global route, routed-wire estimates | runs/r04 |
-| Hold at the fast corner | no negative slack at sign-off | +1.5 ps after global route | runs/r04 |
-| Global route overflow | none | none, M2 to M4 at 38% to 41% | runs/r04 |
-| Placed cells | about 50,000 | 69,884 after placement, 87,089 after global route (74% over, runs/r04) | runs/r04 |
-| Synthesized cells | at most 82,000 | 58,852; the sign-off size check passed on the global-route netlist | runs/r04 |
-| Outline | 1.5:1, 46% starting utilization | core 250.128 x 166.320 um, 46.1% with scan flops | runs/r04 |
-| `clk` insertion delay, slow corner | at most 350 ps | 384.4 ps on the global-route database, late arrival with the 5% derate, placement parasitics | runs/r04 |
-| `clk` skew over all sinks, slow corner | at most 80 ps | 94.6 ps | runs/r04 |
-| SLVT share | at most 32% of cells | 0.1% | runs/r04 |
-| Scan chains | about 750 flops each, separate for each clock | 22 `clk` chains of 737 to 744, one `ring_clk` chain of 177 | runs/r04 |
-| Detailed route violations | none | 8 from the third iteration on, still standing at the 33rd of up to 64 | runs/r04 |
-| IR drop, DRC, LVS, power, sign-off timing | see the specification | not measured yet: no routed database | |
+| Setup, `func`, slow corner | no negative slack | -4.5 ps, 5 endpoints, TNS -8.7 ps (miss table clock gate enables) | sign-off, runs/r05 |
+| Hold, `func`, fast corner | no negative slack | -3.3 ps, 3 endpoints (`rp_req_data[504..510]` into port 7's ingress queue) | sign-off, runs/r05 |
+| Timing, `shift` | no negative slack | reset paths fail: setup -2.79 ns from `rst_n`, hold -126 ps, removal -235 ps, which the flow leaves untimed | sign-off, runs/r05 |
+| Routing | no marker | 8 M4 spacing markers, each between a data SRAM's lowest pin and the tag SRAM abutted below it | sign-off, runs/r05 |
+| Slew | at most 320 ps | 91 pins over at the slow corner, worst 367 ps on scan enable pins | sign-off, runs/r05 |
+| Placed cells | about 50,000 | 72,804 logic cells, 77,604 instances with taps and end caps, of which 5,431 hold cells (87,089 instances and 14,950 hold cells in runs/r04) | runs/r05 |
+| Synthesized cells | at most 82,000 | 58,852 | sign-off `size` |
+| Outline | 1.5:1, 46% starting utilization | core 250.128 x 166.320 um, 46.1% with scan flops; 50% after routing | `check_floorplan`, runs/r05 |
+| `clk` insertion delay, slow corner | at most 350 ps | 324.8 ps | `check_clock_tree`, runs/r05 |
+| `clk` skew over all sinks, slow corner | at most 80 ps | 83.7 ps | `check_clock_tree`, runs/r05 |
+| SLVT share | at most 32% of cells | 2.7% (1,995 of 72,804 logic cells) | `check_vt_share`, runs/r05 |
+| Scan chains | about 750 flops each, separate for each clock | 22 `clk` chains of 737 to 744, one `ring_clk` chain of 177; shift simulation passes | `scan_shift_sim`, runs/r05 |
+| IR drop | at most 3% on each rail | 2.02% on VDD, 2.00% on VSS (14.1 and 14.0 mV) | sign-off `ir`, runs/r05 |
+| Power at the workload | reported | 127.6 mW at the typical corner on `test=workload`: 58 mW in the SRAMs, 69.6 mW in the logic (2.5 mW leakage) | sign-off `power`, runs/r05 |
+| DRC, LVS | clean | both pass (DRC on the flow's KLayout deck, 258 rules) | sign-off, runs/r05 |
 
-The bench passes all twelve runs, coverage is 100% of lines and 99.8% of branches, and the mutant check catches 30 of 30 mutants over all modules and 20 of 20 in control logic. On the global-route netlist, partial sign-off runs passed size, structure, crossings, equivalence, RTL match and the gate-level bench (runs/r04). `signoff/pending` does not exist yet, because the whole sign-off run has not been made on a routed layout. The block is one level, so the flat timing of that run will be the sign-off timing itself.
+The block is one level, so the flat timing of the sign-off run is the sign-off timing itself; no partition's timing view is involved.
 
 ### RTL freeze
 
@@ -42,18 +45,21 @@ The RTL is frozen at commit 9fd3c91 (`rtl/` is unchanged since). Later RTL chang
 - Specification, interface, unit connections, integration notes and the design review table (doc/).
 - Murphi models of the harvest and fill protocol, and the directed bench cases for review rows S6 and M1.
 - Full RTL, testbench and reference model; `INGRESS_DEPTH` set to 2 at the first synthesis (runs/r01).
-- `rp_rsp_ready` reaches only a spare egress register per port, and the registered outputs lost their reset masks, which removed the zero-margin paths of runs/r02.
-- Constraints for `func` and `shift`; the flow through global route (runs/r04), with scan flops in 23 chains and a clock tree built from gate clones and leaf buffers (runs/r03).
-- The project's own sign-off scripts, each seen to fail on a planted fault: scan shift simulation, four-state reset simulation, clock insertion and skew, SLVT share, and the floorplan and scan check.
+- Constraints for `func` and `shift`, and the flow from synthesis to GDS in `make gds`: scan flops in 23 chains ordered by clock leaf, a clock tree built from gate clones and leaf buffers with a buffer for each SRAM clock pin, global and detailed route, fill, OpenRCX extraction and the GDS stream (runs/r03 to r05).
+- The whole sign-off run on the routed layout, recorded in `runs/signoff.csv`, with `signoff/pending` holding exactly its failures and those of the own checks.
+- The project's own sign-off scripts, each seen to fail on a planted fault and run by `make signoff`: scan shift simulation, four-state reset simulation, clock insertion and skew, SLVT share, and the floorplan and scan check.
 - Coverage in CI beside the bench and mutants.
 
 ### Open
-- Detailed routing, fill, extraction and GDS of this pass, the whole sign-off run on them, its record and `signoff/pending`; `make signoff` has not been run from a clean checkout, the final stage and the GDS stream have run only on a trial database, and the hand-off views (`make views`) not at all.
-- The own checks have run only on earlier databases: the scan shift simulation found an unclocked gate clone in the clock-tree netlist (fixed in the flow, not yet rerun), the reset simulation passed on that netlist, and the SLVT share passed (0.1%).
-- The first pass's clock tree misses both limits at the slow corner (384.4 ps insertion, 94.6 ps skew). `flow/cts.tcl` now builds the tree in SLVT, which met them on the same placement (332.6 ps and 77.7 ps, tree only, runs/r04); the flow has not been run through with it.
-- The cell count: about 74% over the 50,000 target after global route. The storage the plan did not count (runs/r01) and the hold cells (5,774 at the tree, 9,288 more at global route, where routed wires read about 13 ps worse for hold than the placement estimate) are the cause.
+- **Routing:** 8 M4 spacing markers, one in each bank column, between the lowest pin of the data SRAM and the tag SRAM abutted below it. No route can clear them: `flow/floorplan.tcl` stacks the two SRAMs without a gap, and a gap of at least one M4 spacing means a new floorplan and a new pass.
+- **Timing:** `func` misses setup by 4.5 ps (5 endpoints into miss table clock gate enables) and hold by 3.3 ps (3 endpoints from `rp_req_data[504..510]`). `flow/eco.tcl` repairs slew, setup and hold on the extracted routed wires, and reached +0.2 ps and +4.0 ps on estimates with 27 cells, but its detailed route goes over every tile again (34 GB) and would spend up to 20 iterations on the 8 SRAM markers, so it is not yet in the chain of `make gds`.
+- **Shift mode reset paths:** setup -2.79 ns, hold -126 ps and removal -235 ps from `rst_n` and `ring_rst_n`. The flow leaves the reset paths untimed (the test mode's bypass would otherwise put the reset pins' 1 ns bound on the whole reset tree), so nothing repaired them for the shift mode's budgets. The flow must time them as the shift mode does.
+- **Slew:** 91 pins over 320 ps at the slow corner (worst 367 ps), mostly scan enable pins on routed wires; the ECO's repair is not in the chain.
+- **Clock skew:** 83.7 ps over all `clk` sinks at the slow corner on extracted wires, against 80 ps (`check_clock_tree`); the insertion delay, 324.8 ps, meets its limit.
+- **Cell count:** 72,804 logic cells against about 50,000: the storage the plan did not count (runs/r01), the tree's gate clones and leaf buffers, and 5,431 hold cells.
+- **`make signoff` from a clean checkout** has not been timed end to end in one run. CI builds the flow through placement from a clean checkout in 15 minutes; the stages after it took 8 (clock tree), 9 (global route), 100 (detailed route), 4 (final) and 2 (GDS) minutes in this pass, and the sign-off command 51 minutes with the own checks beside it (`make signoff` with the layout built), each from the committed scripts. The detailed route's database was written by the stage's first version and its tail rerun with the committed code (runs/r05).
 - One sticky error bit per slot can lose a failed write-back of the new buffer during a harvest (review item M2); the fix is an error bit per buffer.
-- Review rows still open: O6 and O7 (ECO revision), L1 (gate-level runs), B3 to B5 and M2.
+- Review rows still open: O6 and O7 (ECO revision), B3 (cell count), B5 (clock skew) and M2.
 
 ## Layout of the repository
 
@@ -77,10 +83,11 @@ The tools are the machine's: Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench, coverage and mutant checks through `signoff`, the flow through placement, early sign-off of the placed database and the floorplan check (16 minutes on a clean checkout) |
+| `make ci` | The test command: the bench, coverage and mutant checks through `signoff`, the flow through placement, early sign-off of the placed database and the floorplan check (15 minutes on a clean checkout, with a detailed route running beside it) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make gds` | Flow stages, each saving its checkpoint under `build/iotlb/`; a stage reruns when the content of its inputs changes |
+| `make eco` | Slew, setup and hold repair on the extracted routed database, then the changed nets routed again; not yet in the chain of `make gds` |
 | `make views` | Liberty timing models of the three corners, one session each, and the abstract LEF; the netlist, SDC and SPEF come with `make final` |
-| `make signoff` | Rebuilds everything to GDS, then runs the whole `signoff run signoff/iotlb.toml` and the own checks; either failing fails it |
+| `make signoff` | Rebuilds everything to GDS, then runs the whole `signoff run signoff/iotlb.toml --record` and the own checks side by side; either failing fails it (51 minutes once the layout is built) |
 | `make bench` | `signoff run signoff/iotlb.toml --only lock,design,bench,coverage,mutants` |
 | `make model` | Both Murphi models, five minutes each at most |
 
