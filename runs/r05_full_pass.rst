@@ -1,7 +1,7 @@
 Full pass to GDS
 ================
 
-This pass starts from the placement of runs/r04 (frozen RTL 9fd3c91, placement scripts of db98657, unchanged since) and runs the clock tree, global route, detailed route, fill, extraction and GDS with the scripts of commit 24a42b5, 8 threads, through ``make gds``. Four faults of the first tries of this pass were fixed in the flow before the run recorded here; each try was stopped at the stage that showed its fault.
+This pass starts from the placement of runs/r04 (frozen RTL 9fd3c91, placement scripts of db98657, unchanged since) and runs the clock tree, global route and detailed route with the scripts of commit 24a42b5, then fill, extraction and GDS with those of commit 79f38b3, 8 threads, through ``make gds``; the detailed route's tail was rerun with the code of 849e969 (below). Four faults of the first tries of this pass were fixed in the flow before the run recorded here; each try was stopped at the stage that showed its fault.
 
 Changes since runs/r04
 ----------------------
