@@ -60,7 +60,7 @@ $(eval $(call stamp,cts,flow/cts.tcl flow/restitch.tcl $(PLATFORM_SCRIPT) $(FLOW
 $(eval $(call stamp,global_route,flow/global_route.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/4_cts.odb))
 $(eval $(call stamp,detail_route,flow/detail_route.tcl $(PLATFORM_SCRIPT) $(RESULTS)/5_1_grt.odb))
 $(eval $(call stamp,eco,flow/eco.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/5_2_route.odb))
-$(eval $(call stamp,final,flow/final.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/5_2_route.odb))
+$(eval $(call stamp,final,flow/final.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/5_3_eco.odb))
 $(eval $(call stamp,gds,scripts/gds.sh $(RESULTS)/6_final.def))
 
 # stages
@@ -94,9 +94,8 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.hash
 $(RESULTS)/5_2_route.odb: $(STAMPS)/detail_route.hash
 	$(OPENROAD) flow/detail_route.tcl | tee $(LOGS)/5_2_route.log
 
-# The timing ECO is not yet in the chain: on this pass its detailed route
-# (every tile again, 34 GB, and the 8 SRAM markers for up to 20 iterations)
-# did not fit the session, so the final stage reads the router's database.
+# The timing ECO repairs what the extracted routed wires still miss, and
+# passes the database on unchanged when nothing does.
 $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.hash
 	$(OPENROAD) flow/eco.tcl | tee $(LOGS)/5_3_eco.log
 

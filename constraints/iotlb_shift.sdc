@@ -10,6 +10,15 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Test mode bypasses the reset synchronizers, so both resets act directly.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets inactive while it shifts. In test mode a
+# reset reaches the chains' flops only through their D-side reset logic,
+# which the scan enable deselects, and the reset synchronizers, which lie
+# outside the chains; a reset pulse would clear nothing that the shift
+# moves. Timed instead from the pins, they put a 3 ns input delay under the
+# 1 ns crossing bound into the ring node's answer registers (setup -2.79 ns)
+# and ring_clk's budget against clk's later tree (removal -235 ps), paths
+# that no shift cycle exercises. The functional mode times both resets.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -64,8 +73,8 @@ set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[22]}]
 set_output_delay {*}$ring_clock -max 3000 [get_ports {scan_out[22]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[22]}]
 
-# controls and resets of both domains
-set shared_inputs [get_ports {scan_en test_mode rst_n ring_rst_n}]
+# controls of both domains
+set shared_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_clock -max 3000 $shared_inputs
 set_input_delay {*}$core_clock -min 0 $shared_inputs
 set_input_delay {*}$ring_clock -max 3000 -add_delay $shared_inputs

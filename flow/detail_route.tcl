@@ -40,8 +40,9 @@ proc marker_nets {report} {
 # The first pass of this block kept 8 M4 spacing markers from the third
 # iteration to the 41st of 64, at about three minutes an iteration. The
 # router stops at 20 here and writes its markers every iteration. Those 8
-# lie between the lowest pin of each data SRAM, 48 nm above its bottom
-# edge, and the obstruction of the tag SRAM that abuts it below.
+# lay between the lowest pin of each data SRAM, 48 nm above its bottom
+# edge, and the obstruction of the tag SRAM that abutted it below; the
+# floorplan now leaves 2.16 um between them.
 # M1 serves pin access only; signals run on M2 to M7, as the platform
 # script's set_routing_layers gives them.
 detailed_route \

@@ -97,6 +97,10 @@ if {$setup >= 0 && $hold >= 0 && $slew_misses == 0} {
     }
     puts "eco: $ripped nets to route again"
     global_route -end_incremental
+    # The router goes over every tile in its first iteration, also here, and
+    # in a trial on the first routed pass this session grew past 39 GB at 8
+    # threads (extraction and timing stay loaded), near the machine's 48 GB.
+    set_thread_count 6
     detailed_route \
         -output_drc $reports/5_3_eco_drc.rpt \
         -droute_end_iter 20 \

@@ -1,5 +1,5 @@
 # Fill, supply connections, extraction and the hand-off views
-read_db $::env(RESULTS_DIR)/5_2_route.odb
+read_db $::env(RESULTS_DIR)/5_3_eco.odb
 source [file dirname [info script]]/platform.tcl
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)

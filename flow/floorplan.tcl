@@ -112,6 +112,14 @@ if {$channel - 2 * $halo < 14.0} {
 # The south band under the bank row holds the ingress queues, arbiters and
 # both crossbars, and takes 27% of the core height.
 set bank_row_y [snap [expr {$margin + 0.27 * $core_height}] 2.16]
+# The data SRAM of a column stands one grid step above its tag SRAM. Abutted,
+# the data SRAM's lowest pin (rd_out[0], 48 nm above its edge) lay closer to
+# the tag SRAM's M4 obstruction than M4's spacing, and the router kept one
+# marker in each column (first pass). 2.16 um keeps both macros on the
+# 0.27 um rows and the 0.048 um M4 tracks, and lies inside the two 2 um halos,
+# so no row is cut into the gap.
+set stack_gap 2.16
+set column_top [expr {$bank_row_y + 2 * $ram_height + $stack_gap}]
 puts [format "floorplan bank channel %.2f um, bank row at y %.2f um" $channel $bank_row_y]
 
 proc place_ram {inst x y orientation} {
@@ -124,7 +132,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
     set east [expr {$west + $ram_width + $channel}]
     set west [snap $west $grid]
     set east [snap $east $grid]
-    set upper [expr {$bank_row_y + $ram_height}]
+    set upper [expr {$bank_row_y + $ram_height + $stack_gap}]
     place_ram [dict get $translation $bank tag0] $west $bank_row_y MY
     place_ram [dict get $translation $bank data0] $west $upper MY
     place_ram [dict get $translation $bank tag1] $east $bank_row_y R0
@@ -138,7 +146,7 @@ for {set bank 0} {$bank < 3} {incr bank} {
     set gap_west [[$west_ram getBBox] xMax]
     set gap_east [[$east_ram getBBox] xMin]
     odb::dbBlockage_create $block $gap_west [dbu [expr {$bank_row_y - $halo}]] \
-        $gap_east [dbu [expr {$bank_row_y + 2 * $ram_height + $halo}]]
+        $gap_east [dbu [expr {$column_top + $halo}]]
 }
 
 # north band
@@ -243,7 +251,7 @@ set memory_span [expr {0.6 * $core_width}]
 place_side $memory_ports north [expr {$centre - $memory_span / 2}] [expr {$centre + $memory_span / 2}]
 
 # page walker on the west edge of the north band, beside the miss table
-set north_band_y [expr {$bank_row_y + 2 * $ram_height}]
+set north_band_y $column_top
 set core_top [expr {$margin + $core_height}]
 place_side [concat [ports ptw_miss*] [ports ptw_fill*]] west $north_band_y $core_top
 

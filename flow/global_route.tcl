@@ -40,14 +40,20 @@ report_stage "global route"
 # repair on routed parasitics
 # Incremental global routing stopped after these repairs with GRT-0229 (an
 # edge usage of 65535), so the repaired placement is routed again in full.
-repair_design
-repair_timing -setup -repair_tns 100 -max_utilization 72
+# Margins for what routing takes away: in the first routed pass, slack fell
+# 7 ps from this stage's estimate to the extracted wires (+2.5 to -4.5 ps),
+# and scan enable pins that this stage had met came to 367 ps of slew at the
+# slow corner against 320 (15% over).
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 72
 # Hold repair on routed parasitics reroutes the design's dirty nets after
 # every buffer (23 minutes without one buffer placed at 78,000 cells), so
-# hold is repaired on placement parasitics with a wider margin.
+# hold is repaired on placement parasitics with a wider margin. With 15 ps,
+# hold read +2.2 ps on this stage's global routes and -6.2 ps on the
+# extracted wires of the first routed pass; 25 ps covers both steps.
 estimate_parasitics -placement
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30 -max_utilization 76
+repair_timing -hold -hold_margin 25 -max_buffer_percent 30 -max_utilization 76
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing

@@ -87,17 +87,13 @@ names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_awlen", "axi_awsize", "a
 reason = "every AXI4 transfer is one bitmap line of 64 bytes, a 2-beat INCR burst of 32-byte beats at a line-aligned address, so the burst fields and the address's low six bits are constants"
 
 # clock-domain crossings
+# The shift mode holds both resets inactive by case analysis, so the resets
+# cross only in the functional mode.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset pin reaches each clock domain through its own two-flop reset synchronizer, asserted asynchronously and released on that domain's clock"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in scan test, test_mode bypasses the reset synchronizers and the tester drives both resets directly while the clocks are stopped"
 
 [[crossing]]
 scheme = "synchroniser"
