@@ -50,10 +50,12 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 72
 # every buffer (23 minutes without one buffer placed at 78,000 cells), so
 # hold is repaired on placement parasitics with a wider margin. With 15 ps,
 # hold read +2.2 ps on this stage's global routes and -6.2 ps on the
-# extracted wires of the first routed pass; 25 ps covers both steps.
+# extracted wires of the first routed pass, a few endpoints that the ECO
+# stage repairs. 25 ps took 18,931 hold cells in place of about 2,700, and
+# setup fell to -23.6 ps.
 estimate_parasitics -placement
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 25 -max_buffer_percent 30 -max_utilization 76
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30 -max_utilization 76
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
