@@ -216,7 +216,7 @@ That is 5 ring cycles, 25 ns, and 5 ns in ``clk``. The minimum in *Interface*, s
 Scan and clock gating
 ---------------------
 
-Flops use a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. Only the four ``iotlb_reset_sync`` instances use asynchronous flops. They stay out of the chains and are bypassed while ``test_mode`` is high.
+Flops use a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. Only the four ``iotlb_reset_sync`` instances use asynchronous flops. They stay out of the chains and are bypassed while ``test_mode`` is high. While the tester shifts, it holds both resets inactive, and the ``shift`` mode's constraints hold them so: in test mode a reset reaches the chain flops only through their D-side reset logic, which the scan enable deselects, so a reset pulse would clear nothing that the shift moves.
 
 Scan insertion replaces every flop outside the reset synchronizers with ``SDFHx1``, which has only an inverted output, so the chains invert. There are 23 chains. Chains 0 to 21 hold the ``clk`` flops, about 750 each, and chain 22 holds the 177 ``ring_clk`` flops, so no chain mixes clocks and none needs a lockup latch. The chains are first stitched by location after global placement, and ordered again in the clock tree stage, once every register hangs on a gate clone or leaf buffer: each chain then runs through the registers of one leaf before it moves to the next, so that only about 1,700 of the 16,500 shift paths join registers on two leaves and need hold margin. No chain ends on the first flop of a synchronizer. At 100 MHz a full load takes about 7.5 us.
 
@@ -283,7 +283,7 @@ Both crossbars live in the south band, so no crossbar wire crosses the macro fie
 Bank row
 ~~~~~~~~
 
-Each bank has way 0 in its west column and way 1 in its east column, with the tag macro south and the data macro north. The west column is mirrored, so both columns have their pins facing the bank's logic channel. The two macros of a column abut.
+Each bank has way 0 in its west column and way 1 in its east column, with the tag macro south and the data macro north. The west column is mirrored, so both columns have their pins facing the bank's logic channel. The data macro stands 2.16 um above the tag macro: abutted, the data macro's lowest pin (``rd_out[0]``, 48 nm above its lower edge) lay closer to the tag macro's M4 obstruction than M4's spacing allows, and the router left one marker in each column. 2.16 um is the least step that keeps both macros on the 0.27 um rows and the 0.048 um M4 tracks, and it lies inside the two macros' 2 um halos, so no row is cut into it.
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +309,7 @@ Each bank has way 0 in its west column and way 1 in its east column, with the ta
      - 200.32 to 224.21
      - 224.21 to 240.93
 
-The outer macros stand at the core's west and east edges. The backs of neighbouring banks stand 4 um apart, which is two macro halos of 2 um. A placement blockage covers each of these gaps, because rows there would be too short to hold a tap. The width that is left goes to the four channels, 23.8 um each before the columns are rounded to the 0.432 um grid, with about 19.8 um of rows between the halos. The bank logic's estimated 960 um2 fills the four channels' 3,400 um2 of rows to 28%. In height, the columns take 43.2 um from 43.2 to 86.4, with a 2 um halo above and below.
+The outer macros stand at the core's west and east edges. The backs of neighbouring banks stand 4 um apart, which is two macro halos of 2 um. A placement blockage covers each of these gaps, because rows there would be too short to hold a tap. The width that is left goes to the four channels, 23.8 um each before the columns are rounded to the 0.432 um grid, with about 19.8 um of rows between the halos. The bank logic's estimated 960 um2 fills the four channels' 3,400 um2 of rows to 28%. In height, each column takes 45.36 um in the layout: the tag macro from y = 47.52 to 69.12 um and the data macro from 71.28 to 92.88 um in die coordinates, with a 2 um halo above and below.
 
 North band
 ~~~~~~~~~~
