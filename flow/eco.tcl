@@ -1,6 +1,10 @@
 # Timing ECO on the routed database
-# Slew, setup and hold repair on parasitics extracted from the routed wires,
-# with every placed cell held in place, then the changed nets routed again.
+# Slew, setup and hold repair on parasitics extracted from the routed wires.
+# First by threshold voltage swaps alone: an ASAP7 cell's L, R and SL
+# flavours differ only in their threshold layers, with the same outline,
+# pins and obstructions, so a swap keeps every wire and needs no routing.
+# What that leaves goes to the full repair, with every placed cell held in
+# place and the changed nets routed again.
 read_db $::env(RESULTS_DIR)/5_2_route.odb
 source [file dirname [info script]]/platform.tcl
 set block [ord::get_db_block]
@@ -52,8 +56,184 @@ set slew_misses [regexp -all {VIOLATED} [read [set file [open $reports/5_3_route
 close $file
 puts "routed: $slew_misses slew and fanout violations"
 
+# threshold flavours
+# slower: SL to L to R; faster: R to L to SL
+proc flavour_swap {inst direction} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> base flavour]} {
+        return ""
+    }
+    set order {SL L R}
+    set index [lsearch $order $flavour]
+    set index [expr {$direction eq "slower" ? $index + 1 : $index - 1}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return ""
+    }
+    set target [[ord::get_db] findMaster $base[lindex $order $index]]
+    if {$target eq "NULL" || [$target getWidth] != [[$inst getMaster] getWidth]
+        || [$target getHeight] != [[$inst getMaster] getHeight]} {
+        return ""
+    }
+    return $target
+}
+
+proc pin_setup_slack {pin} {
+    set slack [get_property $pin slack_max]
+    return [expr {$slack eq "" || $slack eq "INF" ? 1e30 : $slack}]
+}
+
+# Hold: cells on a failing hold path that drive a data net get the next
+# slower flavour, where the pin's setup slack at the slow corner keeps
+# 40 ps, which covers a flavour step of any cell on it.
+proc hold_swaps {round} {
+    set swapped 0
+    set swaps {}
+    set seen {}
+    # The paths' pins are read first: a slack query may run a search that
+    # frees the paths found, while pins stay.
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+        foreach point [get_property $path points] {
+            lappend pins [get_property $point pin]
+        }
+    }
+    foreach pin [lsort -unique $pins] {
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {[dict exists $seen $name]} {
+            continue
+        }
+        dict set seen $name 1
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] isSequential] || [string match {ICG*} [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[pin_setup_slack $pin] < 40} {
+            continue
+        }
+        set target [flavour_swap $inst slower]
+        if {$target ne ""} {
+            lappend swaps $inst $target
+        }
+    }
+    foreach {inst target} $swaps {
+        $inst swapMaster $target
+        incr swapped
+    }
+    puts "eco: hold round $round, $swapped cells to a slower flavour"
+    return $swapped
+}
+
+# Setup: cells on a failing setup path get the next faster flavour, where
+# the pin's hold slack at the fast corner keeps 10 ps. (The resizer's own
+# vt_swap move crashed here, in the global router's callback on a database
+# with no global route loaded.)
+proc setup_swaps {round} {
+    set swapped 0
+    set swaps {}
+    set seen {}
+    # The paths' pins are read first: a slack query may run a search that
+    # frees the paths found, while pins stay.
+    set pins {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+        foreach point [get_property $path points] {
+            lappend pins [get_property $point pin]
+        }
+    }
+    foreach pin [lsort -unique $pins] {
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {[dict exists $seen $name]} {
+            continue
+        }
+        dict set seen $name 1
+        set inst [sta::sta_to_db_inst $cell]
+        if {[string match {ICG*} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set hold [get_property $pin slack_min]
+        if {$hold ne "" && $hold ne "INF" && $hold < 10} {
+            continue
+        }
+        set target [flavour_swap $inst faster]
+        if {$target ne ""} {
+            lappend swaps $inst $target
+        }
+    }
+    # Swapping changes the timing graph under the paths, so it waits until
+    # every path has been read.
+    foreach {inst target} $swaps {
+        $inst swapMaster $target
+        incr swapped
+    }
+    puts "eco: setup round $round, $swapped cells to a faster flavour"
+    return $swapped
+}
+
+# Slew: the driver of each pin over its limit gets the next faster flavour.
+proc slew_swaps {file} {
+    set swapped 0
+    set text [read [set handle [open $file]]]
+    close $handle
+    foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
+        # A report prints flat names without escapes; brackets in a pattern
+        # would be character classes.
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+        if {$pin eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            set target [flavour_swap $inst faster]
+            if {$target ne ""} {
+                $inst swapMaster $target
+                incr swapped
+            }
+        }
+    }
+    puts "eco: $swapped slew drivers to a faster flavour"
+    return $swapped
+}
+
+proc misses {reports name} {
+    report_check_types -max_slew -max_fanout -violators > $reports/$name
+    set file [open $reports/$name]
+    set count [regexp -all {VIOLATED} [read $file]]
+    close $file
+    return $count
+}
+
+set placed_before [llength [$block getInsts]]
+if {$setup < 0 || $hold < 0 || $slew_misses > 0} {
+    if {$slew_misses > 0} {
+        slew_swaps $reports/5_3_routed_electrical.txt
+    }
+    for {set round 1} {$round <= 4} {incr round} {
+        if {[sta::worst_slack_cmd max] >= 0 || [setup_swaps $round] == 0} {
+            break
+        }
+    }
+    for {set round 1} {$round <= 4} {incr round} {
+        if {[sta::worst_slack_cmd min] >= 0 || [hold_swaps $round] == 0} {
+            break
+        }
+    }
+    lassign [report_stage "threshold swaps"] setup hold
+    set slew_misses [misses $reports 5_3_swapped_electrical.txt]
+    puts "threshold swaps: $slew_misses slew and fanout violations"
+    if {[llength [$block getInsts]] != $placed_before} {
+        error "threshold swaps added or removed cells"
+    }
+}
+
 if {$setup >= 0 && $hold >= 0 && $slew_misses == 0} {
-    puts "eco: nothing to repair"
+    puts "eco: no routing change needed"
 } else {
     set before [net_signatures $block]
     set masters {}
