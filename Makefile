@@ -94,8 +94,9 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.hash
 $(RESULTS)/5_2_route.odb: $(STAMPS)/detail_route.hash
 	$(OPENROAD) flow/detail_route.tcl | tee $(LOGS)/5_2_route.log
 
-# The timing ECO repairs what the extracted routed wires still miss, and
-# passes the database on unchanged when nothing does.
+# The timing ECO repairs what the extracted routed wires still miss by
+# threshold voltage swaps, which keep every wire, and passes the database on
+# unchanged when nothing does. Its reroute path is off unless ECO_REROUTE=1.
 $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.hash
 	$(OPENROAD) flow/eco.tcl | tee $(LOGS)/5_3_eco.log
 

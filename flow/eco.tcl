@@ -232,8 +232,20 @@ if {$setup < 0 || $hold < 0 || $slew_misses > 0} {
     }
 }
 
+# The full repair reroutes its nets with the detailed router, which goes
+# over every tile again. In the second routed pass its first iteration had
+# counted 1,270,214 violations by the third tenth of the die, for 20 nets to
+# route, at 38 GB with 6 threads; it was stopped, and the reroute stays off
+# until that is understood (ECO_REROUTE=1 turns it on). Misses that the swaps
+# leave are then reported and stand as they are.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)}]
 if {$setup >= 0 && $hold >= 0 && $slew_misses == 0} {
     puts "eco: no routing change needed"
+} elseif {!$reroute} {
+    puts [format "eco: left after the swaps, without reroute: WNS %.1f ps, hold WNS %.1f ps, %d slew and fanout violations" \
+        $setup $hold $slew_misses]
+    report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/5_3_hold.txt
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/5_3_setup.txt
 } else {
     set before [net_signatures $block]
     set masters {}
