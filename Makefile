@@ -59,7 +59,7 @@ $(eval $(call stamp,place,flow/place.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULT
 $(eval $(call stamp,cts,flow/cts.tcl flow/restitch.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/3_place.odb))
 $(eval $(call stamp,global_route,flow/global_route.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/4_cts.odb))
 $(eval $(call stamp,detail_route,flow/detail_route.tcl $(PLATFORM_SCRIPT) $(RESULTS)/5_1_grt.odb))
-$(eval $(call stamp,eco,flow/eco.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/5_2_route.odb))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_apply.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/5_2_route.odb))
 $(eval $(call stamp,final,flow/final.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/5_3_eco.odb))
 $(eval $(call stamp,gds,scripts/gds.sh $(RESULTS)/6_final.def))
 
@@ -99,6 +99,7 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/detail_route.hash
 # unchanged when nothing does. Its reroute path is off unless ECO_REROUTE=1.
 $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.hash
 	$(OPENROAD) flow/eco.tcl | tee $(LOGS)/5_3_eco.log
+	$(OPENROAD) flow/eco_apply.tcl | tee $(LOGS)/5_3_eco_apply.log
 
 # 6_final.def, .v, .sdc and .spef come with the database
 $(RESULTS)/6_final.odb: $(STAMPS)/final.hash

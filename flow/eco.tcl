@@ -56,6 +56,18 @@ set slew_misses [regexp -all {VIOLATED} [read [set file [open $reports/5_3_route
 close $file
 puts "routed: $slew_misses slew and fanout violations"
 
+# Each swap is made here, for timing, and written to a list that
+# flow/eco_apply.tcl applies to the router's own database: OpenRCX orders
+# the wires of the database that it extracts, which joins the router's
+# segments into paths and drops its patches, so that database is not passed
+# on. (Passed on in the second routed pass, it gave sign-off 20,895 M2
+# minimum-area markers and 19,217 V1 enclosure markers in the GDS.)
+set ::swaps {}
+proc swap {inst target} {
+    $inst swapMaster $target
+    lappend ::swaps [$inst getName] [$target getName]
+}
+
 # threshold flavours
 # slower: SL to L to R; faster: R to L to SL
 proc flavour_swap {inst direction} {
@@ -120,7 +132,7 @@ proc hold_swaps {round} {
         }
     }
     foreach {inst target} $swaps {
-        $inst swapMaster $target
+        swap $inst $target
         incr swapped
     }
     puts "eco: hold round $round, $swapped cells to a slower flavour"
@@ -169,7 +181,7 @@ proc setup_swaps {round} {
     # Swapping changes the timing graph under the paths, so it waits until
     # every path has been read.
     foreach {inst target} $swaps {
-        $inst swapMaster $target
+        swap $inst $target
         incr swapped
     }
     puts "eco: setup round $round, $swapped cells to a faster flavour"
@@ -192,7 +204,7 @@ proc slew_swaps {file} {
             set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
             set target [flavour_swap $inst faster]
             if {$target ne ""} {
-                $inst swapMaster $target
+                swap $inst $target
                 incr swapped
             }
         }
@@ -299,5 +311,17 @@ if {$setup >= 0 && $hold >= 0 && $slew_misses == 0} {
         -save_guide_updates \
         -verbose 1
 }
-check_antennas -report_file $reports/5_3_antenna.txt
-write_db $results/5_3_eco.odb
+if {$reroute} {
+    # not in the chain: these wires went through OpenRCX's ordering
+    check_antennas -report_file $reports/5_3_antenna.txt
+    write_db $results/5_3_eco_rerouted.odb
+}
+
+# the swap list, generated here
+set file [open $results/5_3_eco_swaps.tcl w]
+puts $file "# Threshold voltage swaps of the timing ECO, written by flow/eco.tcl; flow/eco_apply.tcl applies them"
+foreach {name master} $::swaps {
+    puts $file [list swap_master $name $master]
+}
+close $file
+puts "eco: [expr {[llength $::swaps] / 2}] swaps written to $results/5_3_eco_swaps.tcl"
