@@ -56,18 +56,18 @@ We assume that the die's lowest straps above M7 run east to west and cross the b
    * - each ``fakeram7_64x256`` (2)
      - 5 mW
    * - logic, at the workload on the final netlist
-     - 69.6 mW at the typical corner, 2.5 mW of it leakage (first routed pass, runs/r05)
+     - 69.6 mW at the typical corner, 2.5 mW of it leakage (second routed pass, runs/r06)
    * - whole block
-     - 127.6 mW (runs/r05)
+     - 127.6 mW (runs/r06)
 
-The block's own static drop, from its feed points to any cell, is at most 3% of the supply on each rail. That is the block's share. The die's drop down to the feed points comes on top and must be budgeted by the die. On the first routed pass (runs/r05) the static drop was 2.02% on ``VDD`` and 2.00% on ``VSS``, worst at the SRAMs of the bank row.
+The block's own static drop, from its feed points to any cell, is at most 3% of the supply on each rail. That is the block's share. The die's drop down to the feed points comes on top and must be budgeted by the die. On the second routed pass (runs/r06) the static drop was 1.95% on ``VDD`` and 1.94% on ``VSS``, worst at the tag SRAMs of the outer banks.
 
-The clock insertion delay of ``clk`` is at most 350 ps at the slow corner. On the first routed pass (runs/r05, extracted wires, late arrivals with the 5% derate) the registers are reached between 241.1 and 324.8 ps at the slow corner and between 168.9 and 221.9 ps at the fast one. The Liberty views carry the block's clock latency, so that the die can balance the quadrant's registers against the block's.
+The clock insertion delay of ``clk`` is at most 350 ps at the slow corner. On the second routed pass (runs/r06, extracted wires, late arrivals with the 5% derate) the registers are reached between 240.4 and 306.3 ps at the slow corner and between 161.5 and 206.4 ps at the fast one, and the 18 SRAM clock pins 21.1 to 38.9 ps ahead of the registers' mean at the slow corner (11.0 to 27.3 ps at the fast one). The Liberty views carry the block's clock latency, so that the die can balance the quadrant's registers against the block's.
 
 Hand-off views
 --------------
 
-Each revision is handed over with the views below, together with the register map and pin order of *Interface* and these notes. ``make gds`` writes the GDS, netlist, DEF, SPEF and SDC under ``build/iotlb/`` (``6_final.*``), and ``make views`` writes the Liberty models and the LEF under ``build/iotlb/views/``, one openroad session for each corner. The views of the first routed pass (runs/r05) are built from a layout that is not signed off; they serve the die's early planning only.
+Each revision is handed over with the views below, together with the register map and pin order of *Interface* and these notes. ``make gds`` writes the GDS, netlist, DEF, SPEF and SDC under ``build/iotlb/`` (``6_final.*``), and ``make views`` writes the Liberty models and the LEF under ``build/iotlb/views/``, one openroad session for each corner. The views of the second routed pass (runs/r06) are built from its final layout; ``rp_rsp_valid[0]`` has a clock-to-output of 417 ps at the slow corner, 315 ps at the typical one and 258 ps at the fast one at its smallest load.
 
 .. list-table::
    :header-rows: 1

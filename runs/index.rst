@@ -147,5 +147,25 @@ One row for each run that decided something. Timing is setup in ``func`` at the 
      - 8 router markers at the SRAM stacks; DRC and LVS pass
      - 20,909 (50%)
      - 77,604
+   * - :doc:`r06_second_pass`, global route
+     - 578116d
+     - global route
+     - +3.4
+     - 0.0
+     - -3.8
+     - none
+     - not routed
+     -
+     - 77,684
+   * - :doc:`r06_second_pass`, sign-off of the routed layout
+     - 977f2a3
+     - GDS, whole sign-off run
+     - +17.2
+     - 0.0
+     - +0.9
+     - none
+     - no router marker; DRC and LVS pass; clock pin slew 62.3 ps at typical (60)
+     - 20,959 (50%)
+     - 77,684
 
 Cell area at placement counts macros, cells, taps and end caps over the core, as the placer's ``report_design_area`` does; at synthesis it counts standard cells only.
