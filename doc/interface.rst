@@ -268,7 +268,7 @@ Dirty bitmap
 
 Each slot logs one domain into a bitmap in memory. The bitmap has two buffers of ``2**SIZE`` lines each. Buffer 0 starts at the slot's base address and buffer 1 follows it at ``base + 64 * 2**SIZE``. Line ``L`` of a buffer holds the bits of guest pages ``512*L`` to ``512*L + 511``, so the bit of page ``GPN`` is bit ``GPN[8:0]`` of line ``GPN[35:9]``. Bit ``b`` of a line is bit ``b mod 8`` of byte ``b / 8``. The first beat of a burst carries line bits 0 to 255.
 
-The first write through a translation of a logged domain raises an event, which sets the page's bit in the bitmap cache, and marks the translation logged so that later writes raise none. An event for a line outside the buffer (``GPN[35:9]`` at least ``2**SIZE``) sets the slot's error bit and is otherwise dropped.
+The first write through a translation of a logged domain raises an event, which sets the page's bit in the bitmap cache, and marks the translation logged so that later writes raise none. An event for a line outside the buffer (``GPN[35:9]`` at least ``2**SIZE``) sets the error bit of the slot's buffer that the event was raised for, and is otherwise dropped.
 
 The bitmap cache holds 64 lines. A line is read from memory before any of its bits is set, because a flush writes whole bytes under strobes. It is written back as one burst with strobes on the bytes that hold set bits, when it is evicted and when a harvest flushes it. The block never clears a bit in memory.
 
@@ -277,7 +277,7 @@ Every slot of every instance needs its own bitmap memory. Two instances that flu
 Harvest
 ~~~~~~~
 
-A harvest command for slot S is accepted in one core cycle, P. In that cycle the slot's active buffer changes, and events raised from then on go to the other buffer. The harvest completes when every write translated before P has its bit in memory in the buffer that was active before P, every line of that buffer has been written back and dropped from the cache, and every translation of slot S has its logged bit clear. Until completion no translation of slot S is marked logged, so every write through one raises an event. The harvest completes with error status if the slot's error bit is set at completion.
+A harvest command for slot S is accepted in one core cycle, P. In that cycle the slot's active buffer changes, and events raised from then on go to the other buffer. The harvest completes when every write translated before P has its bit in memory in the buffer that was active before P, every line of that buffer has been written back and dropped from the cache, and every translation of slot S has its logged bit clear. Until completion no translation of slot S is marked logged, so every write through one raises an event. The harvest completes with error status if the released buffer's error bit is set at completion, and the completion clears that bit. The error bit of the newly active buffer is left as it is, so a failure of that buffer's write-back during the harvest is reported by the next harvest, which releases it.
 
 After a harvest completes, software reads the released buffer (``SLOT_STATUS.buffer`` inverted), clears it, and only then starts the next harvest of the slot, which releases the other buffer. A write accepted after P has its bit in the newly active buffer, so clearing the released buffer can lose no page.
 
@@ -414,7 +414,7 @@ Registers are 32 bits wide. Bits that are not listed read 0 and ignore writes. A
    * - 0x43 + 4s
      - ``SLOT_STATUS[s]``
      - RO, W1C
-     - Bit 0 ``buffer``: the active buffer (RO). Bit 1 ``error``: sticky error, cleared by writing 1. Bit 2 ``busy``: an enable, disable or harvest of the slot is in progress (RO).
+     - Bit 0 ``buffer``: the active buffer (RO). Bit 1 ``error0``: sticky error of buffer 0, cleared by writing 1. Bit 2 ``busy``: an enable, disable or harvest of the slot is in progress (RO). Bit 3 ``error1``: sticky error of buffer 1, cleared by writing 1.
 
 Commands are written to ``COMMAND`` with ``kind`` in bits 6:4 and ``slot`` in bits 3:0:
 
@@ -439,6 +439,6 @@ Slot settings
 
 A slot's domain, size and base can change only while it is disabled and not busy. A ``SLOT_CONFIG`` write to an enabled or busy slot that changes ``domain`` or ``size``, a base write to an enabled or busy slot, and a ``size`` above 27 are refused with error status. Enabling or disabling a slot is a command too: it is refused while ``busy`` is set, and sets ``busy`` until it completes. It leaves the ``COMMAND`` fields of the last command as they were.
 
-Enabling a slot invalidates every translation of its domain, so that refills take the logging setting. Disabling a slot invalidates them as well, waits until every queued event of the slot has reached the bitmap cache, and writes back and drops every line of the slot. It completes after the last write response. No two enabled slots may hold the same domain, and the result of doing so is undefined.
+Enabling a slot invalidates every translation of its domain, so that refills take the logging setting. Disabling a slot invalidates them as well, waits until every event of the slot has reached the bitmap cache, and writes back and drops every line of the slot. It completes after the last write response. The events it waits for include those of fill ops that a bank holds while it waits for response credit, so after the disable completes the block makes no memory access for the slot. No two enabled slots may hold the same domain, and the result of doing so is undefined.
 
-A read or write error on any line of a slot sets the slot's ``error`` bit. A line whose read fails is dropped without a write-back.
+A read or write error on a line sets the error bit of that line's slot and buffer (``error0`` or ``error1``). A line whose read fails is dropped without a write-back. Errors are kept per slot and buffer from the failed access to the bit, so a failed write-back of the released buffer after P never sets the new buffer's bit, and a read error and a write error of one slot's two buffers in the same cycle both set their bits. An error on a buffer sets its bit even while a write of 1 clears it in the same cycle.

@@ -107,7 +107,7 @@ Several rules keep bits from being lost when events meet:
 * An evicted line keeps its tag in its way, marked flushing, until the write response returns. An event for it waits, and a read of the same line waits too, because AXI4 does not order a read after a write.
 * A line whose read fails is dropped without a flush.
 
-A flush writes both halves as one 2-beat burst, with strobes on the bytes that hold set bits and the slot number as its AXI ID. A read or write error on any of a slot's lines sets the slot's sticky error bit, and the next harvest of that slot completes with error status. One bit per slot can lose a failure of the new buffer's write-back during a harvest, which is an open fault in *Design review* (M2).
+A flush writes both halves as one 2-beat burst, with strobes on the bytes that hold set bits and the slot number as its AXI ID. A read or write error on a line sets the sticky error bit of the line's slot and buffer, and a harvest completes with the released buffer's bit as its status and clears only that bit. One bit per slot would lose a failure of the new buffer's write-back during a harvest (*Design review*, M2), and the error path therefore carries the buffer of each failed access from the AXI unit to the slot table (E4).
 
 Every slot of every instance needs its own bitmap memory, because two instances that flush the same byte overwrite each other's bits. *Interface*, section Dirty bitmap, gives the layout of the bitmap in memory.
 
@@ -121,7 +121,7 @@ The control unit runs the harvest in four steps:
 #. At P the slot's buffer toggles and ``harvest_active[S]`` rises. From then on no translation of slot S gets its logged bit set, so every write through one raises an event.
 #. It waits 8 cycles, which covers the path from a bank's decision to its event FIFO, so that every event that a bank decided before P is in a FIFO. It then marks the four FIFOs and waits until the bitmap unit has accepted everything that was in them. The pipeline model passes with a wait of one cycle, so the 8 cycles leave margin.
 #. It sweeps the four banks' data macros to clear the logged bit of every slot S translation, and in parallel flushes the old buffer. The flush writes back every dirty line of slot S and the old buffer, drops them from the cache, and ends after their last write response, including write-backs already in flight.
-#. When both have ended, ``harvest_active[S]`` falls, and the command completes with the slot's error bit as its status.
+#. When both have ended, ``harvest_active[S]`` falls, and the command completes with the released buffer's error bit as its status, which it clears.
 
 After completion software reads the released buffer, clears it, and only then starts the next harvest, which releases the other buffer. Writes that land while software clears the released buffer set bits in the active one, so clearing can lose no page.
 

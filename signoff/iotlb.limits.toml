@@ -80,3 +80,10 @@ min = 2.8
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 8
+
+# outline frozen with the RTL: core 250.128 x 166.320 um (1.5:1) at 46% starting
+# utilization, die 254.448 x 170.640 um with one 2.16 um pin step around the core
+[[goal]]
+figure = "die_area_um2"
+min = 43000
+max = 43420
