@@ -44,7 +44,7 @@ Supply
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its pins are vertical M7 straps 0.544 um wide, one pair every 10.8 um across the width, running the full height. The die grid above feeds them where its straps cross them, and nothing else supplies the block.
 
-We assume that the die's lowest straps above M7 run east to west and cross the block every 21.6 um for each rail, VDD and VSS alternating every 10.8 um on the block's own strap grid. The block's IR analysis takes those crossings as its feed points: 184 for ``VDD`` and 161 for ``VSS``, one where each of the die's straps crosses a block strap of its rail (``scripts/feed_points.py`` writes them into the sign-off configuration from the power grid's report). A pitch of about 20 um is what a die grid of M8 and M9 straps commonly has, and it is coarser than the block's own 10.8 um, so the block's drop is not understated. If the die's pitch is coarser, the analysis must be run again with the die's figure.
+We assume that the die's bumps stand 43.2 um apart on each rail and that its lowest straps above M7 run east to west at half that pitch, so each rail has a strap every 21.6 um and VDD and VSS alternate every 10.8 um. Every crossing of a die strap with a block strap of its rail is a feed point of the block's IR analysis, which gives 184 points on ``VDD`` and 161 on ``VSS``. ``flow/pdn.tcl`` writes them from the power grid, and ``scripts/feed_points.py`` copies them into the sign-off configuration. A finer pitch, such as a point on every 10.8 um of each strap, is more than a die grid gives and would understate the drop. If the die's pitch is coarser, the analysis must be run again with the die's figure.
 
 .. list-table::
    :header-rows: 1

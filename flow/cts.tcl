@@ -304,8 +304,11 @@ puts "clock sinks left off by the tree builder: $orphans"
 write_db $results/4_1_tree.odb
 
 # propagated clocks and budgets
-# Port budgets are set again from the built tree's mean arrival.
+# Port budgets are set again from the built tree's mean arrival. The SDC
+# picks the register that they count from on the wires it sees, so the
+# tree's wires are estimated first.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints $::env(FLOW_SDC)
 # Scan enable and test mode switch in scan test, so the flow leaves them free
 # and repairs the nets that sign-off's modes hold by case analysis. Their

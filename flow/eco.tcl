@@ -8,12 +8,6 @@
 read_db $::env(RESULTS_DIR)/5_2_route.odb
 source [file dirname [info script]]/platform.tcl
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-# As in the tree and global route stages: scan enable and test mode are
-# free, so that shift paths get hold repair, and their own paths untimed.
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -from [get_ports {scan_en rst_n ring_rst_n test_mode}]
 
 proc report_stage {stage} {
     set time [clock format [clock seconds] -format %T]
@@ -47,9 +41,25 @@ proc net_signatures {block} {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/5_3_routed.spef
+
+# constraints on extracted wires
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read. Read before the wires, it picked a
+# register 3.3 ps late at the fast corner (runs/r08), which read every input
+# hold path that much better than sign-off. So the SPEF goes first, as in
+# sign-off, and again after the SDC, whose loads it would otherwise miss.
 foreach corner $corners {
     read_spef -corner $corner $results/5_3_routed.spef
 }
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+foreach corner $corners {
+    read_spef -corner $corner $results/5_3_routed.spef
+}
+# As in the tree and global route stages: scan enable and test mode are
+# free, so that shift paths get hold repair, and their own paths untimed.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en rst_n ring_rst_n test_mode}]
 lassign [report_stage "routed"] setup hold
 report_check_types -max_slew -max_fanout -violators > $reports/5_3_routed_electrical.txt
 set slew_misses [regexp -all {VIOLATED} [read [set file [open $reports/5_3_routed_electrical.txt]]]]
@@ -221,14 +231,14 @@ proc misses {reports name} {
     return $count
 }
 
-# Hold margin of the ECO, in ps. On the same layout this stage's timing
-# (OpenRCX wires) and the sign-off timer's own extraction differ by a few
-# ps at the fast corner, either way: in the second routed pass this stage
-# read -2.3 ps where sign-off read +0.9; in the third it read -1.1 ps on
-# scan_in[5] into the first register of its chain, where sign-off read
-# -4.6 ps, the reference register's clock arriving 3.5 ps earlier there.
-# The swaps and the hold buffers below work to 5 ps.
-set hold_margin 5.0
+# Hold margin of the ECO, in ps. With the SPEF read ahead of the SDC this
+# stage times as sign-off does, except that one register serves the port
+# budgets of all three corners here, where sign-off picks one a corner, and
+# that the buffers' nets, fill and extraction come after this stage. On
+# runs/r08's layout these read the input hold paths 0.2 ps worse than
+# sign-off at the fast corner, and the final stage up to 0.3 ps off this
+# one, so 2 ps covers both with room.
+set hold_margin 2.0
 set placed_before [llength [$block getInsts]]
 if {$setup < 0 || $hold < $hold_margin || $slew_misses > 0} {
     if {$slew_misses > 0} {
@@ -293,6 +303,7 @@ proc make_hold_buffer {block inst_name pin_name master name} {
     }
 }
 set hold_index 0
+set hold_left 0
 if {[sta::worst_slack_cmd min] < 1e-12 * $hold_margin} {
     set endpoints {}
     foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_margin] {
@@ -302,6 +313,7 @@ if {[sta::worst_slack_cmd min] < 1e-12 * $hold_margin} {
         set name [get_full_name $pin]
         if {[pin_setup_slack $pin] < 60} {
             puts "eco: hold at $name ($slack ps) left: under 60 ps of setup slack"
+            incr hold_left
             continue
         }
         set count [expr {int(ceil(($hold_margin - $slack) / 9.0))}]
@@ -311,7 +323,10 @@ if {[sta::worst_slack_cmd min] < 1e-12 * $hold_margin} {
         }
         puts [format "eco: hold at %s (%.1f ps): %d buffers" $name $slack $count]
     }
-    lassign [report_stage "hold buffers"] setup hold
+    # The buffers' nets have no wires in this session, so their endpoints see
+    # a sharp slew and a longer library hold time. This line is therefore an
+    # estimate, worse than the result; the final stage times the routed buffers.
+    report_stage "hold buffers, estimate on unrouted nets"
 }
 
 # The full repair reroutes its nets with the detailed router, which goes
@@ -321,11 +336,15 @@ if {[sta::worst_slack_cmd min] < 1e-12 * $hold_margin} {
 # until that is understood (ECO_REROUTE=1 turns it on). Misses that the swaps
 # leave are then reported and stand as they are.
 set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)}]
-if {$setup >= 0 && $hold >= 0 && $slew_misses == 0} {
-    puts "eco: no further routing change needed"
+set done [format "%d threshold swaps and %d hold buffers" [expr {[llength $::swaps] / 2}] [llength $::hold_buffers]]
+set left [expr {$setup < 0 || $slew_misses > 0 || $hold_left > 0}]
+if {!$left} {
+    puts "eco: $done, nothing left for a reroute"
 } elseif {!$reroute} {
-    puts [format "eco: left after the swaps, without reroute: WNS %.1f ps, hold WNS %.1f ps, %d slew and fanout violations" \
-        $setup $hold $slew_misses]
+    puts [format "eco: %s; left without reroute: WNS %.1f ps, %d hold endpoints without a buffer, %d slew and fanout violations" \
+        $done $setup $hold_left $slew_misses]
+}
+if {!$left || !$reroute} {
     report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/5_3_hold.txt
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/5_3_setup.txt
 } else {
@@ -338,7 +357,7 @@ if {$setup >= 0 && $hold >= 0 && $slew_misses == 0} {
     repair_design
     repair_timing -setup -repair_tns 100 -max_utilization 80
     unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-    repair_timing -hold -hold_margin 4 -max_buffer_percent 5 -max_utilization 80
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -max_utilization 80
     report_stage "repair"
     # Only new and resized cells may move.
     set held {}

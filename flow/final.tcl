@@ -1,8 +1,6 @@
 # Fill, supply connections, extraction and the hand-off views
 read_db $::env(RESULTS_DIR)/5_3_eco.odb
 source [file dirname [info script]]/platform.tcl
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
 
 # fill and decoupling
 # Decap cells go first, so that the rows' gaps add charge next to the logic.
@@ -20,17 +18,27 @@ check_placement -verbose
 write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $results/6_final.v
-write_sdc -no_timestamp $results/6_final.sdc
 
 # extraction, one rule set for every corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
-# Read once without a corner, a SPEF left fast-corner hold a few ps off
-# sign-off's: each corner reads it for itself.
+
+# constraints on extracted wires
+# Sign-off's order: SPEF, SDC, then SPEF again for the SDC's loads. The SDC
+# picks the register that the port budgets count from on the wires it sees,
+# and read first it took one 3.3 ps late at the fast corner (runs/r08).
+# Each corner reads the SPEF for itself: read once without a corner, it left
+# fast-corner hold a few ps off sign-off's.
 foreach corner $corners {
     read_spef -corner $corner $results/6_final.spef
 }
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+foreach corner $corners {
+    read_spef -corner $corner $results/6_final.spef
+}
+write_sdc -no_timestamp $results/6_final.sdc
 
 foreach corner {slow fast} {
     report_checks -corner $corner -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \

@@ -1,4 +1,4 @@
-# Floorplan: outline from the netlist, SRAMs by bank and way, pins by interface, taps
+# Floorplan: frozen outline, SRAMs by bank and way, pins by interface, taps
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -28,11 +28,17 @@ proc snap {value pitch {offset 0.0}} {
 }
 
 # outline
-# The core is sized for 46% utilization by the synthesized cells and the SRAMs,
-# at 1.5:1, with each flop counted at the size of the scan flop that replaces
-# it. Widths are rounded to 0.432 um, a whole number of sites (0.054) and of
-# M5 tracks (0.048); heights to 2.16 um, whole rows (0.27) and M4 tracks. The
-# die leaves one such step around the core for the pins.
+# The outline is frozen with the RTL, so a later netlist must fit it. Die and
+# core are whole sites (0.054 um) and M5 tracks (0.048 um) wide, whole rows
+# (0.27 um) and M4 tracks high, with one 2.16 um step around the core for
+# the pins.
+set die_width 254.448
+set die_height 170.640
+set core_width 250.128
+set core_height 166.320
+set margin 2.16
+
+# starting utilization, each flop counted at the size of its scan flop
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -47,16 +53,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.46
-set aspect 1.5
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set grid 0.432
-set core_width [snap [expr {sqrt($core_area * $aspect)}] $grid]
-set core_height [snap [expr {$core_width / $aspect}] 2.16]
-set margin 2.16
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+puts [format "floorplan cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, starting utilization %.1f%%" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
@@ -100,7 +97,9 @@ set line_height [microns [$line_master getHeight]]
 # mirrored so that its pins face east, way 1 on the east. Tags sit below data,
 # nearer the lanes in the south band. Neighbouring banks stand back to back,
 # with a gap that the halos close to rows. What width is left after the
-# SRAMs and gaps goes to the four channels.
+# SRAMs and gaps goes to the four channels. Columns snap to 0.432 um, whole
+# sites and M5 tracks.
+set grid 0.432
 set halo 2.0
 set back_gap [expr {2 * $halo}]
 set channel [expr {($core_width - 8 * $ram_width - 3 * $back_gap) / 4}]

@@ -2,20 +2,6 @@
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set corners {slow fast}
 source [file dirname [info script]]/platform.tcl
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-# Scan enable and test mode switch in scan test, so the flow leaves them free
-# and repairs the nets that sign-off's modes hold by case analysis. Their
-# paths are left out of the flow's timing: both sign-off modes hold them
-# constant, and the scan enable settles over a 10 ns shift cycle. Timed at
-# 1 GHz, setup repair took buffers off the designed scan enable tree until
-# one BUFx16f drove 45 enable pins at 520 ps of slew (the first global route
-# of the reordered chains), and its budgets of both clocks timed a static
-# pin from one clock into the other. The test mode's reset bypass would put
-# the reset pins' 1 ns bound on the whole reset tree. The nets are still
-# repaired for slew and load.
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -from [get_ports {scan_en rst_n ring_rst_n test_mode}]
 
 proc report_stage {stage} {
     set time [clock format [clock seconds] -format %T]
@@ -34,6 +20,25 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.20
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+# constraints on the global routes
+# The SDC picks the register that the port budgets count from on the wires
+# it sees, so it follows the routes' estimate, which is made again for its loads.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+# Scan enable and test mode switch in scan test, so the flow leaves them free
+# and repairs the nets that sign-off's modes hold by case analysis. Their
+# paths are left out of the flow's timing: both sign-off modes hold them
+# constant, and the scan enable settles over a 10 ns shift cycle. Timed at
+# 1 GHz, setup repair took buffers off the designed scan enable tree until
+# one BUFx16f drove 45 enable pins at 520 ps of slew (the first global route
+# of the reordered chains), and its budgets of both clocks timed a static
+# pin from one clock into the other. The test mode's reset bypass would put
+# the reset pins' 1 ns bound on the whole reset tree. The nets are still
+# repaired for slew and load.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en rst_n ring_rst_n test_mode}]
 estimate_parasitics -global_routing
 report_stage "global route"
 
@@ -52,7 +57,11 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 72
 # hold read +2.2 ps on this stage's global routes and -6.2 ps on the
 # extracted wires of the first routed pass, a few endpoints that the ECO
 # stage repairs. 25 ps took 18,931 hold cells in place of about 2,700, and
-# setup fell to -23.6 ps.
+# setup fell to -23.6 ps. Long nets from the input buffers need most of it:
+# the layer figures assume dense neighbours and put 18 to 20 fF on the
+# 100 um nets of scan_in[5] and ptw_fill_data[88], where the router's
+# extracted wires carry 10.5 to 12 fF, so their hold reads several ps better
+# here than it is.
 estimate_parasitics -placement
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30 -max_utilization 76

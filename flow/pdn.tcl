@@ -9,8 +9,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cell grid
-# M7 straps are the supply pins. The die grid above feeds them at its own
-# strap pitch, taken as 10.8 um, so each M7 strap has a feed point every 10.8 um.
+# M7 straps are the supply pins, one VDD and VSS pair every 10.8 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -38,12 +37,17 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# feed points for the sign-off drop analysis, one every 10.8 um along each M7 strap
+# feed points for the sign-off drop analysis
+# The die's lowest straps above the block run east to west, one pair every
+# 21.6 um with VDD and VSS 10.8 um apart, which is half a bump pitch of
+# 43.2 um. Each of them feeds every M7 strap of its rail where it crosses it.
+# A point on every 10.8 um of each strap would be a finer grid than a die
+# gives, and would understate the drop.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set pitch [ord::microns_to_dbu 10.8]
+set pitch [ord::microns_to_dbu 21.6]
 set handle [open $::env(REPORTS_DIR)/power_sources.toml w]
-foreach net_name {VDD VSS} {
+foreach {net_name offset} {VDD 5.4 VSS 16.2} {
     set points {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach wire [$swire getWires] {
@@ -51,13 +55,13 @@ foreach net_name {VDD VSS} {
                 continue
             }
             set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
-            for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$wire yMax]} {incr y $pitch} {
+            for {set y [expr {[$core yMin] + [ord::microns_to_dbu $offset]}]} {$y < [$wire yMax]} {incr y $pitch} {
                 lappend points [format {["M7", %.3f, %.3f]} [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
             }
         }
     }
     puts $handle "sources.$net_name = \[[join $points {, }]\]"
-    puts "pdn $net_name: [llength $points] feed points on M7"
+    puts "pdn $net_name: [llength $points] feed points on M7, 21.6 um apart on each strap"
 }
 close $handle
 

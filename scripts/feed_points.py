@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Writes the [power] table of signoff/iotlb.toml from the power grid's report of M7 crossings
+# Copies the power grid's feed points (flow/pdn.tcl) into the [power] table of signoff/iotlb.toml
 import re
 import sys
 
@@ -7,32 +7,27 @@ REPORT = sys.argv[1] if len(sys.argv) > 1 else "build/iotlb/reports/power_source
 CONFIG = "signoff/iotlb.toml"
 HEADER = "# supply feed points, written by scripts/feed_points.py"
 
-# The power grid reports every 10.8 um along each M7 strap. The die's straps
-# above cross the block every 21.6 um for each rail, VDD on the even rows of
-# that grid and VSS on the odd ones, so every second row of each rail feeds.
 rows = []
+counts = {}
 for line in open(REPORT):
     match = re.match(r"sources\.(\w+) = (.*)$", line.strip())
     if not match:
         continue
     net = match.group(1)
     points = re.findall(r'\["(\w+)", ([\d.]+), ([\d.]+)\]', match.group(2))
-    heights = sorted({float(y) for _, _, y in points})
-    keep = heights[0::2] if net == "VDD" else heights[1::2]
-    kept = [f'["{layer}", {x}, {y}]' for layer, x, y in points if float(y) in keep]
-    if not kept:
+    if not points:
         sys.exit(f"feed_points: no points for {net} in {REPORT}")
-    rows.append(f"sources.{net} = [{', '.join(kept)}]")
-if len(rows) != 2:
-    sys.exit(f"feed_points: expected VDD and VSS in {REPORT}, found {len(rows)} nets")
+    listed = ", ".join(f'["{layer}", {x}, {y}]' for layer, x, y in points)
+    rows.append(f"sources.{net} = [{listed}]")
+    counts[net] = len(points)
+if sorted(counts) != ["VDD", "VSS"]:
+    sys.exit(f"feed_points: expected VDD and VSS in {REPORT}, found {', '.join(counts) or 'none'}")
 
 text = open(CONFIG).read()
-start = text.find(HEADER)
-if start < 0:
-    start = text.find("# supply feed points")
+start = text.find("# supply feed points")
 if start < 0:
     sys.exit(f"feed_points: no feed point table in {CONFIG}")
-block = HEADER + "\n# from the grid's report, every 21.6 um of each rail (see the integration notes)\n[power]\n" + "\n".join(rows) + "\n"
-open(CONFIG, "w").write(text[:start] + block)
-counts = [str(row.count("[") - 1) for row in rows]
-print(f"feed_points: {' and '.join(counts)} points written")
+note = (f"# from the power grid's report: {counts['VDD']} on VDD and {counts['VSS']} on VSS, where the die's\n"
+        "# straps, 21.6 um apart on each rail, cross the block's M7 straps (see the integration notes)\n")
+open(CONFIG, "w").write(text[:start] + HEADER + "\n" + note + "[power]\n" + "\n".join(rows) + "\n")
+print(f"feed_points: {counts['VDD']} VDD and {counts['VSS']} VSS points written")
