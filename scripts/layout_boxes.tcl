@@ -20,6 +20,20 @@ foreach inst [$block getInsts] {
         [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
         [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
 }
+# supply straps on M7
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+                continue
+            }
+            puts $out [format "strap %.3f %.3f %.3f %.3f" \
+                [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+                [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+        }
+    }
+}
+
 set die [$block getDieArea]
 puts $out [format "die %.3f %.3f %.3f %.3f" 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
 close $out

@@ -6,7 +6,7 @@ colours = {
     "macro": 0x505050, "port_slice": 0x1f77b4, "u_req_xbar": 0x17becf, "bank_slice": 0x2ca02c,
     "u_rsp_xbar": 0x9467bd, "u_miss": 0xd62728, "u_event_queue": 0xff7f0e, "u_bitmap": 0xbcbd22,
     "u_axi": 0x8c564b, "u_slot_table": 0xe377c2, "u_control": 0x7f7f7f, "u_ring_node": 0x000000,
-    "other": 0xdddddd, "die": 0xffffff,
+    "other": 0xdddddd, "die": 0xffffff, "strap": 0x3050ff,
 }
 
 layout = pya.Layout()
@@ -31,11 +31,18 @@ while not iterator.at_end():
     unit = layout.get_info(properties.layer_index()).name
     properties.fill_color = colours.get(unit, 0xc7c7c7)
     properties.frame_color = 0x000000 if unit in ("macro", "die") else colours.get(unit, 0xc7c7c7)
-    properties.dither_pattern = 0 if unit != "die" else 1
+    properties.dither_pattern = 0
     properties.width = 1
+    # macros and the die as outlines, straps hatched over the cells
+    if unit in ("macro", "die"):
+        properties.dither_pattern = 1
+        properties.width = 2
+    if unit == "strap":
+        properties.dither_pattern = 5
+        properties.transparent = True
     view.set_layer_properties(iterator, properties)
     iterator.next()
-view.zoom_fit()
+box = top.dbbox()
+view.zoom_box(box)
 width = 900
-box = view.box()
 view.save_image(png, width, int(width * box.height() / box.width()))
