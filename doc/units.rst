@@ -41,7 +41,7 @@ The block is one level, ``iotlb``, built from the units below. Every signal betw
      - AXI4 read and write channels for line reads and write-backs.
    * - ``iotlb_slot_table``
      - 1
-     - Sixteen slots of domain, base, size, enable, active buffer and error.
+     - Sixteen slots of domain, base, size, enable, active buffer and an error bit for each buffer.
    * - ``iotlb_control``
      - 1
      - Register decode in ``clk``, command sequencer (harvest, invalidation, enable and disable).
@@ -144,7 +144,7 @@ Miss push (bank to ``iotlb_miss``)
 Fill ops (``iotlb_miss`` to the bank arbiter and bank)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``fill_valid[3:0]``, ``fill_data[4*117-1:0]`` from flops of ``iotlb_miss``, and ``fill_grant[3:0]`` from the arbiters. An op is taken into the bank's op register in the cycle in which its ``fill_grant`` is high, and the next op (or nothing) is offered in the following cycle. The arbiter reads the op's ``answer`` and ``event`` bits to gate it on credits, and grants the held op as its fill requester.
+``fill_valid[3:0]``, ``fill_data[4*117-1:0]`` from flops of ``iotlb_miss``, and ``fill_grant[3:0]`` and ``fill_sent[3:0]`` from the arbiters. An op is taken into the bank's op register in the cycle in which its ``fill_grant`` is high, and the next op (or nothing) is offered in the following cycle. The arbiter reads the op's ``answer`` and ``event`` bits to gate it on credits, and grants the held op as its fill requester. ``fill_sent`` is that grant registered (the arbiter's ``lane_fill``), one cycle after it.
 
 .. list-table::
    :header-rows: 1
@@ -246,6 +246,8 @@ Invalidation and the miss table
 
 ``inval_start`` (pulse), ``inval_kind[1:0]`` (as sweep kinds 0 to 2), ``inval_domain``, ``inval_gpn`` from ``iotlb_control`` to ``iotlb_miss``, and ``inval_pending`` back. At the pulse, every live entry that the invalidation matches is closed. It takes no new waiting requests and installs nothing, and an op of it that waits in the miss table loses its install. Kind 0 closes every entry and kind 1 every entry of the domain. Kind 2 closes every entry of the domain in the page's 1 GB region (``GPN[35:18]``), because a walk's mapping size is not known until its result arrives. ``inval_pending`` stays high until the closed entries have sent their last op.
 
+An entry's last op counts as sent at its ``fill_sent``, not when the bank takes it, and the entry stays valid until then. A bank can hold an op for a long time when it has no response credit (a port that holds ``rp_rsp_ready`` low), and the event that the op raises after its grant must still be covered by the invalidation. ``iotlb_control`` waits for ``inval_pending`` to fall before its event delay and drain, so a disable drains that event and flushes its line before it completes.
+
 Slot lookup (``iotlb_miss`` to ``iotlb_slot_table``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -264,7 +266,7 @@ Registers (``iotlb_control`` to ``iotlb_slot_table``)
 
 ``iotlb_control`` decodes every register access. For addresses 0x40 to 0x7F it passes ``slot_reg_address[5:0]`` (slot times four plus register), ``slot_reg_wdata[31:0]`` and a ``slot_reg_write`` pulse to the slot table, and reads ``slot_reg_rdata[31:0]`` and ``slot_reg_refused`` back, both combinational on address and data. ``slot_reg_refused`` is high for a write that changes the domain or size of an enabled slot, or writes the base of an enabled slot. A refused write is not pulsed. A ``SLOT_CONFIG`` write that changes ``enable`` is a command: ``iotlb_control`` refuses it while busy, and otherwise pulses the write and runs the enable or disable sequence.
 
-The slot table gives ``slot_enable[15:0]``, ``slot_domain[16*16-1:0]``, ``slot_base[16*36-1:0]``, ``slot_size[16*5-1:0]`` and ``slot_buffer[15:0]`` from flops. It takes ``buffer_toggle`` (pulse) with ``buffer_slot[3:0]`` from ``iotlb_control`` at a harvest's acceptance, ``slot_busy[15:0]`` from ``iotlb_control`` for ``SLOT_STATUS``, and ``error_set`` (pulse) with ``error_slot[3:0]`` from ``iotlb_bitmap``. It gives ``slot_error[15:0]``.
+The slot table gives ``slot_enable[15:0]``, ``slot_domain[16*16-1:0]``, ``slot_base[16*36-1:0]``, ``slot_size[16*5-1:0]`` and ``slot_buffer[15:0]`` from flops. It takes ``buffer_toggle`` (pulse) with ``buffer_slot[3:0]`` from ``iotlb_control`` at a harvest's acceptance, ``slot_busy[15:0]`` from ``iotlb_control`` for ``SLOT_STATUS``, ``error_set`` (pulse) with ``error_slot[3:0]`` and ``error_buffer`` from ``iotlb_bitmap``, and ``error_clear`` (pulse) with ``error_clear_slot[3:0]`` and ``error_clear_buffer`` from ``iotlb_control`` at a harvest's completion. It gives ``slot_error[31:0]``, with the error bit of buffer ``b`` of slot ``s`` in bit ``16*b + s``. An error that arrives in the cycle of a clear, by register write or by ``error_clear``, leaves its bit set.
 
 Flush (``iotlb_control`` to ``iotlb_bitmap``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -284,7 +286,7 @@ Event stream (``iotlb_event_queue`` to ``iotlb_bitmap``)
 Command sequences (``iotlb_control``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A harvest of slot S is accepted in cycle P: the slot's buffer toggles and ``harvest_active[S]`` rises. The sequencer waits 8 cycles, so that every event that a bank decided before P has reached its event FIFO, then marks the event FIFOs and waits for ``drain_done``. It then runs sweep kind 3 for slot S and a flush of the buffer that was active before P, and completes when both have ended. ``harvest_active[S]`` then falls, and the command status is the slot's error bit.
+A harvest of slot S is accepted in cycle P: the slot's buffer toggles and ``harvest_active[S]`` rises. The sequencer waits 8 cycles, so that every event that a bank decided before P has reached its event FIFO, then marks the event FIFOs and waits for ``drain_done``. It then runs sweep kind 3 for slot S and a flush of the buffer that was active before P, and completes when both have ended. ``harvest_active[S]`` then falls, the command status is the error bit of that released buffer, and ``error_clear`` clears that bit in the same cycle. The other buffer's bit is left as it is.
 
 An invalidation runs its sweep and ``inval_start`` together and completes when ``sweep_busy`` and ``inval_pending`` have both fallen.
 
@@ -297,7 +299,7 @@ Details settled in the RTL
 * ``init_done`` comes from ``iotlb_rsp_xbar``, which collects the banks' init sweeps.
 * Besides the owners' credit pulses, a bank returns the response, miss and event credits that a granted request turned out not to need (a hit needs no miss room, a read no event room).
 * The ring crossing is ``access_request`` (a toggle), ``access_write``, ``access_address[7:0]`` and ``access_wdata[31:0]`` from ``iotlb_ring_node``, and ``access_acknowledge`` (a toggle), ``access_error`` and ``access_rdata[31:0]`` back from ``iotlb_control``. The ring node's clock port is ``ring_clk``.
-* ``iotlb_bitmap`` talks to ``iotlb_axi`` over three channels: ``read_*`` (a line read with its cache entry, slot and first bit), ``fill_*`` (each returned beat with its entry, slot and error) and ``write_*`` (a whole line with its entry and slot), with ``write_done`` and ``write_done_entry`` for each write response. ``write_error`` and ``write_error_slot`` report a failed write response.
+* ``iotlb_bitmap`` talks to ``iotlb_axi`` over three channels: ``read_*`` (a line read with its cache entry, slot and first bit), ``fill_*`` (each returned beat with its entry, slot and error) and ``write_*`` (a whole line with its entry, slot and buffer), with ``write_done`` and ``write_done_entry`` for each write response. ``write_error``, ``write_error_slot`` and ``write_error_buffer`` report a failed write response, whose buffer ``iotlb_axi`` keeps in the write's tracker entry.
 * ``sweep_busy``, ``flush_busy`` and ``inval_pending`` are high from the cycle after their start pulse, and ``drain_done`` is low in the cycle of ``drain_mark``. ``iotlb_control`` reads none of them before the second cycle after its pulse.
-* ``error_set`` carries one slot a cycle, and ``flush_busy`` stays high until a flush's errors have been delivered.
+* ``iotlb_bitmap`` keeps pending errors by slot and buffer (32 bits) and ``error_set`` carries one of them a cycle, so a read error and a write error of one slot's two buffers in the same cycle are both delivered. An event outside its buffer gives the event's buffer, a failed line read the buffer in the line's tag, and a failed write-back the buffer from ``iotlb_axi``. None of them uses the slot's active buffer, which a harvest may have changed since the access. ``flush_busy`` stays high until a flush's errors have been delivered.
 * ``iotlb_miss`` registers ``inval_start`` before comparing, so a miss may still join a closing entry in the cycle after the pulse. That miss entered the block before the invalidation, and a fill op granted in that cycle comes before every sweep step of its bank.

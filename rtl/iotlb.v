@@ -155,6 +155,7 @@ module iotlb #(
     wire [3:0]       fill_valid;
     wire [4*117-1:0] fill_data;
     wire [3:0]       fill_grant;
+    wire [3:0]       fill_sent;
     wire [3:0]       miss_valid;
     wire [4*67-1:0]  miss_data;
     wire [3:0]       miss_credit;
@@ -221,6 +222,9 @@ module iotlb #(
                 .lane_fill       (lane_fill),
                 .lane_sweep      (lane_sweep)
             );
+
+            // The registered grant of the held fill op frees its miss entry.
+            assign fill_sent[b] = lane_fill;
 
             iotlb_bank #(
                 .BANK (b)
@@ -311,6 +315,7 @@ module iotlb #(
         .fill_valid      (fill_valid),
         .fill_data       (fill_data),
         .fill_grant      (fill_grant),
+        .fill_sent       (fill_sent),
         .inval_start     (inval_start),
         .inval_kind      (inval_kind),
         .inval_domain    (inval_domain),
@@ -349,10 +354,13 @@ module iotlb #(
     wire [31:0] slot_reg_rdata;
     wire        slot_reg_refused;
     wire [15:0] slot_enable;
-    wire [15:0] slot_error;
+    wire [31:0] slot_error;
     wire        buffer_toggle;
     wire [3:0]  buffer_slot;
     wire [15:0] slot_busy;
+    wire        error_clear;
+    wire [3:0]  error_clear_slot;
+    wire        error_clear_buffer;
     wire        drain_mark;
     wire        drain_done;
     wire        flush_start;
@@ -384,6 +392,9 @@ module iotlb #(
         .buffer_toggle      (buffer_toggle),
         .buffer_slot        (buffer_slot),
         .slot_busy          (slot_busy),
+        .error_clear        (error_clear),
+        .error_clear_slot   (error_clear_slot),
+        .error_clear_buffer (error_clear_buffer),
         .harvest_active     (harvest_active),
         .sweep_start        (sweep_start),
         .sweep_kind         (sweep_kind),
@@ -413,6 +424,7 @@ module iotlb #(
     wire [79:0]  slot_size;
     wire         error_set;
     wire [3:0]   error_slot;
+    wire         error_buffer;
 
     iotlb_slot_table u_slot_table (
         .clk              (clk),
@@ -436,6 +448,10 @@ module iotlb #(
         .slot_busy        (slot_busy),
         .error_set        (error_set),
         .error_slot       (error_slot),
+        .error_buffer     (error_buffer),
+        .error_clear      (error_clear),
+        .error_clear_slot (error_clear_slot),
+        .error_clear_buffer (error_clear_buffer),
         .lookup_domain    (lookup_domain),
         .lookup_enable    (lookup_enable),
         .lookup_slot      (lookup_slot)
@@ -477,12 +493,14 @@ module iotlb #(
     wire         write_valid;
     wire [47:0]  write_address;
     wire [3:0]   write_slot;
+    wire         write_buffer;
     wire [5:0]   write_entry;
     wire [511:0] write_data;
     wire         write_done;
     wire [5:0]   write_done_entry;
     wire         write_error;
     wire [3:0]   write_error_slot;
+    wire         write_error_buffer;
 
     iotlb_bitmap u_bitmap (
         .clk              (clk),
@@ -495,6 +513,7 @@ module iotlb #(
         .slot_size        (slot_size),
         .error_set        (error_set),
         .error_slot       (error_slot),
+        .error_buffer     (error_buffer),
         .flush_start      (flush_start),
         .flush_slot       (flush_slot),
         .flush_buffer     (flush_buffer),
@@ -518,12 +537,14 @@ module iotlb #(
         .write_valid      (write_valid),
         .write_address    (write_address),
         .write_slot       (write_slot),
+        .write_buffer     (write_buffer),
         .write_entry      (write_entry),
         .write_data       (write_data),
         .write_done       (write_done),
         .write_done_entry (write_done_entry),
         .write_error      (write_error),
-        .write_error_slot (write_error_slot)
+        .write_error_slot (write_error_slot),
+        .write_error_buffer (write_error_buffer)
     );
 
     iotlb_axi u_axi (
@@ -548,12 +569,14 @@ module iotlb #(
         .write_valid      (write_valid),
         .write_address    (write_address),
         .write_slot       (write_slot),
+        .write_buffer     (write_buffer),
         .write_entry      (write_entry),
         .write_data       (write_data),
         .write_done       (write_done),
         .write_done_entry (write_done_entry),
         .write_error      (write_error),
         .write_error_slot (write_error_slot),
+        .write_error_buffer (write_error_buffer),
         .axi_awvalid      (axi_awvalid),
         .axi_awready      (axi_awready),
         .axi_awid         (axi_awid),

@@ -28,6 +28,7 @@ module iotlb_axi (
     input  wire         write_valid,
     input  wire [47:0]  write_address,
     input  wire [3:0]   write_slot,
+    input  wire         write_buffer,
     input  wire [5:0]   write_entry,
     input  wire [511:0] write_data,
 
@@ -35,6 +36,7 @@ module iotlb_axi (
     output wire [5:0]   write_done_entry,
     output wire         write_error,
     output wire [3:0]   write_error_slot,
+    output wire         write_error_buffer,
 
     output reg          axi_awvalid,
     input  wire         axi_awready,
@@ -285,6 +287,7 @@ module iotlb_axi (
     reg  [3:0] write_id [0:3];
     reg  [1:0] write_rank [0:3];
     reg  [5:0] write_line [0:3];
+    reg  [3:0] write_line_buffer;
     reg  [1:0] write_free_index;
     reg  [1:0] write_new_rank;
     reg  [3:0] write_owner;
@@ -346,6 +349,7 @@ module iotlb_axi (
                 write_id[write_field_index] <= write_slot;
                 write_rank[write_field_index] <= write_new_rank;
                 write_line[write_field_index] <= write_entry;
+                write_line_buffer[write_field_index] <= write_buffer;
             end else if (response_valid && write_tracked[write_field_index] && write_id[write_field_index] == response_id) begin
                 write_rank[write_field_index] <= write_rank[write_field_index] - 2'd1;
             end
@@ -450,11 +454,14 @@ module iotlb_axi (
     end
 
     reg [5:0] response_line;
+    reg       response_buffer;
     always @(*) begin
         response_line = 6'd0;
+        response_buffer = 1'b0;
         for (index = 0; index < 4; index = index + 1) begin
             if (write_owner[index]) begin
                 response_line = response_line | write_line[index];
+                response_buffer = response_buffer | write_line_buffer[index];
             end
         end
     end
@@ -463,5 +470,6 @@ module iotlb_axi (
     assign write_done_entry = response_line;
     assign write_error = response_valid && response_error;
     assign write_error_slot = response_id;
+    assign write_error_buffer = response_buffer;
 
 endmodule

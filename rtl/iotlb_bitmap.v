@@ -16,6 +16,7 @@ module iotlb_bitmap (
     input  wire [79:0]  slot_size,
     output wire         error_set,
     output wire [3:0]   error_slot,
+    output wire         error_buffer,
 
     input  wire         flush_start,
     input  wire [3:0]   flush_slot,
@@ -43,13 +44,15 @@ module iotlb_bitmap (
     output wire         write_valid,
     output wire [47:0]  write_address,
     output wire [3:0]   write_slot,
+    output wire         write_buffer,
     output wire [5:0]   write_entry,
     output wire [511:0] write_data,
 
     input  wire         write_done,
     input  wire [5:0]   write_done_entry,
     input  wire         write_error,
-    input  wire [3:0]   write_error_slot
+    input  wire [3:0]   write_error_slot,
+    input  wire         write_error_buffer
 );
 
     localparam HALF_LOW = 0;
@@ -155,7 +158,7 @@ module iotlb_bitmap (
     reg         writeback_buffer;
     reg  [26:0] writeback_line;
 
-    reg  [15:0] error_pending;
+    reg  [31:0] error_pending;
 
     // next event and head event
     // The next register takes an event only when it is empty, so merged_ready comes from a flop.
@@ -559,6 +562,7 @@ module iotlb_bitmap (
     assign write_valid = writeback_send;
     assign write_address = memory_address;
     assign write_slot = writeback_slot;
+    assign write_buffer = writeback_buffer;
     assign write_entry = writeback_entry;
     assign write_data = {half_data[HALF_HIGH], half_data[HALF_LOW]};
 
@@ -637,33 +641,39 @@ module iotlb_bitmap (
         .rd_out  (half_data[HALF_HIGH])
     );
 
-    // error report to the slot table, one slot a cycle
-    wire [15:0] error_raise = ({16{event_done && head_outside}} & (16'd1 << head_slot))
-                            | ({16{fill_ends && fill_error}} & (16'd1 << fill_slot))
-                            | ({16{write_error}} & (16'd1 << write_error_slot));
+    // error report to the slot table, one slot and buffer a cycle
+    // Pending errors are kept by slot and buffer, bit 16 * buffer + slot. A failed line read takes its
+    // buffer from the line's tag, and a failed write-back from the AXI unit's tracker, since the slot's
+    // active buffer may have changed since the access.
+    wire        fill_buffer = tag_word[fill_entry][23];
 
-    reg [3:0] error_first;
+    wire [31:0] error_raise = ({32{event_done && head_outside}} & (32'd1 << {head_buffer, head_slot}))
+                            | ({32{fill_ends && fill_error}} & (32'd1 << {fill_buffer, fill_slot}))
+                            | ({32{write_error}} & (32'd1 << {write_error_buffer, write_error_slot}));
+
+    reg [4:0] error_first;
     always @(*) begin
-        error_first = 4'd0;
-        for (index = 15; index >= 0; index = index - 1) begin
+        error_first = 5'd0;
+        for (index = 31; index >= 0; index = index - 1) begin
             if (error_pending[index]) begin
-                error_first = index[3:0];
+                error_first = index[4:0];
             end
         end
     end
 
     always @(posedge clk) begin
         if (reset) begin
-            error_pending <= 16'd0;
+            error_pending <= 32'd0;
         end else begin
-            error_pending <= (error_pending & ~({16{error_set}} & (16'd1 << error_first))) | error_raise;
+            error_pending <= (error_pending & ~({32{error_set}} & (32'd1 << error_first))) | error_raise;
         end
     end
 
-    assign error_set = (error_pending != 16'd0);
-    assign error_slot = error_first;
+    assign error_set = (error_pending != 32'd0);
+    assign error_slot = error_first[3:0];
+    assign error_buffer = error_first[4];
 
     // A flush stays busy until its errors have reached the slot table.
-    assign flush_busy = flush_start || flush_active || (error_pending != 16'd0);
+    assign flush_busy = flush_start || flush_active || (error_pending != 32'd0);
 
 endmodule

@@ -29,10 +29,13 @@ module iotlb_control (
     input  wire        slot_reg_refused,
     input  wire [15:0] slot_enable,
     input  wire [15:0] slot_buffer,
-    input  wire [15:0] slot_error,
+    input  wire [31:0] slot_error,
     output reg         buffer_toggle,
     output wire [3:0]  buffer_slot,
     output reg  [15:0] slot_busy,
+    output wire        error_clear,
+    output wire [3:0]  error_clear_slot,
+    output wire        error_clear_buffer,
 
     // banks
     output reg  [15:0] harvest_active,
@@ -361,6 +364,11 @@ module iotlb_control (
     assign inval_domain = sweep_domain;
     assign inval_gpn = sweep_gpn;
 
+    // A harvest completes with the released buffer's error and clears that bit alone.
+    assign error_clear = complete && run_harvest;
+    assign error_clear_slot = active_slot;
+    assign error_clear_buffer = flush_buffer;
+
     // COMMAND fields of the last command written there
     always @(posedge clk) begin
         if (reset) begin
@@ -371,7 +379,7 @@ module iotlb_control (
             command_kind <= written_kind;
             command_slot <= written_slot;
         end else if (complete && run_from_command) begin
-            command_error <= run_harvest && slot_error[active_slot];
+            command_error <= run_harvest && slot_error[{flush_buffer, active_slot}];
         end
     end
 

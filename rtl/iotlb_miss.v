@@ -32,6 +32,7 @@ module iotlb_miss (
     output reg  [3:0]       fill_valid,
     output wire [4*117-1:0] fill_data,
     input  wire [3:0]       fill_grant,
+    input  wire [3:0]       fill_sent,
 
     // invalidation
     input  wire             inval_start,
@@ -564,7 +565,33 @@ module iotlb_miss (
 
     assign fill_data = {BANKS{op}};
 
-    wire release_entry = op_taken && op_last;
+    // An entry is freed when its bank grants its last op, not when the bank takes the op. A bank can
+    // hold an op for as long as its port holds back responses, and an invalidation pending on the
+    // entry then covers the event that the op will raise, so a disable drains that event too.
+    reg [3:0]       held_entry [0:BANKS-1];
+    reg [BANKS-1:0] held_last;
+
+    integer taken_bank;
+
+    always @(posedge clk) begin
+        for (taken_bank = 0; taken_bank < BANKS; taken_bank = taken_bank + 1) begin
+            if (fill_valid[taken_bank] && fill_grant[taken_bank]) begin
+                held_entry[taken_bank] <= op_entry;
+                held_last[taken_bank] <= op_last;
+            end
+        end
+    end
+
+    reg [ENTRIES-1:0] release_entry;
+    integer           sent_bank;
+
+    always @(*) begin
+        release_entry = {ENTRIES{1'b0}};
+        for (sent_bank = 0; sent_bank < BANKS; sent_bank = sent_bank + 1) begin
+            release_entry = release_entry
+                          | ({ENTRIES{fill_sent[sent_bank] && held_last[sent_bank]}} & (16'd1 << held_entry[sent_bank]));
+        end
+    end
 
     // entry and waiter state
 
@@ -593,7 +620,7 @@ module iotlb_miss (
                     if (closing[index]) begin
                         entry_closed[index] <= 1'b1;
                     end
-                    if (release_entry && (op_entry == index[3:0])) begin
+                    if (release_entry[index]) begin
                         entry_valid[index] <= 1'b0;
                     end
                 end

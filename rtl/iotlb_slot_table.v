@@ -1,4 +1,4 @@
-// Sixteen bitmap slots: settings, active buffer, sticky error and domain lookup
+// Sixteen bitmap slots: settings, active buffer, sticky errors and domain lookup
 module iotlb_slot_table (
     input  wire         clk,
     input  wire         reset,
@@ -15,13 +15,17 @@ module iotlb_slot_table (
     output wire [575:0] slot_base,
     output wire [79:0]  slot_size,
     output wire [15:0]  slot_buffer,
-    output wire [15:0]  slot_error,
+    output wire [31:0]  slot_error,
 
     input  wire         buffer_toggle,
     input  wire [3:0]   buffer_slot,
     input  wire [15:0]  slot_busy,
     input  wire         error_set,
     input  wire [3:0]   error_slot,
+    input  wire         error_buffer,
+    input  wire         error_clear,
+    input  wire [3:0]   error_clear_slot,
+    input  wire         error_clear_buffer,
 
     input  wire [15:0]  lookup_domain,
     output wire         lookup_enable,
@@ -40,7 +44,7 @@ module iotlb_slot_table (
     wire [31:0] load_data = reset ? 32'd0 : slot_reg_wdata;
 
     wire [15:0] buffer_state;
-    wire [15:0] error_state;
+    wire [31:0] error_state;
     wire [15:0] match;
 
     genvar s;
@@ -56,7 +60,7 @@ module iotlb_slot_table (
             reg [31:0] base_low;
             reg [3:0]  base_high;
             reg        buffer;
-            reg        error;
+            reg [1:0]  error;
 
             // settings
             iotlb_clock_gate u_config_gate (
@@ -94,7 +98,7 @@ module iotlb_slot_table (
                 base_high <= load_data[3:0];
             end
 
-            // active buffer and sticky error
+            // active buffer and sticky errors
             always @(posedge clk) begin
                 if (reset) begin
                     buffer <= 1'b0;
@@ -103,19 +107,25 @@ module iotlb_slot_table (
                 end
             end
 
-            // A new error wins over a clear in the same cycle.
+            // one bit per buffer, bit 0 for buffer 0
+            // A new error wins over a clear in the same cycle, whether software or a harvest clears.
+            wire [1:0] error_raise = {2{error_set && error_slot == s}} & {error_buffer, !error_buffer};
+            wire [1:0] error_write = {2{write_slot && addressed_register == REGISTER_STATUS}}
+                                   & {slot_reg_wdata[3], slot_reg_wdata[1]};
+            wire [1:0] error_release = {2{error_clear && error_clear_slot == s}}
+                                     & {error_clear_buffer, !error_clear_buffer};
+
             always @(posedge clk) begin
                 if (reset) begin
-                    error <= 1'b0;
-                end else if (error_set && error_slot == s) begin
-                    error <= 1'b1;
-                end else if (write_slot && addressed_register == REGISTER_STATUS && slot_reg_wdata[1]) begin
-                    error <= 1'b0;
+                    error <= 2'b00;
+                end else begin
+                    error <= (error & ~(error_write | error_release)) | error_raise;
                 end
             end
 
             assign buffer_state[s] = buffer;
-            assign error_state[s] = error;
+            assign error_state[s] = error[0];
+            assign error_state[16+s] = error[1];
             assign slot_enable[s] = enable;
             assign slot_size[5*s+4:5*s] = size;
             assign slot_domain[16*s+15:16*s] = domain;
@@ -138,7 +148,8 @@ module iotlb_slot_table (
             REGISTER_CONFIG:  slot_reg_rdata = {read_enable, 10'd0, read_size, read_domain};
             REGISTER_BASE_LO: slot_reg_rdata = read_base[31:0];
             REGISTER_BASE_HI: slot_reg_rdata = {28'd0, read_base[35:32]};
-            default:          slot_reg_rdata = {29'd0, slot_busy[addressed_slot], error_state[addressed_slot], buffer_state[addressed_slot]};
+            default:          slot_reg_rdata = {28'd0, error_state[{1'b1, addressed_slot}], slot_busy[addressed_slot],
+                                                error_state[{1'b0, addressed_slot}], buffer_state[addressed_slot]};
         endcase
     end
 
