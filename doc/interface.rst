@@ -140,6 +140,29 @@ Bank ``GPN[1:0]`` serves a request. Each bank looks up at most one request per c
 
 A hit that meets no contention is answered 5 cycles after it is accepted: a request accepted in cycle 0 has ``rp_rsp_valid`` high in cycle 5. The root ports' request trackers allow 8.
 
+First writes in the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ECO revision a response with logged clear leaves the block only after the bitmap unit has accepted its request's event, as *Specification*, section ECO revision, describes. It is offered at its port (``rp_rsp_valid`` high) no earlier than the cycle after that acceptance. While it waits, every response behind it in its bank's buffer waits too, for any port and with any logged bit. Responses with logged set are otherwise not held. The 5 cycles above are the base revision's latency for every hit and the ECO revision's for hits with logged set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, accepted in cycle 0
+     - Base revision
+     - ECO revision
+   * - hit answered with logged set (read, fault, write through a logged translation, write in a domain that is not logged), no contention
+     - 5 cycles
+     - 5 cycles
+   * - write hit that raises an event, bitmap unit idle, its line in the bitmap cache or not
+     - 5 cycles
+     - 7 cycles, or 8 where the stall term is registered
+   * - four ports write four pages of one bitmap line that is not in the bitmap cache, all accepted in one cycle
+     - 5 cycles
+     - the fourth response about R + 17 cycles, where R is the memory's read latency in cycles
+
+Both revisions therefore meet the root ports' limit of 8 cycles for every write that meets no contention, a first write included. A first write that waits behind a line read does not, and the third row is the bound that the approval of ECO A rests on. It grows with the memory's read latency and with the number of first writes that meet in the bitmap unit.
+
 Ordering
 ~~~~~~~~
 
@@ -302,6 +325,23 @@ Outcomes where requests meet
    * - A disable of slot S against events in flight
      - The disable completes after every queued event of the slot has reached the cache and every line of the slot has been written back and dropped. No access to the slot's bitmap follows a completed disable.
 
+Harvest in the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A harvest is run and completes as in the base revision, and software runs it the same way. What it promises for each write is the same too. In the ECO revision, however, a write's event has been accepted by the bitmap unit before the write is answered, so every write whose response left the block before P already had its event in the bitmap unit at P. A write answered from P on has its bit in the buffer that was active when its bank decided it, which is the released buffer if that was before P and the newly active one otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome in the ECO revision
+   * - Logged and unlogged writes in one bank's response buffer, with the event FIFOs full
+     - Responses of the bank leave in buffer order. A head with logged set leaves at once. A head with logged clear waits while its bank has an event that the bitmap unit has not yet accepted, its own or a later response's, and the responses behind it wait with it. The hold ends without any other traffic, because the bitmap unit takes events independently of responses and a held bank gets no new port grants once its buffer is full.
+   * - A harvest's P against a response with logged clear and its event
+     - An event accepted before P sets its bit in the released buffer, and its response leaves after the acceptance, before or after P. An event decided before P and still in the bank, its FIFO or the queue's output register at P carries the released buffer. The harvest's event drain brings it into that buffer, and its response leaves after P. An event decided from P on sets its bit in the newly active buffer.
+   * - ``rst_n`` while responses are held
+     - Held responses and their events are lost with everything else in the core domain, as responses and events in flight are in the base revision. ``rp_rsp_valid`` is low from the first edge of the reset, and no response from before the reset leaves after it. ``ring_rst_n`` alone does not affect the hold.
+
 Register ring
 -------------
 
@@ -397,8 +437,8 @@ Registers are 32 bits wide. Bits that are not listed read 0 and ignore writes. A
      - Bits 3:0: GPN[35:32] of a page invalidation.
    * - 0x06
      - ``BITMAP_ERROR``
-     - RO
-     - Reserved for the bitmap write error flag. Reads 0 in the base revision.
+     - RO in the base revision, RW in the ECO revision
+     - Reads 0 in the base revision. In the ECO revision bit 31 ``error`` is set when a bitmap write has failed, and bits 3:0 ``slot`` hold the slot of the failed write. A write with bit 31 set and bits 3:0 equal to ``slot`` clears ``error`` (W1C with a compare, see Bitmap write error).
    * - 0x40 + 4s
      - ``SLOT_CONFIG[s]``
      - RW
@@ -442,3 +482,32 @@ A slot's domain, size and base can change only while it is disabled and not busy
 Enabling a slot invalidates every translation of its domain, so that refills take the logging setting. Disabling a slot invalidates them as well, waits until every event of the slot has reached the bitmap cache, and writes back and drops every line of the slot. It completes after the last write response. The events it waits for include those of fill ops that a bank holds while it waits for response credit, so after the disable completes the block makes no memory access for the slot. No two enabled slots may hold the same domain, and the result of doing so is undefined.
 
 A read or write error on a line sets the error bit of that line's slot and buffer (``error0`` or ``error1``). A line whose read fails is dropped without a write-back. Errors are kept per slot and buffer from the failed access to the bit, so a failed write-back of the released buffer after P never sets the new buffer's bit, and a read error and a write error of one slot's two buffers in the same cycle both set their bits. An error on a buffer sets its bit even while a write of 1 clears it in the same cycle.
+
+Bitmap write error
+~~~~~~~~~~~~~~~~~~
+
+In the base revision ``BITMAP_ERROR`` reads 0, and a write to it is ignored and answers ok.
+
+In the ECO revision a write response other than OKAY on any bitmap write (an eviction's write-back or a flush) sets ``error`` and writes the response's ``axi_bid``, which is the line's slot, into ``slot``. A later error replaces ``slot`` while ``error`` is set, so that software's clear no longer matches. Read errors and events outside a buffer do not touch the register. Write errors still set the per-buffer error bits of ``SLOT_STATUS`` as well, and neither a harvest's completion nor a write of ``SLOT_STATUS`` clears ``BITMAP_ERROR``.
+
+Software clears ``error`` by writing bit 31 as 1 and bits 3:0 as the slot that it has read. The write answers ok whether or not it clears. A read or write sees the register as it stands in the core cycle in which the access is performed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - An error while ``error`` is clear
+     - ``error`` is set and ``slot`` takes the error's slot.
+   * - A second error while ``error`` is set
+     - ``error`` stays set and ``slot`` takes the second error's slot.
+   * - An error between software's read and its clear (slot 3 read, then slot 7 fails)
+     - The clear names slot 3 and the register holds slot 7, so the clear does nothing. The next read gives slot 7.
+   * - An error in the same cycle as a matching clear
+     - The error wins. ``error`` stays set and ``slot`` takes the error's slot.
+   * - A write with bit 31 clear, or with a slot other than ``slot``, or while ``error`` is clear
+     - No change.
+   * - ``rst_n``
+     - The register reads 0 afterwards.
+   * - ``ring_rst_n`` alone
+     - No change. A clear in flight is performed at most once and is not answered, so software reads the register again.

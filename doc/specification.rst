@@ -490,4 +490,131 @@ The first synthesis at depth 4 gave 64,322 cells and 17,654 flops, and at depth 
 Provision for the two ECOs
 --------------------------
 
-Both ECOs are designed in so that they fit within 300 added or moved instances. The stall term of each bank's response buffer is one signal, so ECO A can hold a head response with logged clear while its bank still has an event that the event queue has not accepted. The response's logged bit is clear only when the request raised an event, and the events and responses of one bank keep one order, so the hold releases the right response. For ECO B, the flush's AXI ID is its slot number and the register address of the error flag is reserved. The response and register regions keep placement room for about 300 cells, and new flops join existing clock leaves and scan chains.
+Both ECOs are designed in so that they fit within 300 added or moved instances. The release of each bank's response buffer head is one signal (``head_release`` in ``iotlb_rsp_xbar``), so ECO A can hold a head response with logged clear while its bank still has an event that the bitmap unit has not accepted. The response's logged bit is clear only when the request raised an event, and the events and responses of one bank keep one order, so the hold releases the right response. An event counts as accepted only at the bitmap unit's input handshake. Entering the event queue is not enough, because the queue takes every event without back-pressure and can hold it for hundreds of cycles (*Design review*, E1). For ECO B, the flush's AXI ID is its slot number and the register address of the error flag is reserved. The response and register regions keep placement room for about 300 cells, and new flops join existing clock leaves and scan chains.
+
+ECO revision
+------------
+
+The ECO revision, ``iotlb_eco``, carries both ECOs. It is built from the same RTL files with the define ``IOTLB_ECO`` set in its own design file, ``design_eco.json``. Its database is made from the frozen base database by the ECO scripts and is signed off with the base revision's limits. Everything that this section does not mention works as in the base revision, and where the two differ, the sections above describe the base revision.
+
+Write responses wait for their events (ECO A)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the base revision a write that raises an event is answered as soon as its bank has decided it. The event follows through the bank's event FIFO and the queue's output register to the bitmap unit, which can take hundreds of cycles while the bitmap unit waits for line reads. In the ECO revision a response with logged clear waits at the head of its bank's response buffer until the bitmap unit has accepted the bank's event, that is, until the handshake ``merged_valid && merged_ready`` at the bitmap unit's input. When a root port sees a write answered, the bitmap unit already holds its event.
+
+Each response with logged clear has exactly one event, raised in the same cycle as the response, and a bank's events and responses keep one order. The hold therefore needs no matching of events to responses. A head with logged clear simply waits while its bank has any event that the bitmap unit has not accepted. That includes the events of later responses in the same buffer, which costs little, because the buffer holds at most six responses.
+
+The stall term of bank ``b``, which we call ``event_pending[b]``, must cover the bank's event in each place where it can be:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Signals
+     - Part of the term
+   * - the bank's event register
+     - ``event_valid`` of ``iotlb_bank`` ``b``
+     - high, in the cycle in which the event and its response are raised
+   * - the bank's event FIFO
+     - ``count[b]`` of ``iotlb_event_queue``
+     - not zero
+   * - the bitmap unit's input
+     - ``merged_valid`` and ``last_bank`` of ``iotlb_event_queue``, ``merged_ready`` of ``iotlb_bitmap``
+     - ``merged_valid`` high, ``last_bank`` equal to ``b`` and ``merged_ready`` low
+
+The head of bank ``b`` may leave (``head_release[b]``) when it is valid and either its logged bit, bit 0 of the response word, is set or ``event_pending[b]`` is low. ``last_bank`` is the bank whose event the queue's output register holds, since the register is loaded only from the bank that the round robin picked. ``merged_ready`` is the inverted ``next_valid`` flop of the bitmap unit.
+
+No part can be left out. The response can leave through the buffer's bypass in the very cycle in which it is raised, when the FIFO count is still zero, so the event register must be in the term. The queue writes every event into its FIFO without back-pressure, because the arbiter's credits already cover it, and the output register then holds it until the bitmap unit takes it. With the bitmap unit waiting 300 cycles on line reads, a term built from the queue alone would release the response about 300 cycles before the event is accepted.
+
+Every input of the term comes from a flop, so the term is a few gates. Its wires, however, run from the north band across the bank row to the response buffers, and the head release then goes through each port's round robin into the egress registers. In this combinational form the head leaves in the cycle of the handshake and reaches its port in the next cycle. Should the timing of the ECO need a register, the FIFO and output register parts are registered per bank in the event queue from next-state values (the FIFO's next count, and the next ``merged_valid`` and ``last_bank``), and ``event_valid`` is ORed in after the register. A register loaded from present values would be low in the cycle in which the event enters the FIFO, and the response could leave in that cycle. The registered form cannot see ``merged_ready`` in time, so its head leaves one cycle after the handshake.
+
+A first write with an idle bitmap unit then goes as follows, counting from its acceptance in cycle 0. The line need not be in the cache, because the handshake only moves the event into the bitmap unit's next register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Base revision
+     - ECO revision
+   * - 4
+     - The response and the event are raised. The response leaves the bank buffer for the egress register.
+     - The response and the event are raised. ``event_valid`` holds the response.
+   * - 5
+     - ``rp_rsp_valid`` is high.
+     - The event is in the FIFO and is loaded into the output register.
+   * - 6
+     -
+     - Handshake. In the combinational form the response leaves for the egress register.
+   * - 7
+     -
+     - ``rp_rsp_valid`` is high. In the registered form the response leaves for the egress register.
+   * - 8
+     -
+     - ``rp_rsp_valid`` is high in the registered form.
+
+So the first write is answered 7 cycles after acceptance, or 8 with the registered term, within the specification's limit of 8 in both forms. Other responses keep the 5 cycles of the base revision unless they wait behind a held one. A first write that meets other first writes can wait much longer, because the bitmap unit accepts an event only when its next register is free. When four ports write four pages of one bitmap line that is not cached in one cycle, the bitmap unit accepts one event every two cycles, the later events wait behind the line read, and the fourth response leaves about the memory's read latency plus 17 cycles after acceptance. *Interface* states this bound for the ports.
+
+The hold cannot deadlock. It ends once the bitmap unit has taken the bank's events, and the bitmap unit waits only on AXI, never on a response. While a head is held, the bank's buffer fills, its response credits run out and its arbiter stops granting port requests, so no new events arise in the bank and the hold ends. Sweeps need no credit, so harvests, invalidations and disables still run.
+
+Harvest in the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The harvest sequence is the same as in the base revision. Events still carry the buffer that was active when their bank decided them, so what a harvest promises for each write is unchanged: a write whose response left the block before P has its bit in the released buffer, a write accepted after P has it in the new buffer, and a write answered from P on has it in the buffer that was active at its decision. What changes is where the promise for an answered write is kept. In the base revision the sequencer's wait of 8 cycles and the event drain after P (section Harvest, step 2) carry the events of writes already answered at P into the bitmap unit. In the ECO revision those events were accepted before P, so the released buffer holds every write that a root port saw answered before P without relying on the drain. The wait and the drain stay, because a write decided before P whose response is still held at P carries the released buffer, and its event must reach the bitmap unit before the flush starts.
+
+Software runs a harvest exactly as in the base revision. The base revision's harvest text asks no fence or wait of software before the command, because the sequencer's wait and drain stand in for one, so ECO A drops no step of software's. What it adds for software is that a translation that a root port has received for a first write is already logged in the block, whatever the state of the event queue.
+
+Bitmap write error register (ECO B)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision fills the reserved register ``BITMAP_ERROR`` with a sticky flag, ``error``, and the slot of the failed bitmap write, ``slot``. It is five flops in ``iotlb_control``, set from ``write_error`` and ``write_error_slot`` of ``iotlb_axi``. ``write_error`` is a one-cycle pulse for a write response other than OKAY, at most one a cycle, and ``write_error_slot`` is the response's ``axi_bid``, which is the slot of the line because every write-back carries its slot as its AXI ID. Read errors and events outside a buffer do not set the register. They, and write errors too, set the slot's per-buffer error bits as in the base revision, and the two reports are independent. A harvest's completion clears its buffer's bit but never ``BITMAP_ERROR``.
+
+Software clears the flag by writing it with bit 31 set and the slot that it read. The clear takes effect only when the written flag and slot equal the stored ones. An error that arrives in the same cycle as a clear wins, so the flag stays set and ``slot`` takes the new error's slot. An error while the flag is already set replaces ``slot`` as well. For example, slot 3 fails and software reads ``error`` 1 and ``slot`` 3. Slot 7 fails before software writes its clear, so the register now holds slot 7, the clear of slot 3 does nothing, and software reads slot 7 next. Were the first slot kept instead, the clear of slot 3 would match and slot 7's failure would be reported nowhere (*Design review*, E5). A second failure of slot 3 between the read and the clear is absorbed into the one that software has read, since the register names slots, not accesses.
+
+After each core cycle the register holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - In the cycle
+     - ``error`` after it
+     - ``slot`` after it
+   * - ``write_error``, with or without a clear
+     - 1
+     - ``write_error_slot``
+   * - a write of ``BITMAP_ERROR`` with bit 31 set and bits 3:0 equal to ``slot`` while ``error`` is set, and no ``write_error``
+     - 0
+     - unchanged
+   * - any other write of ``BITMAP_ERROR``, or neither
+     - unchanged
+     - unchanged
+   * - the core domain's ``reset``
+     - 0
+     - 0
+
+The flops take the core domain's synchronous ``reset`` and not the ring's, so ``rst_n`` clears the register and ``ring_rst_n`` alone leaves it as it is. A clear that is crossing when the ring is reset is performed at most once and is not answered, like every access, so software reads the register again after a ring reset.
+
+Size and placement
+~~~~~~~~~~~~~~~~~~
+
+The requirements estimate ECO A at about 40 gates and 2 flops and ECO B at about 25 gates and 5 flops. Both go in as one ECO of at most 300 added or moved instances. Macros, pins and the clock tree stay where they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - Change
+     - Where
+     - Gates
+     - Flops
+   * - A
+     - ``event_pending`` and the gate on each head release
+     - beside the response buffers in the south band, fed from the event queue and the bitmap unit in the north band
+     - about 30, plus the buffers of four wires across the bank row
+     - none, or 4 in the registered form
+   * - B
+     - ``BITMAP_ERROR``, its clear compare and its read
+     - control region in the north-east
+     - about 20
+     - 5
+
+The response buffers sit in the most crowded part of the south band, so ECO A's cells use the placement room kept beside them. Every new flop is placed next to the registers of its unit, is clocked from an existing gate clone or leaf buffer of those registers, and joins the ``clk`` scan chain that passes that leaf.
