@@ -55,6 +55,10 @@ module iotlb_axi_memory
   bit error_read [logic [41:0]];
   bit error_write [logic [41:0]];
 
+  // Lines whose responses wait until the test releases them at a chosen cycle
+  bit hold_read [logic [41:0]];
+  bit hold_write [logic [41:0]];
+
   // Channels
   transfer_t address_writes [$];
   logic [255:0] beat_data [$];
@@ -79,6 +83,9 @@ module iotlb_axi_memory
   logic [64:0] aw_held;
   logic [288:0] w_held;
   logic [64:0] ar_held;
+
+  // Cycle of the last error response taken for each line
+  longint failed_at [logic [41:0]];
 
   // Counts
   longint reads_total = 0;
@@ -106,22 +113,71 @@ module iotlb_axi_memory
     ar_held = '0;
   end
 
+  // A held burst of a line has arrived and waits for its response
+  function automatic bit waiting(logic [41:0] line, bit write);
+    if (write) begin
+      foreach (writes[i]) begin
+        if (writes[i].line == line) begin
+          return 1;
+        end
+      end
+    end else begin
+      foreach (reads[i]) begin
+        if (reads[i].line == line) begin
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // The held bursts of a line answer from a given cycle on, if nothing older of their ID is in the way
+  function automatic void release_at(logic [41:0] line, bit write, longint due);
+    if (write) begin
+      foreach (writes[i]) begin
+        if (writes[i].line == line) begin
+          writes[i].due = due;
+        end
+      end
+      if (hold_write.exists(line)) begin
+        hold_write.delete(line);
+      end
+    end else begin
+      foreach (reads[i]) begin
+        if (reads[i].line == line) begin
+          reads[i].due = due;
+        end
+      end
+      if (hold_read.exists(line)) begin
+        hold_read.delete(line);
+      end
+    end
+  endfunction
+
   function automatic bit quiet();
     return address_writes.size() == 0 && beat_data.size() == 0 && writes.size() == 0 && reads.size() == 0 &&
            !response_on && !read_on;
   endfunction
 
-  // A burst covers one line of an enabled slot, in either buffer, with the slot as its ID
+  // A burst covers one line of an enabled slot, in either buffer, with the slot as its ID. The
+  // bitmap of a slot whose disable has completed belongs to software again.
   function automatic void check_burst(string what, logic [3:0] id, logic [47:0] address, logic [7:0] length,
                                       logic [2:0] size, logic [1:0] burst);
     logic [41:0] first;
     logic [41:0] line;
     int slot;
+    int freed;
     slot = int'(id);
     line = address[47:6];
     if (length != 8'd1 || size != 3'd5 || burst != 2'b01 || address[5:0] != 6'd0) begin
       bench::fail($sformatf("%s burst at %012x: length %0d size %0d burst %0d, expected two beats of 32 bytes INCR on a line",
                      what, address, length, size, burst));
+    end
+    freed = iotlb_model::scoreboard::freed_slot(line);
+    if (freed >= 0) begin
+      bench::fail($sformatf("%s of line %012x with ID %0d: the bitmap of slot %0d, whose disable completed at cycle %0d",
+                            what, address, id, freed, iotlb_model::slots[freed].freed_at));
+      return;
     end
     if (!iotlb_model::slots[slot].configured) begin
       bench::fail($sformatf("%s of line %012x with ID %0d, a slot that is not enabled", what, address, id));
@@ -154,7 +210,7 @@ module iotlb_axi_memory
   endfunction
 
   // Oldest transfer of its ID among those due, picked at random across IDs
-  function automatic int pick_due(ref transfer_t list [$]);
+  function automatic int pick_due(ref transfer_t list [$], ref bit held [logic [41:0]]);
     int due [$];
     bit older;
     foreach (list[i]) begin
@@ -164,7 +220,7 @@ module iotlb_axi_memory
           older = 1;
         end
       end
-      if (!older && list[i].due <= cycle) begin
+      if (!older && list[i].due <= cycle && !held.exists(list[i].line)) begin
         due.push_back(i);
       end
     end
@@ -227,6 +283,7 @@ module iotlb_axi_memory
         writes_open[response.line] = writes_open[response.line] - 1;
         if (response_error) begin
           iotlb_model::scoreboard::axi_error(int'(response.id), response.line);
+          failed_at[response.line] = cycle;
         end
         response_on = 0;
         last_activity = cycle;
@@ -300,6 +357,7 @@ module iotlb_axi_memory
           read_on = 0;
           if (read_error) begin
             iotlb_model::scoreboard::axi_error(int'(read_out.id), read_out.line);
+            failed_at[read_out.line] = cycle;
           end
         end else begin
           read_beat = 1;
@@ -308,7 +366,7 @@ module iotlb_axi_memory
 
       // Next write response: the write lands as it is answered
       if (!response_on) begin
-        pick = pick_due(writes);
+        pick = pick_due(writes, hold_write);
         if (pick >= 0) begin
           response = writes[pick];
           writes.delete(pick);
@@ -324,7 +382,7 @@ module iotlb_axi_memory
 
       // Next read burst: data as memory holds it now, or garbage with an error
       if (!read_on) begin
-        pick = pick_due(reads);
+        pick = pick_due(reads, hold_read);
         if (pick >= 0) begin
           read_out = reads[pick];
           reads.delete(pick);

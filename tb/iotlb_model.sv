@@ -47,6 +47,7 @@ package iotlb_model;
     longint busy_seen;
     longint rearm;
     longint rearm_seen;
+    longint freed_at;
   } slot_t;
 
   slot_t slots [SLOTS];
@@ -63,11 +64,13 @@ package iotlb_model;
   write_t writes [SLOTS][$];
   int open_writes [logic [39:0]];
 
-  // Slot errors since software last cleared them: AXI error responses and events outside the buffer
+  // Errors of a slot's buffers since a harvest or software last cleared them: AXI error responses
+  // and events outside the buffer. An event close to a P may be charged to either buffer.
   typedef struct {
     logic [41:0] line;
     longint seen;
     bit outside;
+    logic [1:0] buffers;
   } slot_error_t;
 
   slot_error_t slot_errors [SLOTS][$];
@@ -103,6 +106,7 @@ package iotlb_model;
         slots[s].busy_seen = 0;
         slots[s].rearm = 0;
         slots[s].rearm_seen = 0;
+        slots[s].freed_at = NEVER;
         writes[s].delete();
         slot_errors[s].delete();
       end
@@ -263,27 +267,76 @@ package iotlb_model;
       record.logged = logged;
       writes[slot].push_back(record);
 
-      // An event for a line outside the buffer sets the slot's error bit
+      // An event for a line outside the buffer sets the error bit of the buffer it was raised for
       if (request.gpn[35:9] >= (36'd1 << slots[slot].size)) begin
         error.line = '0;
         error.seen = logged ? NEVER : cycle;
         error.outside = 1;
+        error.buffers = event_buffers(slot, request.accepted, cycle);
         slot_errors[slot].push_back(error);
       end
     endfunction
 
-    // AXI error response delivered for a line of a slot
+    // Buffers that an event of a write may have gone to. Around a P the write may have raised its
+    // event on either side of it.
+    static function automatic logic [1:0] event_buffers(int slot, longint accepted, longint answered);
+      logic [1:0] active;
+      active = slots[slot].buffer ? 2'b10 : 2'b01;
+      if (slots[slot].harvesting) begin
+        if (answered < slots[slot].harvest_low) begin
+          return active;
+        end
+        if (accepted > slots[slot].harvest_high) begin
+          return ~active;
+        end
+        return 2'b11;
+      end
+      if (accepted <= slots[slot].epoch_high && answered >= slots[slot].epoch_low) begin
+        return 2'b11;
+      end
+      return active;
+    endfunction
+
+    // AXI error response delivered for a line of a slot, charged to the buffer that holds the line
     static function automatic void axi_error(int slot, logic [41:0] line);
       slot_error_t error;
       error.line = line;
       error.seen = cycle;
       error.outside = 0;
+      error.buffers = line >= buffer_line(slot, 1) ? 2'b10 : 2'b01;
       slot_errors[slot].push_back(error);
       error_lines[line] = 1;
     endfunction
 
-    static function automatic void error_clear(int slot);
-      slot_errors[slot].delete();
+    // Software clears error bits by writing 1: bit 0 of the mask for buffer 0, bit 1 for buffer 1
+    static function automatic void error_clear(int slot, logic [1:0] buffers);
+      slot_error_t kept [$];
+      foreach (slot_errors[slot][i]) begin
+        if ((slot_errors[slot][i].buffers & ~buffers) != 2'b00) begin
+          kept.push_back(slot_errors[slot][i]);
+          kept[kept.size() - 1].buffers = slot_errors[slot][i].buffers & ~buffers;
+        end
+      end
+      slot_errors[slot] = kept;
+    endfunction
+
+    // The error bit of one buffer as a read sent at a cycle must show it, and as it may show it. An AXI
+    // error certainly charged to the buffer and answered before the read must be set. An outside event
+    // may still wait behind a line read, so only a harvest's completion (sent at NEVER) must show it.
+    static function automatic void error_expected(int slot, bit buffer, longint sent, output bit must, output bit may);
+      logic [1:0] mine;
+      mine = buffer ? 2'b10 : 2'b01;
+      must = 0;
+      may = 0;
+      foreach (slot_errors[slot][i]) begin
+        if ((slot_errors[slot][i].buffers & mine) != 2'b00) begin
+          may = 1;
+          if (slot_errors[slot][i].buffers == mine && slot_errors[slot][i].seen < sent &&
+              (sent == NEVER || !slot_errors[slot][i].outside)) begin
+            must = 1;
+          end
+        end
+      end
     endfunction
 
     static function automatic logic [41:0] buffer_line(int slot, bit buffer);
@@ -367,28 +420,21 @@ package iotlb_model;
       return 1;
     endfunction
 
-    // Expected error status of a harvest or disable of a slot that completed by cycle done
-    static function automatic void check_error_status(int slot, bit buffer, bit status_error, longint low, string what);
+    // A harvest completes with the released buffer's error bit as its status and clears that bit.
+    // The other buffer's errors stay for the harvest that releases it.
+    static function automatic void check_error_status(int slot, bit released, bit status_error, string what);
       bit must;
-      logic [41:0] first;
-      logic [41:0] last;
-      must = 0;
-      first = buffer_line(slot, buffer);
-      last = first + (42'd1 << slots[slot].size);
-      foreach (slot_errors[slot][i]) begin
-        if (slot_errors[slot][i].seen < low) begin
-          must = 1;
-        end
-        if (!slot_errors[slot][i].outside && slot_errors[slot][i].line >= first && slot_errors[slot][i].line < last) begin
-          must = 1;
-        end
-      end
+      bit may;
+      error_expected(slot, released, NEVER, must, may);
       if (must && !status_error) begin
-        bench::fail($sformatf("%s of slot %0d completed without error status after an error on its lines", what, slot));
+        bench::fail($sformatf("%s of slot %0d completed without error status after an error on its released buffer %0d",
+                              what, slot, released));
       end
-      if (slot_errors[slot].size() == 0 && status_error) begin
-        bench::fail($sformatf("%s of slot %0d completed with error status but no error happened", what, slot));
+      if (!may && status_error) begin
+        bench::fail($sformatf("%s of slot %0d completed with error status, but its released buffer %0d had no error",
+                              what, slot, released));
       end
+      error_clear(slot, released ? 2'b10 : 2'b01);
     endfunction
 
     // Every translation of a slot is unlogged once the slot is re-armed, so a write
@@ -423,6 +469,7 @@ package iotlb_model;
       slots[slot].domain = domain;
       slots[slot].size = size;
       slots[slot].base = base;
+      slots[slot].freed_at = NEVER;
       writes[slot].delete();
       slot_errors[slot].delete();
       clear_buffer(slot, 0);
@@ -453,7 +500,19 @@ package iotlb_model;
       slots[slot].configured = 0;
       slots[slot].enabled = 0;
       slots[slot].changing = 0;
+      slots[slot].freed_at = high;
       writes[slot].delete();
+    endfunction
+
+    // The slot whose disabled bitmap holds a line, or -1
+    static function automatic int freed_slot(logic [41:0] line);
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slots[s].freed_at != NEVER && line >= buffer_line(s, 0) &&
+            line < buffer_line(s, 0) + (42'd2 << slots[s].size)) begin
+          return s;
+        end
+      end
+      return -1;
     endfunction
 
     // Harvest of a slot: the command window, polls that saw it busy, completion
@@ -480,7 +539,7 @@ package iotlb_model;
       bit released;
       write_t kept [$];
       released = slots[slot].buffer;
-      check_error_status(slot, released, status_error, slots[slot].harvest_low, "harvest");
+      check_error_status(slot, released, status_error, "harvest");
       check_buffer(slot, released, slots[slot].harvest_low, slots[slot].harvest_high, "harvest");
       check_raised(slot, slots[slot].harvest_low, "harvest");
 

@@ -428,7 +428,9 @@ module iotlb_tb;
     high = cycle;
   endtask
 
-  // Harvest of a slot, in two halves so that a test can act while it runs
+  // Harvest of a slot, in two halves so that a test can act while it runs, and the last one's status
+  bit harvest_error = 0;
+
   task automatic harvest_start(int slot);
     logic [31:0] data;
     logic [1:0] status;
@@ -462,11 +464,44 @@ module iotlb_tb;
     if (data[31] || data[6:4] != 3'(COMMAND_HARVEST) || data[3:0] != 4'(slot)) begin
       bench::fail($sformatf("COMMAND reads %08x after the harvest of slot %0d", data, slot));
     end
+    harvest_error = data[30];
     iotlb_model::scoreboard::harvest_done(slot, data[30]);
+    slot_status_check(slot, "harvest");
+  endtask
+
+  // SLOT_STATUS against the model: active buffer, not busy, and each buffer's error bit
+  function automatic logic [31:0] error_bit(bit buffer);
+    return buffer ? 32'h0000_0008 : 32'h0000_0002;
+  endfunction
+
+  function automatic logic [31:0] active_error_bit(int slot);
+    return error_bit(iotlb_model::slots[slot].buffer);
+  endfunction
+
+  task automatic slot_status_check(int slot, string what);
+    logic [31:0] data;
+    longint sent;
+    bit must;
+    bit may;
+    sent = cycle;
     reg_read(slot_register(slot, 3), data);
     if (data[0] != iotlb_model::slots[slot].buffer || data[2]) begin
-      bench::fail($sformatf("SLOT_STATUS[%0d] reads %08x after its harvest, expected buffer %0d and not busy", slot, data,
-                     iotlb_model::slots[slot].buffer));
+      bench::fail($sformatf("%s: SLOT_STATUS[%0d] reads %08x, expected buffer %0d and not busy", what, slot, data,
+                            iotlb_model::slots[slot].buffer));
+    end
+    for (int b = 0; b < 2; b++) begin
+      iotlb_model::scoreboard::error_expected(slot, b[0], sent, must, may);
+      if (must && (data & error_bit(b[0])) == 0) begin
+        bench::fail($sformatf("%s: SLOT_STATUS[%0d] reads %08x, but error%0d must be set after an AXI error on buffer %0d",
+                              what, slot, data, b, b));
+      end
+    end
+    for (int b = 0; b < 2; b++) begin
+      iotlb_model::scoreboard::error_expected(slot, b[0], sent, must, may);
+      if (!may && (data & error_bit(b[0])) != 0) begin
+        bench::fail($sformatf("%s: SLOT_STATUS[%0d] reads %08x, but no error is charged to buffer %0d", what, slot, data,
+                              b));
+      end
     end
   endtask
 
@@ -496,10 +531,11 @@ module iotlb_tb;
     harvest_finish(slot);
   endtask
 
+  // Software clears both error bits of a slot
   task automatic slot_error_clear(int slot);
-    reg_write(slot_register(slot, 3), 32'h0000_0002);
-    iotlb_model::scoreboard::error_clear(slot);
-    reg_expect(slot_register(slot, 3), 32'h0000_0002, 32'h0, "error bit after its clear");
+    reg_write(slot_register(slot, 3), 32'h0000_000a);
+    iotlb_model::scoreboard::error_clear(slot, 2'b11);
+    reg_expect(slot_register(slot, 3), 32'h0000_000a, 32'h0, "error bits after their clear");
   endtask
 
   task automatic slot_enable(int slot, logic [15:0] domain, int size, logic [47:0] base);

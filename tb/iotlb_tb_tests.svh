@@ -300,7 +300,8 @@ task automatic test_logging();
   send(0, DOMAIN_LOG_A, gpn, 1);
   wait_quiet(2000, "write outside the buffer");
   step(100);
-  reg_expect(slot_register(2, 3), 32'h2, 32'h2, "error bit after an event outside the buffer");
+  reg_expect(slot_register(2, 3), active_error_bit(2), active_error_bit(2),
+             "error bit after an event outside the buffer");
   harvest(2);
   slot_error_clear(2);
   harvest(2);
@@ -313,7 +314,8 @@ task automatic test_logging();
   send(0, DOMAIN_LOG_A, gpn, 1);
   wait_quiet(2000, "write outside the buffer behind a line read");
   step(100);
-  reg_expect(slot_register(2, 3), 32'h2, 32'h2, "error bit after an event outside the buffer behind a line read");
+  reg_expect(slot_register(2, 3), active_error_bit(2), active_error_bit(2),
+             "error bit after an event outside the buffer behind a line read");
   harvest(2);
   slot_error_clear(2);
   harvest(2);
@@ -334,7 +336,8 @@ task automatic test_logging();
   send(5, DOMAIN_LOG_A, gpn, 1);
   wait_quiet(2000, "outside event behind a slow line read");
   step(300);
-  reg_expect(slot_register(2, 3), 32'h2, 32'h2, "error bit after an outside event behind a slow line read");
+  reg_expect(slot_register(2, 3), active_error_bit(2), active_error_bit(2),
+             "error bit after an outside event behind a slow line read");
   memory_timing(80, 2, 12, 2, 12);
   harvest(2);
   slot_error_clear(2);
@@ -401,14 +404,18 @@ task automatic test_harvest();
   harvest_finish(3);
   memory_timing(75, 2, 20, 2, 30);
 
-  // A write error on a line of the released buffer completes the harvest with error status
+  // A write error on a line of the released buffer completes the harvest with error status, and the
+  // completion clears that buffer's bit
   gpn = bench::new_page(DOMAIN_LOG_B, KIND_READ_WRITE, 2, 64);
   line = iotlb_model::scoreboard::buffer_line(3, iotlb_model::slots[3].buffer) + 42'(gpn[35:9]);
   memory.error_write[line] = 1;
   send(6, DOMAIN_LOG_B, gpn, 1);
   wait_quiet(2000, "write to a failing line");
   harvest(3);
-  reg_expect(slot_register(3, 3), 32'h2, 32'h2, "error bit after a harvest with a write error");
+  if (!harvest_error) begin
+    bench::fail("harvest after a write error on its released buffer completed without error status");
+  end
+  reg_expect(slot_register(3, 3), 32'ha, 32'h0, "error bits after a harvest with a write error");
   memory.error_write.delete();
   slot_error_clear(3);
   traffic(pool, 25, 50);
@@ -740,6 +747,145 @@ task automatic test_invalidate();
   end
 endtask
 
+// A page written before and after P. During the harvest the new buffer's line of the page is evicted
+// and its write-back fails. The harvest reports its released buffer alone, the new buffer keeps its
+// error bit, and the next harvest, which releases that buffer, reports the failure.
+task automatic axi_new_buffer_error(int slot);
+  logic [52:0] pool [$];
+  logic [51:0] hits [$];
+  logic [35:0] page;
+  logic [41:0] line;
+  bit active;
+  memory_timing(70, 1, 6, 20, 40);
+  active = iotlb_model::slots[slot].buffer;
+  add_pool(pool, DOMAIN_PLAIN, 32, 4096, KIND_READ_WRITE);
+  foreach (pool[i]) begin
+    hits.push_back(pool[i][52:1]);
+  end
+  warm(hits, 0);
+  page = page_at_line(DOMAIN_LOG_A, slot, 1);
+  send(0, DOMAIN_LOG_A, page, 1);
+  wait_quiet(2000, "write of a page before P");
+  line = iotlb_model::scoreboard::buffer_line(slot, !active) + 42'(page[35:9]);
+  memory.error_write[line] = 1;
+
+  // Read hits on ports 1 to 7 leave the harvest's sweep a small share of each bank, so the harvest
+  // outlasts its flush and the evictions below
+  ports.traffic_port[0] = 0;
+  traffic(pool, 100, 0);
+  harvest_start(slot);
+
+  // The page again, then seven more lines of its bitmap set, which evict its line of the new buffer
+  send(0, DOMAIN_LOG_A, page, 1);
+  wait_response(0, cycle, "write of a page after P");
+  for (int k = 1; k < 8; k++) begin
+    send(k, DOMAIN_LOG_A, page_at_line(DOMAIN_LOG_A, 17 * k ^ slot, k % BANKS), 1);
+  end
+  harvest_finish(slot);
+  ports.traffic_on = 0;
+  ports.traffic_port[0] = 1;
+  if (!memory.failed_at.exists(line) || memory.failed_at[line] >= iotlb_model::slots[slot].rearm) begin
+    bench::fail($sformatf("the write-back of line %011x of the new buffer did not fail while the harvest ran", line));
+  end
+  if (harvest_error) begin
+    bench::fail($sformatf("harvest releasing buffer %0d completed with error status, but only buffer %0d failed", active,
+                          !active));
+  end
+  reg_expect(slot_register(slot, 3), 32'ha, error_bit(!active),
+             "error bits after a write-back of the new buffer failed");
+
+  // The next harvest releases the buffer that lost the page's bit
+  memory.error_write.delete();
+  wait_quiet(5000, "evictions during a harvest");
+  harvest(slot);
+  if (!harvest_error) begin
+    bench::fail($sformatf("harvest releasing buffer %0d completed ok, but its write-back of gpn %09x failed", !active,
+                          page));
+  end
+  reg_expect(slot_register(slot, 3), 32'ha, 32'h0, "error bits after the harvest that released the failed buffer");
+endtask
+
+// A write-back of the released buffer that fails after P is charged to that buffer alone, while the
+// new buffer takes events
+task automatic axi_released_buffer_error(int slot);
+  logic [35:0] page;
+  logic [41:0] line;
+  bit active;
+  active = iotlb_model::slots[slot].buffer;
+  page = page_at_line(DOMAIN_LOG_A, 9, 2);
+  line = iotlb_model::scoreboard::buffer_line(slot, active) + 42'(page[35:9]);
+  memory.error_write[line] = 1;
+  send(0, DOMAIN_LOG_A, page, 1);
+  wait_quiet(2000, "write to a line whose flush fails");
+  harvest_start(slot);
+  send(1, DOMAIN_LOG_A, page_at_line(DOMAIN_LOG_A, 10, 3), 1);
+  send(2, DOMAIN_LOG_A, page, 1);
+  harvest_finish(slot);
+  if (!memory.failed_at.exists(line)) begin
+    bench::fail($sformatf("the flush of line %011x did not fail", line));
+  end
+  if (!harvest_error) begin
+    bench::fail($sformatf("harvest releasing buffer %0d completed ok after its flush of line %011x failed", active, line));
+  end
+  reg_expect(slot_register(slot, 3), 32'ha, 32'h0, "error bits after a failed flush of the released buffer");
+  memory.error_write.delete();
+  wait_quiet(2000, "writes during a harvest");
+endtask
+
+// A failed flush of the released buffer and a failed line read of the new buffer, answered a few
+// cycles apart in both orders, so that the two errors meet in one cycle on their way to the slot
+task automatic axi_error_pair(int slot);
+  logic [35:0] flushed;
+  logic [35:0] filled;
+  logic [41:0] write_line;
+  logic [41:0] read_line;
+  longint due;
+  bit active;
+  int waited;
+  memory_timing(70, 1, 6, 2, 12);
+  for (int offset = -4; offset <= 4; offset++) begin
+    active = iotlb_model::slots[slot].buffer;
+    flushed = page_at_line(DOMAIN_LOG_A, 96 + offset + 4, (offset + 4) % BANKS);
+    filled = page_at_line(DOMAIN_LOG_A, 112 + offset + 4, (offset + 5) % BANKS);
+    write_line = iotlb_model::scoreboard::buffer_line(slot, active) + 42'(flushed[35:9]);
+    read_line = iotlb_model::scoreboard::buffer_line(slot, !active) + 42'(filled[35:9]);
+    send(0, DOMAIN_LOG_A, flushed, 1);
+    wait_quiet(2000, "write before an error pair");
+    memory.error_write[write_line] = 1;
+    memory.hold_write[write_line] = 1;
+    memory.error_read[read_line] = 1;
+    memory.hold_read[read_line] = 1;
+    harvest_start(slot);
+    send(1, DOMAIN_LOG_A, filled, 1);
+
+    // Both bursts wait in memory, then answer offset cycles apart
+    waited = 0;
+    while (!memory.waiting(write_line, 1) || !memory.waiting(read_line, 0)) begin
+      step(1);
+      waited++;
+      if (waited > 3000) begin
+        bench::fail($sformatf("flush of line %011x and read of line %011x never both reached memory", write_line,
+                              read_line));
+      end
+    end
+    due = cycle + 4;
+    memory.release_at(write_line, 1, due);
+    memory.release_at(read_line, 0, due + longint'(offset));
+    harvest_finish(slot);
+    if (!harvest_error) begin
+      bench::fail($sformatf("harvest completed ok after a failed flush of its released buffer, read error %0d cycles later",
+                            offset));
+    end
+    reg_expect(slot_register(slot, 3), 32'ha, error_bit(!active),
+               $sformatf("error bits after a read error of buffer %0d %0d cycles after a write error of buffer %0d",
+                         !active, offset, active));
+    wait_quiet(2000, "write to a line whose read fails");
+    memory.error_write.delete();
+    memory.error_read.delete();
+    slot_error_clear(slot);
+  end
+endtask
+
 // AXI: reads ahead of writes, read and write errors outside and inside a harvest
 task automatic test_axi();
   logic [35:0] gpn;
@@ -751,6 +897,12 @@ task automatic test_axi();
   walker_timing(4, 20, 1, 6);
   memory_timing(70, 1, 6, 40, 150);
   slot_enable(slot, DOMAIN_LOG_A, 7, slot_base(slot));
+
+  // Errors of one slot's two buffers around a harvest
+  axi_new_buffer_error(slot);
+  axi_released_buffer_error(slot);
+  axi_error_pair(slot);
+  memory_timing(70, 1, 6, 40, 150);
 
   // More lines than the bitmap cache holds, twice, with slow write responses
   for (int pass = 0; pass < 2; pass++) begin
@@ -790,7 +942,8 @@ task automatic test_axi();
   send(0, DOMAIN_LOG_A, gpn, 1);
   wait_quiet(2000, "write to a line whose read fails");
   step(300);
-  reg_expect(slot_register(slot, 3), 32'h2, 32'h2, "error bit after a failed line read");
+  reg_expect(slot_register(slot, 3), active_error_bit(slot), active_error_bit(slot),
+             "error bit after a failed line read");
   memory.error_read.delete();
   send(1, DOMAIN_LOG_A, gpn + 36'h4, 1);
   wait_quiet(2000, "write to the line after its failed read");
@@ -847,6 +1000,88 @@ task automatic test_axi();
   harvest(slot);
   slot_error_clear(slot);
   harvest(slot);
+endtask
+
+// A disable against a fill op that bank 0 holds without response credit. Bank 0 takes the op of a
+// logged write, which frees its miss entry, but can grant it only once port 1 takes responses again.
+// The disable must wait for the op's event, and memory fails any access to the bitmap after the
+// disable has completed.
+task automatic ring_disable_held_fill(int slot);
+  logic [51:0] hits [$];
+  logic [35:0] page;
+  logic [31:0] data;
+  longint low;
+  longint stalled;
+  longint done;
+  longint last_busy;
+  longint results;
+  int waited;
+  slot_enable(slot, DOMAIN_LOG_B, 5, slot_base(slot));
+  for (int i = 0; i < 12; i++) begin
+    hits.push_back({DOMAIN_PLAIN, bench::new_page(DOMAIN_PLAIN, KIND_READ_WRITE, 0, 4096)});
+  end
+  warm(hits, 0);
+
+  // A cold write to a logged page of bank 0 waits on a held walk
+  page = page_at_line(DOMAIN_LOG_B, 5, 0);
+  walker.hold_pages[{DOMAIN_LOG_B, page}] = 1;
+  send(1, DOMAIN_LOG_B, page, 1);
+  wait_walks(DOMAIN_LOG_B, page, 1, "held walk of a logged write");
+
+  // Port 1 stops taking responses, and its hits use up bank 0's response credits
+  ports.ready_percent[1] = 0;
+  stalled = cycle;
+  foreach (hits[i]) begin
+    send(1, hits[i][51:36], hits[i][35:0], 0);
+  end
+  step(100);
+  results = walker.results_total;
+  walker.release_page(DOMAIN_LOG_B, page);
+  waited = 0;
+  while (walker.results_total == results) begin
+    step(1);
+    waited++;
+    if (waited > 500) begin
+      bench::fail("walk result of the held logged write was never sent");
+    end
+  end
+  step(50);
+
+  // Disable while port 1 still holds its responses back
+  iotlb_model::scoreboard::disable_begin(slot);
+  walker.invalidation_seen = NEVER;
+  low = cycle;
+  reg_write(slot_register(slot, 0), {11'd0, 5'd5, DOMAIN_LOG_B});
+  done = NEVER;
+  while (done == NEVER && cycle < stalled + 2000) begin
+    reg_read(REG_STATUS, data);
+    if (!data[1]) begin
+      done = cycle;
+      walker.invalidation_seen = cycle;
+      iotlb_model::scoreboard::disable_done(slot, low, cycle);
+    end
+  end
+  while (cycle < stalled + 2000) begin
+    step(1);
+  end
+  ports.ready_percent[1] = 100;
+  if (done == NEVER) begin
+    wait_idle(low, last_busy, "disable against a held fill op");
+    walker.invalidation_seen = cycle;
+    if (!bitmap_bit(slot, iotlb_model::slots[slot].buffer, page)) begin
+      bench::fail($sformatf("disable of slot %0d completed without the bit of gpn %09x, whose fill op bank 0 held", slot,
+                            page));
+    end
+    iotlb_model::scoreboard::disable_done(slot, low, cycle);
+  end
+
+  // A late event of the op would reach memory here
+  wait_quiet(5000, "responses after the stall");
+  step(1000);
+  if (done != NEVER) begin
+    bench::fail($sformatf("disable of slot %0d completed at cycle %0d while bank 0 held a fill op of the slot", slot,
+                          done));
+  end
 endtask
 
 // Registers, refused writes, unknown addresses, busy commands, forwarding, slot enable and disable
@@ -1067,6 +1302,8 @@ task automatic test_ring();
   if (memory.writes_total == lines_written) begin
     bench::fail("harvest after a re-enable wrote no line back");
   end
+
+  ring_disable_held_fill(5);
 endtask
 
 // Core reset alone: mid-traffic, a ring access meanwhile, idle after, and in each cycle of an access crossing
@@ -1261,16 +1498,18 @@ task automatic test_reset_ring();
   send(0, DOMAIN_LOG_A, gpn, 1);
   wait_quiet(2000, "write outside the buffer");
   step(200);
-  reg_expect(slot_register(3, 3), 32'h2, 32'h2, "error bit after an event outside the buffer");
+  reg_expect(slot_register(3, 3), active_error_bit(3), active_error_bit(3),
+             "error bit after an event outside the buffer");
   ring_reset_pulse();
   slot_error_clear(3);
-  reg_write(slot_register(3, 3), 32'h0000_0002);
+  reg_write(slot_register(3, 3), active_error_bit(3));
   gpn = page_in_line(DOMAIN_LOG_A, 3, 12, 1);
   send(1, DOMAIN_LOG_A, gpn, 1);
   wait_quiet(2000, "second write outside the buffer");
   step(200);
   ring_reset_pulse();
-  reg_expect(slot_register(3, 3), 32'h2, 32'h2, "error bit after a ring reset that followed its clear");
+  reg_expect(slot_register(3, 3), active_error_bit(3), active_error_bit(3),
+             "error bit after a ring reset that followed its clear");
   ports.traffic_on = 0;
 endtask
 
