@@ -1,7 +1,7 @@
 Design review
 =============
 
-The block plan was reviewed against the requirements before design work began, by reading concrete cases through it and recomputing its budgets. A second reading of the plan added rows S1 to S6, and the protocol models added rows M1 to M3. Each row gives a fault with the case that shows it, the fix in the specification (or why there is none yet), and the test or run that covers it. A row is covered once that test or run exists, checks what the row says, and passes. Otherwise it stays open, and the state says what is missing.
+The block plan was reviewed against the requirements before design work began, by reading concrete cases through it and recomputing its budgets. A second reading of the plan added rows S1 to S6, the protocol models added rows M1 to M3, and a review of the plan for the ECO revision added rows E1 to E5. Each row gives a fault with the case that shows it, the fix in the specification (or why there is none yet), and the test or run that covers it. A row is covered once that test or run exists, checks what the row says, and passes. Otherwise it stays open, and the state says what is missing.
 
 Bench runs are named as in the testbench (``workload``, ``latency``, ``miss``, ``logging``, ``harvest``, ``invalidate``, ``axi``, ``ring``, ``reset_core``, ``reset_ring``, ``reset_both``, ``random``), and all twelve pass on the RTL. The Murphi models ``model/iotlb_messages.m`` and ``model/iotlb_pipeline.m`` pass under ``make model``. Flow runs are recorded under ``runs/``; runs/r05 is the first routed pass with a whole sign-off run.
 
@@ -158,14 +158,26 @@ Severity is high for lost or wrong data, a deadlock or a broken target, medium f
    * - M2
      - A page is written before and after P. During the harvest the write-back of the new buffer's line fails and sets the slot's one error bit, and the harvest completes with error. Software clears the bit, and the next harvest, which releases that buffer, completes ok without the page's bit.
      - high
-     - Not fixed yet. Proposed: one error bit per buffer of each slot, and a harvest completes with the released buffer's bit as its status and clears it. This changes ``SLOT_STATUS`` and ``error_set``.
-     - ``model/iotlb_messages.m`` (with the proposed fix), and an ``axi`` case with a failed write-back of the new buffer, still to be written
-     - open: RTL and interface unchanged
+     - Fixed after the RTL freeze. Each slot has an error bit per buffer (``SLOT_STATUS`` bits 1 and 3), and a harvest completes with the released buffer's bit as its status and clears that bit alone.
+     - ``model/iotlb_messages.m``, and the ``axi`` run's case ``axi_new_buffer_error``, which fails on the frozen RTL (the harvest that releases the failed buffer completed ok) and passes after the fix (runs/r09)
+     - covered
    * - M3
      - The plan named a bitmap line by slot and ``GPN[35:9]``. An event for the released buffer joins a line being read for the new buffer, and its bit goes to the new buffer.
      - high
      - Fixed in the specification. The line tag holds slot, buffer and ``GPN[35:9]``, which the RTL already did.
      - ``model/iotlb_messages.m``
+     - covered
+   * - E3
+     - A walk result for a logged page is taken into bank 0's op register, which releases its miss entry. The bank has no response credit, since port 1 holds ``rp_rsp_ready`` low for 2,000 cycles. Software disables the slot. The sweep clears the op's install but not its event, the invalidation's pending count falls, and the disable completes. When the op is granted it raises the event, and the bitmap unit reads, then writes, the freed bitmap memory.
+     - high
+     - Fixed after the RTL freeze. A miss entry's last op counts as sent when its bank grants it, not when the bank takes it, so the entry stays valid, the invalidation closes it and keeps its pending count up, and the disable drains the op's event.
+     - the ``ring`` run's case ``ring_disable_held_fill``, with the memory model failing any access to a slot after its disable completed, which fails on the frozen RTL (a line read of slot 5 1,600 cycles after its disable completed) and passes after the fix (runs/r09)
+     - covered
+   * - E4
+     - Errors were kept pending by slot alone. A failed flush of the released buffer after P was charged to whichever buffer the slot's bit stood for, and a read error and a write error of one slot's two buffers in one cycle merged into one.
+     - high
+     - Fixed after the RTL freeze. Every failed access carries its buffer, from the AXI unit's write tracker and the line tag to the bitmap unit's pending errors, which are kept by slot and buffer, and on to the slot table.
+     - the ``axi`` run's cases ``axi_released_buffer_error`` and ``axi_error_pair`` (relative offsets of -4 to +4 cycles), which fail on the frozen RTL and pass after the fix (runs/r09)
      - covered
    * - E1
      - The ECO A rule as first worded released a response when its event entered the event queue. The queue takes every bank event into its FIFO without back-pressure, and the bitmap unit accepts it only at its own handshake. With the bitmap unit waiting 300 cycles on line reads, a write response with logged clear leaves one cycle after its event entered the queue, about 300 cycles before acceptance. A stall term from the queue's count alone is still low in the cycle in which the event is raised.

@@ -100,7 +100,7 @@ Each counterexample is to become a directed case in the testbench run named firs
      - Counterexample
    * - ``harvest``, ``walk_answers_across_p``
      - Two writes wait on one walk whose first and last ops fall on either side of a P, then two more harvests, and the bitmap of each released buffer is checked.
-   * - ``axi``, ``write_error_new_buffer``
+   * - ``axi``, ``axi_new_buffer_error``
      - A write-back of the new buffer's line fails during a harvest. The next harvest of the slot must complete with error.
    * - ``harvest``, ``events_both_buffers_one_line``
      - Events for one line from before and after P are in flight together.
