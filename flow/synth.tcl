@@ -33,7 +33,14 @@ foreach lib [concat $lvt_libs $macro_libs] {
 }
 
 # elaboration
-read_slang --top iotlb --threads $::env(THREADS) {*}$::env(RTL_FILES)
+# SYNTH_DEFINES selects a revision, for example IOTLB_ECO.
+set define_args {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend define_args -D$define
+    }
+}
+read_slang --top iotlb --threads $::env(THREADS) {*}$define_args {*}$::env(RTL_FILES)
 hierarchy -check -top iotlb
 
 # coarse and fine generic synthesis, flat

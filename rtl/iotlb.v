@@ -159,7 +159,7 @@ module iotlb #(
     wire [3:0]       miss_valid;
     wire [4*67-1:0]  miss_data;
     wire [3:0]       miss_credit;
-    wire [3:0]       event_valid;
+    wire [3:0]       event_valid;`ifdef IOTLB_ECO wire [3:0] event_pending;`endif
     wire [4*41-1:0]  event_data;
     wire [3:0]       event_credit;
     wire [3:0]       response_valid;
@@ -280,7 +280,7 @@ module iotlb #(
         .response_credit (response_credit),
         .rp_rsp_valid    (rp_rsp_valid),
         .rp_rsp_ready    (rp_rsp_ready),
-        .rp_rsp_data     (rp_rsp_data)
+        .rp_rsp_data     (rp_rsp_data)`ifdef IOTLB_ECO , .event_pending (event_pending)`endif
     );
 
     // ------------------------------------------------------------------
@@ -367,7 +367,7 @@ module iotlb #(
     wire [3:0]  flush_slot;
     wire        flush_buffer;
     wire        flush_both;
-    wire        flush_busy;
+    wire        flush_busy;`ifdef IOTLB_ECO wire write_error; wire [3:0] write_error_slot;`endif
 
     iotlb_control u_control (
         .clk                (clk),
@@ -413,7 +413,7 @@ module iotlb #(
         .flush_slot         (flush_slot),
         .flush_buffer       (flush_buffer),
         .flush_both         (flush_both),
-        .flush_busy         (flush_busy)
+        .flush_busy         (flush_busy)`ifdef IOTLB_ECO , .write_error (write_error), .write_error_slot (write_error_slot)`endif
     );
 
     // ------------------------------------------------------------------
@@ -472,7 +472,7 @@ module iotlb #(
         .merged_ready (merged_ready),
         .merged_data  (merged_data),
         .drain_mark   (drain_mark),
-        .drain_done   (drain_done)
+        .drain_done   (drain_done)`ifdef IOTLB_ECO , .event_pending (event_pending)`endif
     );
 
     wire         read_valid;
@@ -498,8 +498,8 @@ module iotlb #(
     wire [511:0] write_data;
     wire         write_done;
     wire [5:0]   write_done_entry;
-    wire         write_error;
-    wire [3:0]   write_error_slot;
+`ifndef IOTLB_ECO wire         write_error;`endif
+`ifndef IOTLB_ECO wire [3:0]   write_error_slot;`endif
     wire         write_error_buffer;
 
     iotlb_bitmap u_bitmap (

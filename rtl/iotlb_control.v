@@ -62,7 +62,7 @@ module iotlb_control (
     output wire [3:0]  flush_slot,
     output reg         flush_buffer,
     output reg         flush_both,
-    input  wire        flush_busy
+    input  wire        flush_busy`ifdef IOTLB_ECO , input wire write_error, input wire [3:0] write_error_slot`endif
 );
 
     localparam ADDRESS_IDENT        = 8'h00;
@@ -73,7 +73,7 @@ module iotlb_control (
     localparam ADDRESS_INV_PAGE_HI  = 8'h05;
     localparam ADDRESS_BITMAP_ERROR = 8'h06;
 
-    localparam IDENT = 32'h0001_0000;
+    localparam IDENT = `ifdef IOTLB_ECO 32'h0001_0001 `else 32'h0001_0000 `endif;
 
     localparam KIND_HARVEST = 3'd0;
 
@@ -156,7 +156,7 @@ module iotlb_control (
     assign slot_reg_wdata = captured_wdata;
 
     reg [31:0] read_data;
-    reg        address_known;
+    reg        address_known;`ifdef IOTLB_ECO reg bitmap_error; reg [3:0] bitmap_error_slot;`endif
 
     always @(*) begin
         read_data = 32'd0;
@@ -168,7 +168,7 @@ module iotlb_control (
             ADDRESS_INV_DOMAIN:   read_data = {16'd0, inv_domain};
             ADDRESS_INV_PAGE_LO:  read_data = inv_page[31:0];
             ADDRESS_INV_PAGE_HI:  read_data = {28'd0, inv_page[35:32]};
-            ADDRESS_BITMAP_ERROR: read_data = 32'd0;
+            ADDRESS_BITMAP_ERROR: read_data = `ifdef IOTLB_ECO {bitmap_error, 27'd0, bitmap_error_slot} `else 32'd0 `endif;
             default: begin
                 read_data = slot_reg_rdata;
                 address_known = slot_space;
@@ -405,5 +405,25 @@ module iotlb_control (
             end
         end
     end
+
+`ifdef IOTLB_ECO
+    // bitmap write error
+    // An error wins over a clear in the same cycle and always takes the slot,
+    // so a clear written for an older slot no longer matches.
+    wire bitmap_error_write = perform_write && (captured_address == ADDRESS_BITMAP_ERROR);
+    wire bitmap_error_match = captured_wdata[31] && (captured_wdata[3:0] == bitmap_error_slot);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            bitmap_error <= 1'b0;
+            bitmap_error_slot <= 4'd0;
+        end else if (write_error) begin
+            bitmap_error <= 1'b1;
+            bitmap_error_slot <= write_error_slot;
+        end else if (bitmap_error_write && bitmap_error_match) begin
+            bitmap_error <= 1'b0;
+        end
+    end
+`endif
 
 endmodule

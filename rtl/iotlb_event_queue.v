@@ -17,7 +17,7 @@ module iotlb_event_queue (
     output reg  [40:0]  merged_data,
 
     input  wire         drain_mark,
-    output wire         drain_done
+    output wire         drain_done`ifdef IOTLB_ECO , output wire [3:0] event_pending`endif
 );
 
     localparam EVENT_FIFO_DEPTH = 4;
@@ -176,5 +176,19 @@ module iotlb_event_queue (
                        && (remaining[2] == 3'd0) && (remaining[3] == 3'd0);
 
     assign drain_done = !drain_mark && remaining_zero && !output_marked;
+
+`ifdef IOTLB_ECO
+    // events not yet accepted, per bank
+    // The bank's event register is included because a response can leave
+    // through its buffer's bypass in the cycle the event is raised, while the
+    // FIFO count is still zero.
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : pending_slice
+            wire at_output = merged_valid && !merged_ready && (last_bank == b);
+
+            assign event_pending[b] = event_valid[b] || occupied[b] || at_output;
+        end
+    endgenerate
+`endif
 
 endmodule

@@ -20,7 +20,7 @@ module iotlb_rsp_xbar #(
 
     output wire [7:0]      rp_rsp_valid,
     input  wire [7:0]      rp_rsp_ready,
-    output wire [8*52-1:0] rp_rsp_data
+    output wire [8*52-1:0] rp_rsp_data`ifdef IOTLB_ECO , input wire [3:0] event_pending`endif
 );
 
     function integer bits_for;
@@ -57,7 +57,7 @@ module iotlb_rsp_xbar #(
 
     // A head may leave while this is high. It is the one place where a
     // stall of a bank's head belongs.
-    wire [3:0]      head_release = head_valid;
+    wire [3:0]      head_release`ifndef IOTLB_ECO = head_valid`endif;
 
     genvar bank;
     genvar slot;
@@ -259,5 +259,15 @@ module iotlb_rsp_xbar #(
             response_credit <= pop;
         end
     end
+
+`ifdef IOTLB_ECO
+    // head hold for unaccepted events
+    // A head with logged clear waits while its bank has any event that the
+    // bitmap unit has not taken, its own or a later one. A bank's events and
+    // responses keep one order, so no event needs to be matched to a response.
+    wire [3:0] head_logged = {head_word[156], head_word[104], head_word[52], head_word[0]};
+
+    assign head_release = head_valid & (head_logged | ~event_pending);
+`endif
 
 endmodule
