@@ -4,7 +4,8 @@
 # orders its wires. A threshold voltage swap keeps the cell's outline, pins
 # and obstructions, so every wire stays as the router left it. A hold
 # buffer is placed beside its endpoint with every other cell held, and only
-# the nets whose pins changed are routed again.
+# the nets whose pins changed are routed again, with every other wire held
+# as it is.
 read_db $::env(RESULTS_DIR)/5_2_route.odb
 source [file dirname [info script]]/platform.tcl
 set block [ord::get_db_block]
@@ -44,6 +45,102 @@ proc make_hold_buffer {block inst_name pin_name master name} {
         if {$power ne "NULL"} {
             $power connect [$block findNet $pin]
         }
+    }
+}
+
+# A held net's shapes, as special wires
+# Rectangles go in as stripes, which the router reads with flush ends. It
+# reads a stripe as a centre line and a width, and a zero width crashes it,
+# so each stripe's width is even: a rectangle of odd width and odd length
+# (a 1 nm wide patch among them) goes in as two overlapping stripes. The
+# path iterator skips patches: their offsets are read from the wire's own
+# records and their origins from the decoder, in the same order.
+proc add_stripe {swire layer x1 y1 x2 y2} {
+    set dx [expr {$x2 - $x1}]
+    set dy [expr {$y2 - $y1}]
+    if {$dy % 2 == 0 && ($dy <= $dx || $dx % 2)} {
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE 1
+    } elseif {$dx % 2 == 0} {
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE 2
+    } elseif {$dx > 1} {
+        add_stripe $swire $layer $x1 $y1 [expr {$x2 - 1}] $y2
+        add_stripe $swire $layer [expr {$x1 + 1}] $y1 $x2 $y2
+    } elseif {$dy > 1} {
+        add_stripe $swire $layer $x1 $y1 $x2 [expr {$y2 - 1}]
+        add_stripe $swire $layer $x1 [expr {$y1 + 1}] $x2 $y2
+    } else {
+        error "eco hold: a 1 nm square on [$layer getName] at $x1 $y1"
+    }
+}
+
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set decoder [odb::dbWireDecoder]
+proc hold_net {net} {
+    set wire [$net getWire]
+    $net setSpecial
+    $net clearGuides
+    set swire [odb::dbSWire_create $net ROUTED]
+
+    # segments and vias
+    $::path_iterator begin $wire
+    while {[$::path_iterator getNextPath $::path]} {
+        while {[$::path_iterator getNextShape $::path_shape]} {
+            set shape [$::path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lassign [$shape getViaXY] x y
+                odb::dbSBox_create $swire $via $x $y STRIPE
+            } else {
+                add_stripe $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            }
+        }
+    }
+
+    # patches
+    set origins {}
+    $::decoder begin $wire
+    while {[set opcode [$::decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        switch -- $opcode \
+            $::odb::dbWireDecoder_PATH - \
+            $::odb::dbWireDecoder_JUNCTION - \
+            $::odb::dbWireDecoder_SHORT {
+                set layer [$::decoder getLayer]
+            } \
+            $::odb::dbWireDecoder_POINT {
+                set point [$::decoder getPoint]
+            } \
+            $::odb::dbWireDecoder_POINT_EXT {
+                set point [lrange [$::decoder getPoint_ext] 0 1]
+            } \
+            $::odb::dbWireDecoder_RECT {
+                lappend origins $layer $point
+            }
+    }
+    if {![llength $origins]} {
+        return
+    }
+    # 14 is the wire record's rectangle opcode, with its four offsets as
+    # the data of that record and the next three.
+    set offsets {}
+    set length [$wire length]
+    for {set index 0} {$index < $length} {incr index} {
+        if {([$wire getOpcode $index] & 0x1f) == 14} {
+            lappend offsets [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+                [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+        }
+    }
+    if {[llength $offsets] != [llength $origins] / 2} {
+        error "eco hold: [$net getName] has [llength $offsets] patches, the decoder gives [expr {[llength $origins] / 2}]"
+    }
+    foreach {layer point} $origins offset $offsets {
+        lassign $point x y
+        lassign $offset dx1 dy1 dx2 dy2
+        add_stripe $swire $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]
     }
 }
 
@@ -96,11 +193,53 @@ if {[llength $::buffers]} {
     }
     puts "eco apply: [llength [lsort -unique $changed]] nets to route again"
     global_route -end_incremental
+
+    # held wires
+    # On a database that holds wires, the router's first three iterations
+    # still go over every tile of the die, and it computes pin access for
+    # every cell again: 53 minutes for one buffer in the third routed pass,
+    # where it also moved the pin vias of 7 clock nets and one data net
+    # that had not changed. A special net is a fixed obstruction to the
+    # router, and its pins are skipped, so every other routed net is made
+    # special for the run, with special wires over its shapes. Its own wire
+    # is detached meanwhile, since the router deletes every regular wire
+    # that it finds on writing back, and its guides go, since the router
+    # stops on a special net's guides (DRT-0218).
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || $net in $changed} {
+            continue
+        }
+        set wire [$net getWire]
+        hold_net $net
+        $wire detach
+        lappend held $net $wire
+    }
+    puts "eco apply: [expr {[llength $held] / 2}] routed nets held"
+
+    # The router replaces the stored access points of each cell whose pin
+    # access it computes again, and a held pin left pointing at a deleted
+    # one crashes it on writing back. Every pin's stored choice is cleared,
+    # and only the pins of the changed nets get new ones.
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+    }
+
     detailed_route \
         -output_drc $reports/5_3_eco_drc.rpt \
         -droute_end_iter 20 \
-        -save_guide_updates \
         -verbose 1
+
+    foreach {net wire} $held {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        $wire attach $net
+    }
+
     # The buffers' nets are new, so the antenna check of the routed stage
     # is made again.
     check_antennas -report_file $reports/5_3_antenna.txt
