@@ -40,12 +40,12 @@ $(REPORTS) $(LOGS) $(STAMPS):
 	mkdir -p $@
 
 # Content stamps
-# A stage depends on a stamp holding the hash of its inputs' content, and the
-# stamp is rewritten only when that hash changes. A fresh checkout, whose
+# A stage depends on a stamp holding the hash of its inputs' content and of
+# the thread count, and the stamp is rewritten only when that hash changes. A fresh checkout, whose
 # files all have new dates, then redoes nothing that it need not.
 define stamp
 $(STAMPS)/$(1).hash: $(2) FORCE | $(STAMPS)
-	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $$@.new
+	@{ echo '$(3)'; echo 'threads $(THREADS)'; sha256sum $(2); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 

@@ -343,8 +343,9 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -max_utilization 75
 report_stage "hold repair"
 
+# No optimize_mirroring: it takes nets of equal length in the order of their
+# addresses in memory, so two runs can mirror different cells of a tied pair.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 report_stage "detailed placement"

@@ -37,8 +37,9 @@ report_stage "repair_timing"
 write_db $results/3_4_repair_timing.odb
 
 # legal placement
+# No optimize_mirroring: it takes nets of equal length in the order of their
+# addresses in memory, so two runs can mirror different cells of a tied pair.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 report_stage "detailed_placement"
