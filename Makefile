@@ -23,7 +23,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 PLATFORM_SCRIPT := flow/platform.tcl
 
 .PHONY: all synth floorplan place cts route eco final gds views model bench early ci clean FORCE
-.PHONY: signoff signoff-run own-checks check-floorplan check-clock-tree check-vt-share scan-shift-sim reset-xcheck-sim
+.PHONY: signoff signoff-run own-checks freeze check-floorplan check-clock-tree check-vt-share scan-shift-sim reset-xcheck-sim
 all: gds
 
 synth: $(RESULTS)/1_synth.v
@@ -135,6 +135,7 @@ ci:
 # Either failing fails the target, and every failure has a pending row.
 signoff: gds
 	$(MAKE) -k -j2 signoff-run own-checks
+	$(MAKE) freeze
 
 signoff-run:
 	signoff run signoff/iotlb.toml -j 12 --record --out build/signoff/iotlb
@@ -155,6 +156,13 @@ scan-shift-sim: $(RESULTS)/6_final.v
 
 reset-xcheck-sim: $(RESULTS)/6_final.v
 	python3 scripts/reset_xcheck_sim.py $< --work build/reset_xcheck | tee $(LOGS)/reset_xcheck_sim.log
+
+# Figures and hashes of the final layout that an ECO is measured against.
+# The SPEF carries its date and the GDS its writing time, so neither is hashed.
+freeze: $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.def | $(REPORTS)
+	CHECK_DB=$< $(OPENROAD) scripts/freeze_figures.tcl | grep '^freeze:' > $(REPORTS)/freeze.txt
+	cd $(RESULTS) && sha256sum 6_final.v 6_final.def | sed 's/^/freeze: sha256 /' >> reports/freeze.txt
+	cat $(REPORTS)/freeze.txt
 
 # layout picture of the placed database for the run records
 picture: $(RESULTS)/3_place.odb
