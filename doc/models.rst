@@ -18,16 +18,16 @@ Results
      - Result
    * - messages
      - 2 banks with an event FIFO of 1 each, 3 pages of one slot, 2 buffers, a bitmap cache of 1 set by 2 ways, 1 AXI transaction per way, 1 walk with up to 2 waiting writes
-     - 31,405,028
-     - 144 s
+     - 15,497,772
+     - 148 s
      - no error
    * - pipeline
-     - 1 bank, 1 set of 2 ways, 3 pages, miss FIFO of 1, miss table of 1 entry with 1 waiting request, 1 walker credit, response buffer and event FIFO of 2, harvest wait of 8 cycles
-     - 28,737,080
-     - 141 s
+     - 1 bank, 1 set of 2 ways, 3 pages, miss FIFO of 1, miss table of 1 entry with 1 waiting request, 1 walker credit, response buffer and event FIFO of 2, event wait of 8 cycles, one slot disable
+     - 15,427,325
+     - 147 s
      - no error
 
-The times are for four threads on the development machine, with the verifier compiled by ``cc -O2 -mcx16 -pthread``.
+The times are for two threads on the development machine, with the verifier compiled by ``cc -O2 -mcx16 -pthread``. The message model takes the logged-bit sweep in the same step as the flush start, which changes no outcome, since until completion every write raises an event whatever its logged bit, and halves its states.
 
 Message model
 -------------
@@ -38,6 +38,7 @@ One page is watched in each run. A write to it that its bank decides while buffe
 
 * At every harvest completion with OK status, a marked buffer holds the page's bit in memory. This covers a write decided before P (released buffer) and, at the next harvest, a write decided after P (new buffer).
 * At completion no translation of the slot is logged.
+* A page whose bit was written into buffer ``b`` and is no longer anywhere (memory, a cache way, the bitmap unit's event or a FIFO) has ``b``'s error bit set. With one error bit per slot (review row M2) it fails after 17 rules, and with an error charged to the slot's active buffer (E4) after 8.
 * No write-back clears a bit that memory holds.
 * A read or write response finds its way waiting for exactly that line, and the bitmap unit takes no event for the released buffer once the flush has begun.
 * Deadlock: once devices and software stop, every state reaches the one where all FIFOs, the cache and AXI are idle and no harvest runs. The run reports a state with no rule left before that.
@@ -57,6 +58,7 @@ The checks are:
 * No page is valid in both ways.
 * While no invalidation runs, no way, write stage or fill op holds a translation from before the last invalidation, and no walk from before it is open.
 * At harvest completion no translation is logged and no logged write-back is still to land.
+* Once a slot disable has completed, the event FIFO holds no event, so the bitmap unit makes no access for the slot. With a miss entry freed when its bank takes the last fill op, instead of when the bank grants it (review row E3), this fails after 20 rules: the disable closes the entry, the bank takes the op in the sweep's grant cycle, the invalidation completes, and the op is granted in the seventh cycle of the event wait and raises its event after the drain mark. With the fix the disable passes with a wait of 2 cycles and fails with 1, so the 8 cycles leave 6 of margin.
 * Deadlock: once the port and software stop, every state reaches the quiet one. The run reports a state in which every choice leads back to itself.
 
 Left out: reads, permission faults, the ingress queue and the crossbars, response order, more than one miss table entry (so two walks of one page can't be live at once), merged misses, invalidations of a whole domain or of everything, and the event queue and bitmap unit beyond their credits. One set stands for 128, so each sweep is one step.

@@ -93,7 +93,6 @@ var
   harvest: harvest_state_t;
   released: buffer_t;
   flush_active: boolean;
-  sweep_active: boolean;
 
   -- set when the devices and software stop, after which everything must drain
   stopping: boolean;
@@ -251,7 +250,6 @@ begin
   harvest := HARVEST_IDLE;
   undefine released;
   flush_active := false;
-  sweep_active := false;
 end end;
 
 -- Banks
@@ -453,7 +451,8 @@ ruleset index: way_t do
     clear_axi(index);
   end;
 
-  -- an error response, for a write that memory did not perform
+  -- An error response, for a write that memory did not perform. It sets the
+  -- error bit of the line's own buffer, which after P is the released one.
   rule "write error response"
     axi[index].state = AXI_WRITE
   ==>
@@ -484,7 +483,9 @@ begin
 end;
 
 -- The sequencer's wait and drain mark cover exactly the events decided
--- before P, which are those that carry the released buffer.
+-- before P, which are those that carry the released buffer. The sweep is
+-- taken in the same step, because until completion every write raises an
+-- event whatever its logged bit. The pipeline model checks its read-modify-write.
 rule "harvest starts flush and sweep"
   harvest = HARVEST_DRAIN
   & !(exists bank: bank_t do exists index: fifo_index_t do
@@ -495,26 +496,18 @@ begin
   if current.valid then
     current.before_flush := true;
   end;
-  sweep_active := true;
-  harvest := HARVEST_RUN;
-end;
-
--- The pipeline model checks the sweep's read-modify-write and its cancel rule.
-rule "sweep clears logged bits"
-  sweep_active
-==>
-begin
   for page: tracked_t do
     if entry[page].valid then
       entry[page].logged := false;
     end;
   end;
-  sweep_active := false;
+  harvest := HARVEST_RUN;
 end;
 
--- Completion, then software reads the released buffer and clears it.
+-- Completion with the released buffer's error bit as status, which clears
+-- only that bit. Software then reads the released buffer and clears it.
 rule "harvest completes"
-  harvest = HARVEST_RUN & !sweep_active
+  harvest = HARVEST_RUN
   & !(current.valid & current.before_flush)
   & !(exists index: way_t do way[index].state != WAY_INVALID & way[index].buffer = released end)
 ==>
@@ -560,3 +553,27 @@ rule "drained"
 ==>
 begin
 end;
+
+-- the watched page's bit of a buffer, anywhere between the bank and memory
+function bit_held(buffer: buffer_t): boolean;
+begin
+  return memory[buffer][watched]
+         | (exists index: way_t do
+              holds_line(index, buffer, line_of(watched))
+              & ((way[index].state = WAY_FILLING & way[index].pending[watched])
+                 | (way[index].state != WAY_FILLING & way[index].data[watched]))
+            end)
+         | (current.valid & current.page = watched & current.buffer = buffer)
+         | (exists bank: bank_t do exists index: fifo_index_t do
+              index < fifo[bank].count & fifo[bank].entry[index].page = watched
+              & fifo[bank].entry[index].buffer = buffer
+            end end);
+end;
+
+-- A bit lost by a failed access must make the harvest that releases its
+-- buffer complete with error, so that buffer's error bit must stay set until
+-- that harvest.
+invariant "lost bit reported by its buffer's error bit"
+  forall buffer: buffer_t do
+    (written[buffer] & !slot_error[buffer]) -> bit_held(buffer)
+  end;

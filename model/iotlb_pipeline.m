@@ -2,9 +2,9 @@
 
 -- Pages A, B and C share the set. A is mapped by a 2 MB page that also holds
 -- page X of another set, so an invalidation of X must remove A. The port sends
--- only writes, all in one logged domain. Rule "cycle" is one clock: the
--- arbiter's grant, the lane read, the decision, two write stages and every
--- table around the bank move together.
+-- only writes, all in one domain, which is logged until its slot is disabled.
+-- Rule "cycle" is one clock: the arbiter's grant, the lane read, the decision,
+-- two write stages and every table around the bank move together.
 const
   PAGE_COUNT: 3;
   PAGE_A: 0;
@@ -14,7 +14,7 @@ const
   RESPONSE_DEPTH: 2;
   MISS_DEPTH: 1;
   EVENT_DEPTH: 2;
-  HARVEST_DELAY: 8;
+  EVENT_DELAY: 8;
   SWEEP_DRAIN: 4;
 
 type
@@ -25,7 +25,7 @@ type
   response_count_t: 0..RESPONSE_DEPTH;
   miss_count_t: 0..MISS_DEPTH;
   event_count_t: 0..EVENT_DEPTH;
-  harvest_count_t: 0..HARVEST_DELAY;
+  delay_count_t: 0..EVENT_DELAY;
   drain_t: 0..SWEEP_DRAIN;
 
   way_rec_t: record
@@ -34,11 +34,12 @@ type
     garbage: boolean;     -- tag not written since power-up
     stale: boolean;       -- translation removed by an invalidation in progress
     data_page: page_t;    -- page whose data word this is
+    log_enable: boolean;
     logged: boolean;
   end;
 
   op_kind_t: enum {OP_NONE, OP_PORT, OP_FILL, OP_SWEEP};
-  sweep_kind_t: enum {SWEEP_PAGE, SWEEP_REARM};
+  sweep_kind_t: enum {SWEEP_INVALIDATE, SWEEP_REARM};
 
   -- An op carries what it read from the memories, so the decide stage needs
   -- no copy of the set.
@@ -50,10 +51,13 @@ type
     stale: boolean;
     hit: boolean;
     way: way_t;
+    log_enable: boolean;
     logged: boolean;
     data_page: page_t;
     clears: array[way_t] of boolean;
     word_page: array[way_t] of page_t;
+    source: entry_index_t;  -- miss table entry of a fill op
+    last: boolean;          -- last fill op of its entry
   end;
 
   write_t: record
@@ -64,6 +68,7 @@ type
     page: page_t;
     stale: boolean;
     data_page: array[way_t] of page_t;
+    log_enable: boolean;
     logged: boolean;
   end;
 
@@ -76,10 +81,12 @@ type
     closed: boolean;
     stale: boolean;
     okay: boolean;
+    log_enable: boolean;  -- slot lookup at the walk result
   end;
 
   grant_t: enum {GRANT_NONE, GRANT_PORT, GRANT_FILL, GRANT_SWEEP};
   harvest_state_t: enum {HARVEST_IDLE, HARVEST_WAIT, HARVEST_DRAIN, HARVEST_SWEEP};
+  disable_state_t: enum {DISABLE_NONE, DISABLE_INVALIDATE, DISABLE_WAIT, DISABLE_DRAIN, DISABLE_DONE};
 
 var
   way: array[way_t] of way_rec_t;
@@ -107,9 +114,13 @@ var
   sweep_drain: drain_t;
 
   harvest: harvest_state_t;
-  harvest_count: harvest_count_t;
+  delay_count: delay_count_t;
   invalidating: boolean;
   invalidation_started: boolean;
+
+  -- slot setting, and the one disable of a run
+  logging: boolean;
+  disable: disable_state_t;
 
   stopping: boolean;
   quiet_tick: boolean;
@@ -142,10 +153,16 @@ begin
   return init_active | sweep_request | sweep_drain > 0;
 end;
 
--- Page A is covered by both invalidations, since its mapping holds X.
+function disable_busy(): boolean;
+begin
+  return disable != DISABLE_NONE & disable != DISABLE_DONE;
+end;
+
+-- Page A is covered by both page invalidations, since its mapping holds X.
+-- The disable's invalidation covers the whole domain.
 function covered(page: page_t): boolean;
 begin
-  return page = PAGE_A;
+  return disable = DISABLE_INVALIDATE | page = PAGE_A;
 end;
 
 -- credits held by ops between grant and decision
@@ -232,6 +249,7 @@ begin
         error "data word lands under a new tag";
       end;
       way[index].data_page := write.data_page[index];
+      way[index].log_enable := write.log_enable;
       way[index].logged := write.logged;
     end;
     if !way[index].valid then
@@ -257,6 +275,7 @@ begin
         end;
         op.hit := true;
         op.way := index;
+        op.log_enable := way[index].log_enable;
         op.logged := way[index].logged;
         op.data_page := way[index].data_page;
       end;
@@ -282,7 +301,7 @@ begin
     end;
   case OP_SWEEP:
     for index: way_t do
-      if sweep_kind = SWEEP_PAGE then
+      if sweep_kind = SWEEP_INVALIDATE then
         op.clears[index] := way[index].valid & covered(way[index].page);
       else
         op.clears[index] := way[index].valid & way[index].logged;
@@ -300,28 +319,35 @@ begin
          & forall index: way_t do way[index].valid & way[index].page != op.page end;
 end;
 
--- The next fill op of the entry that is answering, if any.
+-- The next fill op of the entry that is answering, if any. The entry stays
+-- live until its bank grants the last op, so an invalidation that closed it
+-- completes only after that op is on its way, and a disable's wait and drain
+-- then cover the op's event.
 procedure take_fill_op();
 var
   found: boolean;
 begin
   found := false;
   for index: entry_index_t do
-    if !found & entry[index].state = ENTRY_ANSWERING then
+    if !found & entry[index].state = ENTRY_ANSWERING & entry[index].waiting > 0 then
       found := true;
       held.kind := OP_FILL;
       held.page := entry[index].page;
       held.install := !entry[index].first_sent & entry[index].okay & !entry[index].closed;
-      held.raise := entry[index].okay;
+      held.raise := entry[index].okay & entry[index].log_enable;
       held.stale := entry[index].stale;
+      held.source := index;
       entry[index].first_sent := true;
       entry[index].waiting := entry[index].waiting - 1;
-      if entry[index].waiting = 0 then
-        undefine entry[index];
-        entry[index].state := ENTRY_FREE;
-      end;
+      held.last := entry[index].waiting = 0;
     end;
   end;
+end;
+
+procedure free_entry(index: entry_index_t);
+begin
+  undefine entry[index];
+  entry[index].state := ENTRY_FREE;
 end;
 
 function installs(write: write_t): boolean;
@@ -358,13 +384,38 @@ begin
   end;
 end;
 
+-- Accepting an invalidation closes every live walk that it may cover and
+-- takes back the install of every fill op in the bank. A page invalidation
+-- closes every walk in the page's 1 GB region, which holds every page here.
+procedure start_invalidation();
+begin
+  invalidating := true;
+  mark_stale();
+  for index: entry_index_t do
+    if live(index) then
+      entry[index].closed := true;
+    end;
+  end;
+  if held.kind = OP_FILL then
+    held.install := false;
+  end;
+  if lane.kind = OP_FILL then
+    lane.install := false;
+  end;
+  if decide.kind = OP_FILL then
+    decide.install := false;
+  end;
+  sweep_request := true;
+  sweep_kind := SWEEP_INVALIDATE;
+end;
+
 function quiet(): boolean;
 begin
   return lane.kind = OP_NONE & decide.kind = OP_NONE & held.kind = OP_NONE
          & !first.valid & !second.valid & !init_active
          & response_count = 0 & miss_count = 0 & event_count = 0
          & (forall index: entry_index_t do !live(index) end) & !walker_busy
-         & !sweep_busy() & harvest = HARVEST_IDLE & !invalidating;
+         & !sweep_busy() & harvest = HARVEST_IDLE & !invalidating & !disable_busy();
 end;
 
 ruleset start_valid_0: boolean; start_valid_1: boolean do startstate "power-up"
@@ -376,6 +427,7 @@ begin
     way[index].garbage := true;
     way[index].stale := false;
     way[index].data_page := PAGE_A;
+    way[index].log_enable := true;
     way[index].logged := false;
   end;
   lane := empty_op();
@@ -399,9 +451,11 @@ begin
   undefine sweep_kind;
   sweep_drain := 0;
   harvest := HARVEST_IDLE;
-  harvest_count := 0;
+  delay_count := 0;
   invalidating := false;
   invalidation_started := false;
+  logging := true;
+  disable := DISABLE_NONE;
   stopping := false;
   quiet_tick := false;
 end end;
@@ -436,7 +490,7 @@ begin
   case OP_PORT:
     if decide.hit then
       response_count := response_count + 1;
-      if !decide.logged | harvest_active() then
+      if decide.log_enable & (!decide.logged | harvest_active()) then
         event_count := event_count + 1;
         if !decide.logged & !harvest_active() & !conflict(decide.way) then
           next_first.valid := true;
@@ -446,6 +500,7 @@ begin
           end;
           next_first.data_page[decide.way] := decide.data_page;
           next_first.tag_valid := false;
+          next_first.log_enable := true;
           next_first.logged := true;
         end;
       end;
@@ -468,13 +523,14 @@ begin
       next_first.page := decide.page;
       next_first.stale := decide.stale;
       next_first.data_page[decide.way] := decide.page;
+      next_first.log_enable := decide.raise;
       next_first.logged := decide.raise & !harvest_active();
     end;
   case OP_SWEEP:
     if exists index: way_t do decide.clears[index] end then
       next_first.valid := true;
       for index: way_t do
-        if sweep_kind = SWEEP_PAGE then
+        if sweep_kind = SWEEP_INVALIDATE then
           next_first.tag_write[index] := decide.clears[index];
           next_first.data_write[index] := false;
         else
@@ -486,6 +542,7 @@ begin
         end;
       end;
       next_first.tag_valid := false;
+      next_first.log_enable := true;
       next_first.logged := false;
       if !(exists index: way_t do next_first.tag_write[index] | next_first.data_write[index] end) then
         next_first := empty_write();
@@ -525,6 +582,11 @@ begin
     granted.page := page;
   case GRANT_FILL:
     granted := held;
+    if held.last then
+      free_entry(held.source);
+    end;
+    undefine granted.source;
+    undefine granted.last;
     held := empty_op();
   case GRANT_SWEEP:
     granted.kind := OP_SWEEP;
@@ -582,16 +644,16 @@ begin
   -- command sequencer
   switch harvest
   case HARVEST_WAIT:
-    if harvest_count = 1 then
+    if delay_count = 1 then
       harvest := HARVEST_DRAIN;
       event_marked := event_count;
     else
-      harvest_count := harvest_count - 1;
+      delay_count := delay_count - 1;
     end;
   case HARVEST_DRAIN:
     if event_marked = 0 then
       harvest := HARVEST_SWEEP;
-      harvest_count := 0;
+      delay_count := 0;
       sweep_request := true;
       sweep_kind := SWEEP_REARM;
     end;
@@ -617,6 +679,27 @@ begin
   end;
   if invalidating then
     invalidation_started := true;
+  end;
+
+  -- disable: invalidation, wait, drain, then the flush, which is not modelled
+  switch disable
+  case DISABLE_INVALIDATE:
+    if !invalidating then
+      disable := DISABLE_WAIT;
+      delay_count := EVENT_DELAY;
+    end;
+  case DISABLE_WAIT:
+    if delay_count = 1 then
+      disable := DISABLE_DRAIN;
+      delay_count := 0;
+      event_marked := event_count;
+    else
+      delay_count := delay_count - 1;
+    end;
+  case DISABLE_DRAIN:
+    if event_marked = 0 then
+      disable := DISABLE_DONE;
+    end;
   end;
 end;
 end;
@@ -645,6 +728,7 @@ rule "walker answers"
 begin
   entry[walker_entry].state := ENTRY_ANSWERING;
   entry[walker_entry].okay := okay;
+  entry[walker_entry].log_enable := logging;
   walker_busy := false;
   undefine walker_entry;
 end;
@@ -652,37 +736,32 @@ end;
 
 rule "harvest accepted (P)"
   !stopping & !init_active & harvest = HARVEST_IDLE & !invalidating & !sweep_busy()
+  & disable = DISABLE_NONE
 ==>
 begin
   harvest := HARVEST_WAIT;
-  harvest_count := HARVEST_DELAY;
+  delay_count := EVENT_DELAY;
 end;
 
--- An invalidation of A or of X. The pulse closes every live walk in the
--- page's 1 GB region, which holds every page here, and takes back the install
--- of every fill op in the bank.
+-- an invalidation of A or of X
 rule "invalidation accepted"
   !stopping & !init_active & harvest = HARVEST_IDLE & !invalidating & !sweep_busy()
+  & !disable_busy()
 ==>
 begin
-  invalidating := true;
-  mark_stale();
-  for index: entry_index_t do
-    if live(index) then
-      entry[index].closed := true;
-    end;
-  end;
-  if held.kind = OP_FILL then
-    held.install := false;
-  end;
-  if lane.kind = OP_FILL then
-    lane.install := false;
-  end;
-  if decide.kind = OP_FILL then
-    decide.install := false;
-  end;
-  sweep_request := true;
-  sweep_kind := SWEEP_PAGE;
+  start_invalidation();
+end;
+
+-- The setting is written first, so walk results from now on do not match the
+-- slot. The domain invalidation follows at once.
+rule "disable accepted"
+  !stopping & !init_active & harvest = HARVEST_IDLE & !invalidating & !sweep_busy()
+  & disable = DISABLE_NONE
+==>
+begin
+  logging := false;
+  disable := DISABLE_INVALIDATE;
+  start_invalidation();
 end;
 
 -- Deadlock freedom: once the port and software stop, the bank must reach the
@@ -710,6 +789,10 @@ invariant "no translation from before a completed invalidation"
         | (lane.kind = OP_FILL & lane.install & lane.stale)
         | (decide.kind = OP_FILL & decide.install & decide.stale))
     & (forall index: entry_index_t do !(live(index) & entry[index].stale & !entry[index].closed) end);
+
+-- Every event in the FIFO becomes a line access of the slot's bitmap.
+invariant "no bitmap access after a completed disable"
+  disable = DISABLE_DONE -> event_count = 0;
 
 invariant "no tag from power-up after init"
   !init_active -> forall index: way_t do !(way[index].valid & way[index].garbage) end;
