@@ -22,7 +22,7 @@ export REPORTS_DIR := $(REPORTS)
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 PLATFORM_SCRIPT := flow/platform.tcl
 
-.PHONY: all synth floorplan place cts route eco final gds views model bench early ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views handoff model bench early ci clean FORCE
 .PHONY: signoff signoff-run own-checks freeze check-floorplan check-clock-tree check-vt-share scan-shift-sim reset-xcheck-sim
 all: gds
 
@@ -113,6 +113,20 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds.hash
 # hand-off views, one corner a session; the LEF comes with the slow corner
 $(RESULTS)/views/iotlb_%.lib: $(RESULTS)/6_final.odb flow/views.tcl
 	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl | tee $(LOGS)/views_$*.log
+
+# hand-off views of the revision, in one folder
+# One extraction rule set serves every corner in this kit, so the SPEF of
+# each corner is the final extraction under that corner's name.
+HANDOFF := $(RESULTS)/handoff
+handoff: views $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/iotlb.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/iotlb.v
+	cp $(RESULTS)/views/iotlb.lef $(RESULTS)/views/iotlb_slow.lib $(RESULTS)/views/iotlb_typical.lib $(RESULTS)/views/iotlb_fast.lib $(HANDOFF)/
+	for corner in slow typical fast; do cp $(RESULTS)/6_final.spef $(HANDOFF)/iotlb_$$corner.spef; done
+	cp constraints/iotlb_func.sdc constraints/iotlb_shift.sdc $(HANDOFF)/
+	CHECK_DB=$(RESULTS)/6_final.odb PIN_TABLE=doc/pin_order.rst PIN_TITLE="Pin order" $(OPENROAD) scripts/pin_order.tcl
+	ls -l $(HANDOFF)
 
 # checks and other work
 model:

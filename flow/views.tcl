@@ -23,6 +23,9 @@ set file [open $view_sdc w]
 puts $file "# written by flow/views.tcl from $::env(FLOW_SDC), without set_driving_cell"
 puts $file $text
 close $file
+# As in sign-off, the wires go first, so that the SDC picks the register
+# that the port budgets count from on them, and again for the SDC's loads.
+read_spef $results/6_final.spef
 read_constraints $view_sdc
 set_input_transition 0 [all_inputs]
 read_spef $results/6_final.spef
