@@ -87,6 +87,10 @@ module iotlb_axi_memory
   // Cycle of the last error response taken for each line
   longint failed_at [logic [41:0]];
 
+  // Cycles of the last read address and last read beat taken for each line
+  longint read_sent_at [logic [41:0]];
+  longint read_done_at [logic [41:0]];
+
   // Counts
   longint reads_total = 0;
   longint writes_total = 0;
@@ -283,6 +287,7 @@ module iotlb_axi_memory
         writes_open[response.line] = writes_open[response.line] - 1;
         if (response_error) begin
           iotlb_model::scoreboard::axi_error(int'(response.id), response.line);
+          iotlb_model::scoreboard::write_error(int'(response.id));
           failed_at[response.line] = cycle;
         end
         response_on = 0;
@@ -346,6 +351,7 @@ module iotlb_axi_memory
         transfer.line = axi_araddr[47:6];
         transfer.due = cycle + bench::random_range(read_latency_low, read_latency_high);
         reads.push_back(transfer);
+        read_sent_at[transfer.line] = cycle;
         reads_total++;
         last_activity = cycle;
       end
@@ -355,6 +361,8 @@ module iotlb_axi_memory
         last_activity = cycle;
         if (read_beat == 1) begin
           read_on = 0;
+          read_done_at[read_out.line] = cycle;
+          iotlb_model::scoreboard::line_read_done(read_out.line);
           if (read_error) begin
             iotlb_model::scoreboard::axi_error(int'(read_out.id), read_out.line);
             failed_at[read_out.line] = cycle;

@@ -28,6 +28,7 @@ package iotlb_model;
   longint last_response_cycle [PORTS];
   int log_port = -1;
   logic [51:0] response_log [$];
+  longint response_cycles [$];
   int latency_min = 1000000;
 
   // Slots as software set them up
@@ -78,6 +79,21 @@ package iotlb_model;
   // Lines whose bits an AXI error may have lost, until software clears the buffer
   bit error_lines [logic [41:0]];
 
+  // Bitmap unit input held by a test. While the read of one line is outstanding, the unit can
+  // take only so many events (its next register and the event that waits for the line), so only
+  // that many responses with logged clear may leave until the line's data has returned.
+  bit hold_armed = 0;
+  int hold_room = 0;
+  logic [41:0] hold_line = '0;
+  longint hold_opened = NEVER;
+  int hold_released = 0;
+
+  // BITMAP_ERROR as the set of values {error, slot} it may hold, one bit each. Errors that arrive
+  // while a register access crosses are kept, since the access takes effect in an unknown cycle.
+  logic [31:0] bitmap_error_states = 32'h1;
+  logic [31:0] bitmap_error_before = 32'h1;
+  logic [4:0] bitmap_error_window [$];
+
   // Methods of a class, like the bench functions, so that the simulator does not inline them
   class scoreboard;
 
@@ -112,6 +128,10 @@ package iotlb_model;
       end
       open_writes.delete();
       error_lines.delete();
+      hold_armed = 0;
+      bitmap_error_states = 32'h1;
+      bitmap_error_before = 32'h1;
+      bitmap_error_window.delete();
       for (int i = 0; i < REMAPS; i++) begin
         if (remaps[i].old_until == NEVER) begin
           remaps[i].old_until = cycle;
@@ -224,6 +244,7 @@ package iotlb_model;
       end
       if (port == log_port) begin
         response_log.push_back(word);
+        response_cycles.push_back(cycle);
       end
       last_response[port] = word;
       last_response_cycle[port] = cycle;
@@ -256,6 +277,11 @@ package iotlb_model;
         end
         return;
       end
+`ifdef IOTLB_ECO
+      if (!logged) begin
+        release_check(port, request);
+      end
+`endif
       if (request.slot >= 0) begin
         key = write_key(request.slot, request.gpn);
         open_writes[key] = open_writes[key] - 1;
@@ -275,6 +301,126 @@ package iotlb_model;
         error.buffers = event_buffers(slot, request.accepted, cycle);
         slot_errors[slot].push_back(error);
       end
+    endfunction
+
+    // A response with logged clear leaves only after the bitmap unit has accepted its event. The
+    // event is raised with the response and needs a cycle each for the bank's FIFO and the queue's
+    // output register, so a hit answers 7 cycles after acceptance at the earliest.
+    static function automatic void release_check(int port, request_t request);
+      if (cycle - request.accepted < 7) begin
+        bench::fail($sformatf("port %0d gpn %09x: response with logged clear %0d cycles after acceptance, before its event can reach the bitmap unit",
+                              port, request.gpn, cycle - request.accepted));
+      end
+      if (hold_armed && cycle <= hold_opened) begin
+        if (hold_room == 0) begin
+          bench::fail($sformatf("port %0d gpn %09x: response with logged clear while the bitmap unit waits for line %011x and can take no event",
+                                port, request.gpn, hold_line));
+        end else begin
+          hold_room--;
+        end
+      end
+      if (hold_armed) begin
+        hold_released++;
+      end
+    endfunction
+
+    static function automatic void hold_arm(logic [41:0] line, int room);
+      hold_armed = 1;
+      hold_line = line;
+      hold_room = room;
+      hold_opened = NEVER;
+      hold_released = 0;
+    endfunction
+
+    static function automatic void hold_disarm();
+      hold_armed = 0;
+    endfunction
+
+    // The last beat of a line read has been taken
+    static function automatic void line_read_done(logic [41:0] line);
+      if (hold_armed && line == hold_line && hold_opened == NEVER) begin
+        hold_opened = cycle;
+      end
+    endfunction
+
+    // BITMAP_ERROR: a failed bitmap write sets the flag and names its slot, and a clear takes
+    // effect only when it names the stored slot while the flag is set
+    static function automatic logic [4:0] error_clear_applied(logic [4:0] state, logic [3:0] slot);
+      if (state[4] && state[3:0] == slot) begin
+        return {1'b0, state[3:0]};
+      end
+      return state;
+    endfunction
+
+    static function automatic void write_error(int slot);
+`ifdef IOTLB_ECO
+      bitmap_error_states = 32'h1 << {1'b1, 4'(slot)};
+      bitmap_error_window.push_back({1'b1, 4'(slot)});
+`endif
+    endfunction
+
+    static function automatic void bitmap_error_begin();
+      bitmap_error_before = bitmap_error_states;
+      bitmap_error_window.delete();
+    endfunction
+
+    static function automatic string bitmap_error_text(logic [31:0] states);
+      string text;
+      text = "";
+      for (int v = 0; v < 32; v++) begin
+        if (states[v]) begin
+          text = {text, $sformatf(" %08x", {v[4], 27'd0, v[3:0]})};
+        end
+      end
+      return text;
+    endfunction
+
+    // A read sees the register in some cycle of its crossing
+    static function automatic void bitmap_error_read(logic [31:0] data, string what);
+      logic [31:0] allowed;
+      allowed = bitmap_error_before;
+      foreach (bitmap_error_window[i]) begin
+        allowed[bitmap_error_window[i]] = 1;
+      end
+      if ((data & 32'h7fff_fff0) != 0 || !allowed[{data[31], data[3:0]}]) begin
+        bench::fail($sformatf("%s: BITMAP_ERROR reads %08x, expected one of%s", what, data, bitmap_error_text(allowed)));
+        return;
+      end
+      if (bitmap_error_window.size() == 0) begin
+        bitmap_error_states = 32'h1 << {data[31], data[3:0]};
+      end
+    endfunction
+
+    // A write takes effect between any two of the errors that arrived while it crossed, or not at
+    // all when a ring reset met it
+    static function automatic void bitmap_error_written(logic [31:0] data, bit performed);
+      logic [31:0] states;
+      logic [4:0] state;
+      int count;
+      states = performed ? 32'h0 : bitmap_error_states;
+      count = bitmap_error_window.size();
+      for (int start = 0; start < 32; start++) begin
+        if (bitmap_error_before[start]) begin
+          for (int position = 0; position <= count; position++) begin
+            state = 5'(start);
+            for (int i = 0; i < count; i++) begin
+              if (i == position && data[31]) begin
+                state = error_clear_applied(state, data[3:0]);
+              end
+              state = bitmap_error_window[i];
+            end
+            if (position == count && data[31]) begin
+              state = error_clear_applied(state, data[3:0]);
+            end
+            states[state] = 1;
+          end
+        end
+      end
+`ifndef IOTLB_ECO
+      states = 32'h1;
+`endif
+      bitmap_error_states = states;
+      bitmap_error_window.delete();
     endfunction
 
     // Buffers that an event of a write may have gone to. Around a P the write may have raised its

@@ -538,6 +538,92 @@ module iotlb_tb;
     reg_expect(slot_register(slot, 3), 32'h0000_000a, 32'h0, "error bits after their clear");
   endtask
 
+  // BITMAP_ERROR against the model, and against the value that the test expects of the ECO revision
+  task automatic bitmap_error_expect(logic [31:0] value, string what);
+    logic [31:0] data;
+    iotlb_model::scoreboard::bitmap_error_begin();
+    reg_read(REG_BITMAP_ERROR, data);
+    iotlb_model::scoreboard::bitmap_error_read(data, what);
+`ifndef IOTLB_ECO
+    value = 32'h0;
+`endif
+    if (data != value) begin
+      bench::fail($sformatf("%s: BITMAP_ERROR reads %08x, expected %08x", what, data, value));
+    end
+  endtask
+
+  task automatic bitmap_error_write(logic [31:0] data);
+    iotlb_model::scoreboard::bitmap_error_begin();
+    reg_write(REG_BITMAP_ERROR, data);
+    iotlb_model::scoreboard::bitmap_error_written(data, 1);
+  endtask
+
+  function automatic logic [31:0] bitmap_error_value(bit error, int slot);
+    return {error, 27'd0, 4'(slot)};
+  endfunction
+
+  // A harvest whose flush of one dirty line fails, optionally held in memory until the test releases it
+  task automatic failing_flush_start(input int slot, input logic [15:0] domain, input int line, input bit hold,
+                                     output logic [41:0] address);
+    logic [35:0] page;
+    page = page_at_line(domain, line, line % BANKS);
+    address = iotlb_model::scoreboard::buffer_line(slot, iotlb_model::slots[slot].buffer) + 42'(page[35:9]);
+    memory.error_write[address] = 1;
+    if (hold) begin
+      memory.hold_write[address] = 1;
+    end
+    send(line % PORTS, domain, page, 1);
+    wait_quiet(2000, "write to a line whose flush fails");
+    harvest_start(slot);
+  endtask
+
+  task automatic failing_flush(int slot, logic [15:0] domain, int line);
+    logic [41:0] address;
+    failing_flush_start(slot, domain, line, 0, address);
+    harvest_finish(slot);
+    if (!harvest_error) begin
+      bench::fail($sformatf("harvest of slot %0d completed ok after its flush of line %011x failed", slot, address));
+    end
+    memory.error_write.delete(address);
+  endtask
+
+  task automatic wait_write_held(logic [41:0] address, string what);
+    int waited;
+    waited = 0;
+    while (!memory.waiting(address, 1)) begin
+      step(1);
+      waited++;
+      if (waited > 3000) begin
+        bench::fail($sformatf("%s: the write of line %011x never reached memory", what, address));
+      end
+    end
+  endtask
+
+  // Latency of the last response on a port
+  function automatic int response_latency(int port);
+    return int'(iotlb_model::last_response_cycle[port] -
+                iotlb_model::requests[port][iotlb_model::last_response[port][51:41]].accepted);
+  endfunction
+
+  function automatic longint accepted_cycle(int port);
+    return iotlb_model::requests[port][iotlb_model::last_response[port][51:41]].accepted;
+  endfunction
+
+  // Requests answered, and memory at rest, so that the bitmap unit is idle
+  task automatic quiet_memory(string what);
+    int waited;
+    wait_quiet(5000, what);
+    waited = 0;
+    while (!memory.quiet()) begin
+      step(1);
+      waited++;
+      if (waited > 5000) begin
+        bench::fail($sformatf("%s: memory still busy", what));
+      end
+    end
+    step(20);
+  endtask
+
   task automatic slot_enable(int slot, logic [15:0] domain, int size, logic [47:0] base);
     logic [31:0] data;
     longint low;

@@ -19,7 +19,11 @@ package iotlb_tb_pkg;
   localparam logic [7:0] REG_INV_PAGE_LO = 8'h04;
   localparam logic [7:0] REG_INV_PAGE_HI = 8'h05;
   localparam logic [7:0] REG_BITMAP_ERROR = 8'h06;
-  localparam logic [31:0] IDENT_BASE = 32'h0001_0000;
+`ifdef IOTLB_ECO
+  localparam logic [31:0] IDENT_VALUE = 32'h0001_0001;
+`else
+  localparam logic [31:0] IDENT_VALUE = 32'h0001_0000;
+`endif
 
   // Command kinds
   localparam int COMMAND_HARVEST = 0;

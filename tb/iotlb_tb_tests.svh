@@ -81,11 +81,12 @@ task automatic test_latency();
     step(3);
   end
   worst = iotlb_model::latency_max;
-  $display("FIGURE hit_latency_cycles %0d", worst);
   if (iotlb_model::latency_max != 5 || iotlb_model::latency_min != 5) begin
     bench::fail($sformatf("uncontended hit latency from %0d to %0d cycles, the interface gives 5", iotlb_model::latency_min,
                    iotlb_model::latency_max));
   end
+  latency_first_writes(worst);
+  $display("FIGURE hit_latency_cycles %0d", worst);
 
   // A sweep takes one turn in each bank's round robin, so hits stay quick while an invalidation runs
   foreach (pages[i]) begin
@@ -115,6 +116,119 @@ task automatic test_latency();
     end
   end
   iotlb_model::log_port = -1;
+
+  latency_four_pages(12, 20);
+  latency_four_pages(100, 21);
+endtask
+
+// A lone first write through a cached translation, its bitmap line cached or not, with the bitmap
+// unit idle. The ECO revision answers it once the bitmap unit has taken its event.
+task automatic latency_first_writes(ref int worst);
+  logic [35:0] filler [8];
+  logic [35:0] cached [8];
+  logic [35:0] cold [8];
+  logic [51:0] pages [$];
+  int latency;
+  int low;
+  int high;
+`ifdef IOTLB_ECO
+  low = 7;
+  high = 8;
+`else
+  low = 5;
+  high = 5;
+`endif
+  slot_enable(1, DOMAIN_LOG_A, 6, slot_base(1));
+  memory_timing(100, 12, 12, 2, 12);
+  for (int k = 0; k < 8; k++) begin
+    filler[k] = page_at_line(DOMAIN_LOG_A, k, k % BANKS);
+    cached[k] = page_at_line(DOMAIN_LOG_A, k, (k + 1) % BANKS);
+    cold[k] = page_at_line(DOMAIN_LOG_A, 8 + k, (k + 2) % BANKS);
+    pages.push_back({DOMAIN_LOG_A, filler[k]});
+    pages.push_back({DOMAIN_LOG_A, cached[k]});
+    pages.push_back({DOMAIN_LOG_A, cold[k]});
+  end
+  warm(pages, 0);
+  for (int k = 0; k < 8; k++) begin
+    send(k, DOMAIN_LOG_A, filler[k], 1);
+  end
+  quiet_memory("writes that bring lines 0 to 7 into the bitmap cache");
+
+  for (int k = 0; k < 16; k++) begin
+    if (k % 2 == 0) begin
+      send(k % PORTS, DOMAIN_LOG_A, cached[k / 2], 1);
+    end else begin
+      send(k % PORTS, DOMAIN_LOG_A, cold[k / 2], 1);
+    end
+    quiet_memory("lone first write");
+    latency = response_latency(k % PORTS);
+    if (iotlb_model::last_response[k % PORTS][0]) begin
+      bench::fail("lone first write answered with logged set");
+    end
+    if (latency < low || latency > high) begin
+      bench::fail($sformatf("lone first write, its bitmap line %s, answered %0d cycles after acceptance, expected %0d to %0d",
+                            k % 2 == 0 ? "cached" : "not cached", latency, low, high));
+    end
+    if (latency > worst) begin
+      worst = latency;
+    end
+  end
+  $display("latency: lone first writes answered in at most %0d cycles", worst);
+  memory_timing(80, 2, 12, 2, 12);
+endtask
+
+// Four ports write four pages of one bitmap line that is not cached, in one cycle. The first event
+// goes out with the line read, the second waits for the line and the third in the bitmap unit's next
+// register, so the ECO revision holds the fourth response until the line read has returned.
+task automatic latency_four_pages(int read_latency, int line);
+  logic [35:0] pages [4];
+  logic [51:0] warm_pages [$];
+  logic [41:0] address;
+  longint accepted;
+  int latency;
+  int fourth;
+  int bound;
+  memory_timing(100, read_latency, read_latency, 2, 12);
+  for (int b = 0; b < BANKS; b++) begin
+    pages[b] = page_at_line(DOMAIN_LOG_A, line, b);
+    warm_pages.push_back({DOMAIN_LOG_A, pages[b]});
+  end
+  warm(warm_pages, 0);
+  quiet_memory("reads before four first writes");
+  address = iotlb_model::scoreboard::buffer_line(1, iotlb_model::slots[1].buffer) + 42'(line);
+  iotlb_model::scoreboard::hold_arm(address, 3);
+  for (int b = 0; b < BANKS; b++) begin
+    send(2 * b, DOMAIN_LOG_A, pages[b], 1);
+  end
+  quiet_memory("four first writes to one line");
+  iotlb_model::scoreboard::hold_disarm();
+  accepted = accepted_cycle(0);
+  fourth = 0;
+  for (int b = 0; b < BANKS; b++) begin
+    if (accepted_cycle(2 * b) != accepted) begin
+      bench::fail("four first writes were not accepted in one cycle");
+    end
+    latency = response_latency(2 * b);
+    if (latency > fourth) begin
+      fourth = latency;
+    end
+  end
+  $display("FIGURE first_write_four_pages_read_%0d_cycles %0d", read_latency, fourth);
+  $display("latency: line read sent %0d and returned %0d cycles after the four writes were accepted",
+           memory.read_sent_at[address] - accepted, memory.read_done_at[address] - accepted);
+`ifdef IOTLB_ECO
+  bound = read_latency + 17 + 3;
+  if (fourth <= int'(memory.read_done_at[address] - accepted) || fourth > bound) begin
+    bench::fail($sformatf("four first writes to one line, memory read latency %0d: the fourth answered after %0d cycles, expected after the line read and at most %0d",
+                          read_latency, fourth, bound));
+  end
+`else
+  bound = 5;
+  if (fourth != bound) begin
+    bench::fail($sformatf("four first writes to one line: the fourth answered after %0d cycles, expected %0d", fourth, bound));
+  end
+`endif
+  memory_timing(80, 2, 12, 2, 12);
 endtask
 
 // Misses, merged misses, walker faults and errors, stray results, and a miss storm
@@ -342,6 +456,187 @@ task automatic test_logging();
   harvest(2);
   slot_error_clear(2);
   harvest(2);
+
+  logging_held_bank();
+  logging_harvest_race();
+endtask
+
+// Three first writes to a line whose read takes 300 cycles fill the bitmap unit: the first goes with
+// the line read, the second waits for the line and the third in the unit's next register. Bank 2 then gets
+// unlogged writes, reads, a write through a logged translation and first writes, which fill its event
+// FIFO, and a read of bank 3 follows.
+task automatic logging_held_bank();
+  logic [35:0] stall [3];
+  logic [35:0] first [5];
+  logic [35:0] plain [4];
+  logic [35:0] logged;
+  logic [35:0] other;
+  logic [51:0] pages [$];
+  logic [41:0] address;
+  logic [51:0] word;
+  longint held_from;
+  int latency;
+  memory_timing(100, 2, 12, 2, 12);
+  stall[0] = page_at_line(DOMAIN_LOG_A, 20, 0);
+  stall[1] = page_at_line(DOMAIN_LOG_A, 20, 1);
+  stall[2] = page_at_line(DOMAIN_LOG_A, 20, 3);
+  for (int k = 0; k < 5; k++) begin
+    first[k] = page_at_line(DOMAIN_LOG_A, 21 + k, 2);
+    pages.push_back({DOMAIN_LOG_A, first[k]});
+  end
+  for (int k = 0; k < 4; k++) begin
+    plain[k] = bench::new_page(DOMAIN_PLAIN, KIND_READ_WRITE, 2, 4096);
+    pages.push_back({DOMAIN_PLAIN, plain[k]});
+  end
+  logged = page_at_line(DOMAIN_LOG_A, 26, 2);
+  other = bench::new_page(DOMAIN_PLAIN, KIND_READ_WRITE, 3, 4096);
+  pages.push_back({DOMAIN_LOG_A, stall[0]});
+  pages.push_back({DOMAIN_LOG_A, stall[1]});
+  pages.push_back({DOMAIN_LOG_A, stall[2]});
+  pages.push_back({DOMAIN_PLAIN, other});
+  warm(pages, 0);
+  send(0, DOMAIN_LOG_A, logged, 1);
+  quiet_memory("reads before a held bank");
+
+  memory_timing(100, 300, 300, 2, 12);
+  address = iotlb_model::scoreboard::buffer_line(2, iotlb_model::slots[2].buffer) + 42'd20;
+  iotlb_model::scoreboard::hold_arm(address, 3);
+  send(0, DOMAIN_LOG_A, stall[0], 1);
+  send(1, DOMAIN_LOG_A, stall[1], 1);
+  send(4, DOMAIN_LOG_A, stall[2], 1);
+  step(40);
+
+  // One port, one bank: responses leave in acceptance order
+  iotlb_model::log_port = 2;
+  iotlb_model::response_log.delete();
+  iotlb_model::response_cycles.delete();
+  send(2, DOMAIN_PLAIN, plain[0], 1);
+  send(2, DOMAIN_LOG_A, first[0], 1);
+  send(2, DOMAIN_PLAIN, plain[1], 1);
+  send(2, DOMAIN_PLAIN, plain[2], 0);
+  send(2, DOMAIN_LOG_A, first[1], 1);
+  send(2, DOMAIN_LOG_A, logged, 1);
+  send(2, DOMAIN_LOG_A, first[2], 1);
+  send(2, DOMAIN_PLAIN, plain[3], 1);
+  send(2, DOMAIN_LOG_A, first[3], 1);
+  send(2, DOMAIN_LOG_A, first[4], 1);
+  step(20);
+  send(3, DOMAIN_PLAIN, other, 0);
+  wait_response(3, cycle, "read of another bank while bank 2 is held");
+  latency = response_latency(3);
+  if (latency != 5) begin
+    bench::fail($sformatf("read of bank 3 answered after %0d cycles while bank 2 held a response", latency));
+  end
+  wait_quiet(3000, "held bank");
+  iotlb_model::scoreboard::hold_disarm();
+  if (iotlb_model::response_log.size() != 10) begin
+    bench::fail($sformatf("held bank: %0d responses on port 2, expected 10", iotlb_model::response_log.size()));
+  end
+  for (int j = 1; j < iotlb_model::response_log.size(); j++) begin
+    if (iotlb_model::response_log[j][51:41] != iotlb_model::response_log[j - 1][51:41] + 11'd1) begin
+      bench::fail("held bank: responses of one port and bank left out of acceptance order");
+    end
+  end
+
+  // The unlogged write ahead of the first write leaves at once. In the ECO revision everything from
+  // the first write on waits until the bitmap unit can take bank 2's events again.
+  for (int j = 0; j < iotlb_model::response_log.size(); j++) begin
+    word = iotlb_model::response_log[j];
+    held_from = iotlb_model::requests[2][word[51:41]].accepted;
+    latency = int'(iotlb_model::response_cycles[j] - held_from);
+    if (j == 0 && latency != 5) begin
+      bench::fail($sformatf("held bank: unlogged write ahead of a first write answered after %0d cycles", latency));
+    end
+`ifdef IOTLB_ECO
+    if (j > 0 && iotlb_model::response_cycles[j] <= iotlb_model::hold_opened) begin
+      bench::fail($sformatf("held bank: response %0d of port 2 (%s) left at cycle %0d, before the line read returned at %0d",
+                            j, iotlb_model::scoreboard::response_text(word), iotlb_model::response_cycles[j],
+                            iotlb_model::hold_opened));
+    end
+`else
+    if (j == 1 && latency != 5) begin
+      bench::fail($sformatf("held bank: first write answered after %0d cycles", latency));
+    end
+`endif
+  end
+  $display("logging: held bank, line read returned at cycle %0d, last response of port 2 at %0d", iotlb_model::hold_opened,
+           iotlb_model::response_cycles[iotlb_model::response_cycles.size() - 1]);
+  iotlb_model::log_port = -1;
+  memory_timing(80, 2, 12, 2, 12);
+  quiet_memory("held bank");
+  harvest(2);
+endtask
+
+// A harvest with no fence, sent after a first write has been decided, while the bitmap unit waits
+// for a line read. The read returns at each cycle of the command's crossing, so the write's event is
+// taken, and in the ECO revision its response leaves, on either side of P. The write was decided
+// before P, so its bit must be in the released buffer.
+task automatic logging_harvest_race();
+  logic [35:0] stall [3];
+  logic [35:0] write_page;
+  logic [51:0] pages [$];
+  logic [41:0] address;
+  logic [31:0] data;
+  longint low;
+  longint high;
+  longint answered;
+  bit released;
+  int window;
+  int answered_early;
+  memory_timing(100, 2, 12, 2, 12);
+  reg_write(REG_INV_PAGE_LO, 32'h0);
+  window = int'(ring.answer_cycle - ring.sent_cycle) + 8;
+  answered_early = 0;
+  for (int offset = 0; offset <= window; offset++) begin
+    pages.delete();
+    for (int b = 0; b < 3; b++) begin
+      stall[b] = page_at_line(DOMAIN_LOG_A, (2 * offset) % 30, b == 2 ? 3 : b);
+      pages.push_back({DOMAIN_LOG_A, stall[b]});
+    end
+    write_page = page_at_line(DOMAIN_LOG_A, (2 * offset + 1) % 30, 2);
+    pages.push_back({DOMAIN_LOG_A, write_page});
+    warm(pages, 0);
+    quiet_memory("reads before a harvest race");
+    released = iotlb_model::slots[2].buffer;
+    address = iotlb_model::scoreboard::buffer_line(2, released) + 42'(stall[0][35:9]);
+    memory.hold_read[address] = 1;
+    iotlb_model::scoreboard::hold_arm(address, 3);
+    send(0, DOMAIN_LOG_A, stall[0], 1);
+    send(1, DOMAIN_LOG_A, stall[1], 1);
+    send(4, DOMAIN_LOG_A, stall[2], 1);
+    step(30);
+    send(3, DOMAIN_LOG_A, write_page, 1);
+    step(12);
+
+    // Harvest command, and the line read returned offset cycles after it was sent
+    @(negedge ring_clk);
+    low = cycle;
+    iotlb_model::scoreboard::harvest_begin(2, low);
+    ring.post({2'd2, 4'd0, 2'd0, REG_COMMAND, 25'd0, 3'(COMMAND_HARVEST), 4'd2}, 0);
+    memory.release_at(address, 0, low + longint'(offset));
+    wait (ring.finished == ring.posted);
+    @(negedge clk);
+    high = cycle;
+    if (!ring.answered || ring.answer_word[41:40] != 2'd0) begin
+      bench::fail("harvest race: harvest command refused");
+    end
+    iotlb_model::scoreboard::harvest_accepted(2, high);
+    wait_quiet(2000, "harvest race");
+    iotlb_model::scoreboard::hold_disarm();
+    answered = iotlb_model::last_response_cycle[3];
+    if (answered < high) begin
+      answered_early++;
+    end
+    harvest_complete(2);
+    if (!bitmap_bit(2, released, write_page)) begin
+      bench::fail($sformatf("harvest race, line read returned %0d cycles after the command was sent: gpn %09x, decided before P and answered at %0d (command from %0d to %0d), is missing from the released buffer",
+                            offset, write_page, answered, low, high));
+    end
+    iotlb_model::scoreboard::clear_buffer(2, released);
+  end
+  $display("logging: harvest race over %0d offsets, the write answered before the command's answer in %0d", window + 1,
+           answered_early);
+  harvest(2);
 endtask
 
 // Harvests against writes in flight, the double buffer, and an AXI error
@@ -461,10 +756,18 @@ task automatic test_harvest();
       early++;
     end
   end
+`ifdef IOTLB_ECO
+  // Every answer carries logged clear and waits for its event, which the bitmap unit cannot take
+  if (early != 0) begin
+    bench::fail($sformatf("fill ops across a P: %0d of %0d writes answered while the bitmap unit could take no event",
+                          early, PORTS));
+  end
+`else
   if (early == 0 || early == PORTS) begin
     bench::fail($sformatf("fill ops across a P: %0d of %0d writes answered before the harvest, expected some", early,
                           PORTS));
   end
+`endif
   mark = cycle;
   harvest_start(3);
   step(100);
@@ -500,6 +803,88 @@ task automatic test_harvest();
   end
   iotlb_model::scoreboard::clear_buffer(3, !iotlb_model::slots[3].buffer);
   harvest(8);
+
+  harvest_two_flushes();
+endtask
+
+// A harvest flush of slot 3 and a write-back of slot 5 wait in memory together. Lines 3, 18 and 33
+// of slot 3 fill bitmap set 0 and their flush is held. Bitmap set 1 holds line 4 of slot 5 and lines
+// 9, 24 and 43 of slot 8, whose reads are held, so a write to line 58 of slot 8 evicts slot 5's line.
+// Its write-back fails and is answered first.
+task automatic harvest_two_flushes();
+  int lines [3];
+  int others [4];
+  logic [41:0] evicted;
+  logic [41:0] flushed [3];
+  logic [41:0] filling [3];
+  longint due;
+  int waited;
+  lines = '{3, 18, 33};
+  others = '{9, 24, 43, 58};
+  memory_timing(100, 2, 12, 2, 12);
+  harvest(3);
+  harvest(5);
+  harvest(8);
+  bitmap_error_expect(bitmap_error_value(1, 3), "BITMAP_ERROR after the failed flush of slot 3");
+  bitmap_error_write(bitmap_error_value(1, 3));
+  bitmap_error_expect(bitmap_error_value(0, 3), "BITMAP_ERROR after its clear");
+
+  evicted = iotlb_model::scoreboard::buffer_line(5, iotlb_model::slots[5].buffer) + 42'd4;
+  send(0, DOMAIN_LOG_C, page_at_line(DOMAIN_LOG_C, 4, 0), 1);
+  for (int k = 0; k < 3; k++) begin
+    flushed[k] = iotlb_model::scoreboard::buffer_line(3, iotlb_model::slots[3].buffer) + 42'(lines[k]);
+    memory.hold_write[flushed[k]] = 1;
+    send(k + 1, DOMAIN_LOG_B, page_at_line(DOMAIN_LOG_B, lines[k], k + 1), 1);
+  end
+  quiet_memory("writes to two bitmap sets");
+  harvest_start(3);
+  waited = 0;
+  while (!memory.waiting(flushed[0], 1) || !memory.waiting(flushed[1], 1) || !memory.waiting(flushed[2], 1)) begin
+    step(1);
+    waited++;
+    if (waited > 3000) begin
+      bench::fail("the flush of slot 3 did not reach memory");
+    end
+  end
+
+  // Slot 8 fills set 1 with lines that are still being read, then evicts slot 5's line
+  for (int k = 0; k < 3; k++) begin
+    filling[k] = iotlb_model::scoreboard::buffer_line(8, iotlb_model::slots[8].buffer) + 42'(others[k]);
+    memory.hold_read[filling[k]] = 1;
+    send(k + 4, DOMAIN_LOG_A, page_at_line(DOMAIN_LOG_A, others[k], k), 1);
+  end
+  wait_quiet(2000, "writes of slot 8 to set 1");
+  memory.error_write[evicted] = 1;
+  memory.hold_write[evicted] = 1;
+  send(7, DOMAIN_LOG_A, page_at_line(DOMAIN_LOG_A, others[3], 3), 1);
+  wait_write_held(evicted, "eviction of slot 5 during a flush of slot 3");
+  for (int k = 0; k < 3; k++) begin
+    memory.release_at(filling[k], 0, cycle);
+  end
+  step(20);
+  bitmap_error_expect(bitmap_error_value(0, 3), "BITMAP_ERROR with both write-backs held");
+  due = cycle + 2;
+  memory.release_at(evicted, 1, due);
+  for (int k = 0; k < 3; k++) begin
+    memory.release_at(flushed[k], 1, due + 3);
+  end
+  harvest_finish(3);
+  if (harvest_error) begin
+    bench::fail("harvest of slot 3 completed with error status after a write-back of slot 5 failed");
+  end
+  memory.error_write.delete();
+  bitmap_error_expect(bitmap_error_value(1, 5), "BITMAP_ERROR after slot 5's write-back failed beside slot 3's flush");
+
+  // Neither a harvest's completion nor SLOT_STATUS clears it, nor a clear that names another slot
+  harvest(5);
+  slot_error_clear(5);
+  bitmap_error_expect(bitmap_error_value(1, 5), "BITMAP_ERROR after a harvest and a SLOT_STATUS clear");
+  bitmap_error_write(bitmap_error_value(1, 3));
+  bitmap_error_expect(bitmap_error_value(1, 5), "BITMAP_ERROR after a clear of another slot");
+  bitmap_error_write(bitmap_error_value(0, 5));
+  bitmap_error_expect(bitmap_error_value(1, 5), "BITMAP_ERROR after a write with bit 31 clear");
+  bitmap_error_write(bitmap_error_value(1, 5));
+  bitmap_error_expect(bitmap_error_value(0, 5), "BITMAP_ERROR after its clear");
 endtask
 
 // Invalidation by page, huge mapping, domain and all, against walks in flight, and a write-back against a fill
@@ -1099,13 +1484,13 @@ task automatic test_ring();
   int delayed;
   bit answered;
   logic [1:0] status;
-  watchdog = 60000;
+  watchdog = 200000;
   unknown = '{8'h07, 8'h20, 8'h3f, 8'h80, 8'hc3, 8'hff};
   start();
   walker_timing(4, 20, 1, 6);
 
   // Reset values that the interface gives
-  reg_expect(REG_IDENT, 32'hffff_ffff, IDENT_BASE, "IDENT");
+  reg_expect(REG_IDENT, 32'hffff_ffff, IDENT_VALUE, "IDENT");
   reg_expect(REG_STATUS, 32'hffff_ffff, 32'h1, "STATUS after the init sweep");
   reg_expect(REG_COMMAND, 32'hc000_0000, 32'h0, "COMMAND after reset");
   reg_expect(REG_BITMAP_ERROR, 32'hffff_ffff, 32'h0, "BITMAP_ERROR");
@@ -1160,7 +1545,7 @@ task automatic test_ring();
 
   // Read-only registers keep their values
   reg_write_status(REG_IDENT, 32'h1234_5678, status);
-  reg_expect(REG_IDENT, 32'hffff_ffff, IDENT_BASE, "IDENT after a write");
+  reg_expect(REG_IDENT, 32'hffff_ffff, IDENT_VALUE, "IDENT after a write");
   reg_write_status(REG_STATUS, 32'hffff_ffff, status);
   reg_expect(REG_STATUS, 32'hffff_ffff, 32'h1, "STATUS after a write");
   reg_write_status(REG_BITMAP_ERROR, 32'hffff_ffff, status);
@@ -1304,6 +1689,113 @@ task automatic test_ring();
   end
 
   ring_disable_held_fill(5);
+  ring_error_register();
+endtask
+
+// BITMAP_ERROR: a failed write of each slot, an error during every cycle of a clear, a ring reset
+// during a clear
+task automatic ring_error_register();
+  logic [41:0] address;
+  logic [31:0] data;
+  logic [15:0] domain_of [16];
+  longint low;
+  int latency;
+  int stored;
+  int failing;
+  int swap;
+  int cleared;
+  memory_timing(100, 2, 12, 2, 12);
+  slot_disable(4);
+  bitmap_error_expect(32'h0, "BITMAP_ERROR before any write error");
+
+  // Each slot sets the flag, which a clear of its own slot alone removes
+  for (int s = 0; s < SLOTS; s++) begin
+    slot_enable(s, DOMAIN_LOG_A, 3, slot_base(s));
+    failing_flush(s, DOMAIN_LOG_A, s % 8);
+    bitmap_error_expect(bitmap_error_value(1, s), $sformatf("BITMAP_ERROR after a failed write of slot %0d", s));
+    bitmap_error_write(bitmap_error_value(1, s ^ 1));
+    bitmap_error_write(bitmap_error_value(0, s));
+    bitmap_error_expect(bitmap_error_value(1, s), "BITMAP_ERROR after clears that do not match");
+    bitmap_error_write(bitmap_error_value(1, s));
+    bitmap_error_expect(bitmap_error_value(0, s), "BITMAP_ERROR after its clear");
+    bitmap_error_write(bitmap_error_value(1, s));
+    bitmap_error_expect(bitmap_error_value(0, s), "BITMAP_ERROR after a clear while clear");
+    slot_disable(s);
+  end
+
+  // Slot 3 fails and software reads it. Slot 7's failure is answered in each cycle around the clear
+  // of slot 3, then the roles swap.
+  domain_of[3] = DOMAIN_LOG_A;
+  domain_of[7] = DOMAIN_LOG_B;
+  slot_enable(3, DOMAIN_LOG_A, 5, slot_base(3));
+  slot_enable(7, DOMAIN_LOG_B, 5, slot_base(7));
+  failing_flush(3, DOMAIN_LOG_A, 0);
+  stored = 3;
+  failing = 7;
+  reg_write(REG_INV_PAGE_LO, 32'h0);
+  latency = int'(ring.answer_cycle - ring.sent_cycle);
+  for (int offset = -4; offset <= latency + 4; offset++) begin
+    failing_flush_start(failing, domain_of[failing], (offset + 8) % 32, 1, address);
+    wait_write_held(address, "error during a clear");
+    bitmap_error_expect(bitmap_error_value(1, stored), "BITMAP_ERROR read before its clear");
+    @(negedge ring_clk);
+    iotlb_model::scoreboard::bitmap_error_begin();
+    low = cycle;
+    ring.post({2'd2, 4'd0, 2'd0, REG_BITMAP_ERROR, bitmap_error_value(1, stored)}, 0);
+    memory.release_at(address, 1, low + longint'(offset));
+    wait (ring.finished == ring.posted);
+    @(negedge clk);
+    if (!ring.answered || ring.answer_word[41:40] != 2'd0) begin
+      bench::fail("clear of BITMAP_ERROR not answered ok");
+    end
+    iotlb_model::scoreboard::bitmap_error_written(bitmap_error_value(1, stored), 1);
+    harvest_finish(failing);
+    memory.error_write.delete(address);
+    bitmap_error_expect(bitmap_error_value(1, failing),
+                        $sformatf("BITMAP_ERROR after slot %0d failed %0d cycles after the clear of slot %0d was sent",
+                                  failing, offset, stored));
+    swap = stored;
+    stored = failing;
+    failing = swap;
+  end
+
+  // Ring reset at minimum length in each ring cycle of a clear. The clear is performed at most once.
+  latency = latency / 5;
+  cleared = 0;
+  for (int offset = 0; offset < latency + 3; offset++) begin
+    iotlb_model::scoreboard::bitmap_error_begin();
+    reg_read(REG_BITMAP_ERROR, data);
+    iotlb_model::scoreboard::bitmap_error_read(data, "BITMAP_ERROR before a ring reset");
+`ifdef IOTLB_ECO
+    if (!data[31]) begin
+      failing_flush(stored, domain_of[stored], offset % 32);
+    end
+`endif
+    iotlb_model::scoreboard::bitmap_error_begin();
+    ring.post({2'd2, 4'd0, 2'd0, REG_BITMAP_ERROR, bitmap_error_value(1, stored)}, 0);
+    wait (ring.taken == ring.posted);
+    repeat (offset) @(posedge ring_clk);
+    #1.3;
+    ring_rst_n = 0;
+    repeat (8) @(posedge ring_clk);
+    #1.1;
+    ring_rst_n = 1;
+    wait (ring.finished == ring.posted);
+    repeat (3) @(posedge ring_clk);
+    @(negedge clk);
+    iotlb_model::scoreboard::bitmap_error_written(bitmap_error_value(1, stored), ring.answered);
+    iotlb_model::scoreboard::bitmap_error_begin();
+    reg_read(REG_BITMAP_ERROR, data);
+    iotlb_model::scoreboard::bitmap_error_read(data, $sformatf("BITMAP_ERROR after a ring reset %0d ring cycles into its clear",
+                                                               offset));
+    if (!data[31]) begin
+      cleared++;
+    end
+  end
+  $display("ring: a ring reset met a clear of BITMAP_ERROR in %0d ring cycles, %0d clears were performed", latency + 3,
+           cleared);
+  slot_disable(3);
+  slot_disable(7);
 endtask
 
 // Core reset alone: mid-traffic, a ring access meanwhile, idle after, and in each cycle of an access crossing
@@ -1326,6 +1818,12 @@ task automatic test_reset_core();
   add_pool(pool, DOMAIN_PLAIN, 48, 4096, -1);
   response_ready(80);
 
+  // BITMAP_ERROR set before the reset
+  memory_timing(100, 2, 12, 2, 12);
+  failing_flush(1, DOMAIN_LOG_A, 31);
+  bitmap_error_expect(bitmap_error_value(1, 1), "BITMAP_ERROR before a core reset");
+  memory_timing(70, 2, 20, 2, 40);
+
   // Reset in mid-traffic. The ports keep offering, so a request waits in the first cycle after reset.
   traffic(pool, 50, 40);
   step(bench::random_range(300, 600));
@@ -1335,6 +1833,7 @@ task automatic test_reset_core();
   step(40);
   core_reset_release();
   wait_ready("reset in mid-traffic");
+  bitmap_error_expect(32'h0, "BITMAP_ERROR after a core reset in mid-traffic");
   step(500);
   ports.traffic_on = 0;
   wait_quiet(10000, "traffic after reset");
@@ -1511,14 +2010,23 @@ task automatic test_reset_ring();
   reg_expect(slot_register(3, 3), active_error_bit(3), active_error_bit(3),
              "error bit after a ring reset that followed its clear");
   ports.traffic_on = 0;
+
+  // A ring reset alone leaves BITMAP_ERROR as it is
+  harvest(3);
+  slot_error_clear(3);
+  failing_flush(3, DOMAIN_LOG_A, 0);
+  bitmap_error_expect(bitmap_error_value(1, 3), "BITMAP_ERROR before a ring reset");
+  ring_reset_pulse();
+  bitmap_error_expect(bitmap_error_value(1, 3), "BITMAP_ERROR after a ring reset alone");
 endtask
 
 // Both resets, together and overlapping, from random states, then normal operation
 task automatic full_check();
   logic [51:0] pages [$];
   bit walks [$];
-  reg_expect(REG_IDENT, 32'hffff_ffff, IDENT_BASE, "IDENT after reset");
+  reg_expect(REG_IDENT, 32'hffff_ffff, IDENT_VALUE, "IDENT after reset");
   reg_expect(REG_STATUS, 32'hffff_ffff, 32'h1, "STATUS after reset");
+  bitmap_error_expect(32'h0, "BITMAP_ERROR after reset");
   for (int s = 0; s < SLOTS; s++) begin
     reg_expect(slot_register(s, 0), 32'h8000_0000, 32'h0, "slot disabled after reset");
   end
