@@ -12,6 +12,20 @@ source [file dirname [info script]]/platform.tcl
 
 read_verilog $results/1_synth.v
 link_design iotlb
+
+# ECO entry points
+# ECO A enters the netlist at the response stall buffers, one a bank, so no
+# later repair may remove, merge or bypass them.
+set hooks 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *release_hook* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr hooks
+    }
+}
+if {$hooks != 4} {
+    error "floorplan: $hooks response stall buffers found, 4 expected"
+}
 read_constraints $::env(FLOW_SDC)
 
 set block [ord::get_db_block]

@@ -56,8 +56,22 @@ module iotlb_rsp_xbar #(
     wire [3:0]      pop;
 
     // A head may leave while this is high. It is the one place where a
-    // stall of a bank's head belongs.
-    wire [3:0]      head_release`ifndef IOTLB_ECO = head_valid`endif;
+    // stall of a bank's head belongs, so it passes through a kit buffer of
+    // its own, which synthesis and the flow keep as the ECO's point of entry.
+    wire [3:0]      release_term`ifndef IOTLB_ECO = head_valid`endif;
+    wire [3:0]      head_release;
+    (* keep *) wire [3:0] head_logged = {head_word[156], head_word[104], head_word[52], head_word[0]};
+
+    genvar hook;
+
+    generate
+        for (hook = 0; hook < 4; hook = hook + 1) begin : release_hook
+            BUFx2_ASAP7_75t_L u_buffer (
+                .A (release_term[hook]),
+                .Y (head_release[hook])
+            );
+        end
+    endgenerate
 
     genvar bank;
     genvar slot;
@@ -265,9 +279,7 @@ module iotlb_rsp_xbar #(
     // A head with logged clear waits while its bank has any event that the
     // bitmap unit has not taken, its own or a later one. A bank's events and
     // responses keep one order, so no event needs to be matched to a response.
-    wire [3:0] head_logged = {head_word[156], head_word[104], head_word[52], head_word[0]};
-
-    assign head_release = head_valid & (head_logged | ~event_pending);
+    assign release_term = head_valid & (head_logged | ~event_pending);
 `endif
 
 endmodule
