@@ -52,13 +52,13 @@ Severity is high for lost or wrong data, a deadlock or a broken target, medium f
      - medium
      - The logged bit is clear only when the request raised an event. ECO A holds a head response with logged clear while its bank has an event not yet accepted.
      - ``logging`` on the ECO revision (``iotlb_eco``), mixed logged and unlogged writes in one bank under event back-pressure
-     - open: the ECO revision's RTL and bench runs do not exist yet
+     - covered: the ECO revision's ``logging`` run sends bank 2 unlogged writes, reads, a write through a logged translation and five first writes behind a 300-cycle line read; the unlogged write ahead leaves in 5 cycles, the rest after the line read, in order, and it passes (runs/r11)
    * - O7
      - ECO B flag with flushes of slots 3 and 7 outstanding. An error response does not say which slot failed.
      - medium
      - The flush's AXI ID is its slot number.
      - ``harvest`` on the ECO revision (``iotlb_eco``), two slots' flushes outstanding and an error on one, with ``BITMAP_ERROR`` checked for that slot
-     - open: the ECO revision's RTL and bench runs do not exist yet
+     - covered: in the ECO revision's ``harvest`` run slot 3's flush is held while slot 5's line is evicted and its write fails; ``BITMAP_ERROR`` reads {1, 5} and slot 3's harvest ends ok, and it passes (runs/r11)
    * - L1
      - Reset holds every functional enable low, so gated flops keep their power-up values. A random valid, dirty bitmap tag then flushes garbage to memory.
      - high
@@ -183,17 +183,17 @@ Severity is high for lost or wrong data, a deadlock or a broken target, medium f
      - The ECO A rule as first worded released a response when its event entered the event queue. The queue takes every bank event into its FIFO without back-pressure, and the bitmap unit accepts it only at its own handshake. With the bitmap unit waiting 300 cycles on line reads, a write response with logged clear leaves one cycle after its event entered the queue, about 300 cycles before acceptance. A stall term from the queue's count alone is still low in the cycle in which the event is raised.
      - high
      - The hold covers the event in the bank's event register, in the bank's FIFO and at the bitmap unit's input until its handshake. A registered term uses next-state values, so no cycle is uncovered.
-     - a bench assertion that no response with logged clear leaves before the cycle after its own event's handshake (events matched per bank in order), in ``logging`` with a memory of 300 cycles, on the ECO revision
-     - open: the ECO revision's RTL and bench runs do not exist yet
+     - ``logging`` on the ECO revision: with a 300-cycle line read the bitmap unit holds three events and stops, and the bench fails any response with logged clear that leaves while it can take no event, or sooner than 7 cycles after its request (the model's earliest release after the handshake)
+     - covered from the ports: the bench can't see the handshake itself, so it checks the earliest release and the bitmap unit's capacity. The first-worded stall term (queue count alone) and a term without the output register part, each put into a copy of the ECO RTL, fail it; it passes on the ECO revision (runs/r11)
    * - E2
      - ECO A puts the memory's read latency into the latency of first writes. Four ports write four pages of one uncached bitmap line in one cycle. The bitmap unit accepts one event every two cycles and the later ones wait for the line read, so the fourth response leaves about the read latency plus 17 cycles after acceptance, against 5 in the base revision. A single first write with an idle bitmap unit takes 7 cycles, or 8 with a registered release.
      - high
      - The uncontended latency, a single first write with an idle bitmap unit included, stays within the specification's 8 cycles in both revisions. The contended bound is stated in *Interface* and in the integration notes of the ECO revision, for the approval that ECO A awaits.
      - ``latency`` on the ECO revision with a single first write, its line cached and not, and with the four-page case at memory read latencies of 12 and 100 cycles
-     - open: the ECO revision's RTL and bench runs do not exist yet
+     - covered: a lone first write takes 7 cycles, its line cached or not (5 in the base revision), and the fourth of four pages of one uncached line leaves 30 and 118 cycles after acceptance at read latencies of 12 and 100 cycles, within the bound in *Interface* (runs/r11)
    * - E5
      - The ECO B flag loses an error that arrives between software's read and its clear. Slot 3 sets the flag, software reads {1, 3}, a write error on slot 7 arrives, and the clear wipes the flag. Slot 7's failure is then reported nowhere, since a harvest's completion has cleared the per-buffer bits as well.
      - medium
      - A clear takes effect only when the written flag and slot equal the stored ones, and a new error wins over a clear in the same cycle, all within 5 flops. A later error replaces the stored slot, since a kept first slot would still match the clear of slot 3.
      - ``ring`` on the ECO revision with errors on slots 3 and 7 around the read and the clear, the second error swept over every cycle of the clear access, and a ring reset during a clear
-     - open: the ECO revision's RTL and bench runs do not exist yet
+     - covered: the ``ring`` run on the ECO revision sweeps slot 7's error over every core cycle of the clear of slot 3 (and the other way round) and reads {1, new slot} each time, and a ring reset in each ring cycle of a clear performs it at most once. A clear that wins over an error and a register that keeps the first slot, each put into a copy of the ECO RTL, fail it (runs/r11)
