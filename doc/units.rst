@@ -283,6 +283,11 @@ Event stream (``iotlb_event_queue`` to ``iotlb_bitmap``)
 
 ``merged_valid``, ``merged_ready``, ``merged_data[40:0]`` in the event format above.
 
+Response release (``iotlb_rsp_xbar``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank's head leaves its buffer while ``head_release[b]`` is high. It comes from ``release_term[b]`` through a kit buffer, ``release_hook[b].u_buffer``, which synthesis keeps and the flow marks dont_touch, so that ECO A has a net to enter by. In the base revision ``release_term = head_valid``. In the ECO revision ``iotlb_event_queue`` also gives ``event_pending[3:0]``, high while the bank has an event in its event register, its FIFO, or the queue's output register not yet taken by the bitmap unit, and ``release_term = head_valid & (head_logged | ~event_pending)``, with ``head_logged`` the logged bit of each head. In the ECO revision ``iotlb_control`` also takes ``write_error`` and ``write_error_slot`` from ``iotlb_axi`` for ``BITMAP_ERROR``.
+
 Command sequences (``iotlb_control``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
