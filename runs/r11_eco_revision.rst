@@ -61,6 +61,8 @@ The twelve runs carry the ECO revision's cases beside the base's, with expected 
      - 3.274 lookups a cycle, hit latency 5 cycles
      - 3.283 lookups a cycle, hit latency 7 cycles (a lone first write), four pages of one line 30 and 118 cycles at read latencies 12 and 100
 
+The same four checks passed again for both revisions once the kit buffers of the ECO's point of entry were in the RTL (commit 6aaeaf6, mutants 30 of 30 and 20 of 20 in each).
+
 The ECO checks fail against the base revision's behaviour, run in a copy with the define renamed in the RTL alone:
 
 .. code-block:: text
