@@ -135,6 +135,7 @@ model:
 
 bench:
 	signoff run signoff/iotlb.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff-bench
+	signoff run signoff/iotlb_eco.toml -j 6 --only design,bench --out build/signoff-bench-eco
 
 # constraints and taps of the placed block, then its floorplan and scan targets
 early: $(RESULTS)/3_place.odb
