@@ -42,6 +42,9 @@ proc added_class {inst} {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     set buffer [regexp {^(BUF|INV|HB)} $master]
+    if {[string match *release_hook* $name]} {
+        return ""
+    }
     switch -regexp -- $name {
         {^(input|output)[0-9]+$} { return "port buffers" }
         {_buffer$} { return "port buffers" }
@@ -155,7 +158,7 @@ foreach inst $logic {
     set name [$inst getName]
     set u [expr {[dict exists $unit $name] ? [dict get $unit $name] : "top level"}]
     dict incr cells $u
-    if {[[$inst getMaster] isSequential]} {
+    if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
         dict incr flops $u
     }
 }
