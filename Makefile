@@ -44,7 +44,7 @@ $(REPORTS) $(LOGS) $(STAMPS):
 # the thread count, and the stamp is rewritten only when that hash changes. A fresh checkout, whose
 # files all have new dates, then redoes nothing that it need not.
 define stamp
-$(STAMPS)/$(1).hash: $(2) FORCE | $(STAMPS)
+$(or $(4),$(STAMPS))/$(1).hash: $(2) FORCE | $(or $(4),$(STAMPS))
 	@{ echo '$(3)'; echo 'threads $(THREADS)'; sha256sum $(2); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
@@ -114,6 +114,60 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds.hash
 $(RESULTS)/views/iotlb_%.lib: $(RESULTS)/6_final.odb flow/views.tcl
 	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl | tee $(LOGS)/views_$*.log
 
+# ECO revision
+# The frozen base layout with ECOs A and B patched in: the ECO RTL is
+# synthesized, flow/functional_eco.tcl patches the base's final database
+# (scripts/eco_patch.py computes and proves the patch), places and routes
+# only what changed, and the base's timing ECO and final stages finish it.
+ECO_RESULTS := build/iotlb_eco
+ECO_REPORTS := $(ECO_RESULTS)/reports
+ECO_LOGS := $(ECO_RESULTS)/logs
+ECO_STAMPS := $(ECO_RESULTS)/stamps
+ECO_ENV := RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS)
+
+.PHONY: eco-revision signoff-eco signoff-eco-run own-checks-eco
+eco-revision: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_REPORTS) $(ECO_LOGS) $(ECO_STAMPS):
+	mkdir -p $@
+
+$(eval $(call stamp,synth,flow/synth.tcl $(RTL_FILES),IOTLB_ECO $(RTL_FILES),$(ECO_STAMPS)))
+$(eval $(call stamp,functional_eco,flow/functional_eco.tcl flow/eco_hold.tcl scripts/eco_patch.py $(PLATFORM_SCRIPT) $(ECO_RESULTS)/1_synth.v $(RESULTS)/6_final.def $(RESULTS)/6_final.v,,$(ECO_STAMPS)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_apply.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(ECO_RESULTS)/5_2_route.odb,,$(ECO_STAMPS)))
+$(eval $(call stamp,final,flow/final.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(ECO_RESULTS)/5_3_eco.odb,,$(ECO_STAMPS)))
+$(eval $(call stamp,gds,scripts/gds.sh $(ECO_RESULTS)/6_final.def,,$(ECO_STAMPS)))
+
+$(ECO_RESULTS)/1_synth.v: $(ECO_STAMPS)/synth.hash | $(ECO_REPORTS) $(ECO_LOGS)
+	$(ECO_ENV) SYNTH_DEFINES=IOTLB_ECO yosys -q -c flow/synth.tcl -l $(ECO_LOGS)/1_synth.log
+
+$(ECO_RESULTS)/5_2_route.odb: $(ECO_STAMPS)/functional_eco.hash $(RESULTS)/6_final.odb
+	$(ECO_ENV) ECO_BASE_DB=$(RESULTS)/6_final.odb $(OPENROAD) flow/functional_eco.tcl | tee $(ECO_LOGS)/5_2_functional_eco.log
+
+$(ECO_RESULTS)/5_3_eco.odb: $(ECO_STAMPS)/eco.hash
+	$(ECO_ENV) $(OPENROAD) flow/eco.tcl | tee $(ECO_LOGS)/5_3_eco.log
+	$(ECO_ENV) $(OPENROAD) flow/eco_apply.tcl | tee $(ECO_LOGS)/5_3_eco_apply.log
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_STAMPS)/final.hash
+	$(ECO_ENV) $(OPENROAD) flow/final.tcl | tee $(ECO_LOGS)/6_final.log
+
+$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/gds.hash
+	scripts/gds.sh $(ECO_RESULTS) | tee $(ECO_LOGS)/6_gds.log
+
+signoff-eco: eco-revision
+	$(MAKE) -k -j2 signoff-eco-run own-checks-eco
+
+signoff-eco-run:
+	signoff run signoff/iotlb_eco.toml -j 12 --record --out build/signoff/iotlb_eco
+
+own-checks-eco: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v
+	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) $(OPENROAD) scripts/check_clock_tree.tcl | tee $(ECO_LOGS)/check_clock_tree.log
+	RESULTS_DIR=$(ECO_RESULTS) CHECK_DB=$(ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/check_vt_share.tcl | tee $(ECO_REPORTS)/check_vt_share.txt
+	RESULTS_DIR=$(ECO_RESULTS) CHECK_DB=$(ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl | tee $(ECO_REPORTS)/check_floorplan.txt
+	python3 scripts/scan_shift_sim.py $(ECO_RESULTS)/6_final.v --work build/scan_sim_eco | tee $(ECO_LOGS)/scan_shift_sim.log
+	python3 scripts/reset_xcheck_sim.py $(ECO_RESULTS)/6_final.v --work build/reset_xcheck_eco | tee $(ECO_LOGS)/reset_xcheck_sim.log
+
 # hand-off views of the revision, in one folder
 # One extraction rule set serves every corner in this kit, so the SPEF of
 # each corner is the final extraction under that corner's name.
@@ -151,6 +205,7 @@ ci:
 signoff: gds
 	$(MAKE) -k -j2 signoff-run own-checks
 	$(MAKE) freeze
+	$(MAKE) signoff-eco
 
 signoff-run:
 	signoff run signoff/iotlb.toml -j 12 --record --out build/signoff/iotlb
