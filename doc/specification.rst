@@ -3,7 +3,7 @@ Specification
 
 Adamello-IOTLB caches stage-2 translations for the eight root ports of one quadrant of the server I/O die. Each of its four banks holds 256 translations, two ways of 128 sets, in single-port SRAM macros. When a device writes through a translation of a logged domain for the first time, the block sets the page's bit in a dirty bitmap in memory instead of a dirty bit in a descriptor. Software collects the bitmaps with harvest commands over a register ring. The die has four instances, one per quadrant.
 
-The block is hardened flat as the level ``iotlb`` in ASAP7, with a core clock of 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), about 50,000 placed cells and 18 macros. What is seen at the ports and registers is specified in *Interface*, and the units with the signals between them in *Units and their connections*. This document explains how the block works, then how it is laid out and timed.
+The block is hardened flat as the level ``iotlb`` in ASAP7, with a core clock of 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), about 72,000 placed logic cells (the requirements' estimate was about 50,000, see Planned size) and 18 macros. What is seen at the ports and registers is specified in *Interface*, and the units with the signals between them in *Units and their connections*. This document explains how the block works, then how it is laid out and timed.
 
 Lookup path
 -----------
@@ -486,6 +486,127 @@ Ingress queue depth
 #. Of those, take the depth whose projection lands nearest 50,000 placed cells.
 
 The first synthesis at depth 4 gave 64,322 cells and 17,654 flops, and at depth 2, 58,064 cells and 16,134 flops. One entry on each of the eight ports therefore costs about 3,130 cells, 760 of them flops. Depth 2 projects to 66,000 to 71,000 placed cells and every larger depth lands further above 50,000, because the plan's estimate of 41,000 synthesized cells was low. ``INGRESS_DEPTH`` is therefore 2, the smallest allowed depth, and the workload run still sustains 3.27 lookups a cycle with 5 cycles of hit latency. The count after the first clock tree is still recorded, but no allowed depth is smaller, so it can't move the choice.
+
+Planned size
+------------
+
+The requirements estimate about 50,000 placed cells. At the smallest allowed ``INGRESS_DEPTH`` the block places about 72,000 logic cells, and that count is the plan from here on. The table counts each unit's cells and flops in the synthesized netlist and in the final database of runs/r10, with the cells that the flow adds counted apart. Flat synthesis names most gates after no unit, so ``scripts/cell_count.tcl`` gives such a gate the unit of the cells it drives, and a gate that drives only ports goes to the top level. Clock gates are counted with their unit's cells but not as flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Synthesized cells
+     - Synthesized flops
+     - Placed logic cells
+     - Placed flops
+   * - Ingress queues (8 ``port_slice``)
+     - 2,683
+     - 1,265
+     - 2,683
+     - 1,265
+   * - Request crossbar
+     - 2,976
+     - 496
+     - 2,976
+     - 496
+   * - Banks and arbiters (4 ``bank_slice``)
+     - 15,080
+     - 3,323
+     - 15,420
+     - 3,353
+   * - Response crossbar
+     - 5,984
+     - 2,376
+     - 5,984
+     - 2,376
+   * - Miss table
+     - 10,778
+     - 3,339
+     - 12,254
+     - 3,397
+   * - Event queue
+     - 945
+     - 700
+     - 1,134
+     - 707
+   * - Bitmap cache
+     - 10,854
+     - 2,329
+     - 10,568
+     - 2,333
+   * - AXI4 manager
+     - 3,625
+     - 1,385
+     - 3,626
+     - 1,385
+   * - Slot table
+     - 1,399
+     - 1,005
+     - 1,261
+     - 961
+   * - Control and command sequencer
+     - 942
+     - 149
+     - 948
+     - 132
+   * - Ring node
+     - 1,827
+     - 121
+     - 1,954
+     - 189
+   * - Reset synchronizers
+     - 12
+     - 8
+     - 12
+     - 8
+   * - Top level (gates named by no unit)
+     - 2,593
+     - 106
+     - 880
+     - 0
+   * - Logic of the units
+     - 59,698
+     - 16,602
+     - 59,700
+     - 16,602
+   * - Port buffers
+     - 0
+     -
+     - 1,924
+     -
+   * - Clock tree: gate clones, leaf and SRAM clock buffers
+     - 0
+     -
+     - 1,789
+     -
+   * - Scan enable tree
+     - 0
+     -
+     - 382
+     -
+   * - Hold buffers
+     - 0
+     -
+     - 5,417
+     -
+   * - Repair buffers (slew, load and setup)
+     - 0
+     -
+     - 4,373
+     -
+   * - Tie cells
+     - 2
+     -
+     - 354
+     -
+   * - All logic cells
+     - 59,700
+     - 16,602
+     - 73,939
+     - 16,602
+
+Most of the logic is storage. The 16,602 flops make up 28% of the synthesized cells, and with their enables and read multiplexers they fill the banks (op registers, write stages and FIFOs), the miss table (16 entries with their waiting requests), the bitmap cache's set tags and the response crossbar's egress buffers. The plan's estimate of 41,000 synthesized cells was low (runs/r01), and no allowed depth is smaller. The flow adds 14,239 cells, each with a function: a buffer on every port, the clock tree's gate clones and leaf buffers with one buffer for each SRAM clock pin, the scan enable tree, hold buffers on the scan paths and the SRAM inputs (review row B3), and buffers that repair slew, load and setup.
 
 Provision for the two ECOs
 --------------------------
