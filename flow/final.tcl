@@ -13,6 +13,27 @@ foreach flavor {L R SL} {
 }
 filler_placement $fill_cells
 global_connect
+
+# supply pins of held cells
+# global_connect skips a cell marked do-not-touch, which left the response
+# stall buffers' supply pins off VDD and VSS in runs/r10 (their rails join
+# in metal all the same), so they are connected here by name.
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isDoNotTouch]} {
+        continue
+    }
+    $inst setDoNotTouch 0
+    foreach pin {VDD VSS} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+            $iterm connect [[ord::get_db_block] findNet $pin]
+            incr held
+        }
+    }
+    $inst setDoNotTouch 1
+}
+puts "final: $held supply pins of held cells connected"
 check_placement -verbose
 
 write_db $results/6_final.odb
