@@ -197,5 +197,55 @@ One row for each run that decided something. Timing is setup in ``func`` at the 
      - no router marker; DRC and LVS pass
      - 20,931 (50%)
      - 77,135
+   * - :doc:`r09_base_closure`, RTL fixes after the freeze
+     - 06338ff
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - 59,572 synthesized
+   * - :doc:`r10_base_freeze`, global route
+     - 8df0a08, clean checkout
+     - global route and repair
+     - +17.7
+     - 0.0
+     - +1.9
+     - none (M2 43%)
+     - not routed
+     -
+     - 78,747
+   * - :doc:`r10_base_freeze`, first pass
+     - 8df0a08, clean checkout
+     - GDS, sign-off stopped at ``grid``
+     - +6.9 (flow)
+     - 0.0
+     - +2.4 (flow)
+     - none
+     - no router marker
+     -
+     - 78,747
+   * - :doc:`r10_base_freeze`, final stage again
+     - 69efc4a
+     - GDS, whole sign-off run: SIGNOFF FAIL on ``faults`` alone (a planted fault's script), 28 checks passed
+     - met (+6.9 flow)
+     - 0.0
+     - met (+2.4 flow)
+     - none
+     - no router marker; DRC and LVS pass
+     - 21,113 (51%)
+     - 78,747
+   * - :doc:`r11_eco_revision`, ECO revision RTL and bench
+     - a4fe672, 6aaeaf6
+     - bench, coverage, mutants of both revisions
+     -
+     -
+     -
+     -
+     -
+     -
+     - 43,202 logic cells synthesized (ECO)
 
 Cell area at placement counts macros, cells, taps and end caps over the core, as the placer's ``report_design_area`` does; at synthesis it counts standard cells only.

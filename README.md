@@ -1,96 +1,101 @@
 # Adamello-IOTLB
 
-Adamello-IOTLB is the dirty-logging stage-2 translation cache of the server I/O die's IOMMU, one instance per quadrant of eight root ports. Four banks of two ways by 128 sets translate up to four requests a cycle at 1.0 GHz, misses go to the page walker over a credit link, and the first write through a translation of a logged domain sets the page's bit in a bitmap cache that is written back over AXI4 and harvested over a register ring. The block is hardened flat as the level `iotlb` in ASAP7, with 16 `fakeram7_128x64` and 2 `fakeram7_64x256` macros.
+Adamello-IOTLB is the dirty-logging stage-2 translation cache of the server I/O die's IOMMU, one instance per quadrant of eight root ports. Four banks of two ways by 128 sets translate up to four requests a cycle at 1.0 GHz, misses go to the page walker over a credit link, and the first write through a translation of a logged domain sets the page's bit in a bitmap cache that is written back over AXI4 and harvested over a register ring. The block is hardened flat as the level `iotlb` in ASAP7, with 16 `fakeram7_128x64` and 2 `fakeram7_64x256` macros. It comes in two revisions from one checkout: the base revision `iotlb`, and the ECO revision `iotlb_eco`, which adds ECO A (a write answered only once its dirty-bitmap event is taken) and ECO B (the `BITMAP_ERROR` register) with the define `IOTLB_ECO`.
 
-![Routed layout of runs/r08: metal layers M2 to M7 and cell outlines; the white blocks are the 18 SRAM macros, shown by their outlines only, since the kit has no layout for them](runs/r08_layout.png)
+![Final layout of runs/r10: the 18 SRAM macros outlined in black, the placed cells coloured by unit (ingress blue, request crossbar cyan, banks green, response crossbar purple, miss table red, event queue orange, bitmap cache olive, AXI brown, slot table pink, control grey, ring node black; gates whose names carry no unit after flat synthesis, and the flow's buffers, light grey) and the M7 supply straps in blue](runs/r10_layout.png)
 
 ## Status
 
-**SIGNOFF PASS** (runs/r08): the whole `signoff run signoff/iotlb.toml` passed all 29 checks that apply, in both modes at every corner, on the layout of runs/r07's clean-checkout build with the hold ECO of commit fc1cfc2, run at commit 8990ee7 with an empty `signoff/pending`; the own checks passed in the same `make signoff`. `make signoff` from a clean checkout with an empty `build/` folder was timed at 2 h 32 min with 8 threads (runs/r07, commit bc01a79, whose ECO stage had only threshold swaps; that run failed hold by 4.6 ps). With the hold ECO in the chain it has not been timed end to end; its ECO stage alone took about 65 minutes, so about 3 h 35 min is expected. The RTL is frozen (below). Layout and sign-off figures come from runs/r08 (ECO by commit fc1cfc2 on runs/r07's routed database, final stage onward and sign-off by `make signoff` at 8990ee7); bench, coverage and mutant figures from the same run.
+**Base revision `iotlb`: not signed off; SIGNOFF FAIL on one item of runs/r10, every other check passed.** `make signoff` ran on a fresh clone of commit 8df0a08 with an empty build folder and 8 threads; its sign-off failed `grid` on the four response stall buffers, whose supply pins a held cell's `global_connect` had skipped. The final stage was fixed (commit 69efc4a), the clone brought to it, and `make signoff` again redid the final stage, the GDS and the whole `signoff run signoff/iotlb.toml --record` with an empty `signoff/pending`, keeping every earlier stage. The whole run gave SIGNOFF FAIL on one item: 28 checks passed, and `faults` failed because the build script of the planted fault `vt_share_all_slvt` stopped on the held response stall buffers (ODB-0368) and so planted nothing. The script now releases held cells for its swap; the check has not been run again, and the item stands in `signoff/pending`. The own checks passed in the same run. The last signed-off layout is runs/r08's, from the RTL before the fixes of review rows M2, E3 and E4.
 
-| Target | Specification | Measured | Run |
+**ECO revision `iotlb_eco`: not signed off.** Its specification, RTL (define `IOTLB_ECO`), bench, coverage and mutants are done and pass (runs/r11). Its functional ECO stage (`make eco-revision`) computes a patch of 86 gates and 5 flops against the base's final database, proves it with ABC, and places it with every base cell held; on runs/r10's first-pass layout its detailed route of the 175 changed nets was still converging at landing (672 markers after the first iteration, 15 after the seventh). Its sign-off, hand-off views and release are open.
+
+| Target | Specification | Base revision `iotlb` | ECO revision `iotlb_eco` |
 |---|---|---|---|
-| Sustained lookups per cycle, uniform hits on all ports | at least 2.8 | 3.273 | bench `test=workload` |
-| Uncontended hit latency | at most 8 cycles | 5 | bench `test=latency` |
-| Setup, `func`, slow corner | no negative slack | +9.1 ps | sign-off, runs/r08 |
-| Hold, fast corner | no negative slack | +2.6 ps (`func` and `shift`); +6.8 ps at the typical and +7.2 ps at the slow corner (runs/r07, before the hold ECO: -4.6 ps) | sign-off, runs/r08 |
-| Routing | no marker | none; 770,574 um of wire, 886,370 vias | sign-off, runs/r08 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met (sign-off `electrical`, 13 items) | sign-off, runs/r08 |
-| Clock pin slew, typical corner | at most 60 ps | 42.9 ps (runs/r06: 62.3) | sign-off `clocks`, runs/r08 |
-| Port register skew, `clk` | at most 50 ps from the mean | 24.2 ps at the slow corner | sign-off `clocks`, runs/r08 |
-| Placed cells | about 50,000 | 72,327 logic cells, 77,135 instances with taps and end caps (one hold buffer more than runs/r07) | runs/r08 |
-| Synthesized cells | at most 82,000 | 58,852 | sign-off `size` |
-| Outline | 1.5:1, 46% starting utilization | core 250.128 x 166.320 um, 46.1% with scan flops; 50% after routing | `check_floorplan`, runs/r08 |
-| `clk` insertion delay, slow corner | at most 350 ps | 303.5 ps | `check_clock_tree`, runs/r08 |
-| `clk` skew over all sinks, slow corner | at most 80 ps | 64.6 ps (238.9 to 303.5 ps) | `check_clock_tree`, runs/r08 |
-| SLVT share | at most 32% of cells | 2.7% (1,984 of 72,327 logic cells) | `check_vt_share`, runs/r08 |
-| Scan chains | about 750 flops each, separate for each clock | 22 `clk` chains of up to 744, one `ring_clk` chain of 177; shift simulation passes | `scan_shift_sim`, runs/r08 |
-| IR drop | at most 3% on each rail | 1.95% on VDD, 1.94% on VSS (13.7 and 13.6 mV), at tag SRAMs of the outer banks | sign-off `ir`, runs/r08 |
-| Power at the workload | reported | 127.6 mW at the typical corner on `test=workload`; the tool's groups put 108.8 mW in the SRAMs, 7.5 in the clock network, 7.6 in registers and 3.7 in other logic (2.5 mW leakage) | sign-off `power`, runs/r08 |
-| DRC, LVS | clean | both pass (DRC on the flow's KLayout deck; 37,278 markers of rules that stock blocks break too are counted apart by the tool) | sign-off, runs/r08 |
-| `make signoff` from a clean checkout | rebuilds everything and signs off | 2 h 32 min 11 s with 8 threads before the hold ECO: 9 min to placement, 13 min clock tree and global route, 80 min detailed route, 8 min ECO, final stage and GDS, 42 min sign-off (runs/r07); the hold ECO adds about 65 min (runs/r08) | runs/r07, r08 |
+| Sustained lookups per cycle, uniform hits on all ports | at least 2.8 | 3.274 (bench `workload`, runs/r10) | 3.283 (bench, runs/r11) |
+| Uncontended hit latency | at most 8 cycles | 5 (runs/r10) | 7, a lone first write included (runs/r11) |
+| Setup, slow corner | no negative slack | passes in both modes at every corner (`slack`, 39 of 39 items, runs/r10); the flow's final reading +6.9 ps | not built |
+| Hold, fast corner | no negative slack | passes at every corner (`slack`, runs/r10); the flow's final reading +2.41 ps | not built |
+| Routing, DRC, LVS | clean | no marker; DRC and LVS pass (sign-off, runs/r10) | not built |
+| Slew, capacitance, fanout | Liberty and SDC limits | met (`electrical`, 13 items, runs/r10) | not built |
+| IR drop | at most 3% on each rail | passes at 184 VDD and 161 VSS feed points (`ir`, runs/r10) | not built |
+| Outline | die 43,000 to 43,420 um2 | 254.448 x 170.640 um (43,419 um2), core 250.128 x 166.320 um, 46.4% starting utilization | the base's outline, kept by `[frozen]` |
+| Placed cells | about 50,000 (estimate); plan about 74,000 | 73,939 logic cells, 78,747 with taps and end caps (runs/r10); the corrected plan is in *Specification*, section Planned size | about 136 added or removed instances by the patch (runs/r11), limit 300 |
+| Synthesized cells | at most 82,000 | 59,700 (runs/r10) | 59,700 plus the ECO (43,202 logic cells against 42,828, runs/r11) |
+| `clk` insertion delay, slow corner | at most 350 ps | 305.3 ps (`check_clock_tree`, runs/r10) | not built |
+| `clk` skew over all sinks, slow corner | at most 80 ps | 61.5 ps (243.8 to 305.3 ps) | not built |
+| SLVT share | at most 32% of cells | 2.9% (2,111 of 73,939) | not built |
+| Scan chains | about 750 flops, one clock each | 22 `clk` chains of 747, one `ring_clk` chain of 177; shift simulation passes | 5 new flops stitched into chain of their clock leaf (runs/r11, not simulated yet) |
+| Reset, four-state simulation | no unknown control output after reset | passes (runs/r10) | not built |
+| `make signoff` from a clean checkout | rebuilds and signs off both revisions | base: 2 h 19 min to the GDS and 54 min of sign-off in the first pass, then 57 min for the final stage onward (runs/r10) | not run |
 
-The block is one level, so the flat timing of the sign-off run is the sign-off timing itself; no partition's timing view is involved.
+### Base netlist freeze
 
-### RTL freeze
-
-The RTL is frozen at commit 9fd3c91 (`rtl/` is unchanged since). Later RTL changes need a reason from a report, a review or a failing test.
+The base revision is frozen at commit 69efc4a, built as runs/r10: every stage up to the timing ECO from a fresh clone of commit 8df0a08, whose stage inputs equal 69efc4a's, and the final stage onward at 69efc4a. An ECO is measured against these figures (`make freeze`, `scripts/freeze_figures.tcl`):
 
 | Figure | Value |
 |---|---|
-| Synthesized standard-cell area, flops counted as scan flops | 10,296.8 um2 (58,850 cells) |
-| Macro area, 16 `fakeram7_128x64` and 2 `fakeram7_64x256` | 8,890.6 um2 |
-| Core at 46% and 1.5:1 | 250.128 x 166.320 um (46.1% after rounding to the site and track grid) |
-| Die, one 2.16 um step for the pins around the core | 254.448 x 170.640 um |
+| Instances, with fill, decap and tap cells | 203,987 |
+| Logic cells | 73,939 |
+| Flops | 16,602 |
+| Macros | 18 |
+| Signal nets | 76,455 |
+| Clock tree cells (buffers, inverters and clock gates from the clock ports to the sinks) | 2,060 |
+| Clock sinks (flops and SRAM clock pins) | 16,620 |
+| SHA-256 of `6_final.v` | `56b192a4c0d3d5d9fa1378dc130af33d8a503e2ba592e33e27537501c78949e5` |
+| SHA-256 of `6_final.def` | `15941c4265e4a6c387b0caf6a103f1cdd2aa6d22bcbfedb3fd097782685cc37e` |
+
+A rebuild from 69efc4a at 8 threads has not yet been run to show that the hashes repeat. Synthesis to global route repeated byte for byte at 8 threads once the mirroring pass was taken out (runs/r09); the detailed router was not run twice. The SPEF carries its date and the GDS its writing time, so neither is hashed.
 
 ### Closed
-- Specification, interface, unit connections, integration notes and the design review table (doc/).
-- Murphi models of the harvest and fill protocol, and the directed bench cases for review rows S6 and M1.
-- Full RTL, testbench and reference model; `INGRESS_DEPTH` set to 2 at the first synthesis (runs/r01).
-- Constraints for `func` and `shift`, and the flow from synthesis to GDS in `make gds`: scan flops in 23 chains ordered by clock leaf, a clock tree built from gate clones and leaf buffers sized by their load and their net's span, with a buffer for each SRAM clock pin, SRAMs stacked with a 2.16 um gap, global and detailed route, a timing ECO on the extracted wires by threshold voltage swaps and routed hold buffers, fill, OpenRCX extraction and the GDS stream (runs/r03 to r08).
-- **Sign-off:** SIGNOFF PASS on runs/r08, recorded in `runs/signoff.csv`, with an empty `signoff/pending`.
-- `make signoff` from a clean checkout: 2 h 32 min with 8 threads to the sign-off verdict, every result rebuilt from committed files (runs/r07, before the hold ECO).
-- Clock pin slew at the typical corner: 42.9 ps against 60 (runs/r06: 62.3 ps).
-- Hold: +2.6 ps at the fast corner after the ECO's 5 ps margin and one routed hold buffer (runs/r07: -4.6 ps).
-- The project's own sign-off scripts, each seen to fail on a planted fault and run by `make signoff`: scan shift simulation, four-state reset simulation, clock insertion and skew, SLVT share, and the floorplan and scan check; all pass on runs/r08.
-- Coverage in CI beside the bench and mutants.
-- Hand-off views of runs/r08's final layout: slow, typical and fast Liberty models, one session each, and the LEF.
+- Review rows M2, E3 and E4 fixed in the RTL after the freeze, each with a bench case that fails on the frozen RTL of 9fd3c91 and passes after the fix, and a Murphi check that fails on the old rule (runs/r09).
+- Outline frozen: die and core are fixed figures in `flow/floorplan.tcl`, and the die-area goal passes.
+- ECO routing in minutes: every untouched routed net is held as special wires during the router's run, so runs/r08's ECO routed in 2 min 46 s instead of 53 min with no other wire changed (runs/r09). The timing ECO runs in `make`, at the pinned thread count.
+- Hold correlated to sign-off: the flow read the SDC before its wires and so counted port budgets from a register 3.3 ps late; the stages now read wires, SDC, wires as sign-off does, and the ECO's hold margin is 2 ps with its reason in the script (runs/r09).
+- Placement repeatable: the mirroring pass, which broke ties by memory address, is gone; stamps include the thread count (runs/r09).
+- The base revision's `make signoff` from a clean checkout (runs/r10), with the freeze figures above.
+- Planned size corrected in *Specification*, section Planned size, by unit and by flow step (review row B3).
+- One feed-point generator (`flow/pdn.tcl`) at 21.6 um on each rail, 184 on VDD and 161 on VSS, as the integration notes say; the ECO stage's messages say what it did.
+- Specification, interface, integration notes and review rows E1, E2, E5, O6, O7 of the ECO revision; its RTL behind `IOTLB_ECO`, with ECO A's point of entry kept in the base; its bench, coverage and mutants pass (runs/r11).
+- Pin order table written from the final database (`doc/pin_order.rst`); `make handoff` collects the base's hand-off views.
 
 ### Open
-- **`make signoff` with the hold ECO in its chain** has not been timed from a clean checkout. In runs/r08 the ECO stage ran outside make, with the committed scripts (checked by SHA-256) and 6 threads, on a copy of runs/r07's routed database; its outputs were put in place and `make signoff` ran the final stage onward. The detailed router went over the whole die twice for the hold buffer's 2 nets (pin access 8.5 min, then 27 and 25 min), so the ECO stage takes about 65 minutes.
-- **Cell count:** 72,327 logic cells against about 50,000: the storage the plan did not count (runs/r01), the tree's gate clones and leaf buffers, and the hold cells (review row B3).
-- **ECO reroute:** the full repair with a reroute (`ECO_REROUTE=1`) went wrong on its first iteration in runs/r06 on a database whose wires OpenRCX had ordered, and was not tried again; the hold buffers are routed on the router's own database instead.
-- One sticky error bit per slot can lose a failed write-back of the new buffer during a harvest (review item M2); the fix is an error bit per buffer, an RTL change after the freeze.
-- Review rows still open: O6 and O7 (ECO revision), B3 (cell count) and M2.
+- **ECO revision layout and sign-off.** `make eco-revision` ran on a copy of runs/r10's first-pass base (the patch, its proof and the placement worked); its detailed route had not finished at landing, and eco, final, GDS, `signoff run signoff/iotlb_eco.toml`, the own checks, hand-off views and the run record of the ECO layout are still to come. The stage removes all fill and decap before the patch and the final stage fills again, which sign-off's `frozen` may count as added and removed cells; that needs checking against the 300-instance goal.
+- **ECO B's patch is larger than the estimate**: 73 gates against about 25, because synthesis folded the address decode of `BITMAP_ERROR` into each read-data bit's multiplexer.
+- **Repeatability of the freeze hashes** not yet shown by a second rebuild.
+- Hand-off views of both revisions in one folder each and release 1.0 (`--release`) are not done; `make handoff` covers the base only.
+- The `make signoff` of runs/r10 was not one uninterrupted run: its first pass failed `grid` and was stopped, and the final stage onward ran again after the fix.
+- Yosys warns of multiple drivers on the arbiters' and AXI unit's loop variables `index` at every synthesis; sign-off's `structure` passes, but the warning is not traced.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | Verilog, one module per file; `design.json` lists the files and the bench |
+| `rtl/` | Verilog, one module per file; `design.json` lists the files and the bench, `design_eco.json` the same with `IOTLB_ECO` |
 | `models/` | Behavioural models of the two SRAM macros |
-| `tb/` | Self-checking testbench and reference model |
+| `tb/` | Self-checking testbench and reference model of both revisions |
 | `model/` | Murphi models of the harvest and fill protocol (`make model`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | Own sign-off checks (floorplan and scan, clock tree, SLVT share, scan shift and reset simulations), GDS stream, feed points, layout picture |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, with the functional ECO stage of the ECO revision |
+| `scripts/` | Own sign-off checks (floorplan and scan, clock tree, SLVT share, scan shift and reset simulations), GDS stream, feed points, layout pictures, cell counts by unit, freeze figures, pin order table, and the ECO patch generator |
 | `tests/` | Planted faults for the own checks, and the benches of the two simulations |
-| `signoff/` | Sign-off configuration, locked limits and the pending list |
-| `doc/` | Specification, interface, units, design review, integration notes, protocol models |
+| `signoff/` | Sign-off configurations of both revisions, locked limits and the pending list |
+| `doc/` | Specification, interface, units, design review, integration notes, protocol models, pin order |
 | `runs/` | Run table and records |
 
 ## Building
 
-The tools are the machine's: Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The project's sign-off is the installed command `signoff`, which the project needs and does not carry; only its SIGNOFF PASS counts as signed off. `make model` needs Debian's `rumur`.
+The tools are the machine's: Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The project's sign-off is the installed command `signoff`, which the project needs and does not carry; only its SIGNOFF PASS counts as signed off. `make model` needs Debian's `rumur`, and the ECO patch generator needs NumPy and `yosys-abc`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench, coverage and mutant checks through `signoff`, the flow through placement, early sign-off of the placed database and the floorplan check (15 minutes on a clean checkout, with a detailed route running beside it) |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make gds` | Flow stages, each saving its checkpoint under `build/iotlb/`; a stage reruns when the content of its inputs changes |
-| `make eco` | Timing ECO on the extracted routed wires (`flow/eco.tcl`): threshold voltage swaps, which keep every wire, to a 5 ps hold margin, then RVT hold buffers where swaps are not enough; applied to the router's database by `flow/eco_apply.tcl`, which legalizes the buffers with every other cell held and routes only their nets again (about 65 minutes, most of it the detailed router). In the chain of `make gds`. `ECO_REROUTE=1` adds the full repair with a reroute, which is not in use (see Open) |
-| `make views` | Liberty timing models of the three corners, one session each, and the abstract LEF; the netlist, SDC and SPEF come with `make final` |
-| `make signoff` | Rebuilds everything to GDS, then runs the whole `signoff run signoff/iotlb.toml --record` and the own checks side by side; either failing fails it (2 h 32 min from a clean checkout with 8 threads before the hold ECO, 42 minutes of it sign-off, runs/r07; the hold ECO adds about 65 minutes, runs/r08; about 32 GB at the detailed route's peak) |
-| `make bench` | `signoff run signoff/iotlb.toml --only lock,design,bench,coverage,mutants` |
+| `make ci` | The test command: the bench, coverage and mutant checks of the base revision and the bench of the ECO revision through `signoff`, the flow through placement, early sign-off of the placed database and the floorplan check (16 minutes on a clean checkout, with a detailed route running beside it) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | Base flow stages, each saving its checkpoint under `build/iotlb/`; a stage reruns when the content of its inputs or the thread count changes |
+| `make eco` | Timing ECO on the extracted routed wires: threshold voltage swaps to a 2 ps hold margin, then RVT hold buffers where swaps are not enough, routed with every other wire held (minutes, not the detailed router's full passes) |
+| `make eco-revision` | The ECO revision's layout under `build/iotlb_eco/`: synthesis with `IOTLB_ECO`, the functional ECO on the base's final database (`flow/functional_eco.tcl`), then the timing ECO, final stage and GDS |
+| `make signoff` | Rebuilds the base to GDS, runs `signoff run signoff/iotlb.toml --record` and the own checks side by side, writes the freeze figures (`make freeze`), then builds and signs off the ECO revision (`make signoff-eco`) |
+| `make handoff` | Hand-off views of the base in `build/iotlb/handoff/`: GDS, LEF, Liberty of the slow, typical and fast corners (one session each, from an SDC without driving cells), netlist, SPEF of each corner and SDC of each mode; also writes `doc/pin_order.rst` |
+| `make bench` | `signoff run` with `--only lock,design,bench,coverage,mutants` on the base, and `--only design,bench` on the ECO revision |
 | `make model` | Both Murphi models, five minutes each at most |
 
-Set `THREADS` to pin the thread count of the flow (8 by default).
+Set `THREADS` to pin the thread count of the flow (8 by default); results repeat at one thread count.
