@@ -157,9 +157,10 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/gds.hash
 
 signoff-eco: eco-revision
 	$(MAKE) -k -j2 signoff-eco-run own-checks-eco
+	$(MAKE) handoff-eco
 
 signoff-eco-run:
-	signoff run signoff/iotlb_eco.toml -j 12 --record --out build/signoff/iotlb_eco
+	signoff run signoff/iotlb_eco.toml -j 12 --release --record --out build/signoff/iotlb_eco
 
 own-checks-eco: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v
 	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) $(OPENROAD) scripts/check_clock_tree.tcl | tee $(ECO_LOGS)/check_clock_tree.log
@@ -168,19 +169,31 @@ own-checks-eco: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v
 	python3 scripts/scan_shift_sim.py $(ECO_RESULTS)/6_final.v --work build/scan_sim_eco | tee $(ECO_LOGS)/scan_shift_sim.log
 	python3 scripts/reset_xcheck_sim.py $(ECO_RESULTS)/6_final.v --work build/reset_xcheck_eco | tee $(ECO_LOGS)/reset_xcheck_sim.log
 
-# hand-off views of the revision, in one folder
+# hand-off views of each revision, in one folder each
 # One extraction rule set serves every corner in this kit, so the SPEF of
 # each corner is the final extraction under that corner's name.
-HANDOFF := $(RESULTS)/handoff
+# $(1) results folder, $(2) environment, $(3) pin table, $(4) its title
+define handoff_recipe
+	rm -rf $(1)/handoff && mkdir -p $(1)/handoff
+	cp $(1)/6_final.gds $(1)/handoff/iotlb.gds
+	cp $(1)/6_final.v $(1)/handoff/iotlb.v
+	cp $(1)/views/iotlb.lef $(1)/views/iotlb_slow.lib $(1)/views/iotlb_typical.lib $(1)/views/iotlb_fast.lib $(1)/handoff/
+	for corner in slow typical fast; do cp $(1)/6_final.spef $(1)/handoff/iotlb_$$corner.spef; done
+	cp constraints/iotlb_func.sdc constraints/iotlb_shift.sdc $(1)/handoff/
+	$(2) CHECK_DB=$(1)/6_final.odb PIN_TABLE=$(3) PIN_TITLE="$(4)" $(OPENROAD) scripts/pin_order.tcl
+	ls -l $(1)/handoff
+endef
+
+.PHONY: handoff-eco views-eco
 handoff: views $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/iotlb.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/iotlb.v
-	cp $(RESULTS)/views/iotlb.lef $(RESULTS)/views/iotlb_slow.lib $(RESULTS)/views/iotlb_typical.lib $(RESULTS)/views/iotlb_fast.lib $(HANDOFF)/
-	for corner in slow typical fast; do cp $(RESULTS)/6_final.spef $(HANDOFF)/iotlb_$$corner.spef; done
-	cp constraints/iotlb_func.sdc constraints/iotlb_shift.sdc $(HANDOFF)/
-	CHECK_DB=$(RESULTS)/6_final.odb PIN_TABLE=doc/pin_order.rst PIN_TITLE="Pin order" $(OPENROAD) scripts/pin_order.tcl
-	ls -l $(HANDOFF)
+	$(call handoff_recipe,$(RESULTS),,doc/pin_order.rst,Pin order)
+
+views-eco: $(ECO_RESULTS)/views/iotlb_slow.lib $(ECO_RESULTS)/views/iotlb_fast.lib $(ECO_RESULTS)/views/iotlb_typical.lib
+$(ECO_RESULTS)/views/iotlb_%.lib: $(ECO_RESULTS)/6_final.odb flow/views.tcl
+	$(ECO_ENV) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl | tee $(ECO_LOGS)/views_$*.log
+
+handoff-eco: views-eco $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef
+	$(call handoff_recipe,$(ECO_RESULTS),$(ECO_ENV),doc/pin_order_eco.rst,Pin order of the ECO revision)
 
 # checks and other work
 model:
@@ -205,10 +218,11 @@ ci:
 signoff: gds
 	$(MAKE) -k -j2 signoff-run own-checks
 	$(MAKE) freeze
+	$(MAKE) handoff
 	$(MAKE) signoff-eco
 
 signoff-run:
-	signoff run signoff/iotlb.toml -j 12 --record --out build/signoff/iotlb
+	signoff run signoff/iotlb.toml -j 12 --release --record --out build/signoff/iotlb
 
 own-checks: check-floorplan check-clock-tree check-vt-share scan-shift-sim reset-xcheck-sim
 
