@@ -253,5 +253,15 @@ picture: $(RESULTS)/3_place.odb
 	ODB=$< BOXES=$(REPORTS)/3_place_boxes.txt $(OPENROAD) scripts/layout_boxes.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(REPORTS)/3_place_boxes.txt -rd png=$(REPORTS)/3_place.png
 
+# layout pictures of the final layouts; the ECO revision's marks its own cells
+.PHONY: picture-final picture-eco
+picture-final: $(RESULTS)/6_final.odb
+	ODB=$< BOXES=$(REPORTS)/6_final_boxes.txt $(OPENROAD) scripts/layout_boxes.tcl
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(REPORTS)/6_final_boxes.txt -rd png=$(REPORTS)/6_final.png
+
+picture-eco: $(ECO_RESULTS)/6_final.odb
+	ECO_CELLS="eco_* u_control.bitmap_error*" ODB=$< BOXES=$(ECO_REPORTS)/6_final_boxes.txt $(OPENROAD) scripts/layout_boxes.tcl
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(ECO_REPORTS)/6_final_boxes.txt -rd png=$(ECO_REPORTS)/6_final.png
+
 clean:
 	rm -rf $(BUILD) build/signoff-bench build/signoff-early

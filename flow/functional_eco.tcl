@@ -112,6 +112,67 @@ dict for {name location} $eco_cells {
 }
 report_time "placed"
 
+# neighbours' nets
+# A new cell sits between base cells whose pins keep their access vias and
+# M2 stubs; held as they are, those shapes can leave a new pin no way in,
+# and the router then ends with shorts that it cannot repair. The signal
+# nets of the base cells within a micron of a new cell are routed again
+# with the changed ones (clock nets stay held, so the tree keeps its wires).
+set margin [expr {[info exists ::env(ECO_NEIGHBOUR_UM)] ? $::env(ECO_NEIGHBOUR_UM) : 1.0}]
+set margin [expr {int($margin * [$block getDbUnitsPerMicron])}]
+set bin 5000
+set boxes {}
+dict for {name location} $eco_cells {
+    set box [[$block findInst $name] getBBox]
+    set x1 [expr {[$box xMin] - $margin}]
+    set y1 [expr {[$box yMin] - $margin}]
+    set x2 [expr {[$box xMax] + $margin}]
+    set y2 [expr {[$box yMax] + $margin}]
+    for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+        for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+            dict lappend boxes "$bx,$by" [list $x1 $y1 $x2 $y2]
+        }
+    }
+}
+set routed_set {}
+foreach name $routed {
+    dict set routed_set $name 1
+}
+set neighbour_nets 0
+foreach inst [$block getInsts] {
+    if {[dict exists $eco_cells [$inst getName]] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set key "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]"
+    if {![dict exists $boxes $key]} {
+        continue
+    }
+    set near 0
+    foreach area [dict get $boxes $key] {
+        lassign $area x1 y1 x2 y2
+        if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+            set near 1
+            break
+        }
+    }
+    if {!$near} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {![dict exists $routed_set [$net getName]]} {
+            dict set routed_set [$net getName] 1
+            lappend routed [$net getName]
+            incr neighbour_nets
+        }
+    }
+}
+puts "functional eco: $neighbour_nets nets of neighbouring base cells routed again, [llength $routed] in all"
+
 # routing of the changed nets only
 foreach name $routed {
     set wire [[$block findNet $name] getWire]
@@ -141,6 +202,16 @@ if {$routed_base} {
         -verbose 1
     release_held_nets $held
     report_time "detailed route"
+    # A route that ends with markers stops the stage; its database is kept
+    # under another name for a look at them.
+    set file [open $reports/5_2_eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    puts "functional eco: $markers routing markers left"
+    if {$markers} {
+        write_db $results/5_2_route_markers.odb
+        error "functional eco: $markers routing markers left, see $reports/5_2_eco_drc.rpt"
+    }
     check_antennas -report_file $reports/5_2_antenna.txt
     write_db $results/5_2_route.odb
 } else {

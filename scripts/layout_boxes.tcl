@@ -1,5 +1,8 @@
 # Instance boxes by unit for the layout picture: one line per instance, "unit x0 y0 x1 y1" in um
+# ECO_CELLS, if set, holds glob patterns of instance names (the ECO's cells),
+# which go out as unit "eco" so that the picture marks them.
 read_db $::env(ODB)
+set eco_patterns [expr {[info exists ::env(ECO_CELLS)] ? $::env(ECO_CELLS) : {}}]
 set out [open $::env(BOXES) w]
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
@@ -8,7 +11,15 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [string map {\\ ""} [$inst getName]]
-    if {[$master isBlock]} {
+    set eco 0
+    foreach pattern $eco_patterns {
+        if {[string match $pattern $name]} {
+            set eco 1
+        }
+    }
+    if {$eco} {
+        set unit eco
+    } elseif {[$master isBlock]} {
         set unit macro
     } elseif {[regexp {^(u_[a-z_]+|bank_slice\[[0-9]\]|port_slice\[[0-9]\])} $name match]} {
         set unit [regsub {\[[0-9]\]} $match ""]
