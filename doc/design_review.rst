@@ -1,7 +1,7 @@
 Design review
 =============
 
-The block plan was reviewed against the requirements before design work began, by reading concrete cases through it and recomputing its budgets. A second reading of the plan added rows S1 to S6, the protocol models added rows M1 to M3, and a review of the plan for the ECO revision added rows E1 to E5. Each row gives a fault with the case that shows it, the fix in the specification (or why there is none yet), and the test or run that covers it. A row is covered once that test or run exists, checks what the row says, and passes. Otherwise it stays open, and the state says what is missing.
+The block plan was reviewed against the requirements before design work began, by reading concrete cases through it and recomputing its budgets. A second reading of the plan added rows S1 to S6, the protocol models added rows M1 to M3, a review of the plan for the ECO revision added rows E1 to E5, and the ECO revision's first layout added row E6. Each row gives a fault with the case that shows it, the fix in the specification (or why there is none yet), and the test or run that covers it. A row is covered once that test or run exists, checks what the row says, and passes. Otherwise it stays open, and the state says what is missing.
 
 Bench runs are named as in the testbench (``workload``, ``latency``, ``miss``, ``logging``, ``harvest``, ``invalidate``, ``axi``, ``ring``, ``reset_core``, ``reset_ring``, ``reset_both``, ``random``), and all twelve pass on the RTL. The Murphi models ``model/iotlb_messages.m`` and ``model/iotlb_pipeline.m`` pass under ``make model``. Flow runs are recorded under ``runs/``; runs/r05 is the first routed pass with a whole sign-off run.
 
@@ -182,18 +182,24 @@ Severity is high for lost or wrong data, a deadlock or a broken target, medium f
    * - E1
      - The ECO A rule as first worded released a response when its event entered the event queue. The queue takes every bank event into its FIFO without back-pressure, and the bitmap unit accepts it only at its own handshake. With the bitmap unit waiting 300 cycles on line reads, a write response with logged clear leaves one cycle after its event entered the queue, about 300 cycles before acceptance. A stall term from the queue's count alone is still low in the cycle in which the event is raised.
      - high
-     - The hold covers the event in the bank's event register, in the bank's FIFO and at the bitmap unit's input until its handshake. A registered term uses next-state values, so no cycle is uncovered.
-     - ``logging`` on the ECO revision: with a 300-cycle line read the bitmap unit holds three events and stops, and the bench fails any response with logged clear that leaves while it can take no event, or sooner than 7 cycles after its request (the model's earliest release after the handshake)
-     - covered from the ports: the bench can't see the handshake itself, so it checks the earliest release and the bitmap unit's capacity. The first-worded stall term (queue count alone) and a term without the output register part, each put into a copy of the ECO RTL, fail it; it passes on the ECO revision (runs/r11)
+     - The hold covers the event in the bank's event register, in the bank's FIFO and at the bitmap unit's input until its handshake. The FIFO and output register parts are registered from next-state values, so no cycle is uncovered (row E6).
+     - ``logging`` on the ECO revision: with a 300-cycle line read the bitmap unit holds three events and stops, and the bench fails any response with logged clear that leaves while it can take no event, or sooner than 8 cycles after its request (the earliest offer, two cycles after the handshake)
+     - covered from the ports: the bench can't see the handshake itself, so it checks the earliest release and the bitmap unit's capacity. The first-worded stall term (queue count alone) and a term without the output register part, each put into a copy of the ECO RTL, fail it (runs/r11); it passes on the ECO revision with the registered term (runs/r12)
    * - E2
      - ECO A puts the memory's read latency into the latency of first writes. Four ports write four pages of one uncached bitmap line in one cycle. The bitmap unit accepts one event every two cycles and the later ones wait for the line read, so the fourth response leaves about the read latency plus 17 cycles after acceptance, against 5 in the base revision. A single first write with an idle bitmap unit takes 7 cycles, or 8 with a registered release.
      - high
      - The uncontended latency, a single first write with an idle bitmap unit included, stays within the specification's 8 cycles in both revisions. The contended bound is stated in *Interface* and in the integration notes of the ECO revision, for the approval that ECO A awaits.
      - ``latency`` on the ECO revision with a single first write, its line cached and not, and with the four-page case at memory read latencies of 12 and 100 cycles
-     - covered: a lone first write takes 7 cycles, its line cached or not (5 in the base revision), and the fourth of four pages of one uncached line leaves 30 and 118 cycles after acceptance at read latencies of 12 and 100 cycles, within the bound in *Interface* (runs/r11)
+     - covered: with the registered term (row E6) a lone first write takes 8 cycles, its line cached or not (5 in the base revision), and the fourth of four pages of one uncached line leaves 31 and 119 cycles after acceptance at read latencies of 12 and 100 cycles, within the bound in *Interface* (runs/r12; 7, 30 and 118 with the first, combinational term, runs/r11)
    * - E5
      - The ECO B flag loses an error that arrives between software's read and its clear. Slot 3 sets the flag, software reads {1, 3}, a write error on slot 7 arrives, and the clear wipes the flag. Slot 7's failure is then reported nowhere, since a harvest's completion has cleared the per-buffer bits as well.
      - medium
      - A clear takes effect only when the written flag and slot equal the stored ones, and a new error wins over a clear in the same cycle, all within 5 flops. A later error replaces the stored slot, since a kept first slot would still match the clear of slot 3.
      - ``ring`` on the ECO revision with errors on slots 3 and 7 around the read and the clear, the second error swept over every cycle of the clear access, and a ring reset during a clear
      - covered: the ``ring`` run on the ECO revision sweeps slot 7's error over every core cycle of the clear of slot 3 (and the other way round) and reads {1, new slot} each time, and a ring reset in each ring cycle of a clear performs it at most once. A clear that wins over an error and a register that keeps the first slot, each put into a copy of the ECO RTL, fail it (runs/r11)
+   * - E6
+     - ECO A as first built released a head when it was valid and either its logged bit was set or its bank had no event in flight. On the frozen base layout the patch missed setup by 315 ps at the slow corner. The logged bit comes out of the response buffer's read multiplexer, whose select flops drive the whole 60-bit word through two levels of buffers, and reached the head release at 871 ps against about 560 ps needed. The event terms themselves missed by 70 to 130 ps through ``merged_ready``.
+     - high
+     - A head waits while its bank has an event in flight, whatever its logged bit, and the FIFO and output register parts of the term are registered per bank from next-state values, with ``event_valid`` ORed in after the register. A first write then takes 8 cycles with an idle bitmap unit, and a response with logged set waits while its bank has an event in flight.
+     - the ECO revision's whole bench (``logging`` and ``latency`` as in rows E1 and E2), coverage and mutants on the changed RTL, and the timing of the functional ECO on the frozen base layout
+     - covered: bench, coverage and mutants pass (runs/r12); the layout's timing is in runs/r12

@@ -94,6 +94,6 @@ ECO revision
 
 The ECO revision, ``iotlb_eco``, has the same pins, outline, supply and clock insertion as the base revision and is handed over with the same views. Two things differ at its ports and registers.
 
-A write that raises a dirty-bitmap event is answered only after the block's bitmap unit has taken the event. This is ECO A, which still awaits approval, and these figures are for that approval. With the bitmap unit idle this costs 2 cycles, so such a write is answered 7 cycles after acceptance (8 if the ECO's timing needs its stall term registered), within the 8 that the root ports' request trackers allow. Under contention the wait follows the memory behind the AXI4 port. When four root ports write four pages of one bitmap line that is not cached in the same cycle, the fourth answer comes about the memory's read latency plus 17 cycles after acceptance, and every response queued behind a held one in its bank waits with it. The root ports' request trackers must accept that figure for ECO A to be approved. *Interface*, section First writes in the ECO revision, gives the cases.
+A write that raises a dirty-bitmap event is answered only after the block's bitmap unit has taken the event. This is ECO A, which still awaits approval, and these figures are for that approval. With the bitmap unit idle this costs 3 cycles, so such a write is answered 8 cycles after acceptance, within the 8 that the root ports' request trackers allow. While a bank has such an event in flight, its other responses wait as well. Under contention the wait follows the memory behind the AXI4 port. When four root ports write four pages of one bitmap line that is not cached in the same cycle, the fourth answer comes about the memory's read latency plus 17 cycles after acceptance, and every response queued behind a held one in its bank waits with it. The root ports' request trackers must accept that figure for ECO A to be approved. *Interface*, section First writes in the ECO revision, gives the cases.
 
 ``BITMAP_ERROR`` names the slot of a failed bitmap write for the RAS firmware (ECO B). It reads 0 in the base revision.

@@ -143,7 +143,7 @@ A hit that meets no contention is answered 5 cycles after it is accepted: a requ
 First writes in the ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the ECO revision a response with logged clear leaves the block only after the bitmap unit has accepted its request's event, as *Specification*, section ECO revision, describes. It is offered at its port (``rp_rsp_valid`` high) no earlier than the cycle after that acceptance. While it waits, every response behind it in its bank's buffer waits too, for any port and with any logged bit. Responses with logged set are otherwise not held. The 5 cycles above are the base revision's latency for every hit and the ECO revision's for hits with logged set.
+In the ECO revision a response with logged clear leaves the block only after the bitmap unit has accepted its request's event, as *Specification*, section ECO revision, describes. It is offered at its port (``rp_rsp_valid`` high) no earlier than the second cycle after that acceptance. A bank's responses leave only while the bank has no event that the bitmap unit has not yet accepted, so every response of that bank waits too, for any port and with any logged bit. The 5 cycles above are the base revision's latency for every hit and the ECO revision's for hits with logged set whose bank has no event in flight.
 
 .. list-table::
    :header-rows: 1
@@ -151,12 +151,12 @@ In the ECO revision a response with logged clear leaves the block only after the
    * - Case, accepted in cycle 0
      - Base revision
      - ECO revision
-   * - hit answered with logged set (read, fault, write through a logged translation, write in a domain that is not logged), no contention
+   * - hit answered with logged set (read, fault, write through a logged translation, write in a domain that is not logged), no contention and no event of its bank in flight
      - 5 cycles
      - 5 cycles
    * - write hit that raises an event, bitmap unit idle, its line in the bitmap cache or not
      - 5 cycles
-     - 7 cycles, or 8 where the stall term is registered
+     - 8 cycles
    * - four ports write four pages of one bitmap line that is not in the bitmap cache, all accepted in one cycle
      - 5 cycles
      - the fourth response about R + 17 cycles, where R is the memory's read latency in cycles
@@ -336,7 +336,7 @@ A harvest is run and completes as in the base revision, and software runs it the
    * - Case
      - Outcome in the ECO revision
    * - Logged and unlogged writes in one bank's response buffer, with the event FIFOs full
-     - Responses of the bank leave in buffer order. A head with logged set leaves at once. A head with logged clear waits while its bank has an event that the bitmap unit has not yet accepted, its own or a later response's, and the responses behind it wait with it. The hold ends without any other traffic, because the bitmap unit takes events independently of responses and a held bank gets no new port grants once its buffer is full.
+     - Responses of the bank leave in buffer order. A head, whatever its logged bit, waits while its bank has an event that the bitmap unit has not yet accepted, its own, an earlier or a later response's, and the responses behind it wait with it. The hold ends without any other traffic, because the bitmap unit takes events independently of responses and a held bank gets no new port grants once its buffer is full.
    * - A harvest's P against a response with logged clear and its event
      - An event accepted before P sets its bit in the released buffer, and its response leaves after the acceptance, before or after P. An event decided before P and still in the bank, its FIFO or the queue's output register at P carries the released buffer. The harvest's event drain brings it into that buffer, and its response leaves after P. An event decided from P on sets its bit in the newly active buffer.
    * - ``rst_n`` while responses are held

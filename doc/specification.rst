@@ -623,7 +623,7 @@ Write responses wait for their events (ECO A)
 
 In the base revision a write that raises an event is answered as soon as its bank has decided it. The event follows through the bank's event FIFO and the queue's output register to the bitmap unit, which can take hundreds of cycles while the bitmap unit waits for line reads. In the ECO revision a response with logged clear waits at the head of its bank's response buffer until the bitmap unit has accepted the bank's event, that is, until the handshake ``merged_valid && merged_ready`` at the bitmap unit's input. When a root port sees a write answered, the bitmap unit already holds its event.
 
-Each response with logged clear has exactly one event, raised in the same cycle as the response, and a bank's events and responses keep one order. The hold therefore needs no matching of events to responses. A head with logged clear simply waits while its bank has any event that the bitmap unit has not accepted. That includes the events of later responses in the same buffer, which costs little, because the buffer holds at most six responses.
+Each response with logged clear has exactly one event, raised in the same cycle as the response, and a bank's events and responses keep one order. The hold therefore needs no matching of events to responses. A head simply waits while its bank has any event that the bitmap unit has not accepted, whatever its own logged bit. That holds a response with logged set too when an event of its bank is in flight, its own bank's earlier first write or a later one in the same buffer. It costs little, because a bank's events are accepted within a few cycles while the bitmap unit is idle, and the buffer holds at most six responses. The logged bit is left out of the term for timing. It comes out of the buffer's read multiplexer, whose select flops drive the whole 60-bit word, and on the frozen base layout it reached the head release 315 ps too late at the slow corner (runs/r12).
 
 The stall term of bank ``b``, which we call ``event_pending[b]``, must cover the bank's event in each place where it can be:
 
@@ -643,11 +643,11 @@ The stall term of bank ``b``, which we call ``event_pending[b]``, must cover the
      - ``merged_valid`` and ``last_bank`` of ``iotlb_event_queue``, ``merged_ready`` of ``iotlb_bitmap``
      - ``merged_valid`` high, ``last_bank`` equal to ``b`` and ``merged_ready`` low
 
-The head of bank ``b`` may leave (``head_release[b]``) when it is valid and either its logged bit, bit 0 of the response word, is set or ``event_pending[b]`` is low. ``last_bank`` is the bank whose event the queue's output register holds, since the register is loaded only from the bank that the round robin picked. ``merged_ready`` is the inverted ``next_valid`` flop of the bitmap unit.
+The head of bank ``b`` may leave (``head_release[b]``) when it is valid and ``event_pending[b]`` is low. ``last_bank`` is the bank whose event the queue's output register holds, since the register is loaded only from the bank that the round robin picked. ``merged_ready`` is the inverted ``next_valid`` flop of the bitmap unit.
 
 No part can be left out. The response can leave through the buffer's bypass in the very cycle in which it is raised, when the FIFO count is still zero, so the event register must be in the term. The queue writes every event into its FIFO without back-pressure, because the arbiter's credits already cover it, and the output register then holds it until the bitmap unit takes it. With the bitmap unit waiting 300 cycles on line reads, a term built from the queue alone would release the response about 300 cycles before the event is accepted.
 
-Every input of the term comes from a flop, so the term is a few gates. Its wires, however, run from the north band across the bank row to the response buffers, and the head release then goes through each port's round robin into the egress registers. In this combinational form the head leaves in the cycle of the handshake and reaches its port in the next cycle. Should the timing of the ECO need a register, the FIFO and output register parts are registered per bank in the event queue from next-state values (the FIFO's next count, and the next ``merged_valid`` and ``last_bank``), and ``event_valid`` is ORed in after the register. A register loaded from present values would be low in the cycle in which the event enters the FIFO, and the response could leave in that cycle. The registered form cannot see ``merged_ready`` in time, so its head leaves one cycle after the handshake.
+Every input of the term comes from a flop, but its wires run from the north band across the bank row to the response buffers, and the head release then goes through each port's round robin into the egress registers, which leaves no time for them. The FIFO and output register parts are therefore registered per bank in the event queue (``held`` of ``pending_slice[b]``) from next-state values: the FIFO's next count, and the next ``merged_valid`` (``next_valid``) and ``last_bank``. ``event_valid`` is ORed in after the register. A register loaded from present values would be low in the cycle in which the event enters the FIFO, and the response could leave in that cycle. The register cannot see ``merged_ready`` in time, so the output register part is high in the cycle of the handshake too, and the head leaves one cycle after it.
 
 A first write with an idle bitmap unit then goes as follows, counting from its acceptance in cycle 0. The line need not be in the cache, because the handshake only moves the event into the bitmap unit's next register.
 
@@ -665,15 +665,15 @@ A first write with an idle bitmap unit then goes as follows, counting from its a
      - The event is in the FIFO and is loaded into the output register.
    * - 6
      -
-     - Handshake. In the combinational form the response leaves for the egress register.
+     - Handshake. ``held`` is still high.
    * - 7
      -
-     - ``rp_rsp_valid`` is high. In the registered form the response leaves for the egress register.
+     - The response leaves for the egress register.
    * - 8
      -
-     - ``rp_rsp_valid`` is high in the registered form.
+     - ``rp_rsp_valid`` is high.
 
-So the first write is answered 7 cycles after acceptance, or 8 with the registered term, within the specification's limit of 8 in both forms. Other responses keep the 5 cycles of the base revision unless they wait behind a held one. A first write that meets other first writes can wait much longer, because the bitmap unit accepts an event only when its next register is free. When four ports write four pages of one bitmap line that is not cached in one cycle, the bitmap unit accepts one event every two cycles, the later events wait behind the line read, and the fourth response leaves about the memory's read latency plus 17 cycles after acceptance. *Interface* states this bound for the ports.
+So the first write is answered 8 cycles after acceptance, within the specification's limit of 8. Other responses keep the 5 cycles of the base revision unless their bank has an event in flight or they wait behind a held one. A first write that meets other first writes can wait much longer, because the bitmap unit accepts an event only when its next register is free. When four ports write four pages of one bitmap line that is not cached in one cycle, the bitmap unit accepts one event every two cycles, the later events wait behind the line read, and the fourth response leaves about the memory's read latency plus 17 cycles after acceptance. *Interface* states this bound for the ports.
 
 The hold cannot deadlock. It ends once the bitmap unit has taken the bank's events, and the bitmap unit waits only on AXI, never on a response. While a head is held, the bank's buffer fills, its response credits run out and its arbiter stops granting port requests, so no new events arise in the bank and the hold ends. Sweeps need no credit, so harvests, invalidations and disables still run.
 
@@ -728,10 +728,10 @@ The requirements estimate ECO A at about 40 gates and 2 flops and ECO B at about
      - Gates
      - Flops
    * - A
-     - ``event_pending`` and the gate on each head release
-     - beside the response buffers in the south band, fed from the event queue and the bitmap unit in the north band
+     - ``event_pending`` with its register, and the gate on each head release
+     - beside the response buffers in the south band, fed from the event queue in the north band
      - about 30, plus the buffers of four wires across the bank row
-     - none, or 4 in the registered form
+     - 4
    * - B
      - ``BITMAP_ERROR``, its clear compare and its read
      - control region in the north-east

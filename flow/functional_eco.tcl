@@ -68,6 +68,15 @@ foreach net [$block getNets] {
 set before [llength [$block getInsts]]
 global_route -start_incremental
 source $work/patch.tcl
+
+# The response stall buffers are held only to keep ECO A's point of entry
+# through the base flow. With the patch in, they are released, so that the
+# timing repair can swap their flavour like any other cell's.
+foreach inst [$block getInsts] {
+    if {[string match {u_rsp_xbar.release_hook*} [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
 global_connect
 set eco_nets [lsort -unique $eco_nets]
 

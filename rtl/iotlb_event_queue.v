@@ -179,14 +179,28 @@ module iotlb_event_queue (
 
 `ifdef IOTLB_ECO
     // events not yet accepted, per bank
-    // The bank's event register is included because a response can leave
-    // through its buffer's bypass in the cycle the event is raised, while the
-    // FIFO count is still zero.
+    // The FIFO and output register parts are registered from next-state
+    // values, so that the term reaches the response buffers from a flop.
+    // Without merged_ready, a bank stays held in the cycle of the handshake.
+    // The bank's event register is ORed in after the register, because a
+    // response can leave through its buffer's bypass in the cycle the event
+    // is raised.
+    wire [1:0] next_last_bank = load ? {grant[3] | grant[2], grant[3] | grant[1]} : last_bank;
+
     generate
         for (b = 0; b < 4; b = b + 1) begin : pending_slice
-            wire at_output = merged_valid && !merged_ready && (last_bank == b);
+            wire [2:0] next_count = count[b] + {2'd0, event_valid[b]} - {2'd0, pop[b]};
+            reg        held;
 
-            assign event_pending[b] = event_valid[b] || occupied[b] || at_output;
+            always @(posedge clk) begin
+                if (reset) begin
+                    held <= 1'b0;
+                end else begin
+                    held <= (next_count != 3'd0) || (next_valid && (next_last_bank == b));
+                end
+            end
+
+            assign event_pending[b] = event_valid[b] || held;
         end
     endgenerate
 `endif

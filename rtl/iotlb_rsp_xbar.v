@@ -276,10 +276,11 @@ module iotlb_rsp_xbar #(
 
 `ifdef IOTLB_ECO
     // head hold for unaccepted events
-    // A head with logged clear waits while its bank has any event that the
-    // bitmap unit has not taken, its own or a later one. A bank's events and
+    // A head waits while its bank has any event that the bitmap unit has not
+    // taken, whatever its logged bit. The logged bit comes out of the
+    // buffer's read multiplexer too late for the release. A bank's events and
     // responses keep one order, so no event needs to be matched to a response.
-    assign release_term = head_valid & (head_logged | ~event_pending);
+    assign release_term = head_valid & ~event_pending;
 `endif
 
 endmodule

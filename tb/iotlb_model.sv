@@ -303,11 +303,12 @@ package iotlb_model;
       end
     endfunction
 
-    // A response with logged clear leaves only after the bitmap unit has accepted its event. The
-    // event is raised with the response and needs a cycle each for the bank's FIFO and the queue's
-    // output register, so a hit answers 7 cycles after acceptance at the earliest.
+    // A response with logged clear is offered no earlier than the second cycle after the bitmap unit
+    // has accepted its event. The event is raised with the response and needs a cycle each for the
+    // bank's FIFO and the queue's output register, so a hit answers 8 cycles after acceptance at the
+    // earliest.
     static function automatic void release_check(int port, request_t request);
-      if (cycle - request.accepted < 7) begin
+      if (cycle - request.accepted < 8) begin
         bench::fail($sformatf("port %0d gpn %09x: response with logged clear %0d cycles after acceptance, before its event can reach the bitmap unit",
                               port, request.gpn, cycle - request.accepted));
       end

@@ -132,7 +132,7 @@ task automatic latency_first_writes(ref int worst);
   int low;
   int high;
 `ifdef IOTLB_ECO
-  low = 7;
+  low = 8;
   high = 8;
 `else
   low = 5;
