@@ -1194,7 +1194,10 @@ def prove(patched, eco, comparison, work):
               f"&cec {work}/proof_patched.aig {work}/proof_eco.aig")
     if "Networks are equivalent" in log:
         return None
-    failing = re.search(r"Disproved at least one output of the miter \(zero-based number (\d+)\)", log)
+    # &cec reports a point whose two sides are one node in opposite phases
+    # as trivially different, without a miter run.
+    failing = (re.search(r"Disproved at least one output of the miter \(zero-based number (\d+)\)", log)
+               or re.search(r"Output (\d+) trivially differs", log))
     if "NOT EQUIVALENT" not in log or not failing:
         raise PatchError("ABC decided nothing: " + " ".join(log.split()[-30:]))
 
