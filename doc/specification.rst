@@ -98,7 +98,7 @@ Sixteen slots each log one domain into a bitmap in memory. The slot table holds 
 
 A write hit with write permission, log enable set and logged bit clear raises an event (slot, buffer, GPN), and the bank writes the data word back with the logged bit set. Later writes through the translation raise nothing. Duplicate events are harmless, since setting a bit twice is the same as once.
 
-The events of the four banks wait in per-bank FIFOs and are merged into one stream for the bitmap unit. The bitmap cache holds 64 lines in 4 ways of 16 sets, with tags in flops. A line is named by slot, buffer and ``GPN[35:9]``, and an event looks up its line. On a miss the unit allocates a way, flushes the victim if it is dirty, reads the new line from memory over AXI, and only then sets the bit. The read is needed because AXI strobes are per byte, and a byte of the line can hold bits that an earlier flush of the same line wrote.
+The events of the four banks wait in per-bank FIFOs and are merged into one stream for the bitmap unit. The bitmap cache holds 64 lines in 4 ways of 16 sets, with tags in flops. A line is named by slot, buffer and ``GPN[35:9]``, and an event looks up its line. On a miss the unit allocates a way, flushes the victim if it is dirty, reads the new line from memory over AXI, and only then sets the bit. The read is needed because AXI strobes are per byte, and a byte of the line can hold bits that an earlier flush of the same line wrote. A new line takes the lowest free way of its set. In a full set it takes the way of a victim, whose write-back must be answered first. The victim is the first way whose line is neither filling nor flushing, counting up from a pointer and wrapping after way 3. The pointer is shared by all sets, is 0 after reset and advances by one at every eviction, but not at the flush of a harvest or disable. For example, when lines A to E are read one at a time into one set after reset and no other set evicts meanwhile, A to D fill ways 0 to 3, E evicts A, and the next two new lines evict B and C.
 
 Several rules keep bits from being lost when events meet:
 

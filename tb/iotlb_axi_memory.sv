@@ -91,6 +91,10 @@ module iotlb_axi_memory
   longint read_sent_at [logic [41:0]];
   longint read_done_at [logic [41:0]];
 
+  // Bursts in the order of their address handshakes, {write, line}, while a test records them
+  bit record_bursts = 0;
+  logic [42:0] bursts [$];
+
   // Counts
   longint reads_total = 0;
   longint writes_total = 0;
@@ -308,6 +312,9 @@ module iotlb_axi_memory
           writes_open[transfer.line] = 0;
         end
         writes_open[transfer.line] = writes_open[transfer.line] + 1;
+        if (record_bursts) begin
+          bursts.push_back({1'b1, transfer.line});
+        end
         writes_total++;
         last_activity = cycle;
       end
@@ -352,6 +359,9 @@ module iotlb_axi_memory
         transfer.due = cycle + bench::random_range(read_latency_low, read_latency_high);
         reads.push_back(transfer);
         read_sent_at[transfer.line] = cycle;
+        if (record_bursts) begin
+          bursts.push_back({1'b0, transfer.line});
+        end
         reads_total++;
         last_activity = cycle;
       end

@@ -459,6 +459,130 @@ task automatic test_logging();
 
   logging_held_bank();
   logging_harvest_race();
+  logging_replacement();
+endtask
+
+// Lines of one bitmap set brought in one at a time after a reset. A line that finds the set full
+// evicts the first way from the pointer that is not filling, and the pointer starts at way 0 and
+// moves on at every eviction. The harvest leaves the pointer at way 2, and the reads of the lines
+// in ways 2 and 3 are then held, so that the next eviction must pass over both of them to way 0.
+task automatic logging_replacement();
+  logic [35:0] gpn;
+  logic [41:0] first;
+  logic [41:0] held [$];
+  logic [42:0] expected [$];
+  logic [42:0] seen;
+  int ways [4];
+  bit filling [4];
+  int pointer;
+  int evictions;
+  int line;
+  int victim;
+  int target;
+  int waited;
+  bit hold;
+  start();
+  slot_enable(6, DOMAIN_LOG_B, 8, slot_base(6));
+  memory_timing(100, 2, 12, 2, 12);
+  memory.record_bursts = 1;
+  pointer = 0;
+  evictions = 0;
+  for (int w = 0; w < 4; w++) begin
+    ways[w] = -1;
+    filling[w] = 0;
+  end
+
+  // Lines 17 * k of slot 6 all fall in set 6
+  for (int k = 0; k < 12; k++) begin
+    if (k == 6) begin
+      harvest(6);
+      for (int w = 0; w < 4; w++) begin
+        ways[w] = -1;
+      end
+    end
+    line = 17 * k;
+    hold = (k == 8 || k == 9);
+    first = iotlb_model::scoreboard::buffer_line(6, iotlb_model::slots[6].buffer);
+
+    // Lowest free way, else the first way from the pointer that is not filling
+    target = -1;
+    for (int w = 3; w >= 0; w--) begin
+      if (ways[w] < 0) begin
+        target = w;
+      end
+    end
+    victim = -1;
+    if (target < 0) begin
+      for (int offset = 3; offset >= 0; offset--) begin
+        if (!filling[(pointer + offset) % 4]) begin
+          target = (pointer + offset) % 4;
+        end
+      end
+      victim = ways[target];
+      pointer = (pointer + 1) % 4;
+      evictions++;
+    end
+    expected.delete();
+    if (victim >= 0) begin
+      expected.push_back({1'b1, first + 42'(victim)});
+    end
+    expected.push_back({1'b0, first + 42'(line)});
+    ways[target] = line;
+    filling[target] = hold;
+
+    memory.bursts.delete();
+    if (hold) begin
+      memory.hold_read[first + 42'(line)] = 1;
+      held.push_back(first + 42'(line));
+    end
+    gpn = page_at_line(DOMAIN_LOG_B, line, k % BANKS);
+    send(k % PORTS, DOMAIN_LOG_B, gpn, 1);
+    wait_quiet(2000, "replacement");
+    waited = 0;
+    while (memory.bursts.size() < expected.size()) begin
+      step(1);
+      waited++;
+      if (waited > 2000) begin
+        bench::fail($sformatf("replacement: line %0d into set 6 gave %0d bursts after %0d cycles, expected %0d",
+                              line, memory.bursts.size(), waited, expected.size()));
+      end
+    end
+
+    // Held reads return once a line that does not wait has its bursts
+    if (!hold) begin
+      foreach (held[i]) begin
+        memory.release_at(held[i], 0, cycle);
+      end
+      held.delete();
+      for (int w = 0; w < 4; w++) begin
+        filling[w] = 0;
+      end
+      while (!memory.quiet()) begin
+        step(1);
+        waited++;
+        if (waited > 2000) begin
+          bench::fail($sformatf("replacement: line %0d into set 6, memory still busy after %0d cycles", line, waited));
+        end
+      end
+    end
+    step(20);
+    if (memory.bursts.size() != expected.size()) begin
+      bench::fail($sformatf("replacement: line %0d into set 6 gave %0d bursts, expected %0d", line,
+                            memory.bursts.size(), expected.size()));
+    end
+    foreach (expected[i]) begin
+      seen = memory.bursts[i];
+      if (seen != expected[i]) begin
+        bench::fail($sformatf("replacement: line %0d into set 6, burst %0d is a %s of line %0d, expected a %s of line %0d (way %0d, eviction %0d since reset)",
+                              line, i, seen[42] ? "write" : "read", int'(seen[41:0] - first),
+                              expected[i][42] ? "write" : "read", int'(expected[i][41:0] - first), target,
+                              evictions));
+      end
+    end
+  end
+  memory.record_bursts = 0;
+  harvest(6);
+  $display("logging: replacement in one bitmap set, 12 lines, %0d evictions, pointer at way %0d", evictions, pointer);
 endtask
 
 // Three first writes to a line whose read takes 300 cycles fill the bitmap unit: the first goes with
