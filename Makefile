@@ -160,7 +160,7 @@ signoff-eco: eco-revision
 	$(MAKE) handoff-eco
 
 signoff-eco-run:
-	signoff run signoff/iotlb_eco.toml -j 12 --release --record --out build/signoff/iotlb_eco
+	signoff run signoff/iotlb_eco.toml -j 12 --record --out build/signoff/iotlb_eco
 
 own-checks-eco: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v
 	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) $(OPENROAD) scripts/check_clock_tree.tcl | tee $(ECO_LOGS)/check_clock_tree.log
@@ -222,7 +222,7 @@ signoff: gds
 	$(MAKE) signoff-eco
 
 signoff-run:
-	signoff run signoff/iotlb.toml -j 12 --release --record --out build/signoff/iotlb
+	signoff run signoff/iotlb.toml -j 12 --record --out build/signoff/iotlb
 
 own-checks: check-floorplan check-clock-tree check-vt-share scan-shift-sim reset-xcheck-sim
 
@@ -240,6 +240,13 @@ scan-shift-sim: $(RESULTS)/6_final.v
 
 reset-xcheck-sim: $(RESULTS)/6_final.v
 	python3 scripts/reset_xcheck_sim.py $< --work build/reset_xcheck | tee $(LOGS)/reset_xcheck_sim.log
+
+# Release: both revisions under the release bars, in runs of their own,
+# since a release run compares its figures with the record and can't write it.
+.PHONY: release
+release:
+	signoff run signoff/iotlb.toml -j 12 --release --out build/signoff/iotlb_release
+	signoff run signoff/iotlb_eco.toml -j 12 --release --out build/signoff/iotlb_eco_release
 
 # Figures and hashes of the final layout that an ECO is measured against.
 # The SPEF carries its date and the GDS its writing time, so neither is hashed.
