@@ -211,18 +211,9 @@ if {$routed_base} {
         -verbose 1
     release_held_nets $held
     report_time "detailed route"
-    # A route that ends with markers stops the stage; its database is kept
-    # under another name for a look at them.
-    set file [open $reports/5_2_eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $file]]
-    close $file
-    puts "functional eco: $markers routing markers left"
-    if {$markers} {
-        write_db $results/5_2_route_markers.odb
-        error "functional eco: $markers routing markers left, see $reports/5_2_eco_drc.rpt"
-    }
-    check_antennas -report_file $reports/5_2_antenna.txt
-    write_db $results/5_2_route.odb
+    # Markers left here go to flow/functional_eco_fix.tcl, which routes
+    # their nets again.
+    write_db $results/5_2_route_first.odb
 } else {
     write_db $results/5_1_grt.odb
 }

@@ -1,0 +1,54 @@
+# Functional ECO: the nets of the markers that the first route left, routed again
+# A marker between a changed net and a held one can't be repaired while the
+# held net stays where it is (runs/r12: an end-of-line keep-out on M2). The
+# nets named by the markers lose their wires and get new guides, every
+# other net is held again, and the router runs once more, at most three times.
+read_db $::env(RESULTS_DIR)/5_2_route_first.odb
+source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/eco_hold.tcl
+set block [ord::get_db_block]
+
+proc marker_nets {block report} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set markers [regexp -all -line {^\s*violation type:} $text]
+    set nets {}
+    foreach {match name} [regexp -all -inline -line {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets $name
+        }
+    }
+    return [list $markers [lsort -unique $nets]]
+}
+
+set report $reports/5_2_eco_drc.rpt
+for {set pass 1} {1} {incr pass} {
+    lassign [marker_nets $block $report] markers nets
+    puts "functional eco fix: $markers markers on [llength $nets] nets after pass [expr {$pass - 1}]: $nets"
+    if {$markers == 0} {
+        break
+    }
+    if {$pass > 3 || [llength $nets] == 0} {
+        error "functional eco fix: $markers routing markers left, see $report"
+    }
+    global_route -start_incremental
+    foreach name $nets {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    set held [hold_other_nets $block $nets]
+    set report $reports/5_2_eco_fix_$pass.rpt
+    detailed_route \
+        -output_drc $report \
+        -droute_end_iter 20 \
+        -verbose 1
+    release_held_nets $held
+}
+
+check_antennas -report_file $reports/5_2_antenna.txt
+write_db $results/5_2_route.odb
