@@ -281,7 +281,7 @@ proc add_hold_buffer {endpoint_pin master index} {
     make_hold_buffer [ord::get_db_block] $inst_name $pin_name $master $name
 }
 # shared with flow/eco_apply.tcl, which defines the same procedure
-proc make_hold_buffer {block inst_name pin_name master name} {
+proc make_hold_buffer {block inst_name pin_name master name {place endpoint}} {
     set inst [$block findInst $inst_name]
     set iterm [$inst findITerm $pin_name]
     set net [$iterm getNet]
@@ -293,6 +293,13 @@ proc make_hold_buffer {block inst_name pin_name master name} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffer_net
     lassign [$iterm getAvgXY] found x y
+    if {$place eq "driver"} {
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                lassign [$pin getAvgXY] found x y
+            }
+        }
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     foreach pin {VDD VSS} {
@@ -302,6 +309,48 @@ proc make_hold_buffer {block inst_name pin_name master name} {
         }
     }
 }
+# Slew: a long branch of the ECO on a base net
+# A gate of a functional ECO can tap a base net far from its driver, and
+# the branch's wire then slows the driver and its own loads past the slew
+# limit (runs/r12: 34.7 fF on init_done). Each such load of an ECO cell
+# gets a buffer beside the driver, which takes the branch off the net.
+set branch_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set branch_index 0
+if {$slew_misses > 0} {
+    set file [open $reports/5_3_swapped_electrical.txt]
+    set text [read $file]
+    close $file
+    set branched {}
+    foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+        if {$pin eq ""} {
+            continue
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[dict exists $branched [$net getName]]} {
+            continue
+        }
+        dict set branched [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst_name [[$iterm getInst] getName]
+            if {![$iterm isInputSignal] || ![string match eco_* $inst_name] || [string match eco_branch_* $inst_name]} {
+                continue
+            }
+            set name eco_branch_$branch_index
+            incr branch_index
+            set pin_name [[$iterm getMTerm] getName]
+            lappend ::hold_buffers [list $inst_name $pin_name [$branch_master getName] $name driver]
+            make_hold_buffer $block $inst_name $pin_name $branch_master $name driver
+            puts "eco: branch buffer $name ahead of $inst_name/$pin_name on [$net getName]"
+        }
+    }
+    if {$branch_index} {
+        report_stage "branch buffers, estimate on unrouted nets"
+        set slew_misses [misses $reports 5_3_branched_electrical.txt]
+        puts "branch buffers: $slew_misses slew and fanout violations"
+    }
+}
+
 set hold_index 0
 set hold_left 0
 if {[sta::worst_slack_cmd min] < 1e-12 * $hold_margin} {

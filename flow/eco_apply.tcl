@@ -26,7 +26,7 @@ proc swap_master {name master_name} {
 }
 
 # the same procedure as in flow/eco.tcl
-proc make_hold_buffer {block inst_name pin_name master name} {
+proc make_hold_buffer {block inst_name pin_name master name {place endpoint}} {
     set inst [$block findInst $inst_name]
     set iterm [$inst findITerm $pin_name]
     set net [$iterm getNet]
@@ -38,6 +38,13 @@ proc make_hold_buffer {block inst_name pin_name master name} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffer_net
     lassign [$iterm getAvgXY] found x y
+    if {$place eq "driver"} {
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                lassign [$pin getAvgXY] found x y
+            }
+        }
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     foreach pin {VDD VSS} {
@@ -145,13 +152,13 @@ proc hold_net {net} {
 }
 
 set ::buffers {}
-proc hold_buffer {inst_name pin_name master_name name} {
+proc hold_buffer {inst_name pin_name master_name name {place endpoint}} {
     set master [[ord::get_db] findMaster $master_name]
     set inst [[ord::get_db_block] findInst $inst_name]
     if {$inst eq "NULL" || $master eq "NULL"} {
         error "eco hold buffer: no instance $inst_name or master $master_name"
     }
-    lappend ::buffers [list $inst_name $pin_name $master $name]
+    lappend ::buffers [list $inst_name $pin_name $master $name $place]
 }
 
 source $::env(RESULTS_DIR)/5_3_eco_swaps.tcl
@@ -169,10 +176,10 @@ if {[llength $::buffers]} {
     global_route -start_incremental
     set changed {}
     foreach buffer $::buffers {
-        lassign $buffer inst_name pin_name master name
+        lassign $buffer inst_name pin_name master name place
         set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
         lappend changed $net
-        make_hold_buffer $block $inst_name $pin_name $master $name
+        make_hold_buffer $block $inst_name $pin_name $master $name $place
         lappend changed [$block findNet ${name}_net]
     }
     detailed_placement

@@ -13,8 +13,8 @@ gds = "build/iotlb_eco/6_final.gds"
 [frozen]
 start = "build/iotlb/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["eco_*", "u_control.bitmap_error*", "u_event_queue.pending_slice*"]
-reason = "the ECO's own cells: its gates are named eco_*, and its nine flops keep their register names (u_control.bitmap_error and bitmap_error_slot of ECO B, u_event_queue.pending_slice[0] to [3].held of ECO A), which the clock tree check lists as new sinks"
+except = ["u_control.bitmap_error*", "u_event_queue.pending_slice*"]
+reason = "the ECO's nine new flops, which hang on existing clock leaf nets and so add sinks to the clock tree: u_control.bitmap_error and bitmap_error_slot of ECO B, u_event_queue.pending_slice[0] to [3].held of ECO A"
 
 # At most 300 instances added or moved by the ECO, in the requirements'
 # count; resized cells and rerouted nets are recorded beside it.
