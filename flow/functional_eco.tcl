@@ -211,6 +211,13 @@ if {$routed_base} {
         -verbose 1
     release_held_nets $held
     report_time "detailed route"
+    # The router leaves a net without guides unrouted and counts no marker.
+    foreach name $routed {
+        set net [$block findNet $name]
+        if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            error "functional eco: $name is left without a wire"
+        }
+    }
     # Markers left here go to flow/functional_eco_fix.tcl, which routes
     # their nets again.
     write_db $results/5_2_route_first.odb

@@ -33,14 +33,28 @@ for {set pass 1} {1} {incr pass} {
     if {$pass > 3 || [llength $nets] == 0} {
         error "functional eco fix: $markers routing markers left, see $report"
     }
+    # A held net lost its guides in the first route, and the global router
+    # guides again only the nets whose pins changed, so each net's pins are
+    # connected again while it tracks changes. Without guides the detailed
+    # router leaves a net unrouted and counts no marker for it.
     global_route -start_incremental
     foreach name $nets {
-        set wire [[$block findNet $name] getWire]
+        set net [$block findNet $name]
+        set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $net
+        }
     }
     global_route -end_incremental
+    foreach name $nets {
+        if {[llength [[$block findNet $name] getGuides]] == 0} {
+            error "functional eco fix: $name has no route guides"
+        }
+    }
     set held [hold_other_nets $block $nets]
     set report $reports/5_2_eco_fix_$pass.rpt
     detailed_route \
@@ -48,6 +62,11 @@ for {set pass 1} {1} {incr pass} {
         -droute_end_iter 20 \
         -verbose 1
     release_held_nets $held
+    foreach name $nets {
+        if {[[$block findNet $name] getWire] eq "NULL"} {
+            error "functional eco fix: $name is left without a wire"
+        }
+    }
 }
 
 check_antennas -report_file $reports/5_2_antenna.txt

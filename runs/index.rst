@@ -247,5 +247,35 @@ One row for each run that decided something. Timing is setup in ``func`` at the 
      -
      -
      - 43,202 logic cells synthesized (ECO)
+   * - :doc:`r13_base_rebuild`, base from a clean checkout
+     - 7464175 (stage inputs of 69efc4a); release run at 0a8237c
+     - GDS, release run: SIGNOFF PASS, 30 checks
+     - +6.9
+     - 0.0
+     - +1.6
+     - none
+     - no router marker; DRC and LVS pass
+     - 21,113 (51%)
+     - 78,747
+   * - :doc:`r12_eco_layout`, first ECO A on the frozen base
+     - 0131f79 with the ECO RTL of a4fe672
+     - functional ECO routed, timing read
+     - -315.4 (extracted)
+     - -195,246.8
+     - +1.5
+     - none
+     - no router marker
+     -
+     - 78,793
+   * - :doc:`r12_eco_layout`, registered ECO A
+     - 695a243
+     - GDS of the ECO revision, sign-off below
+     - met (flow)
+     - 0.0
+     - +2.25 (flow)
+     - none
+     - no router marker
+     -
+     - 78,830
 
 Cell area at placement counts macros, cells, taps and end caps over the core, as the placer's ``report_design_area`` does; at synthesis it counts standard cells only.

@@ -6,7 +6,7 @@ colours = {
     "macro": 0x505050, "port_slice": 0x1f77b4, "u_req_xbar": 0x17becf, "bank_slice": 0x2ca02c,
     "u_rsp_xbar": 0x9467bd, "u_miss": 0xd62728, "u_event_queue": 0xff7f0e, "u_bitmap": 0xbcbd22,
     "u_axi": 0x8c564b, "u_slot_table": 0xe377c2, "u_control": 0x7f7f7f, "u_ring_node": 0x000000,
-    "other": 0xdddddd, "die": 0xffffff, "strap": 0x3050ff, "eco": 0xff0000,
+    "other": 0xdddddd, "die": 0xffffff, "strap": 0x3050ff, "eco": 0xffee00,
 }
 
 layout = pya.Layout()
@@ -43,7 +43,7 @@ while not iterator.at_end():
         properties.width = 2
     if unit == "eco":
         properties.width = 2
-        properties.frame_color = 0xff0000
+        properties.frame_color = 0x000000
     if unit == "strap":
         properties.dither_pattern = 5
         properties.transparent = True
