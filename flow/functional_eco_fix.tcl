@@ -23,6 +23,34 @@ proc marker_nets {block report} {
     return [list $markers [lsort -unique $nets]]
 }
 
+proc guides_from_wire {net wire} {
+    set margin [expr {[[ord::get_db_block] getDbUnitsPerMicron]}]
+    set path_iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layers [list [$via getBottomLayer] [$via getTopLayer]]
+            } else {
+                set layers [list [$shape getTechLayer]]
+            }
+            foreach layer $layers {
+                set box [odb::Rect]
+                $box init [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+                    [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]
+                odb::dbGuide_create $net $layer $layer $box 0
+            }
+        }
+    }
+}
+
 set report $reports/5_2_eco_drc.rpt
 for {set pass 1} {1} {incr pass} {
     lassign [marker_nets $block $report] markers nets
@@ -33,21 +61,21 @@ for {set pass 1} {1} {incr pass} {
     if {$pass > 3 || [llength $nets] == 0} {
         error "functional eco fix: $markers routing markers left, see $report"
     }
-    # A held net lost its guides in the first route, and the global router
-    # guides again only the nets whose pins changed, so each net's pins are
-    # connected again while it tracks changes. Without guides the detailed
-    # router leaves a net unrouted and counts no marker for it.
+    # A net held in the first route lost its guides there, and the global
+    # router guides again only new nets, so such a net is guided over the
+    # shapes of its old wire and a micron around them. Without guides the
+    # detailed router leaves a net unrouted and counts no marker for it.
     global_route -start_incremental
     foreach name $nets {
         set net [$block findNet $name]
         set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+        if {$wire eq "NULL"} {
+            continue
         }
-        foreach iterm [$net getITerms] {
-            $iterm disconnect
-            $iterm connect $net
+        if {[llength [$net getGuides]] == 0} {
+            guides_from_wire $net $wire
         }
+        odb::dbWire_destroy $wire
     }
     global_route -end_incremental
     foreach name $nets {
