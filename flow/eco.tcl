@@ -390,8 +390,11 @@ set left [expr {$setup < 0 || $slew_misses > 0 || $hold_left > 0}]
 if {!$left} {
     puts "eco: $done, nothing left for a reroute"
 } elseif {!$reroute} {
-    puts [format "eco: %s; left without reroute: WNS %.1f ps, %d hold endpoints without a buffer, %d slew and fanout violations" \
-        $done $setup $hold_left $slew_misses]
+    # Buffers' nets are routed by flow/eco_apply.tcl, and the final stage
+    # times them; until then the old wires' parasitics stay on their nets.
+    set state [expr {[llength $::hold_buffers] ? "before the buffers' nets are routed" : "left without reroute"}]
+    puts [format "eco: %s; %s: WNS %.1f ps, %d hold endpoints without a buffer, %d slew and fanout violations" \
+        $done $state $setup $hold_left $slew_misses]
 }
 if {!$left || !$reroute} {
     report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/5_3_hold.txt
