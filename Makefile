@@ -132,7 +132,7 @@ $(ECO_REPORTS) $(ECO_LOGS) $(ECO_STAMPS):
 	mkdir -p $@
 
 $(eval $(call stamp,synth,flow/synth.tcl $(RTL_FILES),IOTLB_ECO $(RTL_FILES),$(ECO_STAMPS)))
-$(eval $(call stamp,functional_eco,flow/functional_eco.tcl flow/functional_eco_fix.tcl flow/eco_hold.tcl scripts/eco_patch.py $(PLATFORM_SCRIPT) $(ECO_RESULTS)/1_synth.v $(RESULTS)/6_final.def $(RESULTS)/6_final.v,,$(ECO_STAMPS)))
+$(eval $(call stamp,functional_eco,flow/functional_eco.tcl flow/functional_eco_fix.tcl flow/functional_eco_nets.txt flow/eco_hold.tcl scripts/eco_patch.py $(PLATFORM_SCRIPT) $(ECO_RESULTS)/1_synth.v $(RESULTS)/6_final.def $(RESULTS)/6_final.v,,$(ECO_STAMPS)))
 $(eval $(call stamp,eco,flow/eco.tcl flow/eco_apply.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(ECO_RESULTS)/5_2_route.odb,,$(ECO_STAMPS)))
 $(eval $(call stamp,final,flow/final.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(ECO_RESULTS)/5_3_eco.odb,,$(ECO_STAMPS)))
 $(eval $(call stamp,gds,scripts/gds.sh $(ECO_RESULTS)/6_final.def,,$(ECO_STAMPS)))

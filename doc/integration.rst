@@ -58,18 +58,18 @@ We assume that the die's bumps stand 43.2 um apart on each rail and that its low
    * - standard cells, at the workload on the final netlist
      - 18.8 mW at the typical corner, 0.17 mW of it leakage (runs/r07 and r08, from the sign-off run's instance list)
    * - whole block
-     - 127.6 mW as sign-off counts it at the typical corner, 108.8 mW of it in the SRAMs (runs/r07 and r08)
+     - 127.9 mW as sign-off counts it at the typical corner, 108.8 mW of it in the SRAMs (runs/r13; 127.6 mW in runs/r07 and r08)
 
 The sign-off run's instance list gives 69.6 mW for the cells and the 18 SRAM instances together, 50.8 mW of it in the SRAM instances (2.3 mW leakage). Earlier revisions of these notes gave that 69.6 mW as the logic's power; the standard cells take 18.8 mW of it.
 
-The block's own static drop, from its feed points to any cell, is at most 3% of the supply on each rail. That is the block's share. The die's drop down to the feed points comes on top and must be budgeted by the die. On the third routed pass and its signed-off ECO (runs/r07, r08) the static drop was 1.95% on ``VDD`` and 1.94% on ``VSS``, worst at the tag SRAMs of the outer banks (runs/r06: the same to the hundredth).
+The block's own static drop, from its feed points to any cell, is at most 3% of the supply on each rail. That is the block's share. The die's drop down to the feed points comes on top and must be budgeted by the die. On the signed-off base layout (runs/r13) the worst static drop is 1.95%, as it was on runs/r07 and r08 (1.95% on ``VDD`` and 1.94% on ``VSS`` there, worst at the tag SRAMs of the outer banks).
 
-The clock insertion delay of ``clk`` is at most 350 ps at the slow corner. On the signed-off layout (runs/r08, extracted wires, late arrivals with the 5% derate) the registers are reached between 238.9 and 303.5 ps at the slow corner and between 160.2 and 204.2 ps at the fast one, and the 18 SRAM clock pins 20.7 to 37.6 ps ahead of the registers' mean at the slow corner (11.2 to 26.7 ps at the fast one). The Liberty views carry the block's clock latency, so that the die can balance the quadrant's registers against the block's.
+The clock insertion delay of ``clk`` is at most 350 ps at the slow corner. On the signed-off base layout (runs/r13, extracted wires, late arrivals with the 5% derate) the registers are reached between 243.8 and 305.3 ps at the slow corner and between 165.6 and 206.3 ps at the fast one, and the 18 SRAM clock pins 18.9 to 36.5 ps ahead of the registers' mean at the slow corner (9.5 to 27.1 ps at the fast one). The Liberty views carry the block's clock latency, so that the die can balance the quadrant's registers against the block's.
 
 Hand-off views
 --------------
 
-Each revision is handed over with the views below, together with the register map and pin order of *Interface* and these notes. ``make gds`` writes the GDS, netlist, DEF, SPEF and SDC under ``build/iotlb/`` (``6_final.*``), and ``make views`` writes the Liberty models and the LEF under ``build/iotlb/views/``, one openroad session for each corner. The views of the signed-off layout (runs/r08) are built from its final layout; ``rp_rsp_valid[0]`` has a clock-to-output of 420 ps at the slow corner, 318 ps at the typical one and 261 ps at the fast one at its smallest load.
+Each revision is handed over with the views below, together with the register map and pin order of *Interface* and these notes. ``make handoff`` collects the base revision's views in ``build/iotlb/handoff/`` and ``make handoff-eco`` the ECO revision's in ``build/iotlb_eco/handoff/``. The Liberty models and the LEF are written one openroad session for each corner. On the signed-off base layout (runs/r13) ``rp_rsp_valid[0]`` has a clock-to-output of 434.1 ps at the slow corner, 330.3 ps at the typical one and 272.4 ps at the fast one at its smallest load.
 
 .. list-table::
    :header-rows: 1

@@ -51,9 +51,29 @@ proc guides_from_wire {net wire} {
     }
 }
 
+# Nets that sign-off found shorted on an earlier run of this stage, where
+# the router had reported nothing, are routed again in the first pass.
+set listed {}
+if {[file exists flow/functional_eco_nets.txt]} {
+    set file [open flow/functional_eco_nets.txt]
+    foreach line [split [read $file] "\n"] {
+        if {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
+            if {[$block findNet [string trim $line]] eq "NULL"} {
+                error "functional eco fix: no net [string trim $line]"
+            }
+            lappend listed [string trim $line]
+        }
+    }
+    close $file
+}
+
 set report $reports/5_2_eco_drc.rpt
 for {set pass 1} {1} {incr pass} {
     lassign [marker_nets $block $report] markers nets
+    if {$pass == 1 && [llength $listed]} {
+        set nets [lsort -unique [concat $nets $listed]]
+        incr markers [llength $listed]
+    }
     puts "functional eco fix: $markers markers on [llength $nets] nets after pass [expr {$pass - 1}]: $nets"
     if {$markers == 0} {
         break
