@@ -402,6 +402,8 @@ A register access crosses into the core clock domain with a request/acknowledge 
 Register map
 ------------
 
+The two revisions share one register map. They differ only at ``IDENT``, which gives the revision, and at ``BITMAP_ERROR``, which the base revision reserves and the ECO revision fills.
+
 Registers are 32 bits wide. Bits that are not listed read 0 and ignore writes. A write to a read-only register is ignored and answers ok. The response to a write carries data 0. An access to an unlisted address answers with error status. Every register resets to 0 except ``IDENT``.
 
 .. list-table::
