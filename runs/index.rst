@@ -268,14 +268,14 @@ One row for each run that decided something. Timing is setup in ``func`` at the 
      -
      - 78,793
    * - :doc:`r12_eco_layout`, registered ECO A
-     - 695a243
-     - GDS of the ECO revision, sign-off below
-     - met (flow)
+     - 715a812 (stages), cbc5ad2 (sign-off)
+     - GDS of the ECO revision, sign-off: SIGNOFF PASS, 29 checks
+     - +7.3
      - 0.0
-     - +2.25 (flow)
+     - +2.6
      - none
-     - no router marker
-     -
+     - no router marker; DRC and LVS pass
+     - 21,123 (51%)
      - 78,830
 
 Cell area at placement counts macros, cells, taps and end caps over the core, as the placer's ``report_design_area`` does; at synthesis it counts standard cells only.

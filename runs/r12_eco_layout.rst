@@ -103,10 +103,76 @@ The first sign-off run of this layout (``--record``, commit 3741db0) failed ``lv
 
 The detailed router had reported no marker for either. At (148.9, 60.5) um a via of the scan enable leaf net, routed again as a neighbour's net, meets the M2 wire of a gated clock net that was held, next to ``u_event_queue.pending_slice[1].held``. At (157.2, 63.1) um the new net ``eco_net_104`` and ``_15134_`` meet ``net4259``'s M2 wire next to ``u_event_queue.pending_slice[3].held``. Why the router saw neither, whether through a held wire that it read narrower or shorter than drawn or through the new pins' access, is not traced. The nets are listed in ``flow/functional_eco_nets.txt``, and the fix stage routes them again with its markers' nets, every other net held: 51, 4, 4 and 0 markers in 7 minutes. The timing ECO, final stage and GDS then ran again (commit 715a812).
 
+Own checks and hand-off views
+-----------------------------
+
+The recipes of ``make own-checks-eco`` and ``make handoff-eco``, run one by one on the final ECO layout:
+
+.. code-block:: text
+
+   slow: insertion 307.4 ps, register skew 61.8 ps (245.6 to 307.4, mean 284.6), SRAM lead 19.0 to 36.6 ps, skew over all sinks 61.8 ps
+   check_clock_tree: PASS
+   74022 standard cells: 64447 LVT, 6566 RVT, 3009 SLVT (4.1%); 130011 fill, decap and tap cells left out
+   check_vt_share: PASS
+   check_floorplan: core 250.13 x 166.32 um, starting utilization 46.3%, 16603 flops in 23 chains
+   check_floorplan: PASS
+   scan_shift_sim: PASS
+   reset_xcheck_sim: PASS
+
+The shift simulation flushes every chain of the final netlist, the nine new flops among them. The hand-off folder ``build/iotlb_eco/handoff/`` holds the same views as the base's; ``rp_rsp_valid[0]`` has a clock-to-output of 435.9, 331.9 and 273.9 ps at the slow, typical and fast corners, and the pin order table equals the base's row for row.
+
 Sign-off
 --------
 
-Pending.
+``signoff run signoff/iotlb_eco.toml -j 7 --record`` on the final layout, with an empty ``signoff/pending``, took 44 min 37 s beside other runs:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+         note: clock_tree: frozen.except allows 9 changes
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  bench, coverage, mutants, crossings, structure, clocks, sdc, constrained, exceptions, power, goals
+   SIGNOFF PASS iotlb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (runs/r13)
+     - ECO revision
+   * - Setup slack, slow corner
+     - +6.9 ps
+     - +7.3 ps
+   * - Hold slack, fast corner (flow's final reading)
+     - +1.6 ps (+2.4 ps)
+     - +2.6 ps (+2.25 ps)
+   * - Static drop
+     - 1.95%
+     - 1.95%
+   * - Power at the typical corner
+     - 127.9 mW
+     - 128.0 mW
+   * - Wire length
+     - 773,029 um
+     - 776,167 um
+   * - Logic cells
+     - 73,939
+     - 74,022
+   * - ``frozen``: added, moved, removed, resized, nets routed again
+     -
+     - 115, 0, 32, 898, 1,922
+
+The 115 added cells are the patch's 104 gates and 9 flops, the branch buffer and one hold buffer; sign-off's goal on added and moved cells is 300. The 898 resized cells are the timing ECO's threshold swaps, which keep every outline and wire. The figures are in ``runs/signoff.csv``.
+
+The release run (``--release``) of the ECO revision, started beside the recording run, was ended after 14 minutes by the kernel's out-of-memory killer (10 GB, with two sign-off runs, a CI run and the timing views sharing the machine's 47 GB). It had passed 13 checks, ``frozen`` and ``slack`` among them, and was not run again in this session.
 
 The layout, with the ECO's 115 cells marked by yellow squares (``scripts/layout_boxes.tcl`` with ``ECO_CELLS``, and ``scripts/layout_picture.py``): ECO B's cells sit in the control region in the north-east, ECO A's registers and gates by the event queue and along the response buffers, and the branch buffer beside ``init_done`` in the south-west.
 

@@ -2,36 +2,39 @@
 
 Adamello-IOTLB is the dirty-logging stage-2 translation cache of the server I/O die's IOMMU, one instance per quadrant of eight root ports. Four banks of two ways by 128 sets translate up to four requests a cycle at 1.0 GHz, misses go to the page walker over a credit link, and the first write through a translation of a logged domain sets the page's bit in a bitmap cache that is written back over AXI4 and harvested over a register ring. The block is hardened flat as the level `iotlb` in ASAP7, with 16 `fakeram7_128x64` and 2 `fakeram7_64x256` macros. It comes in two revisions from one checkout: the base revision `iotlb`, and the ECO revision `iotlb_eco`, which adds ECO A (a write answered only once its dirty-bitmap event is taken) and ECO B (the `BITMAP_ERROR` register) with the define `IOTLB_ECO`.
 
-![Final layout of runs/r10: the 18 SRAM macros outlined in black, the placed cells coloured by unit (ingress blue, request crossbar cyan, banks green, response crossbar purple, miss table red, event queue orange, bitmap cache olive, AXI brown, slot table pink, control grey, ring node black; gates whose names carry no unit after flat synthesis, and the flow's buffers, light grey) and the M7 supply straps in blue](runs/r10_layout.png)
+![Final layout of the base revision (runs/r10, rebuilt byte for byte in runs/r13): the 18 SRAM macros outlined in black, the placed cells coloured by unit (ingress blue, request crossbar cyan, banks green, response crossbar purple, miss table red, event queue orange, bitmap cache olive, AXI brown, slot table pink, control grey, ring node black; gates whose names carry no unit after flat synthesis, and the flow's buffers, light grey) and the M7 supply straps in blue](runs/r10_layout.png)
 
 ## Status
 
-**Base revision `iotlb`: not signed off; SIGNOFF FAIL on one item of runs/r10, every other check passed.** `make signoff` ran on a fresh clone of commit 8df0a08 with an empty build folder and 8 threads; its sign-off failed `grid` on the four response stall buffers, whose supply pins a held cell's `global_connect` had skipped. The final stage was fixed (commit 69efc4a), the clone brought to it, and `make signoff` again redid the final stage, the GDS and the whole `signoff run signoff/iotlb.toml --record` with an empty `signoff/pending`, keeping every earlier stage. The whole run gave SIGNOFF FAIL on one item: 28 checks passed, and `faults` failed because the build script of the planted fault `vt_share_all_slvt` stopped on the held response stall buffers (ODB-0368) and so planted nothing. The script now releases held cells for its swap; the check has not been run again, and the item stands in `signoff/pending`. The own checks passed in the same run. The last signed-off layout is runs/r08's, from the RTL before the fixes of review rows M2, E3 and E4.
+Both revisions are signed off: the base under the release bars (runs/r13), the ECO revision in its recorded sign-off run, whose release run is still open (runs/r12). Figures come from the runs named beside them; the ECO revision was built and signed off with the scripts of commit cbc5ad2.
 
-**ECO revision `iotlb_eco`: not signed off.** Its specification, RTL (define `IOTLB_ECO`), bench, coverage and mutants are done and pass (runs/r11). Its functional ECO stage (`make eco-revision`) computes a patch of 86 gates and 5 flops against the base's final database, proves it with ABC, and places it with every base cell held; on runs/r10's first-pass layout its detailed route of the 175 changed nets was still converging at landing (672 markers after the first iteration, 15 after the seventh). Its sign-off, hand-off views and release are open.
+**Base revision `iotlb`: signed off.** `make signoff THREADS=8` on a fresh clone (commit 7464175) with an empty build folder and an empty HOME rebuilt the base to the GDS in 2 h 9 min, with every stage in `make`, and its own checks passed (runs/r13). Its final netlist and DEF have the freeze hashes below, so the rebuild repeats the frozen base byte for byte. That commit's sign-off step stopped at once, because it asked `signoff` to record in a release run, which the command refuses. `signoff run signoff/iotlb.toml --release` then ran on that build from a clone of commit 0a8237c, with an empty `signoff/pending`, and gave **SIGNOFF PASS** (30 checks passed, 4 not applicable) in 50 minutes.
+
+**ECO revision `iotlb_eco`: signed off, SIGNOFF PASS (29 checks passed, 5 not applicable) in `signoff run signoff/iotlb_eco.toml --record` on its final layout (runs/r12), and its own checks pass.** Its layout is the frozen base with ECOs A and B patched in by the functional ECO stage and routed with every other net held (runs/r12): 104 gates and 9 flops added, 32 base cells removed, 115 instances added and none moved in sign-off's `frozen` count, against the limit of 300. ECO A was changed after its first layout missed setup by 315 ps: a bank's responses now wait while it has any event in flight, and the term is registered (review row E6). The stages ran as the Makefile's recipes, one command each, on the base build of runs/r13, not through one `make signoff` from a clean checkout.
 
 | Target | Specification | Base revision `iotlb` | ECO revision `iotlb_eco` |
 |---|---|---|---|
-| Sustained lookups per cycle, uniform hits on all ports | at least 2.8 | 3.274 (bench `workload`, runs/r10) | 3.283 (bench, runs/r11) |
-| Uncontended hit latency | at most 8 cycles | 5 (runs/r10) | 7, a lone first write included (runs/r11) |
-| Setup, slow corner | no negative slack | passes in both modes at every corner (`slack`, 39 of 39 items, runs/r10); the flow's final reading +6.9 ps | not built |
-| Hold, fast corner | no negative slack | passes at every corner (`slack`, runs/r10); the flow's final reading +2.41 ps | not built |
-| Routing, DRC, LVS | clean | no marker; DRC and LVS pass (sign-off, runs/r10) | not built |
-| Slew, capacitance, fanout | Liberty and SDC limits | met (`electrical`, 13 items, runs/r10) | not built |
-| IR drop | at most 3% on each rail | passes at 184 VDD and 161 VSS feed points (`ir`, runs/r10) | not built |
-| Outline | die 43,000 to 43,420 um2 | 254.448 x 170.640 um (43,419 um2), core 250.128 x 166.320 um, 46.4% starting utilization | the base's outline, kept by `[frozen]` |
-| Placed cells | about 50,000 (estimate); plan about 74,000 | 73,939 logic cells, 78,747 with taps and end caps (runs/r10); the corrected plan is in *Specification*, section Planned size | about 136 added or removed instances by the patch (runs/r11), limit 300 |
-| Synthesized cells | at most 82,000 | 59,700 (runs/r10) | 59,700 plus the ECO (43,202 logic cells against 42,828, runs/r11) |
-| `clk` insertion delay, slow corner | at most 350 ps | 305.3 ps (`check_clock_tree`, runs/r10) | not built |
-| `clk` skew over all sinks, slow corner | at most 80 ps | 61.5 ps (243.8 to 305.3 ps) | not built |
-| SLVT share | at most 32% of cells | 2.9% (2,111 of 73,939) | not built |
-| Scan chains | about 750 flops, one clock each | 22 `clk` chains of 747, one `ring_clk` chain of 177; shift simulation passes | 5 new flops stitched into chain of their clock leaf (runs/r11, not simulated yet) |
-| Reset, four-state simulation | no unknown control output after reset | passes (runs/r10) | not built |
-| `make signoff` from a clean checkout | rebuilds and signs off both revisions | base: 2 h 19 min to the GDS and 54 min of sign-off in the first pass, then 57 min for the final stage onward (runs/r10) | not run |
+| Sustained lookups per cycle, uniform hits on all ports | at least 2.8 | 3.274 (bench `workload`, runs/r13 release run) | 3.247 (bench, runs/r12) |
+| Uncontended hit latency | at most 8 cycles | 5 (runs/r13) | 5, and 8 for a lone first write (runs/r12) |
+| Setup, slow corner | no negative slack | +6.9 ps (`slack`, 39 of 39 items, runs/r13) | +7.3 ps (`slack`, 39 of 39 items, runs/r12) |
+| Hold, fast corner | no negative slack | +1.6 ps (`slack`, runs/r13); the flow's final reading +2.4 ps | +2.6 ps (`slack`, runs/r12); the flow's +2.25 ps |
+| Routing, DRC, LVS | clean | no router marker; DRC and LVS pass (runs/r13) | no router marker; DRC and LVS pass (runs/r12, after the fix of two shorts that the first ECO layout had) |
+| Slew, capacitance, fanout | Liberty and SDC limits | met (`electrical`, 13 items, runs/r13) | met (`electrical`, 13 items, runs/r12) |
+| IR drop | at most 3% on each rail | 1.95% at 184 VDD and 161 VSS feed points (`ir`, runs/r13) | 1.95% (`ir`, runs/r12) |
+| Outline | die 43,000 to 43,420 um2 | 254.448 x 170.640 um (43,419 um2), core 250.128 x 166.320 um, 46.4% starting utilization | the base's, kept by `[frozen]` (runs/r12) |
+| Placed cells | about 50,000 (estimate); plan about 74,000 | 73,939 logic cells, 78,747 with taps and end caps (runs/r13); the corrected plan is in *Specification*, section Planned size | 74,022 logic cells (runs/r12) |
+| ECO size | at most 300 instances added or moved | | 115 added, 0 moved (32 removed, 898 resized by threshold swaps, 1,922 nets routed again; `frozen`, runs/r12) |
+| `clk` insertion delay, slow corner | at most 350 ps | 305.3 ps (`check_clock_tree`, runs/r13) | 307.4 ps (runs/r12) |
+| `clk` skew over all sinks, slow corner | at most 80 ps | 61.5 ps (243.8 to 305.3 ps, runs/r13) | 61.8 ps (245.6 to 307.4 ps, runs/r12) |
+| SLVT share | at most 32% of cells | 2.9% (2,111 of 73,939, runs/r13) | 4.1% (3,009 of 74,022, runs/r12) |
+| Scan chains | about 750 flops, one clock each | 22 `clk` chains of 747 or fewer, one `ring_clk` chain of 177; shift simulation passes (runs/r13) | the 9 new flops stitched into the chain of their clock leaf, 16,603 flops in 23 chains; shift simulation passes (runs/r12) |
+| Reset, four-state simulation | no unknown control output after reset | passes (runs/r13) | passes (runs/r12) |
+| Power, typical workload | reported | 127.9 mW, of which 108.8 mW in the SRAM macros (estimate from their Liberty, runs/r13) | 128.0 mW, 108.8 mW of it in the SRAM macros (runs/r12) |
+| `make signoff` from a clean checkout | rebuilds and signs off both revisions | base to GDS in 2 h 9 min, own checks 4 min, release run 50 min (runs/r13) | not run end to end (see Open); its stages took about 90 minutes and its sign-off run about an hour (runs/r12) |
 
 ### Base netlist freeze
 
-The base revision is frozen at commit 69efc4a, built as runs/r10: every stage up to the timing ECO from a fresh clone of commit 8df0a08, whose stage inputs equal 69efc4a's, and the final stage onward at 69efc4a. An ECO is measured against these figures (`make freeze`, `scripts/freeze_figures.tcl`):
+The base revision is frozen at commit 69efc4a. runs/r10 built it first, and runs/r13 rebuilt it from a clean checkout of 7464175, whose stage inputs are the same, at 8 threads. The two builds are equal at every checkpoint, and an ECO is measured against these figures (`make freeze`, `scripts/freeze_figures.tcl`):
 
 | Figure | Value |
 |---|---|
@@ -45,27 +48,28 @@ The base revision is frozen at commit 69efc4a, built as runs/r10: every stage up
 | SHA-256 of `6_final.v` | `56b192a4c0d3d5d9fa1378dc130af33d8a503e2ba592e33e27537501c78949e5` |
 | SHA-256 of `6_final.def` | `15941c4265e4a6c387b0caf6a103f1cdd2aa6d22bcbfedb3fd097782685cc37e` |
 
-A rebuild from 69efc4a at 8 threads has not yet been run to show that the hashes repeat. Synthesis to global route repeated byte for byte at 8 threads once the mirroring pass was taken out (runs/r09); the detailed router was not run twice. The SPEF carries its date and the GDS its writing time, so neither is hashed.
+Later commits change the RTL only behind `IOTLB_ECO`: a synthesis of the base at commit 582b3fa gave a netlist byte for byte equal to the frozen one. The SPEF carries its date and the GDS its writing time, so neither is hashed.
 
 ### Closed
 - Review rows M2, E3 and E4 fixed in the RTL after the freeze, each with a bench case that fails on the frozen RTL of 9fd3c91 and passes after the fix, and a Murphi check that fails on the old rule (runs/r09).
 - Outline frozen: die and core are fixed figures in `flow/floorplan.tcl`, and the die-area goal passes.
-- ECO routing in minutes: every untouched routed net is held as special wires during the router's run, so runs/r08's ECO routed in 2 min 46 s instead of 53 min with no other wire changed (runs/r09). The timing ECO runs in `make`, at the pinned thread count.
-- Hold correlated to sign-off: the flow read the SDC before its wires and so counted port budgets from a register 3.3 ps late; the stages now read wires, SDC, wires as sign-off does, and the ECO's hold margin is 2 ps with its reason in the script (runs/r09).
-- Placement repeatable: the mirroring pass, which broke ties by memory address, is gone; stamps include the thread count (runs/r09).
-- The base revision's `make signoff` from a clean checkout (runs/r10), with the freeze figures above.
+- ECO routing in minutes: untouched routed nets are held as special wires during the router's run (runs/r09), and the functional ECO also routes the nets of the base cells within 1 um of a new cell, which cleared the shorts that holding them had left (runs/r12).
+- Every stage of the base in `make` at a pinned thread count, and the rebuild from a clean checkout repeats the freeze hashes (runs/r13).
+- Hold correlated to sign-off: wires, SDC, wires as sign-off reads them, and the ECO's hold margin of 2 ps with its reason in the script; the flow's final hold reads +2.4 ps where sign-off reads +1.6 ps (runs/r13).
+- The base revision signed off from a clean checkout, with the own checks passing (runs/r13).
 - Planned size corrected in *Specification*, section Planned size, by unit and by flow step (review row B3).
-- One feed-point generator (`flow/pdn.tcl`) at 21.6 um on each rail, 184 on VDD and 161 on VSS, as the integration notes say; the ECO stage's messages say what it did.
-- Specification, interface, integration notes and review rows E1, E2, E5, O6, O7 of the ECO revision; its RTL behind `IOTLB_ECO`, with ECO A's point of entry kept in the base; its bench, coverage and mutants pass (runs/r11).
-- Pin order table written from the final database (`doc/pin_order.rst`); `make handoff` collects the base's hand-off views.
+- One feed-point generator at 21.6 um on each rail, 184 on VDD and 161 on VSS, as the integration notes say; the ECO stage's messages say what it did.
+- The ECO revision's specification, interface, integration notes and review rows E1, E2, E5, E6, O6 and O7; its RTL behind `IOTLB_ECO`, with ECO A changed to a registered hold of every response of a bank with an event in flight after its first layout missed setup by 315 ps (row E6); its bench, coverage and mutants pass (runs/r12).
+- The bitmap cache's replacement order is stated in the specification and checked in the `logging` run, which kills the one mutant that had survived the draw.
+- The ECO revision laid out on the frozen base by the functional ECO stages and signed off: SIGNOFF PASS with an empty `signoff/pending`, `frozen` keeping ports, pins, pin order, outline and the clock tree, 115 instances added and none moved, own checks passing, figures in `runs/signoff.csv` (runs/r12).
+- Hand-off views of each revision in one folder each (`make handoff`, `make handoff-eco`), Liberty of each corner written in a session of its own; pin order tables of both revisions written from their final databases.
 
 ### Open
-- **ECO revision layout and sign-off.** `make eco-revision` ran on a copy of runs/r10's first-pass base (the patch, its proof and the placement worked); its detailed route had not finished at landing, and eco, final, GDS, `signoff run signoff/iotlb_eco.toml`, the own checks, hand-off views and the run record of the ECO layout are still to come. The stage removes all fill and decap before the patch and the final stage fills again, which sign-off's `frozen` may count as added and removed cells; that needs checking against the 300-instance goal.
-- **ECO B's patch is larger than the estimate**: 73 gates against about 25, because synthesis folded the address decode of `BITMAP_ERROR` into each read-data bit's multiplexer.
-- **Repeatability of the freeze hashes** not yet shown by a second rebuild.
-- Hand-off views of both revisions in one folder each and release 1.0 (`--release`) are not done; `make handoff` covers the base only.
-- The `make signoff` of runs/r10 was not one uninterrupted run: its first pass failed `grid` and was stopped, and the final stage onward ran again after the fix.
-- Yosys warns of multiple drivers on the arbiters' and AXI unit's loop variables `index` at every synthesis; sign-off's `structure` passes, but the warning is not traced.
+- **`make signoff` of the ECO revision from a clean checkout** has not run end to end. runs/r13's clone predates the ECO stage's fixes, and the ECO layout of runs/r12 was built by the same recipes run one by one on runs/r13's base build. The release run of the ECO revision is open too: it was started beside the recording run, and the kernel's out-of-memory killer ended it after 14 minutes (10 GB, with two sign-off runs, a CI run and the timing views sharing 47 GB); it had passed 13 checks, slack among them. A second build to show that the ECO stages repeat was not run.
+- **Shorts that the detailed router did not report**: two M2 shorts beside new flops of ECO A, found by sign-off's `routing` and `lvs` checks in runs/r12's first ECO layout, where the router run with every other net held had counted no marker. The nets are listed for the ECO's fix stage in `flow/functional_eco_nets.txt` and are routed again there; why the router missed them is not traced.
+- **ECO size against the estimate**: 104 gates and 9 flops against about 65 gates and 7 flops, because synthesis folds `BITMAP_ERROR`'s read into each read-data bit and ECO A needs one flop per bank (runs/r12).
+- ECO A holds every response of a bank with an event in flight, where the first specification held only responses with logged clear; a first write takes 8 cycles, the limit, and sustained throughput on the workload fell from 3.274 to 3.247 lookups a cycle (runs/r12). The approval of ECO A rests on the contended bound in *Interface*.
+- Yosys warns of multiple drivers on the loop variables `index` of the arbiters and the AXI unit at every synthesis; sign-off's `structure` passes, but the warning is not traced.
 
 ## Layout of the repository
 
@@ -92,9 +96,11 @@ The tools are the machine's: Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout
 | `make ci` | The test command: the bench, coverage and mutant checks of the base revision and the bench of the ECO revision through `signoff`, the flow through placement, early sign-off of the placed database and the floorplan check (16 minutes on a clean checkout, with a detailed route running beside it) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | Base flow stages, each saving its checkpoint under `build/iotlb/`; a stage reruns when the content of its inputs or the thread count changes |
 | `make eco` | Timing ECO on the extracted routed wires: threshold voltage swaps to a 2 ps hold margin, then RVT hold buffers where swaps are not enough, routed with every other wire held (minutes, not the detailed router's full passes) |
-| `make eco-revision` | The ECO revision's layout under `build/iotlb_eco/`: synthesis with `IOTLB_ECO`, the functional ECO on the base's final database (`flow/functional_eco.tcl`), then the timing ECO, final stage and GDS |
-| `make signoff` | Rebuilds the base to GDS, runs `signoff run signoff/iotlb.toml --record` and the own checks side by side, writes the freeze figures (`make freeze`), then builds and signs off the ECO revision (`make signoff-eco`) |
-| `make handoff` | Hand-off views of the base in `build/iotlb/handoff/`: GDS, LEF, Liberty of the slow, typical and fast corners (one session each, from an SDC without driving cells), netlist, SPEF of each corner and SDC of each mode; also writes `doc/pin_order.rst` |
+| `make eco-revision` | The ECO revision's layout under `build/iotlb_eco/`: synthesis with `IOTLB_ECO`, the functional ECO on the base's final database (`flow/functional_eco.tcl`, then `flow/functional_eco_fix.tcl` for the nets of any markers left), then the timing ECO, final stage and GDS |
+| `make signoff` | Rebuilds the base to GDS, runs `signoff run signoff/iotlb.toml --record` and the own checks side by side, writes the freeze figures (`make freeze`) and the hand-off views (`make handoff`), then builds and signs off the ECO revision and writes its views (`make signoff-eco`) |
+| `make release` | `signoff run --release` on both revisions, in runs of their own |
+| `make handoff`, `make handoff-eco` | Hand-off views of each revision in `build/iotlb/handoff/` and `build/iotlb_eco/handoff/`: GDS, LEF, Liberty of the slow, typical and fast corners (one session each, from an SDC without driving cells), netlist, SPEF of each corner and SDC of each mode; they also write `doc/pin_order.rst` and `doc/pin_order_eco.rst` |
+| `make picture-final`, `make picture-eco` | Layout pictures of the final layouts, the ECO's cells marked |
 | `make bench` | `signoff run` with `--only lock,design,bench,coverage,mutants` on the base, and `--only design,bench` on the ECO revision |
 | `make model` | Both Murphi models, five minutes each at most |
 
