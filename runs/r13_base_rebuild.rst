@@ -68,6 +68,25 @@ Every checkpoint up to global route (``1_synth.v``, ``3_place.odb``, ``4_cts.odb
 
 The rebuild from a clean checkout at 8 threads therefore gives the frozen base, and the ECO revision (runs/r12) starts from it.
 
+Congestion and worst paths
+--------------------------
+
+Global route after repair, from the stage's log:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              616582        265508           43.06%             0 /  0 /  0
+   M3              996608        386040           38.74%             0 /  0 /  0
+   M4              925936        360599           38.94%             0 /  0 /  0
+   M5              983996        119026           12.10%             0 /  0 /  0
+   M6              803136        193507           24.09%             0 /  0 /  0
+   M7              815366          3755            0.46%             0 /  0 /  0
+   Total          5141624       1328435           25.84%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 926593 um
+
+The final stage's worst paths (``reports/6_final_setup_slow.txt`` and ``6_final_hold_fast.txt``): setup in ``clk`` from ``u_rsp_xbar.buffer[2].holding`` to ``rp_rsp_data[17]`` with +6.9 ps at the slow corner, the head release into the egress registers; hold from ``scan_in[10]`` to the scan input of ``u_event_queue.bank_slice[3].entry_slice[3].entry_data[12]`` with +2.4 ps at the fast corner. Sign-off reads +6.9 ps and +1.6 ps, the latter at the fast corner in ``func``. The 0.8 ps between the hold figures is what the 2 ps margin of the timing ECO is for.
+
 Release run
 -----------
 
