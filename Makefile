@@ -132,7 +132,7 @@ $(ECO_REPORTS) $(ECO_LOGS) $(ECO_STAMPS):
 	mkdir -p $@
 
 $(eval $(call stamp,synth,flow/synth.tcl $(RTL_FILES),IOTLB_ECO $(RTL_FILES),$(ECO_STAMPS)))
-$(eval $(call stamp,functional_eco,flow/functional_eco.tcl flow/functional_eco_fix.tcl flow/functional_eco_nets.txt flow/eco_hold.tcl scripts/eco_patch.py $(PLATFORM_SCRIPT) $(ECO_RESULTS)/1_synth.v $(RESULTS)/6_final.def $(RESULTS)/6_final.v,,$(ECO_STAMPS)))
+$(eval $(call stamp,functional_eco,flow/functional_eco.tcl flow/functional_eco_fix.tcl flow/eco_new_cells.tcl flow/functional_eco_nets.txt flow/eco_hold.tcl scripts/eco_patch.py $(PLATFORM_SCRIPT) $(ECO_RESULTS)/1_synth.v $(RESULTS)/6_final.def $(RESULTS)/6_final.v,,$(ECO_STAMPS)))
 $(eval $(call stamp,eco,flow/eco.tcl flow/eco_apply.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(ECO_RESULTS)/5_2_route.odb,,$(ECO_STAMPS)))
 $(eval $(call stamp,final,flow/final.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(ECO_RESULTS)/5_3_eco.odb,,$(ECO_STAMPS)))
 $(eval $(call stamp,gds,scripts/gds.sh $(ECO_RESULTS)/6_final.def,,$(ECO_STAMPS)))
@@ -142,7 +142,11 @@ $(ECO_RESULTS)/1_synth.v: $(ECO_STAMPS)/synth.hash | $(ECO_REPORTS) $(ECO_LOGS)
 
 $(ECO_RESULTS)/5_2_route.odb: $(ECO_STAMPS)/functional_eco.hash $(RESULTS)/6_final.odb
 	$(ECO_ENV) ECO_BASE_DB=$(RESULTS)/6_final.odb $(OPENROAD) flow/functional_eco.tcl | tee $(ECO_LOGS)/5_2_functional_eco.log
+	$(ECO_ENV) ECO_CHECK_DB=$(ECO_RESULTS)/5_2_route_first.odb ECO_CHECK_REPORT=$(ECO_REPORTS)/5_2_eco_new_cells_first.rpt \
+		$(OPENROAD) flow/eco_new_cells.tcl | tee $(ECO_LOGS)/5_2_eco_new_cells_first.log
 	$(ECO_ENV) $(OPENROAD) flow/functional_eco_fix.tcl | tee $(ECO_LOGS)/5_2_functional_eco_fix.log
+	$(ECO_ENV) ECO_CHECK_DB=$(ECO_RESULTS)/5_2_route.odb ECO_CHECK_REPORT=$(ECO_REPORTS)/5_2_eco_new_cells.rpt ECO_CHECK_FINAL=1 \
+		$(OPENROAD) flow/eco_new_cells.tcl | tee $(ECO_LOGS)/5_2_eco_new_cells.log
 
 $(ECO_RESULTS)/5_3_eco.odb: $(ECO_STAMPS)/eco.hash
 	$(ECO_ENV) $(OPENROAD) flow/eco.tcl | tee $(ECO_LOGS)/5_3_eco.log

@@ -67,12 +67,22 @@ if {[file exists flow/functional_eco_nets.txt]} {
     close $file
 }
 
+# Shorts at the new cells that the router could not see, found by
+# flow/eco_new_cells.tcl on the first route with every net regular, are
+# repaired in the first pass too.
+set new_cells $reports/5_2_eco_new_cells_first.rpt
+if {![file exists $new_cells]} {
+    error "functional eco fix: no $new_cells"
+}
+lassign [marker_nets $block $new_cells] new_cell_markers new_cell_nets
+puts "functional eco fix: $new_cell_markers shorts at the new cells after the first route: $new_cell_nets"
+
 set report $reports/5_2_eco_drc.rpt
 for {set pass 1} {1} {incr pass} {
     lassign [marker_nets $block $report] markers nets
-    if {$pass == 1 && [llength $listed]} {
-        set nets [lsort -unique [concat $nets $listed]]
-        incr markers [llength $listed]
+    if {$pass == 1} {
+        set nets [lsort -unique [concat $nets $listed $new_cell_nets]]
+        incr markers [expr {[llength $listed] + $new_cell_markers}]
     }
     puts "functional eco fix: $markers markers on [llength $nets] nets after pass [expr {$pass - 1}]: $nets"
     if {$markers == 0} {

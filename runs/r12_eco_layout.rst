@@ -101,7 +101,7 @@ The first sign-off run of this layout (``--record``, commit 3741db0) failed ``lv
    FAIL  lvs          6 of 7 items passed, 859 s
          fail shorts: 2 shorts: _15134_ to eco_net_104 to net4259, scan_enable_leaf_138_net to u_event_queue.bank_slice[0].entry_slice[0].u_gate.u_cell_clone_2_gclk
 
-The detailed router had reported no marker for either. At (148.9, 60.5) um a via of the scan enable leaf net, routed again as a neighbour's net, meets the M2 wire of a gated clock net that was held, next to ``u_event_queue.pending_slice[1].held``. At (157.2, 63.1) um the new net ``eco_net_104`` and ``_15134_`` meet ``net4259``'s M2 wire next to ``u_event_queue.pending_slice[3].held``. Why the router saw neither, whether through a held wire that it read narrower or shorter than drawn or through the new pins' access, is not traced. The nets are listed in ``flow/functional_eco_nets.txt``, and the fix stage routes them again with its markers' nets, every other net held: 51, 4, 4 and 0 markers in 7 minutes. The timing ECO, final stage and GDS then ran again (commit 715a812).
+The detailed router had reported no marker for either. At (148.9, 60.5) um a via of the scan enable leaf net, routed again as a neighbour's net, meets the M2 wire of a gated clock net that was held, next to ``u_event_queue.pending_slice[1].held``. At (157.2, 63.1) um the new net ``eco_net_104`` and ``_15134_`` meet ``net4259``'s M2 wire next to ``u_event_queue.pending_slice[3].held``. Why the router saw neither was traced later (runs/r14): both are the new flops' own M2 pins under a held wire, which the router's checker, comparing no two fixed shapes, could not report. The nets are listed in ``flow/functional_eco_nets.txt``, and the fix stage routes them again with its markers' nets, every other net held: 51, 4, 4 and 0 markers in 7 minutes. The timing ECO, final stage and GDS then ran again (commit 715a812).
 
 Own checks and hand-off views
 -----------------------------

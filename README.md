@@ -63,13 +63,13 @@ Later commits change the RTL only behind `IOTLB_ECO`: a synthesis of the base at
 - The bitmap cache's replacement order is stated in the specification and checked in the `logging` run, which kills the one mutant that had survived the draw.
 - The ECO revision laid out on the frozen base by the functional ECO stages and signed off: SIGNOFF PASS with an empty `signoff/pending`, `frozen` keeping ports, pins, pin order, outline and the clock tree, 115 instances added and none moved, own checks passing, figures in `runs/signoff.csv` (runs/r12).
 - Hand-off views of each revision in one folder each (`make handoff`, `make handoff-eco`), Liberty of each corner written in a session of its own; pin order tables of both revisions written from their final databases.
+- Shorts that the detailed router did not report, traced (runs/r14): the two M2 shorts of runs/r12's first ECO layout lie on pins of two new flops placed on freed decap sites under held M2 wires, and the router's checker compares no two fixed shapes. `flow/eco_new_cells.tcl` now checks the new cells' boxes with every net regular, in a session of its own: after the first route its shorts' nets are routed again in the fix stage, and after the fix stage a short stops the flow. It fails on runs/r12's first ECO layout (3 shorts), passes on the signed-off one, and the fix stage with it gives runs/r12's routed database byte for byte.
 
 ### Open
 - **`make signoff` of the ECO revision from a clean checkout** has not run end to end. runs/r13's clone predates the ECO stage's fixes, and the ECO layout of runs/r12 was built by the same recipes run one by one on runs/r13's base build. The release run of the ECO revision is open too: it was started beside the recording run, and the kernel's out-of-memory killer ended it after 14 minutes (10 GB, with two sign-off runs, a CI run and the timing views sharing 47 GB); it had passed 13 checks, slack among them. A second build to show that the ECO stages repeat was not run.
-- **Shorts that the detailed router did not report**: two M2 shorts beside new flops of ECO A, found by sign-off's `routing` and `lvs` checks in runs/r12's first ECO layout, where the router run with every other net held had counted no marker. The nets are listed for the ECO's fix stage in `flow/functional_eco_nets.txt` and are routed again there; why the router missed them is not traced.
 - **ECO size against the estimate**: 104 gates and 9 flops against about 65 gates and 7 flops, because synthesis folds `BITMAP_ERROR`'s read into each read-data bit and ECO A needs one flop per bank (runs/r12).
 - ECO A holds every response of a bank with an event in flight, where the first specification held only responses with logged clear; a first write takes 8 cycles, the limit, and sustained throughput on the workload fell from 3.274 to 3.247 lookups a cycle (runs/r12). The approval of ECO A rests on the contended bound in *Interface*.
-- Yosys warns of multiple drivers on the loop variables `index` of the arbiters and the AXI unit at every synthesis; sign-off's `structure` passes, but the warning is not traced.
+- Yosys warns of multiple drivers on the loop variables `index` of the arbiters and the AXI unit, and `way` of the bitmap unit, at every synthesis. Traced: each is a module-level `integer` that several `always @*` blocks use as their loop counter, so each block's process drives the variable's value at its end; nothing reads that value, and no net of these names is left in the synthesized netlist (`1_synth.v` of runs/r13). Sign-off's `structure` and `equiv` pass. Loop counters local to each block would remove the warning, but change the frozen base's RTL, so they are left as they are.
 
 ## Layout of the repository
 
