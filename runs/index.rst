@@ -277,5 +277,25 @@ One row for each run that decided something. Timing is setup in ``func`` at the 
      - no router marker; DRC and LVS pass
      - 21,123 (51%)
      - 78,830
+   * - :doc:`r14_release_build`, both revisions from a clean checkout, release runs
+     - 13f9222
+     - base: GDS, sign-off and release runs: SIGNOFF PASS, 30 checks
+     - +6.9
+     - 0.0
+     - +1.6
+     - none
+     - no router marker; DRC and LVS pass
+     - 21,113 (51%)
+     - 78,747
+   * - :doc:`r14_release_build`, ECO revision
+     - 13f9222
+     - GDS of the ECO revision, sign-off and release runs: SIGNOFF PASS, 30 checks
+     - +7.3
+     - 0.0
+     - +2.6
+     - none
+     - no router marker; DRC and LVS pass
+     - 21,123 (51%)
+     - 78,830
 
 Cell area at placement counts macros, cells, taps and end caps over the core, as the placer's ``report_design_area`` does; at synthesis it counts standard cells only.
