@@ -112,7 +112,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds.hash
 
 # hand-off views, one corner a session; the LEF comes with the slow corner
 $(RESULTS)/views/iotlb_%.lib: $(RESULTS)/6_final.odb flow/views.tcl
-	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl | tee $(LOGS)/views_$*.log
+	REVISION=base VIEW_CORNER=$* $(OPENROAD) flow/views.tcl | tee $(LOGS)/views_$*.log
 
 # ECO revision
 # The frozen base layout with ECOs A and B patched in: the ECO RTL is
@@ -164,7 +164,7 @@ signoff-eco: eco-revision
 	$(MAKE) -k -j2 signoff-eco-run own-checks-eco
 	$(MAKE) handoff-eco
 
-signoff-eco-run:
+signoff-eco-run: views-eco
 	signoff run signoff/iotlb_eco.toml -j 12 --record --out build/signoff/iotlb_eco
 
 own-checks-eco: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v
@@ -174,31 +174,34 @@ own-checks-eco: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v
 	python3 scripts/scan_shift_sim.py $(ECO_RESULTS)/6_final.v --work build/scan_sim_eco | tee $(ECO_LOGS)/scan_shift_sim.log
 	python3 scripts/reset_xcheck_sim.py $(ECO_RESULTS)/6_final.v --work build/reset_xcheck_eco | tee $(ECO_LOGS)/reset_xcheck_sim.log
 
-# hand-off views of each revision, in one folder each
-# One extraction rule set serves every corner in this kit, so the SPEF of
-# each corner is the final extraction under that corner's name.
-# $(1) results folder, $(2) environment, $(3) pin table, $(4) its title
-define handoff_recipe
-	rm -rf $(1)/handoff && mkdir -p $(1)/handoff
-	cp $(1)/6_final.gds $(1)/handoff/iotlb.gds
-	cp $(1)/6_final.v $(1)/handoff/iotlb.v
-	cp $(1)/views/iotlb.lef $(1)/views/iotlb_slow.lib $(1)/views/iotlb_typical.lib $(1)/views/iotlb_fast.lib $(1)/handoff/
-	for corner in slow typical fast; do cp $(1)/6_final.spef $(1)/handoff/iotlb_$$corner.spef; done
-	cp constraints/iotlb_func.sdc constraints/iotlb_shift.sdc $(1)/handoff/
-	$(2) CHECK_DB=$(1)/6_final.odb PIN_TABLE=$(3) PIN_TITLE="$(4)" $(OPENROAD) scripts/pin_order.tcl
-	ls -l $(1)/handoff
-endef
+# hand-off views of each revision, in one folder each, checked against its layout
+HANDOFF_SCRIPTS := scripts/handoff.sh scripts/handoff_sdc.tcl scripts/handoff_timing.tcl scripts/check_handoff_sdc.tcl \
+	scripts/check_liberty.tcl scripts/check_lef.py scripts/pin_order.tcl constraints/iotlb_func.sdc constraints/iotlb_shift.sdc
 
-.PHONY: handoff-eco views-eco
-handoff: views $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
-	$(call handoff_recipe,$(RESULTS),,doc/pin_order.rst,Pin order)
+.PHONY: handoff-eco views-eco views-commit
+handoff: views $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF_SCRIPTS)
+	scripts/handoff.sh $(RESULTS) base doc/pin_order.rst "Pin order"
 
 views-eco: $(ECO_RESULTS)/views/iotlb_slow.lib $(ECO_RESULTS)/views/iotlb_fast.lib $(ECO_RESULTS)/views/iotlb_typical.lib
 $(ECO_RESULTS)/views/iotlb_%.lib: $(ECO_RESULTS)/6_final.odb flow/views.tcl
-	$(ECO_ENV) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl | tee $(ECO_LOGS)/views_$*.log
+	$(ECO_ENV) REVISION=ECO VIEW_CORNER=$* $(OPENROAD) flow/views.tcl | tee $(ECO_LOGS)/views_$*.log
 
-handoff-eco: views-eco $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef
-	$(call handoff_recipe,$(ECO_RESULTS),$(ECO_ENV),doc/pin_order_eco.rst,Pin order of the ECO revision)
+handoff-eco: views-eco $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(HANDOFF_SCRIPTS)
+	scripts/handoff.sh $(ECO_RESULTS) ECO doc/pin_order_eco.rst "Pin order of the ECO revision"
+
+# The released LEF and Liberty models of both revisions go into views/, and
+# sign-off's rebuilt check compares them with every new build. RUN names the
+# run whose build they come from.
+views-commit:
+	test -n "$(RUN)"
+	for revision in iotlb iotlb_eco; do \
+		mkdir -p views/$$revision; \
+		cp build/$$revision/views/iotlb.lef views/$$revision/iotlb.lef; \
+		for corner in slow typical fast; do \
+			{ echo "/* Released model of $$revision, from the build of runs/$(RUN) (make views-commit) */"; \
+			  cat build/$$revision/views/iotlb_$$corner.lib; } > views/$$revision/iotlb_$$corner.lib; \
+		done; \
+	done
 
 # checks and other work
 model:
@@ -220,13 +223,14 @@ ci:
 
 # Sign-off: the command on the final layout, then the project's own checks.
 # Either failing fails the target, and every failure has a pending row.
+# The base's hand-off views and their checks go beside the ECO revision's build,
+# about 15 GB next to its 22 GB at most.
 signoff: gds
 	$(MAKE) -k -j2 signoff-run own-checks
 	$(MAKE) freeze
-	$(MAKE) handoff
-	$(MAKE) signoff-eco
+	$(MAKE) -k -j2 handoff signoff-eco
 
-signoff-run:
+signoff-run: views
 	signoff run signoff/iotlb.toml -j 12 --record --out build/signoff/iotlb
 
 own-checks: check-floorplan check-clock-tree check-vt-share scan-shift-sim reset-xcheck-sim
@@ -249,9 +253,16 @@ reset-xcheck-sim: $(RESULTS)/6_final.v
 # Release: both revisions under the release bars, in runs of their own,
 # since a release run compares its figures with the record and can't write it.
 .PHONY: release
+# The two runs go side by side at 7 jobs each, about 15 GB of memory each.
+.PHONY: release-base release-eco
 release:
-	signoff run signoff/iotlb.toml -j 12 --release --out build/signoff/iotlb_release
-	signoff run signoff/iotlb_eco.toml -j 12 --release --out build/signoff/iotlb_eco_release
+	$(MAKE) -k -j2 release-base release-eco
+
+release-base:
+	signoff run signoff/iotlb.toml -j 7 --release --out build/signoff/iotlb_release
+
+release-eco:
+	signoff run signoff/iotlb_eco.toml -j 7 --release --out build/signoff/iotlb_eco_release
 
 # Figures and hashes of the final layout that an ECO is measured against.
 # The SPEF carries its date and the GDS its writing time, so neither is hashed.

@@ -42,25 +42,99 @@ The root ports of the quadrant should sit south of the block in port order, the 
 Supply
 ------
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its pins are vertical M7 straps 0.544 um wide, one pair every 10.8 um across the width, running the full height. The die grid above feeds them where its straps cross them, and nothing else supplies the block.
+The block has one supply pair, ``VDD`` and ``VSS``. Its pins are 23 vertical M7 straps of each rail, 0.544 um wide, one pair every 10.8 um across the width. They run from 2.151 um to 168.489 um, stopping 2.151 um inside the south and north edges. The die grid above feeds them where its straps cross them, and nothing else supplies the block.
 
 We assume that the die's bumps stand 43.2 um apart on each rail and that its lowest straps above M7 run east to west at half that pitch, so each rail has a strap every 21.6 um and VDD and VSS alternate every 10.8 um. Every crossing of a die strap with a block strap of its rail is a feed point of the block's IR analysis, which gives 184 points on ``VDD`` and 161 on ``VSS``. ``flow/pdn.tcl`` writes them from the power grid, and ``scripts/feed_points.py`` copies them into the sign-off configuration. A finer pitch, such as a point on every 10.8 um of each strap, is more than a die grid gives and would understate the drop. If the die's pitch is coarser, the analysis must be run again with the die's figure.
 
-.. list-table::
+The power figures are those of the release sign-off runs of runs/r14, at the typical corner (TT, 0.7 V) on the testbench's sustained workload (``test=workload``, mode ``func``, ``clk`` at 1 ns and ``ring_clk`` at 5 ns). The workload runs 5443 ns on the base revision and 5493 ns on the ECO revision. Its activity comes from a simulation without cell delays, so glitch power is left out.
+
+Sign-off adds up two parts. The first is the power of every instance from its Liberty view and its annotated activity, which the power run writes into its instance list. The second is a fixed power on each SRAM instance from the sign-off limits of each revision (``power.macro_mw``), 3 mW for each ``fakeram7_128x64`` and 5 mW for each ``fakeram7_64x256``. The IR analysis loads every instance with the same sum, so the drop and the totals below rest on the same currents.
+
+.. list-table:: Base revision ``iotlb`` (runs/r14, release run), in mW
    :header-rows: 1
 
    * - Load
-     - Power
-   * - each ``fakeram7_128x64`` (16)
-     - 3 mW
-   * - each ``fakeram7_64x256`` (2)
-     - 5 mW
-   * - standard cells, at the workload on the final netlist
-     - 18.8 mW at the typical corner, 0.17 mW of it leakage (runs/r07 and r08, from the sign-off run's instance list)
+     - Internal
+     - Switching
+     - Leakage
+     - Added
+     - Total
+   * - standard cells
+     - 11.5
+     - 7.5
+     - 0.17
+     -
+     - 19.1
+   * - clock network, part of the standard cells
+     - 3.0
+     - 4.7
+     - 0.07
+     -
+     - 7.8
+   * - 16 ``fakeram7_128x64``
+     - 43.1
+     - 0.1
+     - 2.06
+     - 48.0
+     - 93.2
+   * - 2 ``fakeram7_64x256``
+     - 5.4
+     - 0.0
+     - 0.26
+     - 10.0
+     - 15.6
    * - whole block
-     - 127.9 mW as sign-off counts it at the typical corner, 108.8 mW of it in the SRAMs (runs/r13; 127.6 mW in runs/r07 and r08)
+     - 59.9
+     - 7.5
+     - 2.49
+     - 58.0
+     - 127.9
 
-The sign-off run's instance list gives 69.6 mW for the cells and the 18 SRAM instances together, 50.8 mW of it in the SRAM instances (2.3 mW leakage). Earlier revisions of these notes gave that 69.6 mW as the logic's power; the standard cells take 18.8 mW of it.
+.. list-table:: ECO revision ``iotlb_eco`` (runs/r14, release run), in mW
+   :header-rows: 1
+
+   * - Load
+     - Internal
+     - Switching
+     - Leakage
+     - Added
+     - Total
+   * - standard cells
+     - 11.5
+     - 7.4
+     - 0.18
+     -
+     - 19.1
+   * - clock network, part of the standard cells
+     - 3.0
+     - 4.7
+     - 0.07
+     -
+     - 7.8
+   * - 16 ``fakeram7_128x64``
+     - 43.1
+     - 0.1
+     - 2.06
+     - 48.0
+     - 93.2
+   * - 2 ``fakeram7_64x256``
+     - 5.4
+     - 0.0
+     - 0.26
+     - 10.0
+     - 15.6
+   * - whole block
+     - 60.0
+     - 7.5
+     - 2.50
+     - 58.0
+     - 128.0
+
+Each figure is rounded on its own, so a sum can differ from its parts by 0.1 mW. The clock network is the clock buffers and clock gates (2060 instances in either revision). The registers' clock pins are counted with the registers and the SRAMs' clock pins with the SRAMs, so the clock row is part of the standard cells and adds nothing to the total.
+
+On the base revision the SRAMs take 108.8 mW of the 127.9 mW, which is 50.8 mW from their Liberty views and 58.0 mW added, and the standard cells take 19.1 mW. The instance list alone sums to 69.9 mW (70.0 mW on the ECO revision). That sum contains the SRAMs' Liberty power, so it is neither the logic's power nor the block's.
+
+The ``fakeram`` Liberty views charge 1.345 pJ on every clock edge, 0.013 pJ on every input transition and 128.9 uW of leakage. These values are the same for both sizes and for idle, read and write cycles alike. The SRAM clocks run in every cycle, so each SRAM draws about 2.8 mW at 1 GHz whether it is accessed or not. The views therefore contain no model of the array, and the added power stands for it. The die's power budget should take the whole-block figure, 127.9 mW for the base revision and 128.0 mW for the ECO revision. Both are estimates, because the SRAM share rests on placeholder models and on the fixed per-macro figures.
 
 The block's own static drop, from its feed points to any cell, is at most 3% of the supply on each rail. That is the block's share. The die's drop down to the feed points comes on top and must be budgeted by the die. On the signed-off base layout (runs/r13) the worst static drop is 1.95%, as it was on runs/r07 and r08 (1.95% on ``VDD`` and 1.94% on ``VSS`` there, worst at the tag SRAMs of the outer banks).
 
@@ -69,25 +143,59 @@ The clock insertion delay of ``clk`` is at most 350 ps at the slow corner. On th
 Hand-off views
 --------------
 
-Each revision is handed over with the views below, together with the register map and pin order of *Interface* and these notes. ``make handoff`` collects the base revision's views in ``build/iotlb/handoff/`` and ``make handoff-eco`` the ECO revision's in ``build/iotlb_eco/handoff/``. The Liberty models and the LEF are written one openroad session for each corner. On the signed-off base layout (runs/r13) ``rp_rsp_valid[0]`` has a clock-to-output of 434.1 ps at the slow corner, 330.3 ps at the typical one and 272.4 ps at the fast one at its smallest load.
+Each revision is handed over with the views below, together with the register map and pin order of *Interface* and these notes. ``make handoff`` collects the base revision's views in ``build/iotlb/handoff/`` and ``make handoff-eco`` the ECO revision's in ``build/iotlb_eco/handoff/``, and both check the folder against the final layout before they finish. The LEF and the Liberty models of both revisions are also kept in the repository, in ``views/iotlb/`` and ``views/iotlb_eco/``, and sign-off's ``rebuilt`` check compares them with every new build.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``iotlb.gds``
      - The routed layout.
    * - LEF
-     - The abstract, with pins, supply straps and obstructions.
+     - ``iotlb.lef``
+     - The abstract, with the signal pins, the M7 supply straps as ``VDD`` and ``VSS`` pins, and obstructions over the whole outline on M1 to M7.
    * - Liberty
-     - A timing model for each corner, each written in a session with that corner alone and from constraints without the port driver, so that no arc includes a driving cell.
+     - ``iotlb_slow.lib``, ``iotlb_typical.lib``, ``iotlb_fast.lib``
+     - A timing model for each corner, each written in an openroad session with that corner alone.
    * - netlist
-     - The final Verilog netlist.
+     - ``iotlb.v``
+     - The final Verilog netlist, without fill, decap and tap cells.
    * - SPEF
-     - Extracted parasitics; the kit has one rule set, so one SPEF serves every corner.
+     - ``iotlb.spef``
+     - Extracted parasitics. The kit has one extraction rule set, so this one file serves every corner.
    * - SDC
-     - The block's constraints for each mode, ``func`` and ``shift``.
+     - ``iotlb_func.sdc``, ``iotlb_shift.sdc``
+     - The block's constraints for the ``func`` and ``shift`` modes, written from the final layout.
+
+SDC
+~~~
+
+The port budgets of *Specification*, section Port budgets, count from the mean clock arrival at the block's registers. The flow's constraints in ``constraints/`` find that point on the timed layout with a helper of the sign-off installation. The hand-off SDC is written from those constraints by ``scripts/handoff_sdc.tcl`` on the final layout, with the helper replaced by the register clock pin whose arrival is nearest the mean at every corner, so it reads no other file. Its header names that pin and gives each clock's mean register arrival and the pin's own arrival at each corner. A die that times the block through its netlist can use the SDC as it is. A die that times the block as a Liberty model can't see the pin, and counts the budgets from the block's clock pin delayed by the mean arrival in the header.
+
+On the base layout the functional SDC counts ``clk`` from ``u_req_xbar.lane[0].west_request[57]$_DFF_P_/CLK``, whose registers' mean arrival is 261.9 ps at the slow corner, 205.5 ps at the typical one and 176.4 ps at the fast one, and ``ring_clk`` from ``access_wdata[10]$_DFFE_PP_/CLK`` (66.2, 51.4 and 43.5 ps).
+
+``scripts/check_handoff_sdc.tcl`` times the hand-off folder alone (netlist, SPEF and SDC) in OpenSTA with the kit's Liberty, and compares each corner's worst setup and hold slack with the flow's reading of the final layout. The two must agree to 0.05 ps. On both revisions they agree to 0.001 ps in both modes at all three corners.
+
+Liberty models
+~~~~~~~~~~~~~~
+
+Each model carries setup and hold checks of every input against ``clk`` or ``ring_clk``, one clock-to-output table of every output over its load, and the clock latency of ``clk`` and ``ring_clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The resets have a recovery check against each clock. The area is the block's outline, 43,419.007 um2. The models are written from constraints without the port driver and with sharp edges at the ports, so that no arc includes the die's driver.
+
+``scripts/check_liberty.tcl`` compares each model with the flat final netlist of its corner at the die's driver and load (``BUFx4_ASAP7_75t_L`` and 10 fF), port by port against each clock. Three properties of the models must be known at the die.
+
+* **No on-chip variation.** OpenSTA writes the models without the SDC's derates, so the check times both sides without them. The die's own derates act on the clock-to-output and latency arcs as on any cell, but not on the setup and hold checks. Against the block's own timing with its 5% derates, the models are optimistic by up to 34 ps on setup, 15 ps on hold and 41 ps on clock-to-output at the slow corner (22, 9 and 24 ps at the fast one), and the die must budget that.
+* **Checks at a sharp edge.** The setup and hold checks are single figures taken at a sharp input edge. At the edge of the die's driver they are up to 9.6 ps off (``axi_rdata`` at the slow corner), and the clock arcs up to 4.5 ps (``ring_clk``).
+* **One clock-to-output arc.** Each output has one table, built from its latest arrival, so the models carry no earliest arrival. The earliest arrival is up to 39.7 ps before the model's at the fast corner (``rp_req_ready``; ``ring_out_valid`` 30.8 ps), and up to 81.6 ps at the slow one. The die's hold analysis of paths that start at the block's outputs must take a 40 ps margin at the fast corner.
+
+The check fails when a figure is off by more than 12 ps on setup and hold, 6 ps on clock-to-output and 6 ps on latency. A model of another corner is off by 50 ps or more. The earliest arrival is reported and not judged.
+
+LEF
+~~~
+
+``scripts/check_lef.py`` compares the LEF with the final DEF: the outline, every signal pin's name, direction, layer and box, and the supply straps. The LEF's 23 ``VDD`` and 23 ``VSS`` straps on M7 equal the DEF's M7 supply wires to the database unit.
 
 ECO revision
 ------------

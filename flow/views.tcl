@@ -33,6 +33,38 @@ read_spef $results/6_final.spef
 # One corner a session: with several loaded, a fast view takes slow
 # clock-to-output times and hides hold misses at the top.
 write_timing_model -library_name iotlb_$view_corner -cell_name iotlb $results/views/iotlb_$view_corner.lib
+
+# what the views were written from
+set block [ord::get_db_block]
+set revision $::env(REVISION)
+set layout [lindex [exec sha256sum $results/6_final.def] 0]
+set source "written by flow/views.tcl from the final layout of the $revision revision (6_final.def SHA-256 $layout)"
+
+# The model's area is the block's outline, which the die places, rather than
+# the area of the cells inside it.
+set die [$block getDieArea]
+set units [$block getDefUnits]
+set outline [format %.3f [expr {double([$die dx]) * [$die dy] / $units / $units}]]
+set file [open $results/views/iotlb_$view_corner.lib]
+set text [read $file]
+close $file
+set areas [regsub {(\n  cell \("iotlb"\) \{\n    area : )[0-9.]+} $text "\\1$outline;" text]
+set comments [regsub {\n  comment\s*: "";} $text "\n  comment : \"iotlb_$view_corner, $source\";" text]
+if {$areas != 1 || $comments != 1} {
+    error "views: the model's area or comment is not where this script expects it"
+}
+set file [open $results/views/iotlb_$view_corner.lib w]
+puts -nonewline $file $text
+close $file
+
 if {$view_corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $results/views/iotlb.lef
+    write_abstract_lef -bloat_occupied_layers $results/views/iotlb.lef.tmp
+    set file [open $results/views/iotlb.lef.tmp]
+    set text [read $file]
+    close $file
+    set file [open $results/views/iotlb.lef w]
+    puts $file "# Abstract of iotlb, $source"
+    puts -nonewline $file $text
+    close $file
+    file delete $results/views/iotlb.lef.tmp
 }

@@ -80,6 +80,14 @@ command = "openroad -exit -no_init scripts/check_vt_share.tcl"
 says = "check_vt_share: FAIL"
 needs = ["build/iotlb/6_final.odb"]
 
+# the LEF check fails on a signal pin moved by one track and a supply strap left out
+[[fault]]
+name = "lef_moved_pin"
+build = "python3 tests/faults/lef_moved_pin.py build/iotlb/views/iotlb.lef build/iotlb/views/iotlb.lef"
+command = "python3 scripts/check_lef.py build/iotlb/views/iotlb.lef build/iotlb/6_final.def"
+says = "check_lef: FAIL"
+needs = ["build/iotlb/views/iotlb.lef", "build/iotlb/6_final.def"]
+
 # netlist structure
 [[allow]]
 what = "constant_output"
@@ -116,3 +124,20 @@ reason = "the core holds the answer from its acknowledge toggle until the next r
 [power]
 sources.VDD = [["M7", 247.860, 7.560], ["M7", 247.860, 29.160], ["M7", 247.860, 50.760], ["M7", 247.860, 72.360], ["M7", 247.860, 93.960], ["M7", 247.860, 115.560], ["M7", 247.860, 137.160], ["M7", 247.860, 158.760], ["M7", 237.060, 7.560], ["M7", 237.060, 29.160], ["M7", 237.060, 50.760], ["M7", 237.060, 72.360], ["M7", 237.060, 93.960], ["M7", 237.060, 115.560], ["M7", 237.060, 137.160], ["M7", 237.060, 158.760], ["M7", 226.260, 7.560], ["M7", 226.260, 29.160], ["M7", 226.260, 50.760], ["M7", 226.260, 72.360], ["M7", 226.260, 93.960], ["M7", 226.260, 115.560], ["M7", 226.260, 137.160], ["M7", 226.260, 158.760], ["M7", 215.460, 7.560], ["M7", 215.460, 29.160], ["M7", 215.460, 50.760], ["M7", 215.460, 72.360], ["M7", 215.460, 93.960], ["M7", 215.460, 115.560], ["M7", 215.460, 137.160], ["M7", 215.460, 158.760], ["M7", 204.660, 7.560], ["M7", 204.660, 29.160], ["M7", 204.660, 50.760], ["M7", 204.660, 72.360], ["M7", 204.660, 93.960], ["M7", 204.660, 115.560], ["M7", 204.660, 137.160], ["M7", 204.660, 158.760], ["M7", 193.860, 7.560], ["M7", 193.860, 29.160], ["M7", 193.860, 50.760], ["M7", 193.860, 72.360], ["M7", 193.860, 93.960], ["M7", 193.860, 115.560], ["M7", 193.860, 137.160], ["M7", 193.860, 158.760], ["M7", 183.060, 7.560], ["M7", 183.060, 29.160], ["M7", 183.060, 50.760], ["M7", 183.060, 72.360], ["M7", 183.060, 93.960], ["M7", 183.060, 115.560], ["M7", 183.060, 137.160], ["M7", 183.060, 158.760], ["M7", 172.260, 7.560], ["M7", 172.260, 29.160], ["M7", 172.260, 50.760], ["M7", 172.260, 72.360], ["M7", 172.260, 93.960], ["M7", 172.260, 115.560], ["M7", 172.260, 137.160], ["M7", 172.260, 158.760], ["M7", 161.460, 7.560], ["M7", 161.460, 29.160], ["M7", 161.460, 50.760], ["M7", 161.460, 72.360], ["M7", 161.460, 93.960], ["M7", 161.460, 115.560], ["M7", 161.460, 137.160], ["M7", 161.460, 158.760], ["M7", 150.660, 7.560], ["M7", 150.660, 29.160], ["M7", 150.660, 50.760], ["M7", 150.660, 72.360], ["M7", 150.660, 93.960], ["M7", 150.660, 115.560], ["M7", 150.660, 137.160], ["M7", 150.660, 158.760], ["M7", 139.860, 7.560], ["M7", 139.860, 29.160], ["M7", 139.860, 50.760], ["M7", 139.860, 72.360], ["M7", 139.860, 93.960], ["M7", 139.860, 115.560], ["M7", 139.860, 137.160], ["M7", 139.860, 158.760], ["M7", 129.060, 7.560], ["M7", 129.060, 29.160], ["M7", 129.060, 50.760], ["M7", 129.060, 72.360], ["M7", 129.060, 93.960], ["M7", 129.060, 115.560], ["M7", 129.060, 137.160], ["M7", 129.060, 158.760], ["M7", 118.260, 7.560], ["M7", 118.260, 29.160], ["M7", 118.260, 50.760], ["M7", 118.260, 72.360], ["M7", 118.260, 93.960], ["M7", 118.260, 115.560], ["M7", 118.260, 137.160], ["M7", 118.260, 158.760], ["M7", 107.460, 7.560], ["M7", 107.460, 29.160], ["M7", 107.460, 50.760], ["M7", 107.460, 72.360], ["M7", 107.460, 93.960], ["M7", 107.460, 115.560], ["M7", 107.460, 137.160], ["M7", 107.460, 158.760], ["M7", 96.660, 7.560], ["M7", 96.660, 29.160], ["M7", 96.660, 50.760], ["M7", 96.660, 72.360], ["M7", 96.660, 93.960], ["M7", 96.660, 115.560], ["M7", 96.660, 137.160], ["M7", 96.660, 158.760], ["M7", 85.860, 7.560], ["M7", 85.860, 29.160], ["M7", 85.860, 50.760], ["M7", 85.860, 72.360], ["M7", 85.860, 93.960], ["M7", 85.860, 115.560], ["M7", 85.860, 137.160], ["M7", 85.860, 158.760], ["M7", 75.060, 7.560], ["M7", 75.060, 29.160], ["M7", 75.060, 50.760], ["M7", 75.060, 72.360], ["M7", 75.060, 93.960], ["M7", 75.060, 115.560], ["M7", 75.060, 137.160], ["M7", 75.060, 158.760], ["M7", 64.260, 7.560], ["M7", 64.260, 29.160], ["M7", 64.260, 50.760], ["M7", 64.260, 72.360], ["M7", 64.260, 93.960], ["M7", 64.260, 115.560], ["M7", 64.260, 137.160], ["M7", 64.260, 158.760], ["M7", 53.460, 7.560], ["M7", 53.460, 29.160], ["M7", 53.460, 50.760], ["M7", 53.460, 72.360], ["M7", 53.460, 93.960], ["M7", 53.460, 115.560], ["M7", 53.460, 137.160], ["M7", 53.460, 158.760], ["M7", 42.660, 7.560], ["M7", 42.660, 29.160], ["M7", 42.660, 50.760], ["M7", 42.660, 72.360], ["M7", 42.660, 93.960], ["M7", 42.660, 115.560], ["M7", 42.660, 137.160], ["M7", 42.660, 158.760], ["M7", 31.860, 7.560], ["M7", 31.860, 29.160], ["M7", 31.860, 50.760], ["M7", 31.860, 72.360], ["M7", 31.860, 93.960], ["M7", 31.860, 115.560], ["M7", 31.860, 137.160], ["M7", 31.860, 158.760], ["M7", 21.060, 7.560], ["M7", 21.060, 29.160], ["M7", 21.060, 50.760], ["M7", 21.060, 72.360], ["M7", 21.060, 93.960], ["M7", 21.060, 115.560], ["M7", 21.060, 137.160], ["M7", 21.060, 158.760], ["M7", 10.260, 7.560], ["M7", 10.260, 29.160], ["M7", 10.260, 50.760], ["M7", 10.260, 72.360], ["M7", 10.260, 93.960], ["M7", 10.260, 115.560], ["M7", 10.260, 137.160], ["M7", 10.260, 158.760]]
 sources.VSS = [["M7", 242.460, 18.360], ["M7", 242.460, 39.960], ["M7", 242.460, 61.560], ["M7", 242.460, 83.160], ["M7", 242.460, 104.760], ["M7", 242.460, 126.360], ["M7", 242.460, 147.960], ["M7", 231.660, 18.360], ["M7", 231.660, 39.960], ["M7", 231.660, 61.560], ["M7", 231.660, 83.160], ["M7", 231.660, 104.760], ["M7", 231.660, 126.360], ["M7", 231.660, 147.960], ["M7", 220.860, 18.360], ["M7", 220.860, 39.960], ["M7", 220.860, 61.560], ["M7", 220.860, 83.160], ["M7", 220.860, 104.760], ["M7", 220.860, 126.360], ["M7", 220.860, 147.960], ["M7", 210.060, 18.360], ["M7", 210.060, 39.960], ["M7", 210.060, 61.560], ["M7", 210.060, 83.160], ["M7", 210.060, 104.760], ["M7", 210.060, 126.360], ["M7", 210.060, 147.960], ["M7", 199.260, 18.360], ["M7", 199.260, 39.960], ["M7", 199.260, 61.560], ["M7", 199.260, 83.160], ["M7", 199.260, 104.760], ["M7", 199.260, 126.360], ["M7", 199.260, 147.960], ["M7", 188.460, 18.360], ["M7", 188.460, 39.960], ["M7", 188.460, 61.560], ["M7", 188.460, 83.160], ["M7", 188.460, 104.760], ["M7", 188.460, 126.360], ["M7", 188.460, 147.960], ["M7", 177.660, 18.360], ["M7", 177.660, 39.960], ["M7", 177.660, 61.560], ["M7", 177.660, 83.160], ["M7", 177.660, 104.760], ["M7", 177.660, 126.360], ["M7", 177.660, 147.960], ["M7", 166.860, 18.360], ["M7", 166.860, 39.960], ["M7", 166.860, 61.560], ["M7", 166.860, 83.160], ["M7", 166.860, 104.760], ["M7", 166.860, 126.360], ["M7", 166.860, 147.960], ["M7", 156.060, 18.360], ["M7", 156.060, 39.960], ["M7", 156.060, 61.560], ["M7", 156.060, 83.160], ["M7", 156.060, 104.760], ["M7", 156.060, 126.360], ["M7", 156.060, 147.960], ["M7", 145.260, 18.360], ["M7", 145.260, 39.960], ["M7", 145.260, 61.560], ["M7", 145.260, 83.160], ["M7", 145.260, 104.760], ["M7", 145.260, 126.360], ["M7", 145.260, 147.960], ["M7", 134.460, 18.360], ["M7", 134.460, 39.960], ["M7", 134.460, 61.560], ["M7", 134.460, 83.160], ["M7", 134.460, 104.760], ["M7", 134.460, 126.360], ["M7", 134.460, 147.960], ["M7", 123.660, 18.360], ["M7", 123.660, 39.960], ["M7", 123.660, 61.560], ["M7", 123.660, 83.160], ["M7", 123.660, 104.760], ["M7", 123.660, 126.360], ["M7", 123.660, 147.960], ["M7", 112.860, 18.360], ["M7", 112.860, 39.960], ["M7", 112.860, 61.560], ["M7", 112.860, 83.160], ["M7", 112.860, 104.760], ["M7", 112.860, 126.360], ["M7", 112.860, 147.960], ["M7", 102.060, 18.360], ["M7", 102.060, 39.960], ["M7", 102.060, 61.560], ["M7", 102.060, 83.160], ["M7", 102.060, 104.760], ["M7", 102.060, 126.360], ["M7", 102.060, 147.960], ["M7", 91.260, 18.360], ["M7", 91.260, 39.960], ["M7", 91.260, 61.560], ["M7", 91.260, 83.160], ["M7", 91.260, 104.760], ["M7", 91.260, 126.360], ["M7", 91.260, 147.960], ["M7", 80.460, 18.360], ["M7", 80.460, 39.960], ["M7", 80.460, 61.560], ["M7", 80.460, 83.160], ["M7", 80.460, 104.760], ["M7", 80.460, 126.360], ["M7", 80.460, 147.960], ["M7", 69.660, 18.360], ["M7", 69.660, 39.960], ["M7", 69.660, 61.560], ["M7", 69.660, 83.160], ["M7", 69.660, 104.760], ["M7", 69.660, 126.360], ["M7", 69.660, 147.960], ["M7", 58.860, 18.360], ["M7", 58.860, 39.960], ["M7", 58.860, 61.560], ["M7", 58.860, 83.160], ["M7", 58.860, 104.760], ["M7", 58.860, 126.360], ["M7", 58.860, 147.960], ["M7", 48.060, 18.360], ["M7", 48.060, 39.960], ["M7", 48.060, 61.560], ["M7", 48.060, 83.160], ["M7", 48.060, 104.760], ["M7", 48.060, 126.360], ["M7", 48.060, 147.960], ["M7", 37.260, 18.360], ["M7", 37.260, 39.960], ["M7", 37.260, 61.560], ["M7", 37.260, 83.160], ["M7", 37.260, 104.760], ["M7", 37.260, 126.360], ["M7", 37.260, 147.960], ["M7", 26.460, 18.360], ["M7", 26.460, 39.960], ["M7", 26.460, 61.560], ["M7", 26.460, 83.160], ["M7", 26.460, 104.760], ["M7", 26.460, 126.360], ["M7", 26.460, 147.960], ["M7", 15.660, 18.360], ["M7", 15.660, 39.960], ["M7", 15.660, 61.560], ["M7", 15.660, 83.160], ["M7", 15.660, 104.760], ["M7", 15.660, 126.360], ["M7", 15.660, 147.960], ["M7", 4.860, 18.360], ["M7", 4.860, 39.960], ["M7", 4.860, 61.560], ["M7", 4.860, 83.160], ["M7", 4.860, 104.760], ["M7", 4.860, 126.360], ["M7", 4.860, 147.960]]
+
+# released views, committed by make views-commit
+[[rebuilt]]
+committed = "views/iotlb/iotlb.lef"
+built = "build/iotlb/views/iotlb.lef"
+
+[[rebuilt]]
+committed = "views/iotlb/iotlb_slow.lib"
+built = "build/iotlb/views/iotlb_slow.lib"
+
+[[rebuilt]]
+committed = "views/iotlb/iotlb_typical.lib"
+built = "build/iotlb/views/iotlb_typical.lib"
+
+[[rebuilt]]
+committed = "views/iotlb/iotlb_fast.lib"
+built = "build/iotlb/views/iotlb_fast.lib"
