@@ -188,7 +188,7 @@ Each model carries setup and hold checks of every input against ``clk`` or ``rin
 
 * **No on-chip variation.** OpenSTA writes the models without the SDC's derates, so the check times both sides without them. The die's own derates act on the clock-to-output and latency arcs as on any cell, but not on the setup and hold checks. Against the block's own timing with its 5% derates, the models are optimistic by up to 34 ps on setup, 15 ps on hold and 41 ps on clock-to-output at the slow corner (22, 9 and 24 ps at the fast one), and the die must budget that.
 * **Checks at a sharp edge.** The setup and hold checks are single figures taken at a sharp input edge. At the edge of the die's driver they are up to 9.6 ps off (``axi_rdata`` at the slow corner), and the clock arcs up to 4.5 ps (``ring_clk``).
-* **One clock-to-output arc.** Each output has one table, built from its latest arrival, so the models carry no earliest arrival. The earliest arrival is up to 39.7 ps before the model's at the fast corner (``rp_req_ready``; ``ring_out_valid`` 30.8 ps), and up to 81.6 ps at the slow one. The die's hold analysis of paths that start at the block's outputs must take a 40 ps margin at the fast corner.
+* **One clock-to-output arc.** Each output has one table, built from its latest arrival, so the models carry no earliest arrival. At the fast corner the earliest arrival is up to 39.7 ps before the model's on the base revision and 43.8 ps on the ECO revision, both at ``rp_req_ready`` (``ring_out_valid`` 30.8 ps), and at the slow corner up to 81.6 ps. The die's hold analysis of paths that start at the block's outputs must take a 45 ps margin at the fast corner.
 
 The check fails when a figure is off by more than 12 ps on setup and hold, 6 ps on clock-to-output and 6 ps on latency. A model of another corner is off by 50 ps or more. The earliest arrival is reported and not judged.
 

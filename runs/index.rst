@@ -297,5 +297,78 @@ One row for each run that decided something. Timing is setup in ``func`` at the 
      - no router marker; DRC and LVS pass
      - 21,123 (51%)
      - 78,830
+   * - :doc:`r15_release_1_0_1`, hand-off views checked, base from a clean checkout, release runs
+     - d2ba017
+     - base: GDS, views, own checks and sign-off (SIGNOFF PASS, 30 checks) from a clean checkout, release run on runs/r14's build (SIGNOFF PASS, 31 checks); ECO release run not finished
+     - +6.9
+     - 0.0
+     - +1.6
+     - none
+     - no router marker; DRC and LVS pass
+     - 21,113 (51%)
+     - 78,747
 
 Cell area at placement counts macros, cells, taps and end caps over the core, as the placer's ``report_design_area`` does; at synthesis it counts standard cells only.
+
+History
+-------
+
+Release 1.0
+~~~~~~~~~~~
+
+**Release 1.0: both revisions signed off under the release bars, built from one clean checkout (runs/r14, commit 13f9222).** Figures come from the runs named beside them. Later commits add a check of the ECO's new cells to the ECO flow (b915278), which passes on this layout and leaves it as it is, and change documents and run records.
+
+**Base revision ``iotlb``: SIGNOFF PASS** in ``signoff run signoff/iotlb.toml --release`` (30 checks passed, 4 not applicable, 54 min) on the build of runs/r14, and in the recording run of ``make signoff``'s recipe (29 passed); own checks pass. runs/r14 started ``make signoff THREADS=8`` on a fresh clone with an empty build folder and HOME. The kernel's out-of-memory killer ended its detailed route after 34 minutes, because a test run beside it took 32 GB, and the build went on in the same folder with ``make signoff``'s targets, the ECO revision's build beside the base's sign-off run. The base's final netlist and DEF have the freeze hashes below, as in runs/r10 and runs/r13.
+
+**ECO revision ``iotlb_eco``: SIGNOFF PASS** in ``signoff run signoff/iotlb_eco.toml --release`` (30 checks passed, 4 not applicable, 42 min) and in the recording run of ``make signoff-eco`` (29 passed, 44 min), both on runs/r14's build; own checks pass. Its final netlist and DEF are byte for byte those of runs/r12, whose build also passed the release bars. Its layout is the frozen base with ECOs A and B patched in by the functional ECO stage and routed with every other net held: 104 gates and 9 flops added, 32 base cells removed, 115 instances added and none moved in sign-off's ``frozen`` count, against the limit of 300. ECO A was changed after its first layout missed setup by 315 ps: a bank's responses now wait while it has any event in flight, and the term is registered (review row E6).
+
+runs/r13 built commit 7464175, runs/r12 the ECO revision with the stage scripts of commit cbc5ad2, and runs/r14 commit 13f9222; each revision's layout is the same in those runs, byte for byte.
+
+Base netlist freeze
+~~~~~~~~~~~~~~~~~~~
+
+The base revision is frozen at commit 69efc4a. runs/r10 built it first, and runs/r13 and runs/r14 rebuilt it from clean checkouts of 7464175 and 13f9222, whose stage inputs are the same, at 8 threads. The builds are equal at every checkpoint, and an ECO is measured against these figures (``make freeze``, ``scripts/freeze_figures.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Instances, with fill, decap and tap cells
+     - 203,987
+   * - Logic cells
+     - 73,939
+   * - Flops
+     - 16,602
+   * - Macros
+     - 18
+   * - Signal nets
+     - 76,455
+   * - Clock tree cells (buffers, inverters and clock gates from the clock ports to the sinks)
+     - 2,060
+   * - Clock sinks (flops and SRAM clock pins)
+     - 16,620
+   * - SHA-256 of ``6_final.v``
+     - ``56b192a4c0d3d5d9fa1378dc130af33d8a503e2ba592e33e27537501c78949e5``
+   * - SHA-256 of ``6_final.def``
+     - ``15941c4265e4a6c387b0caf6a103f1cdd2aa6d22bcbfedb3fd097782685cc37e``
+
+Later commits change the RTL only behind ``IOTLB_ECO``: a synthesis of the base at commit 582b3fa gave a netlist byte for byte equal to the frozen one. The SPEF carries its date and the GDS its writing time, so neither is hashed.
+
+Closed before release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Review rows M2, E3 and E4 fixed in the RTL after the freeze, each with a bench case that fails on the frozen RTL of 9fd3c91 and passes after the fix, and a Murphi check that fails on the old rule (runs/r09).
+- Outline frozen: die and core are fixed figures in ``flow/floorplan.tcl``, and the die-area goal passes.
+- ECO routing in minutes: untouched routed nets are held as special wires during the router's run (runs/r09), and the functional ECO also routes the nets of the base cells within 1 um of a new cell, which cleared the shorts that holding them had left (runs/r12).
+- Every stage of the base in ``make`` at a pinned thread count, and the rebuild from a clean checkout repeats the freeze hashes (runs/r13).
+- Hold correlated to sign-off: wires, SDC, wires as sign-off reads them, and the ECO's hold margin of 2 ps with its reason in the script; the flow's final hold reads +2.4 ps where sign-off reads +1.6 ps (runs/r13).
+- The base revision signed off from a clean checkout, with the own checks passing (runs/r13), and under the release bars on runs/r14's build.
+- Both revisions built and signed off from one clean checkout with ``make signoff``'s targets (runs/r14): the ECO stages repeat runs/r12's layout byte for byte from make, and both release runs pass.
+- Planned size corrected in *Specification*, section Planned size, by unit and by flow step (review row B3).
+- One feed-point generator at 21.6 um on each rail, 184 on VDD and 161 on VSS, as the integration notes say; the ECO stage's messages say what it did.
+- The ECO revision's specification, interface, integration notes and review rows E1, E2, E5, E6, O6 and O7; its RTL behind ``IOTLB_ECO``, with ECO A changed to a registered hold of every response of a bank with an event in flight after its first layout missed setup by 315 ps (row E6); its bench, coverage and mutants pass (runs/r12).
+- The bitmap cache's replacement order is stated in the specification and checked in the ``logging`` run, which kills the one mutant that had survived the draw.
+- The ECO revision laid out on the frozen base by the functional ECO stages and signed off: SIGNOFF PASS with an empty ``signoff/pending``, ``frozen`` keeping ports, pins, pin order, outline and the clock tree, 115 instances added and none moved, own checks passing, figures in ``runs/signoff.csv`` (runs/r12).
+- Hand-off views of each revision in one folder each (``make handoff``, ``make handoff-eco``), Liberty of each corner written in a session of its own; pin order tables of both revisions written from their final databases.
+- Shorts that the detailed router did not report, traced (runs/r14): the two M2 shorts of runs/r12's first ECO layout lie on pins of two new flops placed on freed decap sites under held M2 wires, and the router's checker compares no two fixed shapes. ``flow/eco_new_cells.tcl`` now checks the new cells' boxes with every net regular, in a session of its own: after the first route its shorts' nets are routed again in the fix stage, and after the fix stage a short stops the flow. It fails on runs/r12's first ECO layout (3 shorts), passes on the signed-off one, and the fix stage with it gives runs/r12's routed database byte for byte.
