@@ -307,6 +307,16 @@ One row for each run that decided something. Timing is setup in ``func`` at the 
      - no router marker; DRC and LVS pass
      - 21,113 (51%)
      - 78,747
+   * - :doc:`r16_clean_signoff`, one uninterrupted ``make signoff`` from a clean checkout
+     - 4bc162e
+     - both revisions: GDS, views, own checks, sign-off (SIGNOFF PASS, 30 checks each) and hand-off checks; ``make release`` not finished
+     - +6.9, +7.3
+     - 0.0
+     - +1.6, +2.6
+     - none
+     - no router marker; DRC and LVS pass
+     - 21,113 (51%)
+     - 78,747
 
 Cell area at placement counts macros, cells, taps and end caps over the core, as the placer's ``report_design_area`` does; at synthesis it counts standard cells only.
 

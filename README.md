@@ -8,9 +8,9 @@ Adamello-IOTLB is the dirty-logging stage-2 translation cache of the server I/O 
 
 ## Release 1.0.1, not yet declared
 
-**The base revision passes the release bars at commit d2ba017** (`signoff run --release`: SIGNOFF PASS, 31 checks passed with `rebuilt` and the new LEF fault, 3 not applicable, runs/r15). The run used runs/r14's build, whose layout is release 1.0's, byte for byte. At the same commit a fresh clone with an empty build folder and home rebuilt the base to the freeze hashes, wrote views equal to the committed ones, passed the own checks and gave SIGNOFF PASS in its recording run (30 checks passed). It was stopped before the ECO revision's part.
+**One uninterrupted `make signoff` from a clean checkout passed for both revisions** (runs/r16, commit 4bc162e, whose stage inputs are d2ba017's). A fresh clone with an empty build folder and HOME, with nothing else running on the machine, rebuilt both revisions to release 1.0's hashes, wrote views equal to the committed ones byte for byte, and gave SIGNOFF PASS in both recording runs (30 checks passed in each). The own checks and the hand-off checks passed. It took 5 h 38 min at 8 threads on 15 cores, with at most 32,022 MiB used on the machine.
 
-**The ECO revision's release run at d2ba017 had not finished** when this status was written. It had passed 25 checks, `rebuilt` among them, and failed none. Its DRC, gate-level simulation, mutants, RTL and record checks were still running. Its layout passed the release bars in release 1.0 (runs/r12 and r14), and its hand-off views pass their new checks at d2ba017. Release 1.0.1 will be declared once this run and one uninterrupted clean build of both revisions have passed. Later commits change documents and run records only.
+**The release bars have not yet run on that build.** `make release` followed in the same clone and had not finished when this status was written. The base revision passed the release bars at d2ba017 on runs/r14's build of the same layout (SIGNOFF PASS, 31 checks passed with `rebuilt` and the LEF fault, runs/r15). The ECO revision's layout passed them in release 1.0 (runs/r12 and r14), but no ECO release run at d2ba017 or later has finished. Release 1.0.1 is declared once `make release` passes for both revisions on runs/r16's build. Later commits change documents and run records only.
 
 | Target | Specification | Base revision `iotlb` | ECO revision `iotlb_eco` |
 |---|---|---|---|
@@ -29,18 +29,18 @@ Adamello-IOTLB is the dirty-logging stage-2 translation cache of the server I/O 
 | SLVT share | at most 32% of cells | 2.9% | 4.1% |
 | Power, typical workload | reported | 127.9 mW | 128.0 mW |
 
-The base revision's figures come from runs/r15, its release run and the own checks of its clean build. The ECO revision's come from runs/r14's release run and own checks, on the same layout. The sizes are explained in *Specification*, section Planned size, and the power in the integration notes, section Supply.
+The figures of both revisions come from runs/r16's recording sign-off runs and own checks, at commit 4bc162e; runs/r14's and r15's release runs gave the same on the same layouts. The sizes are explained in *Specification*, section Planned size, and the power in the integration notes, section Supply.
 
 ### Hand-off
 
 `make handoff` and `make handoff-eco` collect each revision's views in `build/iotlb/handoff/` and `build/iotlb_eco/handoff/` and check them against the final layout. Their use at the die is described in the integration notes, section Hand-off views.
 
-| Check | Result (runs/r15) |
+| Check | Result (runs/r16) |
 |---|---|
 | OpenSTA on the hand-off folder alone gives the flow's worst setup and hold, each mode and corner | equal to 0.001 ps, both revisions |
 | Liberty models against the flat netlist at the die's driver and load | within 9.6 ps on setup and hold and 4.8 ps on clock-to-output and latency (tolerances 12 and 6 ps); earliest clock-to-output not carried |
 | LEF against the final DEF: outline, 1,966 signal pins, 23 + 23 M7 supply straps | equal, both revisions |
-| Committed LEF and Liberty against the rebuilt ones (`rebuilt`) | equal, both revisions (the base's in a clean build) |
+| Committed LEF and Liberty against the rebuilt ones (`rebuilt`) | equal, both revisions, in a clean build |
 
 The LEF and Liberty models are committed. The netlist, SDC, GDS and SPEF stay build products:
 
@@ -53,7 +53,8 @@ The LEF and Liberty models are committed. The netlist, SDC, GDS and SPEF stay bu
 | `iotlb.gds`, `iotlb.spef` | not repeatable (writing time, date) | the same |
 
 ### Closed
-- The base revision passes the release bars at d2ba017, with the committed views compared with the built ones, and its part of `make signoff` ran from a clean checkout (runs/r15).
+- One uninterrupted `make signoff` of both revisions from a clean checkout, timed by stage, with SIGNOFF PASS in both recording runs and release 1.0's hashes (runs/r16).
+- The base revision passes the release bars at d2ba017, with the committed views compared with the built ones (runs/r15).
 - The hand-off SDC of each mode stands alone, with the port budgets' reference pins written out, and gives the flow's timing in OpenSTA to 0.001 ps.
 - The Liberty models are checked against the block's timing by corner, their area is the outline, and a model of another corner fails the check.
 - LEF and Liberty models of both revisions committed and compared with every build.
@@ -61,8 +62,7 @@ The LEF and Liberty models are committed. The netlist, SDC, GDS and SPEF stay bu
 - Earlier work is listed in `runs/index.rst`, section History.
 
 ### Open
-- **The ECO revision's release run at d2ba017** had passed 25 checks and failed none when this status was written, and had not finished (runs/r15).
-- **One uninterrupted `make signoff` and `make release` from a clean checkout.** runs/r15 ran the base's part from a fresh clone of the release commit and was stopped before the ECO revision's sign-off, because the whole sequence (about 5 hours on this machine, the detailed route alone 1 h 48 min) would not have ended in the time available. The base's release bars ran on runs/r14's build of the same layout.
+- **`make release` on the clean build.** runs/r16's `make signoff` took the session's time; its `make release` (the two release runs took 54 and 42 min in runs/r14) had not finished, so neither revision has passed the release bars on that build, and the ECO revision has no finished release run at d2ba017 or later.
 - **The Liberty models carry no earliest clock-to-output time and no on-chip variation, and their checks are taken at a sharp edge.** The earliest arrival at an output is up to 43.8 ps before the model's at the fast corner, and against the block's derated timing the models are up to 34 ps optimistic on setup at the slow corner. The integration notes give the margins that the die must take. A model with a second, earliest clock-to-output arc and checks at the die's driver edge would remove them.
 - **ECO size against the estimate**: 104 gates and 9 flops against about 65 gates and 7 flops, because synthesis folds `BITMAP_ERROR`'s read into each read-data bit and ECO A needs one flop per bank (runs/r12).
 - ECO A holds every response of a bank with an event in flight. A first write takes 8 cycles, the limit, and sustained throughput fell from 3.274 to 3.247 lookups a cycle (runs/r12). Its approval rests on the contended bound in *Interface*.
