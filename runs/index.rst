@@ -307,9 +307,9 @@ One row for each run that decided something. Timing is setup in ``func`` at the 
      - no router marker; DRC and LVS pass
      - 21,113 (51%)
      - 78,747
-   * - :doc:`r16_clean_signoff`, one uninterrupted ``make signoff`` from a clean checkout
+   * - :doc:`r16_clean_signoff`, one uninterrupted ``make signoff`` from a clean checkout, then ``make release``
      - 4bc162e
-     - both revisions: GDS, views, own checks, sign-off (SIGNOFF PASS, 30 checks each) and hand-off checks; ``make release`` not finished
+     - both revisions: GDS, views, own checks, sign-off (SIGNOFF PASS, 30 checks each) and hand-off checks; release runs on that build, SIGNOFF PASS with 31 checks each
      - +6.9, +7.3
      - 0.0
      - +1.6, +2.6

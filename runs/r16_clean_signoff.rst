@@ -1,9 +1,9 @@
-r16: one uninterrupted ``make signoff`` from a clean checkout
-=============================================================
+r16: one uninterrupted ``make signoff`` from a clean checkout, then ``make release``
+====================================================================================
 
 ``make signoff THREADS=8`` ran on a fresh clone of commit 4bc162e with an empty build folder and an empty HOME, started at 03:20:20 UTC on a machine with 15 cores and 47 GB, with nothing else running beside it. 4bc162e has the stage inputs of d2ba017 (runs/r15); it changes documents and run records only. The run went from synthesis to the ECO revision's hand-off without a stop and exited with status 0 after 5 h 38 min 39 s (08:59:00). The checkout had no change after it.
 
-Both revisions gave SIGNOFF PASS in their recording runs, the own checks and the hand-off view checks passed, the base's final netlist and DEF have the freeze hashes and the ECO revision's those of release 1.0, and the views equal the committed ones byte for byte. ``make release`` followed in the same clone; it had not finished when this record was written (see What is not done).
+Both revisions gave SIGNOFF PASS in their recording runs, the own checks and the hand-off view checks passed, the base's final netlist and DEF have the freeze hashes and the ECO revision's those of release 1.0, and the views equal the committed ones byte for byte. ``make release`` then ran on this build in the same clone and gave SIGNOFF PASS under the release bars for both revisions (section Release runs).
 
 The memory of the machine was sampled every 20 s (``free``, used memory). Its peak was 32,022 MiB at 05:03, in the base's detailed route. The largest process, the base's router, held 31,251 MiB (``/usr/bin/time``, maximum resident set 32,001,060 kB).
 
@@ -148,9 +148,43 @@ Against the earlier runs
 
 The base's detailed route took 88 minutes in runs/r13 and r14, 1 h 48 min for the router in runs/r15 and 1 h 39 min in this run, on this machine. The router's marker counts are the same in every run, so it did the same work in each; the difference is the machine's speed.
 
-What is not done
-----------------
+Release runs
+------------
 
-* ``make release`` started at 08:59:00 in the same clone, right after ``make signoff``, and was still running when this record was written; the session's time did not allow its roughly hour-long runs. Both release runs are to be run again on this build. The base's release bars passed at d2ba017 on runs/r14's build of the same layout (runs/r15), and the ECO revision's in release 1.0 (runs/r12 and r14).
+``make release`` first started at 08:59:00 in the same clone, right after ``make signoff``, and was stopped at about 09:02, before any verdict. It was started again at 09:16:06 in the same clone, on the same build folder and with the same HOME, with the checkout unchanged and nothing else running on the machine. It ran the two ``signoff run --release`` runs side by side at 7 jobs each (``make -k -j2 release-base release-eco``) and exited with status 0 after 47 min 12 s (10:03:17). The memory used on the machine peaked at 39,163 MiB at 09:24:46, with both runs' timing, power and layout checks open; the largest process held 11.7 GB (``/usr/bin/time``, maximum resident set 11,699,892 kB). The checkout had no change after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Verdict
+     - Ended
+     - Checks
+     - Figures
+   * - ECO revision, ``signoff/iotlb_eco.toml``
+     - SIGNOFF PASS
+     - 09:56:04, 40 min
+     - 31 passed: ``rebuilt`` 4 of 4, ``frozen`` 6 of 6, ``record`` 25 of 25; ``antenna``, ``levels`` and ``faults`` not applicable
+     - setup +7.3 ps, hold +2.6 ps, ``shift`` setup +812.4 ps, IR 1.95%, 128.0 mW, 3.247 lookups a cycle, 74,022 logic cells
+   * - Base revision, ``signoff/iotlb.toml``
+     - SIGNOFF PASS
+     - 10:03:00, 47 min
+     - 31 passed: ``rebuilt`` 4 of 4, ``faults`` 7 of 7, ``record`` 22 of 22; ``frozen``, ``antenna`` and ``levels`` not applicable
+     - setup +6.9 ps, hold +1.6 ps, ``shift`` setup +812.4 ps, IR 1.95%, 127.9 mW, 3.274 lookups a cycle, 73,939 logic cells
+
+Every figure equals the recording run's on the same build, and ``record`` compares them with ``runs/signoff.csv``. The verdict lines of the release log::
+
+  09:56:02 PASS  record       25 of 25 items passed, 0 s
+  09:56:04 SIGNOFF PASS iotlb_eco: 31 passed; not applicable: antenna, levels, faults
+  10:02:58 PASS  faults       7 of 7 items passed, 394 s
+  10:02:58 PASS  record       22 of 22 items passed, 0 s
+  10:03:00 SIGNOFF PASS iotlb: 31 passed; not applicable: frozen, antenna, levels
+
+The release runs took 54 and 42 min in runs/r14, one after the other; side by side here they took 47 and 40 min.
+
+What is not uninterrupted
+-------------------------
+
+``make signoff`` ran from start to end without a stop. ``make release`` did not follow it without a pause: its first start was stopped before any verdict, and it ran again 17 minutes later on the untouched build. Both revisions were signed off under the release bars from this one clean checkout, and the whole sequence took 5 h 38 min 39 s plus 47 min 12 s of run time.
 
 Neither layout changed, so runs/r10's picture (``runs/r10_layout.png``) and runs/r12's (``runs/r12_eco_layout.png``) still show them.

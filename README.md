@@ -6,11 +6,9 @@ Adamello-IOTLB is the dirty-logging stage-2 translation cache of the server I/O 
 
 *Final layout of the base revision (runs/r10, the same byte for byte in every rebuild since): the 18 SRAM macros outlined in black, the cells coloured by unit and the M7 supply straps in blue.*
 
-## Release 1.0.1, not yet declared
+## Release 1.0.1
 
-**One uninterrupted `make signoff` from a clean checkout passed for both revisions** (runs/r16, commit 4bc162e, whose stage inputs are d2ba017's). A fresh clone with an empty build folder and HOME, with nothing else running on the machine, rebuilt both revisions to release 1.0's hashes, wrote views equal to the committed ones byte for byte, and gave SIGNOFF PASS in both recording runs (30 checks passed in each). The own checks and the hand-off checks passed. It took 5 h 38 min at 8 threads on 15 cores, with at most 32,022 MiB used on the machine.
-
-**The release bars have not yet run on that build.** `make release` followed in the same clone and had not finished when this status was written. The base revision passed the release bars at d2ba017 on runs/r14's build of the same layout (SIGNOFF PASS, 31 checks passed with `rebuilt` and the LEF fault, runs/r15). The ECO revision's layout passed them in release 1.0 (runs/r12 and r14), but no ECO release run at d2ba017 or later has finished. Release 1.0.1 is declared once `make release` passes for both revisions on runs/r16's build. Later commits change documents and run records only.
+**Release 1.0.1: both revisions signed off under the release bars on one clean build (runs/r16, commit 4bc162e, whose stage inputs are d2ba017's).** A fresh clone with an empty build folder and HOME, with nothing else running on the machine, ran `make signoff` to the end without a stop in 5 h 38 min at 8 threads on 15 cores, with at most 32,022 MiB used. It rebuilt both revisions to release 1.0's hashes, wrote views equal to the committed ones byte for byte, and gave SIGNOFF PASS in both recording runs (30 checks passed in each); the own checks and the hand-off checks passed. `make release` then ran on that build in the same clone, after a first start had been stopped before any verdict, and gave SIGNOFF PASS for both revisions in 47 min: 31 checks passed in each, with `rebuilt` and `record` in both, the planted faults in the base and `frozen` in the ECO revision. Later commits change documents and run records only.
 
 | Target | Specification | Base revision `iotlb` | ECO revision `iotlb_eco` |
 |---|---|---|---|
@@ -29,7 +27,7 @@ Adamello-IOTLB is the dirty-logging stage-2 translation cache of the server I/O 
 | SLVT share | at most 32% of cells | 2.9% | 4.1% |
 | Power, typical workload | reported | 127.9 mW | 128.0 mW |
 
-The figures of both revisions come from runs/r16's recording sign-off runs and own checks, at commit 4bc162e; runs/r14's and r15's release runs gave the same on the same layouts. The sizes are explained in *Specification*, section Planned size, and the power in the integration notes, section Supply.
+The figures of both revisions come from runs/r16's release runs, recording runs and own checks, at commit 4bc162e; the release runs and the recording runs give the same figures. The sizes are explained in *Specification*, section Planned size, and the power in the integration notes, section Supply.
 
 ### Hand-off
 
@@ -53,8 +51,7 @@ The LEF and Liberty models are committed. The netlist, SDC, GDS and SPEF stay bu
 | `iotlb.gds`, `iotlb.spef` | not repeatable (writing time, date) | the same |
 
 ### Closed
-- One uninterrupted `make signoff` of both revisions from a clean checkout, timed by stage, with SIGNOFF PASS in both recording runs and release 1.0's hashes (runs/r16).
-- The base revision passes the release bars at d2ba017, with the committed views compared with the built ones (runs/r15).
+- One uninterrupted `make signoff` of both revisions from a clean checkout, timed by stage, with SIGNOFF PASS in both recording runs and release 1.0's hashes, then `make release` on that build with SIGNOFF PASS for both revisions under the release bars (runs/r16).
 - The hand-off SDC of each mode stands alone, with the port budgets' reference pins written out, and gives the flow's timing in OpenSTA to 0.001 ps.
 - The Liberty models are checked against the block's timing by corner, their area is the outline, and a model of another corner fails the check.
 - LEF and Liberty models of both revisions committed and compared with every build.
@@ -62,7 +59,6 @@ The LEF and Liberty models are committed. The netlist, SDC, GDS and SPEF stay bu
 - Earlier work is listed in `runs/index.rst`, section History.
 
 ### Open
-- **`make release` on the clean build.** runs/r16's `make signoff` took the session's time; its `make release` (the two release runs took 54 and 42 min in runs/r14) had not finished, so neither revision has passed the release bars on that build, and the ECO revision has no finished release run at d2ba017 or later.
 - **The Liberty models carry no earliest clock-to-output time and no on-chip variation, and their checks are taken at a sharp edge.** The earliest arrival at an output is up to 43.8 ps before the model's at the fast corner, and against the block's derated timing the models are up to 34 ps optimistic on setup at the slow corner. The integration notes give the margins that the die must take. A model with a second, earliest clock-to-output arc and checks at the die's driver edge would remove them.
 - **ECO size against the estimate**: 104 gates and 9 flops against about 65 gates and 7 flops, because synthesis folds `BITMAP_ERROR`'s read into each read-data bit and ECO A needs one flop per bank (runs/r12).
 - ECO A holds every response of a bank with an event in flight. A first write takes 8 cycles, the limit, and sustained throughput fell from 3.274 to 3.247 lookups a cycle (runs/r12). Its approval rests on the contended bound in *Interface*.
