@@ -34,7 +34,14 @@ route: $(RESULTS)/5_2_route.odb
 eco: $(RESULTS)/5_3_eco.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
-views: $(RESULTS)/views/iotlb_slow.lib $(RESULTS)/views/iotlb_fast.lib $(RESULTS)/views/iotlb_typical.lib
+
+# Liberty models: a late and an early library for each mode and corner
+VIEW_MODES := func shift
+VIEW_CORNERS := slow typical fast
+model_files = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/views/iotlb_$(mode)_$(corner)_late.lib $(1)/views/iotlb_$(mode)_$(corner)_early.lib))
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+views: $(call model_files,$(RESULTS)) $(RESULTS)/views/iotlb.lef
 
 $(REPORTS) $(LOGS) $(STAMPS):
 	mkdir -p $@
@@ -110,9 +117,34 @@ $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef: $(RESULTS)/
 $(RESULTS)/6_final.gds: $(STAMPS)/gds.hash
 	scripts/gds.sh $(RESULTS) | tee $(LOGS)/6_gds.log
 
-# hand-off views, one corner a session; the LEF comes with the slow corner
-$(RESULTS)/views/iotlb_%.lib: $(RESULTS)/6_final.odb flow/views.tcl
-	REVISION=base VIEW_CORNER=$* $(OPENROAD) flow/views.tcl | tee $(LOGS)/views_$*.log
+# hand-off views
+# The timing figures of each mode and corner come from a session of their
+# own, since with several corners loaded a fast view takes slow delays. The
+# LEF comes with the functional slow corner.
+# The output loads of the models' tables, in fF, each a SPEF of the output nets
+MODEL_LOADS := 0.5 1 2 5 10 20
+export MODEL_LOADS
+VIEW_INPUTS := flow/views.tcl flow/platform.tcl constraints/iotlb_func.sdc constraints/iotlb_shift.sdc
+$(RESULTS)/views/port_loads/done: $(RESULTS)/6_final.spef flow/port_loads.py
+	python3 flow/port_loads.py $< $(@D) $(MODEL_LOADS)
+	touch $@
+
+$(RESULTS)/views/iotlb_%.figures: $(RESULTS)/6_final.odb $(RESULTS)/views/port_loads/done $(VIEW_INPUTS)
+	REVISION=base VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) MODE_SDC=constraints/iotlb_$(call view_mode,$*).sdc \
+		PORT_LOADS=$(RESULTS)/views/port_loads $(OPENROAD) flow/views.tcl | tee $(LOGS)/views_$*.log
+
+$(RESULTS)/views/iotlb.lef: $(RESULTS)/views/iotlb_func_slow.figures
+.SECONDARY:
+
+# The input pins' effective capacitance for the die's driver, one corner a session
+$(RESULTS)/views/iotlb_%.input_pins: $(RESULTS)/6_final.v $(RESULTS)/6_final.spef flow/input_pins.tcl
+	RESULTS_DIR=$(RESULTS) VIEW_CORNER=$* INPUT_PINS=$@ sta -no_init -no_splash -threads $(THREADS) -exit flow/input_pins.tcl | tee $(LOGS)/input_pins_$*.log
+
+.SECONDEXPANSION:
+$(RESULTS)/views/iotlb_%_late.lib $(RESULTS)/views/iotlb_%_early.lib: $(RESULTS)/views/iotlb_%.figures \
+		$(RESULTS)/views/iotlb_$$(call view_corner,$$*).input_pins flow/models.py
+	python3 flow/models.py $< --input-pins $(RESULTS)/views/iotlb_$(call view_corner,$*).input_pins \
+		--late $(RESULTS)/views/iotlb_$*_late.lib --early $(RESULTS)/views/iotlb_$*_early.lib
 
 # ECO revision
 # The frozen base layout with ECOs A and B patched in: the ECO RTL is
@@ -161,6 +193,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/gds.hash
 	scripts/gds.sh $(ECO_RESULTS) | tee $(ECO_LOGS)/6_gds.log
 
 signoff-eco: eco-revision
+	$(MAKE) -j6 views-eco
 	$(MAKE) -k -j2 signoff-eco-run own-checks-eco
 	$(MAKE) handoff-eco
 
@@ -176,15 +209,30 @@ own-checks-eco: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v
 
 # hand-off views of each revision, in one folder each, checked against its layout
 HANDOFF_SCRIPTS := scripts/handoff.sh scripts/handoff_sdc.tcl scripts/handoff_timing.tcl scripts/check_handoff_sdc.tcl \
-	scripts/check_liberty.tcl scripts/check_lef.py scripts/pin_order.tcl constraints/iotlb_func.sdc constraints/iotlb_shift.sdc
+	scripts/die_harness.py scripts/die_harness.tcl scripts/check_lef.py scripts/pin_order.tcl constraints/iotlb_func.sdc constraints/iotlb_shift.sdc
 
 .PHONY: handoff-eco views-eco views-commit
 handoff: views $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF_SCRIPTS)
 	scripts/handoff.sh $(RESULTS) base doc/pin_order.rst "Pin order"
 
-views-eco: $(ECO_RESULTS)/views/iotlb_slow.lib $(ECO_RESULTS)/views/iotlb_fast.lib $(ECO_RESULTS)/views/iotlb_typical.lib
-$(ECO_RESULTS)/views/iotlb_%.lib: $(ECO_RESULTS)/6_final.odb flow/views.tcl
-	$(ECO_ENV) REVISION=ECO VIEW_CORNER=$* $(OPENROAD) flow/views.tcl | tee $(ECO_LOGS)/views_$*.log
+views-eco: $(call model_files,$(ECO_RESULTS)) $(ECO_RESULTS)/views/iotlb.lef
+$(ECO_RESULTS)/views/port_loads/done: $(ECO_RESULTS)/6_final.spef flow/port_loads.py
+	python3 flow/port_loads.py $< $(@D) $(MODEL_LOADS)
+	touch $@
+
+$(ECO_RESULTS)/views/iotlb_%.figures: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/views/port_loads/done $(VIEW_INPUTS)
+	$(ECO_ENV) REVISION=ECO VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) MODE_SDC=constraints/iotlb_$(call view_mode,$*).sdc \
+		PORT_LOADS=$(ECO_RESULTS)/views/port_loads $(OPENROAD) flow/views.tcl | tee $(ECO_LOGS)/views_$*.log
+
+$(ECO_RESULTS)/views/iotlb.lef: $(ECO_RESULTS)/views/iotlb_func_slow.figures
+
+$(ECO_RESULTS)/views/iotlb_%.input_pins: $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef flow/input_pins.tcl
+	RESULTS_DIR=$(ECO_RESULTS) VIEW_CORNER=$* INPUT_PINS=$@ sta -no_init -no_splash -threads $(THREADS) -exit flow/input_pins.tcl | tee $(ECO_LOGS)/input_pins_$*.log
+
+$(ECO_RESULTS)/views/iotlb_%_late.lib $(ECO_RESULTS)/views/iotlb_%_early.lib: $(ECO_RESULTS)/views/iotlb_%.figures \
+		$(ECO_RESULTS)/views/iotlb_$$(call view_corner,$$*).input_pins flow/models.py
+	python3 flow/models.py $< --input-pins $(ECO_RESULTS)/views/iotlb_$(call view_corner,$*).input_pins \
+		--late $(ECO_RESULTS)/views/iotlb_$*_late.lib --early $(ECO_RESULTS)/views/iotlb_$*_early.lib
 
 handoff-eco: views-eco $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(HANDOFF_SCRIPTS)
 	scripts/handoff.sh $(ECO_RESULTS) ECO doc/pin_order_eco.rst "Pin order of the ECO revision"
@@ -197,9 +245,10 @@ views-commit:
 	for revision in iotlb iotlb_eco; do \
 		mkdir -p views/$$revision; \
 		cp build/$$revision/views/iotlb.lef views/$$revision/iotlb.lef; \
-		for corner in slow typical fast; do \
+		rm -f views/$$revision/*.lib; \
+		for model in $(notdir $(call model_files,.)); do \
 			{ echo "/* Released model of $$revision, from the build of runs/$(RUN) (make views-commit) */"; \
-			  cat build/$$revision/views/iotlb_$$corner.lib; } > views/$$revision/iotlb_$$corner.lib; \
+			  cat build/$$revision/views/$$model; } > views/$$revision/$$model; \
 		done; \
 	done
 
@@ -226,6 +275,7 @@ ci:
 # The base's hand-off views and their checks go beside the ECO revision's build,
 # about 15 GB next to its 22 GB at most.
 signoff: gds
+	$(MAKE) -j6 views
 	$(MAKE) -k -j2 signoff-run own-checks
 	$(MAKE) freeze
 	$(MAKE) -k -j2 handoff signoff-eco

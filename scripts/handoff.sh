@@ -32,7 +32,7 @@ mkdir -p "$handoff"
 cp "$results/6_final.gds" "$handoff/iotlb.gds"
 cp "$results/6_final.v" "$handoff/iotlb.v"
 cp "$results/6_final.spef" "$handoff/iotlb.spef"
-cp "$results"/views/iotlb.lef "$results"/views/iotlb_{slow,typical,fast}.lib "$handoff/"
+cp "$results"/views/iotlb.lef "$results"/views/iotlb_{func,shift}_{slow,typical,fast}_{late,early}.lib "$handoff/"
 
 # SDC of each mode, with the port budgets' reference written out
 run_jobs \
@@ -40,18 +40,27 @@ run_jobs \
     "MODE=shift MODE_SDC=constraints/iotlb_shift.sdc HANDOFF_SDC=$handoff/iotlb_shift.sdc HANDOFF_FIGURES=$reports/handoff_timing_shift.txt $session scripts/handoff_sdc.tcl > $logs/handoff_sdc_shift.log 2>&1"
 grep -h '^handoff_timing:' "$reports"/handoff_timing_{func,shift}.txt
 
-# the hand-off folder alone against the flow's timing, and the models against the block's
+# the hand-off folder alone against the flow's timing
 run_jobs \
     "HANDOFF=$handoff MODE=func HANDOFF_FIGURES=$reports/handoff_timing_func.txt sta -no_splash -exit scripts/check_handoff_sdc.tcl > $logs/check_handoff_sdc_func.log 2>&1" \
     "HANDOFF=$handoff MODE=shift HANDOFF_FIGURES=$reports/handoff_timing_shift.txt sta -no_splash -exit scripts/check_handoff_sdc.tcl > $logs/check_handoff_sdc_shift.log 2>&1" \
     "python3 scripts/check_lef.py $handoff/iotlb.lef $results/6_final.def > $reports/check_lef.txt 2>&1" \
-    "HANDOFF=$handoff CORNER=slow REPORT=$reports/check_liberty_slow.txt sta -no_init -threads 4 -exit scripts/check_liberty.tcl > $logs/check_liberty_slow.log 2>&1" \
-    "HANDOFF=$handoff CORNER=typical REPORT=$reports/check_liberty_typical.txt sta -no_init -threads 4 -exit scripts/check_liberty.tcl > $logs/check_liberty_typical.log 2>&1" \
-    "HANDOFF=$handoff CORNER=fast REPORT=$reports/check_liberty_fast.txt sta -no_init -threads 4 -exit scripts/check_liberty.tcl > $logs/check_liberty_fast.log 2>&1" \
     || failed=1
+
+# the models against the flat netlist in a die harness, three at a time
+harness() {
+    echo "python3 scripts/die_harness.py --handoff $handoff --revision $revision --mode $1 --corner $2 --report $reports/die_harness_$1_$2.txt --work $results/die_harness/$1_$2 > $logs/die_harness_$1_$2.log 2>&1"
+}
+for mode in func shift; do
+    run_jobs "$(harness $mode slow)" "$(harness $mode typical)" "$(harness $mode fast)" || failed=1
+done
 grep -h '^check_handoff_sdc:' "$logs"/check_handoff_sdc_{func,shift}.log || true
 tail -n 1 "$reports/check_lef.txt" || true
-grep -h '^check_liberty:' "$reports"/check_liberty_{slow,typical,fast}.txt || true
+for mode in func shift; do
+    for corner in slow typical fast; do
+        tail -n 1 "$reports/die_harness_${mode}_$corner.txt" || echo "die_harness: FAIL $mode $corner left no report"
+    done
+done
 if [ -n "$failed" ]; then
     echo "handoff: FAIL, a check of the hand-off views failed (logs in $logs)"
     exit 1

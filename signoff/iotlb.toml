@@ -88,6 +88,22 @@ command = "python3 scripts/check_lef.py build/iotlb/views/iotlb.lef build/iotlb/
 says = "check_lef: FAIL"
 needs = ["build/iotlb/views/iotlb.lef", "build/iotlb/6_final.def"]
 
+# the die harness fails on the fast models in the place of the slow ones
+[[fault]]
+name = "model_of_another_corner"
+build = "python3 tests/faults/model_other_corner.py build/iotlb/handoff"
+command = "python3 scripts/die_harness.py --handoff build/iotlb/handoff --revision base --mode func --corner slow --report build/die_harness_fault/corner.txt --work build/die_harness_fault/corner"
+says = "die_harness: FAIL"
+needs = ["build/iotlb/handoff/iotlb.v", "build/iotlb/handoff/iotlb.spef", "build/iotlb/handoff/iotlb_func.sdc", "build/iotlb/handoff/iotlb_func_slow_late.lib", "build/iotlb/handoff/iotlb_func_slow_early.lib", "build/iotlb/handoff/iotlb_func_fast_late.lib", "build/iotlb/handoff/iotlb_func_fast_early.lib"]
+
+# the die harness fails on an early model that holds the late arcs
+[[fault]]
+name = "model_without_early_arcs"
+build = "python3 tests/faults/model_without_early_arcs.py build/iotlb/handoff"
+command = "python3 scripts/die_harness.py --handoff build/iotlb/handoff --revision base --mode func --corner fast --report build/die_harness_fault/early.txt --work build/die_harness_fault/early"
+says = "die_harness: FAIL"
+needs = ["build/iotlb/handoff/iotlb.v", "build/iotlb/handoff/iotlb.spef", "build/iotlb/handoff/iotlb_func.sdc", "build/iotlb/handoff/iotlb_func_slow_late.lib", "build/iotlb/handoff/iotlb_func_slow_early.lib", "build/iotlb/handoff/iotlb_func_fast_late.lib", "build/iotlb/handoff/iotlb_func_fast_early.lib"]
+
 # netlist structure
 [[allow]]
 what = "constant_output"
@@ -130,14 +146,7 @@ sources.VSS = [["M7", 242.460, 18.360], ["M7", 242.460, 39.960], ["M7", 242.460,
 committed = "views/iotlb/iotlb.lef"
 built = "build/iotlb/views/iotlb.lef"
 
+# late and early Liberty models of each mode and corner
 [[rebuilt]]
-committed = "views/iotlb/iotlb_slow.lib"
-built = "build/iotlb/views/iotlb_slow.lib"
-
-[[rebuilt]]
-committed = "views/iotlb/iotlb_typical.lib"
-built = "build/iotlb/views/iotlb_typical.lib"
-
-[[rebuilt]]
-committed = "views/iotlb/iotlb_fast.lib"
-built = "build/iotlb/views/iotlb_fast.lib"
+committed = "views/iotlb/iotlb_*.lib"
+built = "build/iotlb/views/iotlb_*.lib"

@@ -56,6 +56,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
 
+# the die harness fails on the fast models in the place of the slow ones
+[[fault]]
+name = "model_of_another_corner"
+build = "python3 tests/faults/model_other_corner.py build/iotlb_eco/handoff"
+command = "python3 scripts/die_harness.py --handoff build/iotlb_eco/handoff --revision ECO --mode func --corner slow --report build/die_harness_fault/corner.txt --work build/die_harness_fault/corner"
+says = "die_harness: FAIL"
+needs = ["build/iotlb_eco/handoff/iotlb.v", "build/iotlb_eco/handoff/iotlb.spef", "build/iotlb_eco/handoff/iotlb_func.sdc", "build/iotlb_eco/handoff/iotlb_func_slow_late.lib", "build/iotlb_eco/handoff/iotlb_func_slow_early.lib", "build/iotlb_eco/handoff/iotlb_func_fast_late.lib", "build/iotlb_eco/handoff/iotlb_func_fast_early.lib"]
+
+# the die harness fails on an early model that holds the late arcs
+[[fault]]
+name = "model_without_early_arcs"
+build = "python3 tests/faults/model_without_early_arcs.py build/iotlb_eco/handoff"
+command = "python3 scripts/die_harness.py --handoff build/iotlb_eco/handoff --revision ECO --mode func --corner fast --report build/die_harness_fault/early.txt --work build/die_harness_fault/early"
+says = "die_harness: FAIL"
+needs = ["build/iotlb_eco/handoff/iotlb.v", "build/iotlb_eco/handoff/iotlb.spef", "build/iotlb_eco/handoff/iotlb_func.sdc", "build/iotlb_eco/handoff/iotlb_func_slow_late.lib", "build/iotlb_eco/handoff/iotlb_func_slow_early.lib", "build/iotlb_eco/handoff/iotlb_func_fast_late.lib", "build/iotlb_eco/handoff/iotlb_func_fast_early.lib"]
+
 
 # netlist structure
 [[allow]]
@@ -99,14 +115,7 @@ sources.VSS = [["M7", 242.460, 18.360], ["M7", 242.460, 39.960], ["M7", 242.460,
 committed = "views/iotlb_eco/iotlb.lef"
 built = "build/iotlb_eco/views/iotlb.lef"
 
+# late and early Liberty models of each mode and corner
 [[rebuilt]]
-committed = "views/iotlb_eco/iotlb_slow.lib"
-built = "build/iotlb_eco/views/iotlb_slow.lib"
-
-[[rebuilt]]
-committed = "views/iotlb_eco/iotlb_typical.lib"
-built = "build/iotlb_eco/views/iotlb_typical.lib"
-
-[[rebuilt]]
-committed = "views/iotlb_eco/iotlb_fast.lib"
-built = "build/iotlb_eco/views/iotlb_fast.lib"
+committed = "views/iotlb_eco/iotlb_*.lib"
+built = "build/iotlb_eco/views/iotlb_*.lib"
