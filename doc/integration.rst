@@ -158,8 +158,8 @@ Each revision is handed over with the views below, together with the register ma
      - ``iotlb.lef``
      - The abstract, with the signal pins, the M7 supply straps as ``VDD`` and ``VSS`` pins, and obstructions over the whole outline on M1 to M7.
    * - Liberty
-     - ``iotlb_slow.lib``, ``iotlb_typical.lib``, ``iotlb_fast.lib``
-     - A timing model for each corner, each written in an openroad session with that corner alone.
+     - ``iotlb_<mode>_<corner>_late.lib``, ``iotlb_<mode>_<corner>_early.lib``
+     - A late and an early timing model for each mode (``func``, ``shift``) and corner (``slow``, ``typical``, ``fast``), twelve files in all.
    * - netlist
      - ``iotlb.v``
      - The final Verilog netlist, without fill, decap and tap cells.
@@ -182,15 +182,104 @@ On the base layout the functional SDC counts ``clk`` from ``u_req_xbar.lane[0].w
 Liberty models
 ~~~~~~~~~~~~~~
 
-Each model carries setup and hold checks of every input against ``clk`` or ``ring_clk``, one clock-to-output table of every output over its load, and the clock latency of ``clk`` and ``ring_clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The resets have a recovery check against each clock. The area is the block's outline, 43,419.007 um2. The models are written from constraints without the port driver and with sharp edges at the ports, so that no arc includes the die's driver.
+Each revision has a late and an early library for each mode and corner, ``iotlb_<mode>_<corner>_late.lib`` and ``iotlb_<mode>_<corner>_early.lib``, twelve in all. Both libraries of a pair have the same pins and arcs, and the die reads them for one scene as the maximum and the minimum library, after the kit's libraries of that corner:
 
-``scripts/check_liberty.tcl`` compares each model with the flat final netlist of its corner at the die's driver and load (``BUFx4_ASAP7_75t_L`` and 10 fF), port by port against each clock. Three properties of the models must be known at the die.
+.. code-block:: tcl
 
-* **No on-chip variation.** OpenSTA writes the models without the SDC's derates, so the check times both sides without them. The die's own derates act on the clock-to-output and latency arcs as on any cell, but not on the setup and hold checks. Against the block's own timing with its 5% derates, the models are optimistic by up to 34 ps on setup, 15 ps on hold and 41 ps on clock-to-output at the slow corner (22, 9 and 24 ps at the fast one), and the die must budget that.
-* **Checks at a sharp edge.** The setup and hold checks are single figures taken at a sharp input edge. At the edge of the die's driver they are up to 9.6 ps off (``axi_rdata`` at the slow corner), and the clock arcs up to 4.5 ps (``ring_clk``).
-* **One clock-to-output arc.** Each output has one table, built from its latest arrival, so the models carry no earliest arrival. At the fast corner the earliest arrival is up to 39.7 ps before the model's on the base revision and 43.8 ps on the ECO revision, both at ``rp_req_ready`` (``ring_out_valid`` 30.8 ps), and at the slow corner up to 81.6 ps. The die's hold analysis of paths that start at the block's outputs must take a 45 ps margin at the fast corner.
+   read_liberty -max iotlb_func_slow_late.lib
+   read_liberty -min iotlb_func_slow_early.lib
+   read_verilog die.v
+   link_design die
+   set_timing_derate -early 0.95 -cell_delay
+   set_timing_derate -late 1.05 -cell_delay
+   set_timing_derate -early 0.95 -net_delay
+   set_timing_derate -late 1.05 -net_delay
+   set_timing_derate -cell_delay -early 1.0 [get_cells u_iotlb]
+   set_timing_derate -cell_delay -late 1.0 [get_cells u_iotlb]
 
-The check fails when a figure is off by more than 12 ps on setup and hold, 6 ps on clock-to-output and 6 ps on latency. A model of another corner is off by 50 ps or more. The earliest arrival is reported and not judged.
+OpenSTA reads every file with no warning. The arcs, in both libraries, are:
+
+* ``setup_rising`` and ``hold_rising`` of every data input against ``clk`` or ``ring_clk``. The setup check comes from the latest data and the earliest clock, the hold check from the earliest data and the latest clock. Each is a table over the clock transition at the clock pin and the data transition at the input. In the ``func`` models the resets have a setup check against each clock and no hold check, as in the block's SDC. The ``shift`` mode holds them.
+* ``rising_edge`` clock-to-output of every output, with its transition, over the clock transition and the load. The late library carries the latest arrival, the early library the earliest.
+* ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` and ``ring_clk``: the earliest and the latest clock arrival at the block's registers and SRAM clock pins, over the clock transition.
+
+The block's own on-chip variation is inside every arc. The models are measured with the derates of the block's SDC, 5% early and late on cell and net delay and 10% on the SRAMs, as sign-off times the block. The die therefore derates its own cells and nets and sets the model instance to 1.0, as above: an instance derate takes precedence over the global one in OpenSTA. The checks are not derated again either, as long as the die sets no ``-cell_check`` derate on the instance. The die's clock uncertainty is the die's own, and the models carry none.
+
+The tables cover the drivers that the die may put at an input, from the kit's weakest buffer, ``BUFx2_ASAP7_75t_R``, to its strongest, ``BUFx24_ASAP7_75t_SL``, and output loads from one ``BUFx2`` input (0.51 fF) to twice the specified 10 fF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Axis
+     - Points (ps or fF)
+     - Range at the pins, slow to fast corner
+   * - Data transition
+     - 4, 8, 12, 18, 36, 72
+     - 10 to 61 ps, 7 to 39 ps, 5 to 27 ps
+   * - Clock transition
+     - 4, 8, 16, 32, 64, 128
+     - 13 to 122 ps, 10 to 78 ps, 9 to 54 ps
+   * - Load
+     - 0.5, 1, 2, 5, 10, 20
+     - 0.51 to 10 fF, 0.53 to 10 fF, 0.58 to 10 fF
+
+``flow/views.tcl`` measures each table point on the final layout with its extracted wires, one mode and corner a session, and ``flow/models.py`` writes both libraries from the figures. Each load is put on the port node of the extracted output net (``flow/port_loads.py``), because OpenSTA takes a ``set_load`` on an annotated net as its whole load and drops the port's own wire: ``axi_wdata[108]`` has 6.2 fF of its own and came out 13 ps early at 10 fF that way. A die that times the flat netlist should load its ports the same way.
+
+An input's capacitance is its whole net, wire and gate pins. A long port wire shields part of it from the driver: ``clk`` has 14.6 fF, 12.3 fF of it wire behind 1.6 kohm, and some ``axi_rdata`` pins have up to 5.6 fF. Each input pin therefore also carries, as its rise and fall capacitance, the effective capacitance that OpenSTA's delay calculator gives the specified ``BUFx4_ASAP7_75t_L`` on its wire, found by ``flow/input_pins.tcl`` with that driver on every input of the flat netlist. For four fifths of the data pins it is within 0.1 fF of the whole net, and at most 2.3 fF below it (``axi_rdata[75]`` at the fast corner). The clock pins differ most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Whole net
+     - Rising, falling (slow)
+     - Rising, falling (typical)
+     - Rising, falling (fast)
+   * - ``clk``
+     - 14.6 to 15.1 fF
+     - 8.6, 8.0 fF
+     - 6.8, 6.5 fF
+     - 5.8, 5.6 fF
+   * - ``ring_clk``
+     - 5.7 to 6.2 fF
+     - 4.9, 4.9 fF
+     - 4.7, 4.6 fF
+     - 4.4, 4.3 fF
+
+As a lump, the whole 14.6 fF of ``clk`` would slow that driver by 8 ps at the slow corner. A driver much weaker or stronger than ``BUFx4`` sees a different effective capacitance, so its delay to the pin is less exact.
+
+The ``shift`` models time scan shift at 100 MHz with ``test_mode`` and both resets held high, as the block's shift SDC does, but with the scan enable left free. OpenSTA's case analysis of the clock gates' ``SE`` pin at 1 disables their clock arc (``report_disabled_edges`` gives ``CLK GCLK constant SE=1``) and leaves every gated register without a clock, so a model with the scan enable held would carry the scan paths of only 5 of the 23 chains. With the enable free, the shift models carry each chain's scan path and the functional paths beside it. The die must leave the scan enable free in its own shift analysis for the same reason.
+
+The area of every model is the block's outline, 43,419.007 um2.
+
+Die harness check
+~~~~~~~~~~~~~~~~~
+
+``scripts/die_harness.py`` checks the models of each mode and corner in a small die. Each input bit of the block is driven by a die register through ``BUFx4_ASAP7_75t_L``, each output bit drives a die register behind 10 fF, and the die's clock ports feed the block's clock pins through ``BUFx4_ASAP7_75t_L`` and the die registers directly. The harness is timed twice in OpenSTA under the same die SDC (the mode's clocks, uncertainty and derates): once with the two models, and once with the flat final netlist and its SPEF. The worst setup and hold slack of every port group and each clock's latency to the block's registers must agree within 5 ps. The flat context joins each die pin to the block's port node with 0 ohm and puts the die's 10 fF there, as the models were measured, and every bit that the mode does not hold is timed in both contexts or in neither.
+
+On both revisions, in both modes and at all three corners, every figure agrees within 4.6 ps (runs/r17). Nearly all of the difference is the clock: the models' ``clk`` latency comes out up to 3.9 ps early at the slow corner (2.9 ps at the fast one). The tables were measured from an ideal edge at the pin, and the flat netlist sees the driver's waveform on the long ``clk`` port wire. The models are therefore up to 4.6 ps optimistic on the hold of inputs and the setup of outputs timed against ``clk`` at the slow corner, and pessimistic by a similar amount on the setup of inputs and the hold of outputs. The 5 ps tolerance allows for that and for the tables' interpolation, which adds well under 1 ps. ``ring_clk`` figures agree within 1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst difference, model minus flat
+     - slow
+     - typical
+     - fast
+   * - Setup slack of a port group
+     - +3.96 ps
+     - +3.52 ps
+     - +3.05 ps
+   * - Hold slack of a port group
+     - +4.54 ps
+     - +3.93 ps
+     - +3.25 ps
+   * - ``clk`` latency, earliest and latest
+     - -3.11, -3.89 ps
+     - -2.94, -3.49 ps
+     - -2.53, -2.94 ps
+
+The check runs in ``make handoff`` and ``make handoff-eco``. It fails on a model of another corner and on an early library that holds the late arcs, both planted as faults in the sign-off configuration of each revision. It also fails when a model prints a warning as OpenSTA reads or links it, or when its area is not the outline. The release 1.0.1 models needed margins at the die of up to 45 ps on the hold of paths from the outputs, and up to 34 ps for the on-chip variation that they left out. Those margins are gone.
 
 LEF
 ~~~

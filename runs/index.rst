@@ -317,6 +317,16 @@ One row for each run that decided something. Timing is setup in ``func`` at the 
      - no router marker; DRC and LVS pass
      - 21,113 (51%)
      - 78,747
+   * - :doc:`r17_timing_models`, late and early timing models of each mode and corner, checked in a die harness
+     - f96be0a
+     - both revisions: views of both modes and three corners, hand-off checks with the die harness (all 12 pass within 4.6 ps); release runs on the build of r16, SIGNOFF PASS with 31 and 32 checks
+     - +6.9, +7.3
+     - 0.0
+     - +1.6, +2.6
+     - none
+     - no router marker; DRC and LVS pass
+     - 21,113 (51%)
+     - 78,747
 
 Cell area at placement counts macros, cells, taps and end caps over the core, as the placer's ``report_design_area`` does; at synthesis it counts standard cells only.
 

@@ -6,9 +6,9 @@ Adamello-IOTLB is the dirty-logging stage-2 translation cache of the server I/O 
 
 *Final layout of the base revision (runs/r10, the same byte for byte in every rebuild since): the 18 SRAM macros outlined in black, the cells coloured by unit and the M7 supply straps in blue.*
 
-## Release 1.0.1
+## Release 1.0.2
 
-**Release 1.0.1: both revisions signed off under the release bars on one clean build (runs/r16, commit 4bc162e, whose stage inputs are d2ba017's).** A fresh clone with an empty build folder and HOME, with nothing else running on the machine, ran `make signoff` to the end without a stop in 5 h 38 min at 8 threads on 15 cores, with at most 32,022 MiB used. It rebuilt both revisions to release 1.0's hashes, wrote views equal to the committed ones byte for byte, and gave SIGNOFF PASS in both recording runs (30 checks passed in each); the own checks and the hand-off checks passed. `make release` then ran on that build in the same clone, after a first start had been stopped before any verdict, and gave SIGNOFF PASS for both revisions in 47 min: 31 checks passed in each, with `rebuilt` and `record` in both, the planted faults in the base and `frozen` in the ECO revision. Later commits change documents and run records only.
+**Release 1.0.2: both revisions signed off under the release bars with late and early timing models of each mode and corner, checked in a die harness (runs/r17, commit f96be0a).** The layouts are those of release 1.0.1 (runs/r16), with release 1.0's hashes: the final netlists and DEFs did not change. The hand-off views now include a late and an early Liberty library for each mode and corner, with the block's on-chip variation inside and tables over transition and load. `make handoff` and `make handoff-eco` check them in a die harness against the flat netlist, and every port group and clock latency agrees within 4.6 ps at each mode and corner. `make release` then gave SIGNOFF PASS for both revisions in 53 min: 31 checks passed in the base and 32 in the ECO revision, with `rebuilt` comparing the LEF and the twelve libraries of each, `record` in both, the planted faults in both (two of them, against the models, in each) and `frozen` in the ECO revision. Later commits change documents and run records only.
 
 | Target | Specification | Base revision `iotlb` | ECO revision `iotlb_eco` |
 |---|---|---|---|
@@ -27,18 +27,18 @@ Adamello-IOTLB is the dirty-logging stage-2 translation cache of the server I/O 
 | SLVT share | at most 32% of cells | 2.9% | 4.1% |
 | Power, typical workload | reported | 127.9 mW | 128.0 mW |
 
-The figures of both revisions come from runs/r16's release runs, recording runs and own checks, at commit 4bc162e; the release runs and the recording runs give the same figures. The sizes are explained in *Specification*, section Planned size, and the power in the integration notes, section Supply.
+The figures of both revisions come from runs/r16's recording runs and own checks, at commit 4bc162e, and runs/r17's release runs on that build give the same figures. The sizes are explained in *Specification*, section Planned size, and the power in the integration notes, section Supply.
 
 ### Hand-off
 
 `make handoff` and `make handoff-eco` collect each revision's views in `build/iotlb/handoff/` and `build/iotlb_eco/handoff/` and check them against the final layout. Their use at the die is described in the integration notes, section Hand-off views.
 
-| Check | Result (runs/r16) |
+| Check | Result (runs/r17) |
 |---|---|
 | OpenSTA on the hand-off folder alone gives the flow's worst setup and hold, each mode and corner | equal to 0.001 ps, both revisions |
-| Liberty models against the flat netlist at the die's driver and load | within 9.6 ps on setup and hold and 4.8 ps on clock-to-output and latency (tolerances 12 and 6 ps); earliest clock-to-output not carried |
+| Late and early Liberty models against the flat netlist in a die harness, each mode and corner (`scripts/die_harness.py`) | every port group and clock latency within 4.6 ps (tolerance 5 ps), both revisions, both modes, three corners; OpenSTA reads every model with no warning |
 | LEF against the final DEF: outline, 1,966 signal pins, 23 + 23 M7 supply straps | equal, both revisions |
-| Committed LEF and Liberty against the rebuilt ones (`rebuilt`) | equal, both revisions, in a clean build |
+| Committed LEF and Liberty against the rebuilt ones (`rebuilt`) | equal, both revisions, 13 views each |
 
 The LEF and Liberty models are committed. The netlist, SDC, GDS and SPEF stay build products:
 
@@ -53,17 +53,19 @@ The LEF and Liberty models are committed. The netlist, SDC, GDS and SPEF stay bu
 ### Closed
 - One uninterrupted `make signoff` of both revisions from a clean checkout, timed by stage, with SIGNOFF PASS in both recording runs and release 1.0's hashes, then `make release` on that build with SIGNOFF PASS for both revisions under the release bars (runs/r16).
 - The hand-off SDC of each mode stands alone, with the port budgets' reference pins written out, and gives the flow's timing in OpenSTA to 0.001 ps.
-- The Liberty models are checked against the block's timing by corner, their area is the outline, and a model of another corner fails the check.
+- Liberty models with early and late arcs, the block's on-chip variation, tables over transition and load, and a model of each mode, checked in a die harness against the flat netlist at every mode and corner (runs/r17). A model of another corner and an early library that holds the late arcs fail the check, as planted faults in both revisions' configurations.
 - LEF and Liberty models of both revisions committed and compared with every build.
 - Power figures by load that add up, for each revision, in the integration notes.
 - Earlier work is listed in `runs/index.rst`, section History.
 
 ### Open
-- **The Liberty models carry no earliest clock-to-output time and no on-chip variation, and their checks are taken at a sharp edge.** The earliest arrival at an output is up to 43.8 ps before the model's at the fast corner, and against the block's derated timing the models are up to 34 ps optimistic on setup at the slow corner. The integration notes give the margins that the die must take. A model with a second, earliest clock-to-output arc and checks at the die's driver edge would remove them.
+- The Liberty models' `clk` latency is up to 3.9 ps early at the slow corner, against the flat netlist's driver waveform on the long `clk` port wire, so hold of inputs and setup of outputs against `clk` are up to 4.6 ps optimistic (runs/r17). The pins' effective capacitances are those of the specified `BUFx4_ASAP7_75t_L`, and a much weaker or stronger driver is modelled less exactly.
+- In the `shift` mode OpenSTA's case analysis of the clock gates' `SE` pin disables their clock arc, so the shift models and their check leave the scan enable free and carry the functional paths beside the scan paths.
+- With wires annotated, OpenSTA takes a `set_load` on an output as its whole load and leaves the port wire out, which makes `axi_wdata[108]`'s clock-to-output 12.6 ps early at 10 fF (runs/r17). The models put each load on the port node instead. The flow and sign-off read the SDC's `set_load 10 [all_outputs]` the first way, and how much of the output budgets' slack that takes was not measured.
 - **ECO size against the estimate**: 104 gates and 9 flops against about 65 gates and 7 flops, because synthesis folds `BITMAP_ERROR`'s read into each read-data bit and ECO A needs one flop per bank (runs/r12).
 - ECO A holds every response of a bank with an event in flight. A first write takes 8 cycles, the limit, and sustained throughput fell from 3.274 to 3.247 lookups a cycle (runs/r12). Its approval rests on the contended bound in *Interface*.
 - Yosys warns of multiple drivers on the module-level loop counters `index` and `way`, which several `always @*` blocks share. Nothing reads their final values and `equiv` passes; local counters would change the frozen base's RTL.
-- The ECO revision's sign-off configuration plants no faults, so its `faults` check is not applicable. The own checks' faults run in the base's configuration.
+- The ECO revision's sign-off configuration plants only the two model faults of the die harness. The other own checks' faults run in the base's configuration.
 - The new-cell check of the functional ECO also reports spacing and end-of-line markers in the unchanged base over its boxes, which the router finished clean and sign-off passes. The check takes only shorts, and those markers are not traced.
 
 ## Building
@@ -77,7 +79,7 @@ The tools are the machine's: Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog
 | `make eco-revision` | The ECO revision's layout under `build/iotlb_eco/`: synthesis with `IOTLB_ECO`, the functional ECO on the base's final database with its new-cell short check, then the timing ECO, final stage and GDS |
 | `make signoff` | Both revisions from scratch: base to GDS, its views, `signoff run --record` and the own checks, freeze figures, then the base's hand-off beside the ECO revision's build, and the ECO revision's views, sign-off, own checks and hand-off |
 | `make release` | `signoff run --release` on both revisions, side by side |
-| `make handoff`, `make handoff-eco` | Hand-off views of each revision and their checks against the layout; they also write `doc/pin_order.rst` and `doc/pin_order_eco.rst` |
+| `make handoff`, `make handoff-eco` | Hand-off views of each revision and their checks against the layout, with the die harness check of the Liberty models at each mode and corner; they also write `doc/pin_order.rst` and `doc/pin_order_eco.rst` |
 | `make views-commit RUN=rNN` | Copies both revisions' LEF and Liberty models into `views/` |
 | `make picture-final`, `make picture-eco` | Layout pictures of the final layouts, the ECO's cells marked |
 | `make bench`, `make model` | The bench through `signoff`, and both Murphi models |
@@ -95,6 +97,6 @@ Set `THREADS` to pin the thread count of the flow (8 by default). Results repeat
 | `scripts/` | Own sign-off checks, hand-off views and their checks, GDS stream, feed points, pictures, freeze figures, pin order tables and the ECO patch generator |
 | `tests/` | Planted faults for the own checks, and the benches of the two simulations |
 | `signoff/` | Sign-off configurations of both revisions, locked limits and the pending list |
-| `views/` | Released LEF and Liberty models of both revisions (generated by `flow/views.tcl`, committed by `make views-commit`) |
+| `views/` | Released LEF and the late and early Liberty models of each mode and corner of both revisions (generated by `flow/views.tcl`, `flow/clock_pins.tcl` and `flow/models.py`, committed by `make views-commit`) |
 | `doc/` | Specification, interface, units, design review, integration notes, protocol models, pin order |
 | `runs/` | Run table, history and records |
