@@ -209,11 +209,12 @@ own-checks-eco: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v
 
 # hand-off views of each revision, in one folder each, checked against its layout
 HANDOFF_SCRIPTS := scripts/handoff.sh scripts/handoff_sdc.tcl scripts/handoff_timing.tcl scripts/check_handoff_sdc.tcl \
-	scripts/die_harness.py scripts/die_harness.tcl scripts/check_lef.py scripts/pin_order.tcl constraints/iotlb_func.sdc constraints/iotlb_shift.sdc
+	scripts/die_harness.py scripts/die_harness.tcl scripts/check_lef.py scripts/pin_order.tcl constraints/iotlb_func.sdc constraints/iotlb_shift.sdc \
+	scripts/check_port_timing.py scripts/check_port_timing.tcl
 
 .PHONY: handoff-eco views-eco views-commit
 handoff: views $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF_SCRIPTS)
-	scripts/handoff.sh $(RESULTS) base doc/pin_order.rst "Pin order"
+	SIGNOFF_FOLDER=build/signoff/iotlb scripts/handoff.sh $(RESULTS) base doc/pin_order.rst "Pin order"
 
 views-eco: $(call model_files,$(ECO_RESULTS)) $(ECO_RESULTS)/views/iotlb.lef
 $(ECO_RESULTS)/views/port_loads/done: $(ECO_RESULTS)/6_final.spef flow/port_loads.py
@@ -235,7 +236,7 @@ $(ECO_RESULTS)/views/iotlb_%_late.lib $(ECO_RESULTS)/views/iotlb_%_early.lib: $(
 		--late $(ECO_RESULTS)/views/iotlb_$*_late.lib --early $(ECO_RESULTS)/views/iotlb_$*_early.lib
 
 handoff-eco: views-eco $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(HANDOFF_SCRIPTS)
-	scripts/handoff.sh $(ECO_RESULTS) ECO doc/pin_order_eco.rst "Pin order of the ECO revision"
+	SIGNOFF_FOLDER=build/signoff/iotlb_eco scripts/handoff.sh $(ECO_RESULTS) ECO doc/pin_order_eco.rst "Pin order of the ECO revision"
 
 # The released LEF and Liberty models of both revisions go into views/, and
 # sign-off's rebuilt check compares them with every new build. RUN names the
@@ -299,6 +300,33 @@ scan-shift-sim: $(RESULTS)/6_final.v
 
 reset-xcheck-sim: $(RESULTS)/6_final.v
 	python3 scripts/reset_xcheck_sim.py $< --work build/reset_xcheck | tee $(LOGS)/reset_xcheck_sim.log
+
+# Port budgets with each port's own wire, also run by the hand-off of each revision
+.PHONY: check-port-timing check-port-timing-eco
+check-port-timing: $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef
+	python3 scripts/check_port_timing.py --results $(RESULTS) --revision base --signoff build/signoff/iotlb \
+		--report $(REPORTS)/check_port_timing.txt --work $(RESULTS)/port_timing
+
+check-port-timing-eco: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef
+	python3 scripts/check_port_timing.py --results $(ECO_RESULTS) --revision ECO --signoff build/signoff/iotlb_eco \
+		--report $(ECO_REPORTS)/check_port_timing.txt --work $(ECO_RESULTS)/port_timing
+
+# The port ECO tried on a copy of the base's route: the clk root buffer
+# moved beside its pin, then the timing ECO, whose hold buffers see the port
+# wire once the buffer drives it, the final stage and the port timing check.
+# The base's own flow does not run it yet.
+PORT_TRIAL := build/iotlb_port_trial
+PORT_TRIAL_ENV := RESULTS_DIR=$(PORT_TRIAL) REPORTS_DIR=$(PORT_TRIAL)/reports
+.PHONY: port-eco-trial
+port-eco-trial: $(RESULTS)/5_2_route.odb flow/port_eco.tcl
+	mkdir -p $(PORT_TRIAL)/reports $(PORT_TRIAL)/logs
+	$(PORT_TRIAL_ENV) PORT_ECO_INPUT=$< PORT_ECO_OUTPUT=$(PORT_TRIAL)/5_2_route.odb \
+		$(OPENROAD) flow/port_eco.tcl | tee $(PORT_TRIAL)/logs/5_2_port_eco.log
+	$(PORT_TRIAL_ENV) $(OPENROAD) flow/eco.tcl | tee $(PORT_TRIAL)/logs/5_3_eco.log
+	$(PORT_TRIAL_ENV) $(OPENROAD) flow/eco_apply.tcl | tee $(PORT_TRIAL)/logs/5_3_eco_apply.log
+	$(PORT_TRIAL_ENV) $(OPENROAD) flow/final.tcl | tee $(PORT_TRIAL)/logs/6_final.log
+	python3 scripts/check_port_timing.py --results $(PORT_TRIAL) --revision "base with the port ECO" \
+		--report $(PORT_TRIAL)/reports/check_port_timing.txt --work $(PORT_TRIAL)/port_timing
 
 # Release: both revisions under the release bars, in runs of their own,
 # since a release run compares its figures with the record and can't write it.

@@ -54,8 +54,13 @@ harness() {
 for mode in func shift; do
     run_jobs "$(harness $mode slow)" "$(harness $mode typical)" "$(harness $mode fast)" || failed=1
 done
+# port budgets with each port's own wire, beside sign-off's figures where its run is at hand
+python3 scripts/check_port_timing.py --results "$results" --revision "$revision" ${SIGNOFF_FOLDER:+--signoff "$SIGNOFF_FOLDER"} \
+    --report "$reports/check_port_timing.txt" --work "$results/port_timing" --jobs 4 --threads 2 \
+    > "$logs/check_port_timing.log" 2>&1 || failed=1
 grep -h '^check_handoff_sdc:' "$logs"/check_handoff_sdc_{func,shift}.log || true
 tail -n 1 "$reports/check_lef.txt" || true
+grep '^check_port_timing:' "$reports/check_port_timing.txt" || echo "check_port_timing: FAIL left no report"
 for mode in func shift; do
     for corner in slow typical fast; do
         tail -n 1 "$reports/die_harness_${mode}_$corner.txt" || echo "die_harness: FAIL $mode $corner left no report"

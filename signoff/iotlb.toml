@@ -104,6 +104,23 @@ command = "python3 scripts/die_harness.py --handoff build/iotlb/handoff --revisi
 says = "die_harness: FAIL"
 needs = ["build/iotlb/handoff/iotlb.v", "build/iotlb/handoff/iotlb.spef", "build/iotlb/handoff/iotlb_func.sdc", "build/iotlb/handoff/iotlb_func_slow_late.lib", "build/iotlb/handoff/iotlb_func_slow_early.lib", "build/iotlb/handoff/iotlb_func_fast_late.lib", "build/iotlb/handoff/iotlb_func_fast_early.lib"]
 
+# the port timing check fails on an input wire 400 times as resistive, which
+# the block SDC's driving cell does not see
+[[fault]]
+name = "resistive_input_wire"
+build = "python3 tests/faults/resistive_input_wire.py build/iotlb/6_final.spef"
+command = "python3 scripts/check_port_timing.py --results build/iotlb --revision base --modes func --corners slow --report build/port_timing_fault/wire.txt --work build/port_timing_fault/wire --jobs 3 --threads 2"
+says = "check_port_timing: FAIL"
+needs = ["build/iotlb/6_final.odb", "build/iotlb/6_final.v", "build/iotlb/6_final.spef"]
+
+# the port timing check fails on an output whose net is missing from the SPEF
+[[fault]]
+name = "output_net_left_out"
+build = "python3 tests/faults/output_net_left_out.py build/iotlb/6_final.spef"
+command = "python3 scripts/check_port_timing.py --results build/iotlb --revision base --modes func --corners slow --report build/port_timing_fault/net.txt --work build/port_timing_fault/net --jobs 3 --threads 2"
+says = "check_port_timing: FAIL"
+needs = ["build/iotlb/6_final.odb", "build/iotlb/6_final.v", "build/iotlb/6_final.spef"]
+
 # netlist structure
 [[allow]]
 what = "constant_output"
