@@ -66,7 +66,8 @@ $(eval $(call stamp,place,flow/place.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULT
 $(eval $(call stamp,cts,flow/cts.tcl flow/restitch.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/3_place.odb))
 $(eval $(call stamp,global_route,flow/global_route.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/4_cts.odb))
 $(eval $(call stamp,detail_route,flow/detail_route.tcl $(PLATFORM_SCRIPT) $(RESULTS)/5_1_grt.odb))
-$(eval $(call stamp,eco,flow/eco.tcl flow/eco_apply.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/5_2_route.odb))
+$(eval $(call stamp,port_eco,flow/port_eco.tcl flow/eco_hold.tcl $(PLATFORM_SCRIPT) $(RESULTS)/5_2_route.odb))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_apply.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/5_2_port.odb))
 $(eval $(call stamp,final,flow/final.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/5_3_eco.odb))
 $(eval $(call stamp,gds,scripts/gds.sh $(RESULTS)/6_final.def))
 
@@ -101,12 +102,18 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.hash
 $(RESULTS)/5_2_route.odb: $(STAMPS)/detail_route.hash
 	$(OPENROAD) flow/detail_route.tcl | tee $(LOGS)/5_2_route.log
 
+# The port ECO moves the clk root buffer beside its pin, so that the timing
+# ECO and sign-off see the long wire that the die's driver would otherwise
+# carry (runs/r18).
+$(RESULTS)/5_2_port.odb: $(STAMPS)/port_eco.hash
+	PORT_ECO_INPUT=$(RESULTS)/5_2_route.odb PORT_ECO_OUTPUT=$@ $(OPENROAD) flow/port_eco.tcl | tee $(LOGS)/5_2_port_eco.log
+
 # The timing ECO repairs what the extracted routed wires still miss by
 # threshold voltage swaps, which keep every wire, and passes the database on
 # unchanged when nothing does. Its reroute path is off unless ECO_REROUTE=1.
 $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.hash
-	$(OPENROAD) flow/eco.tcl | tee $(LOGS)/5_3_eco.log
-	$(OPENROAD) flow/eco_apply.tcl | tee $(LOGS)/5_3_eco_apply.log
+	ECO_INPUT=$(RESULTS)/5_2_port.odb $(OPENROAD) flow/eco.tcl | tee $(LOGS)/5_3_eco.log
+	ECO_INPUT=$(RESULTS)/5_2_port.odb $(OPENROAD) flow/eco_apply.tcl | tee $(LOGS)/5_3_eco_apply.log
 
 # 6_final.def, .v, .sdc and .spef come with the database
 $(RESULTS)/6_final.odb: $(STAMPS)/final.hash
@@ -310,23 +317,6 @@ check-port-timing: $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_fina
 check-port-timing-eco: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef
 	python3 scripts/check_port_timing.py --results $(ECO_RESULTS) --revision ECO --signoff build/signoff/iotlb_eco \
 		--report $(ECO_REPORTS)/check_port_timing.txt --work $(ECO_RESULTS)/port_timing
-
-# The port ECO tried on a copy of the base's route: the clk root buffer
-# moved beside its pin, then the timing ECO, whose hold buffers see the port
-# wire once the buffer drives it, the final stage and the port timing check.
-# The base's own flow does not run it yet.
-PORT_TRIAL := build/iotlb_port_trial
-PORT_TRIAL_ENV := RESULTS_DIR=$(PORT_TRIAL) REPORTS_DIR=$(PORT_TRIAL)/reports
-.PHONY: port-eco-trial
-port-eco-trial: $(RESULTS)/5_2_route.odb flow/port_eco.tcl
-	mkdir -p $(PORT_TRIAL)/reports $(PORT_TRIAL)/logs
-	$(PORT_TRIAL_ENV) PORT_ECO_INPUT=$< PORT_ECO_OUTPUT=$(PORT_TRIAL)/5_2_route.odb \
-		$(OPENROAD) flow/port_eco.tcl | tee $(PORT_TRIAL)/logs/5_2_port_eco.log
-	$(PORT_TRIAL_ENV) $(OPENROAD) flow/eco.tcl | tee $(PORT_TRIAL)/logs/5_3_eco.log
-	$(PORT_TRIAL_ENV) $(OPENROAD) flow/eco_apply.tcl | tee $(PORT_TRIAL)/logs/5_3_eco_apply.log
-	$(PORT_TRIAL_ENV) $(OPENROAD) flow/final.tcl | tee $(PORT_TRIAL)/logs/6_final.log
-	python3 scripts/check_port_timing.py --results $(PORT_TRIAL) --revision "base with the port ECO" \
-		--report $(PORT_TRIAL)/reports/check_port_timing.txt --work $(PORT_TRIAL)/port_timing
 
 # Release: both revisions under the release bars, in runs of their own,
 # since a release run compares its figures with the record and can't write it.

@@ -5,7 +5,8 @@
 # pins and obstructions, so a swap keeps every wire and needs no routing.
 # What that leaves goes to the full repair, with every placed cell held in
 # place and the changed nets routed again.
-read_db $::env(RESULTS_DIR)/5_2_route.odb
+# The base's port ECO hands over its own database, the ECO revision the routed one.
+read_db [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$::env(RESULTS_DIR)/5_2_route.odb"}]
 source [file dirname [info script]]/platform.tcl
 set block [ord::get_db_block]
 

@@ -6,7 +6,8 @@
 # buffer is placed beside its endpoint with every other cell held, and only
 # the nets whose pins changed are routed again, with every other wire held
 # as it is.
-read_db $::env(RESULTS_DIR)/5_2_route.odb
+# The base's port ECO hands over its own database, the ECO revision the routed one.
+read_db [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$::env(RESULTS_DIR)/5_2_route.odb"}]
 source [file dirname [info script]]/platform.tcl
 set block [ord::get_db_block]
 

@@ -190,6 +190,22 @@ foreach name $routed {
     }
 }
 global_route -end_incremental
+
+# A base whose timing ECO routed hold buffers has held its other nets for
+# that route, which clears their guides, and the incremental global route
+# gives none to a net whose pins did not change. Those nets then get guides
+# from a global route of the whole design; the detailed route below still
+# routes only the nets listed here.
+set missing 0
+foreach name $routed {
+    if {[llength [[$block findNet $name] getGuides]] == 0} {
+        incr missing
+    }
+}
+if {$missing} {
+    puts "functional eco: $missing nets without route guides, global route of the whole design"
+    global_route
+}
 set unguided 0
 foreach name $routed {
     if {[llength [[$block findNet $name] getGuides]] == 0} {

@@ -125,7 +125,7 @@ report_time "global route"
 set held [hold_other_nets $block $routed]
 puts "port eco: [expr {[llength $held] / 2}] routed nets held"
 detailed_route \
-    -output_drc $::env(REPORTS_DIR)/5_4_port_eco_drc.rpt \
+    -output_drc $::env(REPORTS_DIR)/5_2_port_eco_drc.rpt \
     -droute_end_iter 20 \
     -verbose 1
 release_held_nets $held
@@ -141,8 +141,8 @@ foreach name $routed {
 # in the functional ECO), and those are counted only.
 set markers 0
 set ours 0
-if {[file exists $::env(REPORTS_DIR)/5_4_port_eco_drc.rpt]} {
-    set file [open $::env(REPORTS_DIR)/5_4_port_eco_drc.rpt]
+if {[file exists $::env(REPORTS_DIR)/5_2_port_eco_drc.rpt]} {
+    set file [open $::env(REPORTS_DIR)/5_2_port_eco_drc.rpt]
     set text [read $file]
     close $file
     foreach {-> sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
