@@ -12,6 +12,7 @@ Assumptions about the die
 * The ring manager keeps one register access outstanding on the whole ring and waits for its answer before it sends the next.
 * Software gives every slot of every instance its own bitmap memory and combines the bitmaps of instances that log one domain.
 * Every input is driven like ``BUFx4_ASAP7_75t_L`` and every output sees about 10 fF. The die meets the external delays of *Specification*, section Port budgets, counted from the mean clock arrival at the block's port registers.
+* Each output drives its own port wire, as extracted in the block's SPEF, and the die's 10 fF beyond the pin. Sign-off and the models time every output that way: the figures in the README and in runs/r18 are for the wire and the 10 fF together.
 
 Pins
 ----
@@ -223,7 +224,7 @@ The tables cover the drivers that the die may put at an input, from the kit's we
      - 0.5, 1, 2, 5, 10, 20
      - 0.51 to 10 fF, 0.53 to 10 fF, 0.58 to 10 fF
 
-``flow/views.tcl`` measures each table point on the final layout with its extracted wires, one mode and corner a session, and ``flow/models.py`` writes both libraries from the figures. Each load is put on the port node of the extracted output net (``flow/port_loads.py``), because OpenSTA takes a ``set_load`` on an annotated net as its whole load and drops the port's own wire: ``axi_wdata[108]`` has 6.2 fF of its own and came out 13 ps early at 10 fF that way. A die that times the flat netlist should load its ports the same way.
+``flow/views.tcl`` measures each table point on the final layout with its extracted wires, one mode and corner a session, and ``flow/models.py`` writes both libraries from the figures. Each load is put on the port node of the extracted output net (``flow/port_loads.py``). OpenSTA reduces a net with parasitics to its driver's pi model once, so a ``set_load`` given after the first timing is not added to the wire. Stepped that way within one session, ``axi_wdata[108]``, with 6.2 fF of its own, came out 13 ps early at 10 fF. A die that times the flat netlist should set its loads before anything is timed, as the block SDC does, or put them on the port nodes.
 
 An input's capacitance is its whole net, wire and gate pins. A long port wire shields part of it from the driver: ``clk`` has 14.6 fF, 12.3 fF of it wire behind 1.6 kohm, and some ``axi_rdata`` pins have up to 5.6 fF. Each input pin therefore also carries, as its rise and fall capacitance, the effective capacitance that OpenSTA's delay calculator gives the specified ``BUFx4_ASAP7_75t_L`` on its wire, found by ``flow/input_pins.tcl`` with that driver on every input of the flat netlist. For four fifths of the data pins it is within 0.1 fF of the whole net, and at most 2.3 fF below it (``axi_rdata[75]`` at the fast corner). The clock pins differ most:
 
@@ -247,6 +248,8 @@ An input's capacitance is its whole net, wire and gate pins. A long port wire sh
      - 4.4, 4.3 fF
 
 As a lump, the whole 14.6 fF of ``clk`` would slow that driver by 8 ps at the slow corner. A driver much weaker or stronger than ``BUFx4`` sees a different effective capacitance, so its delay to the pin is less exact.
+
+The block SDC's driving cell gives a port wire its capacitance but no delay. In release 1.0.2's layouts the ``clk`` pin fed ``wire8031``, 86 um inside the east edge, and behind the specified driver as a cell that wire took 17 to 19 ps at the fast corner. The port budgets count from a register's clock pin, where OpenSTA removes no reconvergence pessimism, so 5% each way of that wire came off the setup and hold of every input, and the base's ``scan_in[10]`` missed hold by 0.4 ps (runs/r18). The base flow now moves that buffer beside its pin before the timing ECO, so that the long wire is the block's own and sign-off times it. On the rebuilt base every input figure with the driver as a cell lies within 0.3 ps of the block SDC's, and within 0.7 ps on the ``ring_clk`` inputs, whose root buffer stands 45 um from its pin.
 
 The ``shift`` models time scan shift at 100 MHz with ``test_mode`` and both resets held high, as the block's shift SDC does, but with the scan enable left free. OpenSTA's case analysis of the clock gates' ``SE`` pin at 1 disables their clock arc (``report_disabled_edges`` gives ``CLK GCLK constant SE=1``) and leaves every gated register without a clock, so a model with the scan enable held would carry the scan paths of only 5 of the 23 chains. With the enable free, the shift models carry each chain's scan path and the functional paths beside it. The die must leave the scan enable free in its own shift analysis for the same reason.
 
