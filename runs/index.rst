@@ -329,10 +329,10 @@ One row for each run that decided something. Timing is setup in ``func`` at the 
      - 78,747
    * - :doc:`r18_port_wires`, every port timed with its own wire; the ``clk`` root buffer moved beside its pin
      - b9d17a4
-     - port timing check on release 1.0.2's layouts (outputs equal to sign-off, ECO revision passes, base misses hold by 0.4 ps at ``scan_in[10]``); base rebuilt from the route with the port ECO, which passes the check; ECO revision rebuild, sign-off and release not run
-     - +6.9 (flow)
+     - port timing check on release 1.0.2's layouts (outputs equal to sign-off, ECO revision passes, base misses hold by 0.4 ps at ``scan_in[10]``); base rebuilt from the route with the port ECO, which passes the check, and the ECO revision rebuilt on it; sign-off and release not run
+     - +6.9, +4.4 (flow)
      - 0.0
-     - +2.2 (flow)
+     - +2.2, +2.2 (flow)
      - none
      - no router marker in the port ECO; sign-off not run
      - 21,113 (51%)

@@ -133,13 +133,23 @@ The rebuilt base
 .. image:: r18_layout.png
    :width: 480
 
-The ECO revision's functional ECO then stopped on the new base: 2,127 of the 2,357 nets that it routes again had no route guides. The base's timing ECO now routes hold buffers, and ``flow/eco_apply.tcl`` holds every other net for that route, which clears their guides, while the functional ECO relied on the guides of the neighbours' nets that it routes again. The functional ECO now reconnects one pin of each such net, which marks it for the incremental global route.
+The ECO revision's functional ECO then stopped on the new base: 2,127 of the 2,357 nets that it routes again had no route guides. The base's timing ECO now routes hold buffers, and ``flow/eco_apply.tcl`` holds every other net for that route, which clears their guides, while the functional ECO relied on the guides of the neighbours' nets that it routes again. A pin connected again did not mark such a net for the incremental global route, so the functional ECO now runs a global route of the whole design when a net it routes has no guides (16 s here). Its detailed route still routes only its own nets.
+
+``make eco-revision`` then rebuilt the ECO revision on the new base in 65 min, beside the base's check and the faults run. The patch is the one of runs/r12: 104 gates and 9 registers added, 32 base cells removed, proven equivalent to the ECO netlist. The first route left 3 shorts at new cells and the fix pass none. The timing ECO made 934 threshold swaps, one branch buffer and one hold buffer, and the final stage gives +4.4 ps of setup at the slow corner and +2.2 ps of hold at the fast one (release 1.0.2: +7.3 and +2.6 in sign-off). Its final netlist and DEF are new as well (``6_final.v`` ``de20346a05f5630f…``, ``6_final.def`` ``551f7fa228797cda…``). The port timing check passes on it (29 min): with each port's wire the worst output setup is 78.5 ps (``scan_out[13]``) and hold 41.9 ps, the worst input setup 23.6 ps (``rp_rsp_ready[0]``) and hold 2.4 ps (``rp_req_data[14]``).
+
+Planted faults
+--------------
+
+``signoff run signoff/iotlb.toml --only faults`` on the rebuilt base passed all 11 faults in 40 min, the two new ones among them. Both run the check on ``func`` at the slow corner, which passes on a clean copy.
+
+* ``resistive_input_wire`` gives ``axi_rdata[81]``'s port wire 400 times its resistance: ``check_port_timing: func slow: setup of axi_rdata[81] is -2257.5 ps with its wire``. The block SDC's session fails there too, at -969.6 ps from the slew alone, so this fault shows the check's verdict on a bad wire rather than the part that only the driver cell sees.
+* ``output_net_left_out`` removes ``rp_req_ready[0]``'s net from the SPEF: ``check_port_timing: 1 outputs have no net in build/iotlb/6_final.spef, first rp_req_ready[0]``.
 
 What failed or went unchecked
 -----------------------------
 
 * On release 1.0.2's layouts the check fails on the base revision: hold of ``scan_in[10]`` at the fast corner, -0.4 ps in ``func`` and ``shift``. It stands in ``signoff/pending`` as ``check_port_timing`` until both revisions are built with the port ECO and signed off.
-* Sign-off has not run on the rebuilt base, and the ECO revision's rebuild, sign-off, hand-off and release 1.0.3 were not finished.
+* Sign-off has not run on either rebuilt revision, and their views, hand-off and release 1.0.3 were not run. The figures of the rebuilt layouts above are the flow's.
 * The check takes about 22 min for each revision, two side by side, because each input needs a path search of its own.
 * The ``ring_clk`` root stands 45 um from its pin, and its port wire moves the ring inputs' figures by up to 0.7 ps. It was left as it is.
 * The models' measurement in ``flow/views.tcl`` keeps its SPEF of the port nodes. Its comment on ``set_load`` describes loads stepped within one session, which is how it measures.
