@@ -10,7 +10,7 @@ Adamello-IOTLB is the dirty-logging stage-2 translation cache of the server I/O 
 
 Release 1.0.2 is the current release, and the figures below are its own. Release 1.0.3 is not signed off. It times every port of both layouts with its own wire (runs/r18). Every output meets its budget with its wire and the specified 10 fF, at sign-off's own figures, so sign-off has timed them that way all along. With the specified `BUFx4_ASAP7_75t_L` driving each input as a cell, the block SDC's driving cell turns out to leave the port wire's delay out, and the 17 to 19 ps of the long `clk` port wire cost every input about 2 ps of setup and hold. On release 1.0.2's layouts the ECO revision passes, and the base misses hold at `scan_in[10]` by 0.4 ps at the fast corner in both modes.
 
-The base flow now moves the `clk` root buffer beside its pin ahead of the timing ECO (`5_2_port.odb`), so that the timing ECO sees the wire and adds two hold buffers, and the rebuilt base passes the check, its worst input hold with the wire at 2.1 ps and setup at 24.1 ps. Its netlist and DEF therefore differ from release 1.0.2's, whose layouts commit 222bf44 rebuilds. The ECO revision was rebuilt on the new base, with +4.4 ps of setup and +2.2 ps of hold in the flow's final timing, and it passes the check too, its worst input hold with the wire at 2.4 ps and setup at 23.6 ps. Both have yet to be signed off again, with their views and hand-off, and until then the miss stands in `signoff/pending` under `check_port_timing`.
+The base flow of commit 5862bbf moves the `clk` root buffer beside its pin ahead of the timing ECO (`5_2_port.odb`, runs/r18), so that the timing ECO sees the wire and adds two hold buffers, and the rebuilt base passes the check, its worst input hold with the wire at 2.1 ps and setup at 24.1 ps. Its netlist and DEF therefore differ from release 1.0.2's, whose layouts commit 222bf44 rebuilds. The ECO revision was rebuilt on the new base, with +4.4 ps of setup and +2.2 ps of hold in the flow's final timing, and it passes the check too, its worst input hold with the wire at 2.4 ps and setup at 23.6 ps. Both have yet to be signed off again, with their views and hand-off, and until then the miss stands in `signoff/pending` under `check_port_timing`.
 
 ## Release 1.0.2
 
