@@ -41,7 +41,8 @@ VIEW_CORNERS := slow typical fast
 model_files = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/views/iotlb_$(mode)_$(corner)_late.lib $(1)/views/iotlb_$(mode)_$(corner)_early.lib))
 view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
-views: $(call model_files,$(RESULTS)) $(RESULTS)/views/iotlb.lef
+model_archives = $(addsuffix .gz,$(call model_files,$(1)))
+views: $(call model_files,$(RESULTS)) $(call model_archives,$(RESULTS)) $(RESULTS)/views/iotlb.lef
 
 $(REPORTS) $(LOGS) $(STAMPS):
 	mkdir -p $@
@@ -223,7 +224,7 @@ HANDOFF_SCRIPTS := scripts/handoff.sh scripts/handoff_sdc.tcl scripts/handoff_ti
 handoff: views $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF_SCRIPTS)
 	SIGNOFF_FOLDER=build/signoff/iotlb scripts/handoff.sh $(RESULTS) base doc/pin_order.rst "Pin order"
 
-views-eco: $(call model_files,$(ECO_RESULTS)) $(ECO_RESULTS)/views/iotlb.lef
+views-eco: $(call model_files,$(ECO_RESULTS)) $(call model_archives,$(ECO_RESULTS)) $(ECO_RESULTS)/views/iotlb.lef
 $(ECO_RESULTS)/views/port_loads/done: $(ECO_RESULTS)/6_final.spef flow/port_loads.py
 	python3 flow/port_loads.py $< $(@D) $(MODEL_LOADS)
 	touch $@
@@ -242,22 +243,28 @@ $(ECO_RESULTS)/views/iotlb_%_late.lib $(ECO_RESULTS)/views/iotlb_%_early.lib: $(
 	python3 flow/models.py $< --input-pins $(ECO_RESULTS)/views/iotlb_$(call view_corner,$*).input_pins \
 		--late $(ECO_RESULTS)/views/iotlb_$*_late.lib --early $(ECO_RESULTS)/views/iotlb_$*_early.lib
 
+# compressed copy of a model, for views/
+%.lib.gz: %.lib
+	gzip -n -9 -c $< > $@
+
 handoff-eco: views-eco $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(HANDOFF_SCRIPTS)
 	SIGNOFF_FOLDER=build/signoff/iotlb_eco scripts/handoff.sh $(ECO_RESULTS) ECO doc/pin_order_eco.rst "Pin order of the ECO revision"
 
-# The released LEF and Liberty models of both revisions go into views/, and
-# sign-off's rebuilt check compares them with every new build. RUN names the
-# run whose build they come from.
+# The released LEF and Liberty models go into views/, and sign-off's rebuilt
+# check compares them with every new build. The models are kept compressed
+# (gzip -n, so the bytes repeat), since their text is 4.6 MB a file; OpenSTA
+# reads them as they are. RUN names the run whose build they come from.
+REVISIONS ?= iotlb iotlb_eco
 views-commit:
 	test -n "$(RUN)"
-	for revision in iotlb iotlb_eco; do \
+	for revision in $(REVISIONS); do \
 		mkdir -p views/$$revision; \
 		cp build/$$revision/views/iotlb.lef views/$$revision/iotlb.lef; \
-		rm -f views/$$revision/*.lib; \
-		for model in $(notdir $(call model_files,.)); do \
-			{ echo "/* Released model of $$revision, from the build of runs/$(RUN) (make views-commit) */"; \
-			  cat build/$$revision/views/$$model; } > views/$$revision/$$model; \
+		rm -f views/$$revision/*.lib views/$$revision/*.lib.gz; \
+		for model in $(notdir $(call model_archives,.)); do \
+			cp build/$$revision/views/$$model views/$$revision/$$model; \
 		done; \
+		echo "Released views of $$revision from the build of runs/$(RUN) (make views-commit)" > views/$$revision/SOURCE; \
 	done
 
 # checks and other work

@@ -144,7 +144,7 @@ The clock insertion delay of ``clk`` is at most 350 ps at the slow corner. On th
 Hand-off views
 --------------
 
-Each revision is handed over with the views below, together with the register map and pin order of *Interface* and these notes. ``make handoff`` collects the base revision's views in ``build/iotlb/handoff/`` and ``make handoff-eco`` the ECO revision's in ``build/iotlb_eco/handoff/``, and both check the folder against the final layout before they finish. The LEF and the Liberty models of both revisions are also kept in the repository, in ``views/iotlb/`` and ``views/iotlb_eco/``, and sign-off's ``rebuilt`` check compares them with every new build.
+Each revision is handed over with the views below, together with the register map and pin order of *Interface* and these notes. ``make handoff`` collects the base revision's views in ``build/iotlb/handoff/`` and ``make handoff-eco`` the ECO revision's in ``build/iotlb_eco/handoff/``, and both check the folder against the final layout before they finish. The LEF and the Liberty models of both revisions are also kept in the repository, in ``views/iotlb/`` and ``views/iotlb_eco/``, and sign-off's ``rebuilt`` check compares them with every new build. The models are kept compressed (``iotlb_func_slow_late.lib.gz`` and so on, written with ``gzip -n``), because each is about 4.6 MB of text. OpenSTA's ``read_liberty`` reads them as they are, and ``gunzip`` gives the text for other tools.
 
 .. list-table::
    :header-rows: 1

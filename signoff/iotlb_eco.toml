@@ -115,7 +115,7 @@ sources.VSS = [["M7", 242.460, 18.360], ["M7", 242.460, 39.960], ["M7", 242.460,
 committed = "views/iotlb_eco/iotlb.lef"
 built = "build/iotlb_eco/views/iotlb.lef"
 
-# late and early Liberty models of each mode and corner
+# late and early Liberty models of each mode and corner, compressed
 [[rebuilt]]
-committed = "views/iotlb_eco/iotlb_*.lib"
-built = "build/iotlb_eco/views/iotlb_*.lib"
+committed = "views/iotlb_eco/iotlb_*.lib.gz"
+built = "build/iotlb_eco/views/iotlb_*.lib.gz"
