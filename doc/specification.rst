@@ -739,3 +739,283 @@ The requirements estimate ECO A at about 40 gates and 2 flops and ECO B at about
      - 5
 
 The response buffers sit in the most crowded part of the south band, so ECO A's cells use the placement room kept beside them. Every new flop is placed next to the registers of its unit, is clocked from an existing gate clone or leaf buffer of those registers, and joins the ``clk`` scan chain that passes that leaf.
+
+Derivative iotlb_compact
+------------------------
+
+The derivative ``iotlb_compact`` is the ECO revision's function on a smaller outline. It is built from the same checkout with ``design_eco.json`` (define ``IOTLB_ECO``, ``INGRESS_DEPTH`` 2), without any RTL change, and taken through the whole flow from synthesis. Its outline is a 1.5:1 rectangle at a starting utilization of at least 65%, and its limits hold the die to at most 31,140 um2. Every other target is the base revision's: clocks, uncertainty, port budgets, pin edges and order, layers M1 to M7, insertion delay and skew, SLVT share, IR drop with the macro allowances, throughput and hit latency.
+
+The floorplan is designed for the outline rather than scaled from the base's. Its sizes come from the ECO revision's synthesized netlist and from a trial floorplan of the arrangement below on that netlist, which gives the rows that the tap script leaves and the placer's own figures at its initialization, without placing. Figures called derived are worked by hand from the inputs named beside them. The derivative's flow has not been run yet.
+
+Outline
+~~~~~~~
+
+The floorplan counts the synthesized cells with each flop at the size of its scan flop, and the macros, as the base's floorplan script does. On the ECO revision's netlist that gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - ``fakeram7_128x64``, 16.72 x 21.6 um
+     - 16
+     - 5,778.4
+   * - ``fakeram7_64x256``, 33.25 x 46.8 um
+     - 2
+     - 3,112.2
+   * - flops, counted as ``SDFHx1`` (1.35 x 0.27 um)
+     - 16,603
+     - 6,051.8
+   * - other standard cells, with 270 clock gates and 8 synchronizer flops
+     - 42,976
+     - 4,331.5
+   * - total
+     -
+     - 19,273.9
+
+At 65% this needs a core of at most 29,652 um2. The platform's cell LEF gives the site ``asap7sc7p5t`` as 0.054 x 0.270 um, so, as in the base, the width steps by 0.432 um (8 sites and 9 M5 tracks) and the height, two thirds of the width, is rounded to 2.16 um (8 rows and 45 M4 tracks). A width of 210.816 um gives a height of 140.400 um, a core of 29,598.6 um2 and a starting utilization of 65.1%. The next width, 211.248 um, rounds to the same height and gives 64.98%, so this is the largest outline that reaches 65%. The die adds the base's 2.16 um on every side for the pins, 215.136 x 144.720 um or 31,134.5 um2, within the specification's 31,140 um2.
+
+Bands
+~~~~~
+
+Coordinates are in um from the core's south-west corner. The base's three bands keep their jobs: both crossbars in the south band, the translation macros and their logic in the bank row, the bitmap macros and the units behind them in the north band. The table gives each region's rows (trial floorplan) and its cells at synthesis, flops at their scan size and one ``BUFx4_ASAP7_75t_L`` port cell per pin included. Each gate is counted with the unit of the cells that it drives, as ``scripts/cell_count.tcl`` does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent
+     - Rows (um2)
+     - Cells (um2)
+     - Fill
+   * - south band
+     - y 0 to 30.264
+     - 6,050
+     - 2,646 (ingress queues 592, request crossbar 521, arbiters 146, response crossbar 1,285, port cells 103)
+     - 44%
+   * - bank row
+     - y 30.264 to 79.92
+     - 3,319
+     - 2,139 (the four banks)
+     - 64%
+   * - north-west
+     - x 0 to 56.592, y 79.92 to 140.4
+     - 3,228
+     - 2,071 (miss table 2,055, walker port cells 16)
+     - 64%
+   * - north centre
+     - x 56.592 to 190.930, y 79.92 to 140.4
+     - 4,329
+     - 2,780 (bitmap cache 1,702, AXI4 manager 722, event queue 284, AXI4 port cells 71)
+     - 64%
+   * - north-east
+     - x 190.930 to 210.816, y 79.92 to 140.4
+     - 1,059
+     - 719 (slot table 412, control 97, ring node 199, port cells and clock roots 11)
+     - 68%
+   * - core
+     -
+     - 17,986
+     - 10,584, with 226 of gates named by no unit and 3 of reset synchronizers
+     - 59%
+
+The south band's height is set by its horizontal tracks, as in the base. Its 30.26 um hold 630 tracks on M4 and 472 on M6, about 805 of them usable at the base's share, and the about 500 wires that cross its middle take 62% of them, against 45% in the base. Both crossbars stay there, out of the macro field, and a grant travels at most about 92 um each way between an arbiter at the centre and the farthest queue, against about 105 um in the base. The band's cells fill only 44% of its rows, which leaves room under each channel for the bank's response-side registers. The bank row is two macros high with a strip of 6.456 um between the tag and data tiers, 8 rows between the halos. The north band takes the remaining 60.48 um: the bitmap macros (46.8 um), a strip of 4.32 um above them for the AXI4 port cells and registers (8 rows over the macros), and a strip of 9.36 um below them that joins the channels' north ends with the miss table, the event queue and the control region (19 rows under the macros).
+
+Macros
+~~~~~~
+
+Each bank keeps way 0 in a west column with its pins facing east and way 1 in an east column facing west, the tag macro south and the data macro north, with the base's 2 um halos.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Way 0 column (tag ``R180``, data ``MY``)
+     - Channel
+     - Way 1 column (tag ``MX``, data ``R0``)
+   * - 0
+     - 0 to 16.72
+     - 16.72 to 35.856
+     - 35.856 to 52.576
+   * - 1
+     - 52.704 to 69.424
+     - 69.424 to 88.560
+     - 88.560 to 105.280
+   * - 2
+     - 105.408 to 122.128
+     - 122.128 to 141.264
+     - 141.264 to 157.984
+   * - 3
+     - 158.112 to 174.832
+     - 174.832 to 193.968
+     - 193.968 to 210.688
+
+The tag macros stand from y 30.264 to 51.864 and the data macros from 58.32 to 79.92. Eight columns take 133.76 um of the width and leave 77.06 um for four channels and three back-to-back gaps. With the base's 4 um gaps each channel would be 16.26 um wide, with 12.26 um of rows between the halos, under the tap script's 14 um minimum row. The backs therefore stand 0.128 um apart, the least gap that keeps both columns on the 0.432 um grid. The two halos cover it, so no row is cut there and no blockage is needed. Each channel is 19.136 um wide with 15.136 um of rows between its halos.
+
+The tag macros are flipped north to south, with their pins still facing the channel. The read outputs, in the lower 9.2 um of an unflipped macro, then face the data macros' read outputs across the strip, so the compare, way select and logging decision sit at the middle of the channel. The tags' address, enable and clock pins come to the bank row's south edge, next to the lane registers. Flipped on the 2.16 um grid, their pins would fall 24 nm off the M4 tracks, so the tag macros stand 24 nm above it, at y 30.264.
+
+Each bank then has 757 um2 of channel rows and 73 um2 of strip rows beside its columns, 830 um2 for its 535 um2 of cells (64%). Arranged as in the base, with the data macros 2.16 um above unflipped tags, the same columns leave 683 um2 a bank, 78% full. The bank's miss, event and fill registers work with the north band and its response registers with the south band, so the placer can take them to the channel's ends when the channel is full.
+
+The bitmap halves stand 4.32 um below the north edge, from y 89.28 to 136.08, and face each other across a channel of 67.84 um, the low half from x 56.592 to 89.842 (``MY``) and the high half from x 157.680 to 190.930 (``R0``). The block is set 18.4 um east of the core's centre, so that the north-west keeps 3,228 um2 of rows for the miss table beside the walker pins and the north-east 1,059 um2 for the slot table, control and ring node, and the three north regions fill 64 to 68%. The base's 40 um channel, centred, would give the bitmap cache, AXI4 manager and event queue 2,661 um2 of rows for their 2,780 um2.
+
+Pins and boundary
+~~~~~~~~~~~~~~~~~
+
+Pins keep the base's edges, layers and order. Spans are given along each edge from the core's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span (um)
+     - Step (um)
+     - Reason
+   * - south
+     - ``rp_*``, 960, port 0 at the west end
+     - 0 to 210.816, 26.352 a port
+     - 0.220
+     - Each port's 120 port cells stand in two rows under its ingress queue.
+   * - west
+     - ``ptw_*``, 158
+     - 82.08 to 140.40
+     - 0.369
+     - Beside the miss table, from the first row above the west column.
+   * - north
+     - ``axi_*``, 698, write address, write data, write response, read address, read data from west to east
+     - 56.592 to 190.930
+     - 0.192
+     - Over the bitmap block. A step of at least 0.189 um puts every port cell under its pin in the two rows above the macros. One adder loads both address registers, and their pin groups stand about 70 um apart, so the adder between them is about 35 um from each.
+   * - east
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, 48
+     - 0 to 28.08
+     - 0.585
+     - South band, below the east column's halo.
+   * - east
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
+     - 82.08 to 86.40
+     - 1.08
+     - First rows above the east column, near the height of the register tree's centre.
+   * - east
+     - ``ring_in_*``, ``ring_out_*``, 98
+     - 86.40 to 140.40
+     - 0.551
+     - Beside the ring node.
+
+The boundary is that of a production block. Every signal port, the scan ports and resets included, gets its port cell, a ``BUFx4_ASAP7_75t_L`` as in the base (1,926 cells there), in the floorplan stage, placed at its pin and fixed before global placement, so no port wire is longer than the 2 to 3 um from the pin to its cell. Each clock enters through a root buffer, ``BUFx16f_ASAP7_75t_SL``, fixed at its pin, and the clock tree is built from that buffer. The ``clk`` pin then presents one buffer input of 2.34 fF (slow Liberty view) and about 3 um of wire, about 0.6 fF behind 60 ohm by the platform's layer figures, or about 2.9 fF in all (derived). In release 1.0.2 the same pin presents 14.6 fF, 12.3 fF of it a wire behind 1.6 kohm to a buffer 86 um inside. The ``ring_clk`` pin presents the same as ``clk``.
+
+Clock tree, power grid and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk`` tree has the base's three parts (section Clock tree), built from the root buffer's output net. The root stands at the east edge at y 82.6, just above the bank row and near the height of the registers' centre, about y 75 by the bands' flop counts. The tag macros' clock pins lie at the bank row's south edge, the data macros' at its north edge and the bitmap macros' at their north edges, each with its own ``BUFx4f`` beside its pin, fed from above its nearest leaf. The farthest sink is about 293 um from the pin, counted along x and y, against about 365 um from the base's pin, so we expect insertion delay no larger than the base's 305.3 ps and skew near its 61.5 ps (runs/r10), against the limits of 350 ps and 80 ps (derived). The project's clock tree check measures both over every sink. The ``ring_clk`` root stands beside the ring node.
+
+The power grid keeps the base's layers, widths and pitches (section Power grid). On this outline it has 19 ``VDD`` and 20 ``VSS`` straps on M7, and the feed points at 21.6 um on each strap are 133 on ``VDD`` and 120 on ``VSS``, against 184 and 161 (trial floorplan with the grid script). The grid stage writes them, so the derivative's ``power.sources`` are its own. The base's worst static drop is 1.95% on ``VDD`` and 1.94% on ``VSS``, at the tag macros of the outer banks (runs/r07, runs/r13). Our estimate rests on two premises: with unchanged pitches the drop at a point grows with the power per area around it, and the worst point stays at the outer banks' macros, whose 3 mW each are fixed. A bank takes 52.70 x 49.66 um against 63.53 x 45.36 um in the base, 9% less area for the same macros and logic and so 10% more power per area, which gives about 2.15% on each rail. Were the drop to follow the current per feed point instead, it would be 2.70% on ``VDD`` and 2.60% on ``VSS``. Both stay under 3% (derived). Sign-off measures the drop on the routed block.
+
+The 16,603 scan flops form the base's 23 chains: the 16,426 ``clk`` flops in chains 0 to 21 of 746 or 747 each, and the 177 ``ring_clk`` flops in chain 22. A full load at 100 MHz still takes about 7.5 us.
+
+Flow settings by level
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every stage setting in which the derivative differs is taken by level, with the base's value as the default, so the base and ECO revisions rebuild with their hashes.
+
+The global placement density follows from the free rows. The movable cells are the synthesized 10,383 um2 with the tie cells and the scan enable tree, about 10,440 um2 by the base's counts of 377 and 382 cells. The placer pads each cell by a site on either side, which makes about 12,200 um2, and adds its own allowance for pin density, 996 um2 (trial floorplan, placer initialization). The free rows are 17,986 um2 less 114 um2 of taps and 197 um2 of fixed port cells and roots, 17,674 um2. The placer's uniform density is thus 0.747, and it replaces any lower target with 0.75 and a warning. The cells alone fill 0.59 of the rows, 0.69 padded, both below that floor. The derivative's target is 0.77, two points above the floor, which covers the estimate of the tie and tree cells. The placer raises the target on its own for the buffers of its timing-driven repair (from 0.60 to 0.617 in the base) and for routability.
+
+The resizer counts macros, taps and cells against the core. The base's placement stage reports 20,029 um2 (48.1%). Its clock tree stage adds about 440 um2 of gate clones, leaf, macro and tree buffers, then 0.7% in electrical repair and 1.0% in hold repair, and the global route stage adds 0.5% and 0.9%, the resizer's own figures. The final layout holds 21,113 um2 (50.75%, runs/r13). The derivative has the same cells with 26 um2 less of taps and 9 um2 less of logic, so it stands 34 um2 below the base at each step, over a core of 29,599 um2 (derived). Each cap must leave room above the standing at the end of its repair for at least the base's whole growth from placement to the final layout, 1,084 um2 or 3.7 points of the derivative's core, so that no repair stops at its cap. The base's value is kept where it does so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - Base cap (%)
+     - Base standing (%)
+     - Derivative standing (%)
+     - Derivative cap (%)
+   * - setup, placement stage
+     - 70
+     - 48.1
+     - 67.6
+     - 72
+   * - setup, clock tree stage
+     - 70
+     - 49.5
+     - 69.5
+     - 74
+   * - hold, clock tree stage
+     - 75
+     - 49.5 to 50.0
+     - 69.5 to 70.2
+     - 75
+   * - setup, global route stage
+     - 72
+     - 50.3
+     - 70.6
+     - 75
+   * - hold, global route stage
+     - 76
+     - 50.3 to 50.7
+     - 70.6 to 71.2
+     - 76
+   * - setup and hold, timing ECO
+     - 80
+     - 50.7
+     - 71.2
+     - 80
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Base (default)
+     - ``iotlb_compact``
+     - Reason
+   * - outline
+     - die 254.448 x 170.640 um, core 250.128 x 166.320 um
+     - die 215.136 x 144.720 um, core 210.816 x 140.400 um
+     - 65.1% of the core, section Outline above
+   * - bank row
+     - tags ``MY`` and ``R0`` at y 45.36, data 2.16 um above, backs 4 um apart under three blockages
+     - tags ``R180`` and ``MX`` at y 30.264, data at y 58.32, backs 0.128 um apart, no blockage
+     - 15.136 um of channel rows, above the tap script's 14 um, and the strip between the tiers
+   * - bitmap macros
+     - against the north edge, 40 um apart, centred
+     - 4.32 um below the north edge, 67.84 um apart, channel centre at x 123.76
+     - rows for the AXI4 port cells, and the north regions at 64 to 68%
+   * - pin spans
+     - section Pins
+     - the table above
+     - port cells under their pins, and the clock pins beside rows
+   * - port cells
+     - ``buffer_ports`` on every port in the placement stage, after global placement
+     - every signal port's cell placed at its pin and fixed in the floorplan stage, none added in placement
+     - no long port wire
+   * - clock roots
+     - tree built from the port, every buffer on the ``clk`` and ``ring_clk`` port nets removed by the clock tree stage
+     - a ``BUFx16f_ASAP7_75t_SL`` fixed at each clock pin in the floorplan stage, kept by the clock tree stage, tree built on its output net
+     - each clock pin presents one buffer input
+   * - nets taken from a port
+     - the scan stage's scan enable, the scan enable tree, the chain ends and clock trace of the stitch stages, the free registers of the clock tree stage, leaf buffers found as ``clkbuf_leaf_*_clk``
+     - the output nets of the port cells and root buffers, leaf buffers found by the root net's name
+     - at the port these scripts would find one buffer
+   * - global placement density
+     - 0.60
+     - 0.77
+     - uniform density 0.747 with padding and pin allowance
+   * - repair caps
+     - 70, 70, 75, 72, 76, 80
+     - 72, 74, 75, 75, 76, 80
+     - the table above
+   * - port ECO stage
+     - moves ``clk``'s first buffer beside its pin when it stands more than 20 um away, and fails when it moves none
+     - checks that each clock pin's only load is its root buffer within 20 um and passes the database on unchanged
+     - the root buffer sits at its pin from the floorplan on
+   * - floorplan check
+     - starting utilization 46% within 1.5 points, tags ``MY`` and ``R0`` on the 0.048 um grid, bitmap halves against the north edge, at least three blockages
+     - starting utilization 65.0 to 66.5%, tags ``R180`` and ``MX`` 24 nm above the 0.048 um grid, bitmap halves' tops 4.32 um below the north edge, no blockage, every port cell within 5 um of its pin, each clock pin's only load its root buffer
+     - the derivative's floorplan and boundary
+   * - feed points
+     - 184 on ``VDD``, 161 on ``VSS``
+     - 133 on ``VDD``, 120 on ``VSS``, written by the grid stage
+     - the derivative's own ``power.sources``
+
+The tap script, halos, power grid pitches, routing layers, scan chains, clock tree options and constraints are the base's.
