@@ -1,7 +1,7 @@
 Design review
 =============
 
-The block plan was reviewed against the requirements before design work began, by reading concrete cases through it and recomputing its budgets. A second reading of the plan added rows S1 to S6, the protocol models added rows M1 to M3, a review of the plan for the ECO revision added rows E1 to E5, and the ECO revision's first layout added row E6. Each row gives a fault with the case that shows it, the fix in the specification (or why there is none yet), and the test or run that covers it. A row is covered once that test or run exists, checks what the row says, and passes. Otherwise it stays open, and the state says what is missing.
+The block plan was reviewed against the requirements before design work began, by reading concrete cases through it and recomputing its budgets. A second reading of the plan added rows S1 to S6, the protocol models added rows M1 to M3, a review of the plan for the ECO revision added rows E1 to E5, and the ECO revision's first layout added row E6. A reading of the plan for the derivative ``iotlb_compact`` (*Specification*, section Derivative iotlb_compact) against its outline, rows, pins, grid and clock budgets, the base's flow and check scripts and the requirements added rows D1 to D5. Each row gives a fault with the case that shows it, the fix in the specification (or why there is none yet), and the test or run that covers it. A row is covered once that test or run exists, checks what the row says, and passes. Otherwise it stays open, and the state says what is missing.
 
 Bench runs are named as in the testbench (``workload``, ``latency``, ``miss``, ``logging``, ``harvest``, ``invalidate``, ``axi``, ``ring``, ``reset_core``, ``reset_ring``, ``reset_both``, ``random``), and all twelve pass on the RTL. The Murphi models ``model/iotlb_messages.m`` and ``model/iotlb_pipeline.m`` pass under ``make model``. Flow runs are recorded under ``runs/``; runs/r05 is the first routed pass with a whole sign-off run.
 
@@ -203,3 +203,33 @@ Severity is high for lost or wrong data, a deadlock or a broken target, medium f
      - A head waits while its bank has an event in flight, whatever its logged bit, and the FIFO and output register parts of the term are registered per bank from next-state values, with ``event_valid`` ORed in after the register. A first write then takes 8 cycles with an idle bitmap unit, and a response with logged set waits while its bank has an event in flight.
      - the ECO revision's whole bench (``logging`` and ``latency`` as in rows E1 and E2), coverage and mutants on the changed RTL, and the timing of the functional ECO on the frozen base layout
      - covered: bench, coverage and mutants pass (runs/r12); the layout's timing is in runs/r12
+   * - D1
+     - The plan has the grid stage write the derivative's feed points, but sign-off reads them from the ``[power]`` table of a configuration, and the only script that writes that table, ``scripts/feed_points.py``, always writes ``signoff/iotlb.toml``. Given the derivative's report (133 points on ``VDD`` and 120 on ``VSS`` from ``flow/pdn.tcl`` on a trial floorplan of the plan's arrangement, not a flow run), it replaces the base's 184 and 161 points. Every new point lies on a crossing of the base's own straps, so the base's sign-off would read them without complaint. The base would then have no ``VDD`` point east of x 204.66 um or above y 137.16 um and no ``VSS`` point east of x 210.06 um or above y 126.36 um (die coordinates), and the east 42 to 48 um and the top 31 to 42 um of its core would lose their feed (derived from the two reports). The script also cuts the file after the table, which now drops the base's two ``[[rebuilt]]`` entries, so ``rebuilt`` would stop comparing the base's LEF and twelve Liberty models. Both effects were seen on a scratch copy of the configuration. The derivative's own configuration gets no points, and sign-off then feeds each rail over its whole M7 pins, which understates the drop that the plan estimates at 2.15 to 2.70% against 3%.
+     - high
+     - ``scripts/feed_points.py`` takes the report and the configuration of one level as arguments, replaces only the ``sources`` lines of the ``[power]`` table and keeps the rest of the file. The derivative's configuration gets its 133 and 120 points from its own grid stage, and the base's and the ECO revision's configurations stay as they are.
+     - the script run for each level's report, with ``git diff`` showing only that level's ``sources`` lines changed, and the ``ir`` check of the derivative's sign-off reading its 133 and 120 feed points
+     - open
+   * - D2
+     - The requirements have CI run ``signoff run --early`` on every level and hold each placed design to its floorplan and scan targets, but the plan gives the derivative no part in ``make ci``, which places and checks ``build/iotlb`` alone. The derivative's branches of the stage scripts (port cells and clock roots at the pins, the scan enable and chain ends taken from the port cells, density 0.77) and its floorplan check targets then run only in a full build of several hours. A landing that changes a shared stage script can break one of them, for example an edit of ``flow/floorplan.tcl`` that gives the derivative the base's unflipped tag macros again or drops its port cells, and CI still passes, since the base's branch and the base's floorplan check are all that it runs.
+     - medium
+     - ``make ci`` also synthesizes, floorplans and places the derivative in ``build/iotlb_compact``, beside the base, and runs ``signoff run --early`` and the floorplan check with the derivative's targets on its placed database.
+     - ``make ci`` with the derivative's early sign-off and floorplan check, seen to fail once on a derivative database with its tag macros unflipped
+     - open
+   * - D3
+     - The plan keeps the base's and the ECO revision's hashes without saying which. Release 1.0.2's (base ``6_final.v`` ``56b192a4…`` and ``6_final.def`` ``15941c42…``, ECO revision ``eab71b02…`` and ``57b5f97d…``) no longer come out of the flow at all, since commit 5862bbf put the port ECO ahead of the timing ECO. The flow's latest layouts (runs/r18, base ``7d073967…`` and ``02f7145e…``, ECO revision ``de20346a…`` and ``551f7fa2…``) were made by redoing only the port ECO and the stages after it on runs/r16's build, and were neither built from a clean checkout nor signed off. A rebuild compared with release 1.0.2 fails whatever the derivative changes, and one compared with runs/r18 sets a clean build against a partial one. The Makefile's content stamps hash only the files that each stage rule names, so settings by level kept in a file of their own would neither rerun a stage when they change nor be part of the comparison.
+     - medium
+     - Before the settings by level land, both revisions are built from a clean checkout of the commit before them, and their four hashes are the reference, recorded in the derivative's run record (release 1.0.3's once it is signed off). The settings by level live in the stage scripts, or in a file that the stamp of every stage that reads it names.
+     - a clean rebuild of both revisions through every changed stage, giving the reference hashes, in the derivative's run record
+     - open
+   * - D4
+     - The own checks and their planted faults find the build by the base's folder. The Makefile exports ``RESULTS_DIR=build/iotlb`` to every recipe, and ``scripts/check_clock_tree.tcl`` and ``scripts/check_floorplan.tcl`` take the SPEF and the synthesized netlist from ``RESULTS_DIR`` even when ``CHECK_DB`` names another database. A derivative target written like the base's ``check-floorplan`` then times the derivative's tree on the base's ``6_final.spef``, with nothing to show that the two belong together, and holds the derivative's starting utilization on the base's netlist (19,282.7 um2, 65.15% of the derivative's core, against 19,273.9 um2 and 65.12% from its own, both netlists counted as the floorplan stage counts them), and both checks would pass on the wrong inputs. The faults ``misplaced_pin_and_macro``, ``clock_tree_late_sram``, ``clock_tree_detached_register`` and ``vt_share_all_slvt`` read ``build/iotlb`` by name and write the fault back into it, so listed in the derivative's configuration they prove the base's branch of each check and never the derivative's targets.
+     - medium
+     - Each own check and planted fault takes its level's build folder and fails when none is given, and the clock tree check reads the SPEF written beside the database that it checks. The derivative's configuration plants its own faults in ``build/iotlb_compact``, among them a tag macro on the 0.048 um grid and a port cell 10 um from its pin.
+     - the ``faults`` check of the derivative's sign-off, each fault failing the derivative's own check and none touching ``build/iotlb``
+     - open
+   * - D5
+     - The hand-off and count scripts know the base's two revisions and names. ``scripts/die_harness.py`` accepts only ``base`` and ``ECO`` as a revision and checks that the model and SDC headers name the same one, so the derivative's hand-off has to call itself the ECO revision, and that check no longer tells the derivative's models from the ECO revision's (only the outline check does, 31,134.5 against 43,419 um2). ``scripts/cell_count.tcl`` classes port buffers by the names that ``buffer_ports`` and the placement stage give them, so the derivative's port cells from the floorplan stage would be counted into the units beside them.
+     - low
+     - Revision names by level (``base``, ``ECO`` and one for the derivative) in ``flow/views.tcl``, ``scripts/handoff_sdc.tcl`` and ``scripts/die_harness.py``, and port cells and clock roots named so that ``scripts/cell_count.tcl`` classes them as port buffers.
+     - the derivative's hand-off checks under its own revision name, and its cell counts by class in its placement record
+     - open
