@@ -202,6 +202,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/gds.hash
 
 signoff-eco: eco-revision
 	$(MAKE) -j6 views-eco
+	$(MAKE) handoff-folder-eco
 	$(MAKE) -k -j2 signoff-eco-run own-checks-eco
 	$(MAKE) handoff-eco
 
@@ -247,6 +248,14 @@ $(ECO_RESULTS)/views/iotlb_%_late.lib $(ECO_RESULTS)/views/iotlb_%_early.lib: $(
 %.lib.gz: %.lib
 	gzip -n -9 -c $< > $@
 
+# the hand-off folders alone, which sign-off's planted model faults read
+.PHONY: handoff-folder handoff-folder-eco
+handoff-folder: views $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF_SCRIPTS)
+	HANDOFF_COLLECT_ONLY=1 scripts/handoff.sh $(RESULTS) base doc/pin_order.rst "Pin order"
+
+handoff-folder-eco: views-eco $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(HANDOFF_SCRIPTS)
+	HANDOFF_COLLECT_ONLY=1 scripts/handoff.sh $(ECO_RESULTS) ECO doc/pin_order_eco.rst "Pin order of the ECO revision"
+
 handoff-eco: views-eco $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(HANDOFF_SCRIPTS)
 	SIGNOFF_FOLDER=build/signoff/iotlb_eco scripts/handoff.sh $(ECO_RESULTS) ECO doc/pin_order_eco.rst "Pin order of the ECO revision"
 
@@ -291,6 +300,7 @@ ci:
 # about 15 GB next to its 22 GB at most.
 signoff: gds
 	$(MAKE) -j6 views
+	$(MAKE) handoff-folder
 	$(MAKE) -k -j2 signoff-run own-checks
 	$(MAKE) freeze
 	$(MAKE) -k -j2 handoff signoff-eco

@@ -40,6 +40,14 @@ run_jobs \
     "MODE=shift MODE_SDC=constraints/iotlb_shift.sdc HANDOFF_SDC=$handoff/iotlb_shift.sdc HANDOFF_FIGURES=$reports/handoff_timing_shift.txt $session scripts/handoff_sdc.tcl > $logs/handoff_sdc_shift.log 2>&1"
 grep -h '^handoff_timing:' "$reports"/handoff_timing_{func,shift}.txt
 
+# A clean build needs the folder before sign-off's planted faults read it, and
+# the checks below need sign-off's figures, so make signoff collects it first.
+if [ -n "$HANDOFF_COLLECT_ONLY" ]; then
+    ls -l "$handoff"
+    echo "handoff: folder of the $revision revision collected, not checked"
+    exit 0
+fi
+
 # the hand-off folder alone against the flow's timing
 run_jobs \
     "HANDOFF=$handoff MODE=func HANDOFF_FIGURES=$reports/handoff_timing_func.txt sta -no_splash -exit scripts/check_handoff_sdc.tcl > $logs/check_handoff_sdc_func.log 2>&1" \
