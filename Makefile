@@ -5,7 +5,13 @@ SHELL := bash
 
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
-BUILD ?= build/iotlb
+
+# LEVEL selects the layout that the stage targets build: the base revision
+# iotlb, or the derivative iotlb_compact, which is the ECO revision's function
+# on its own outline. The stage scripts read it and take the base's settings
+# for any other value.
+LEVEL ?= iotlb
+BUILD ?= build/$(LEVEL)
 RESULTS := $(BUILD)
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
@@ -13,9 +19,16 @@ STAMPS := $(BUILD)/stamps
 FLOW_SDC ?= constraints/iotlb_func.sdc
 
 # The RTL list is the design description's.
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(LEVEL),iotlb_compact)
+DESIGN := design_eco.json
+LEVEL_DEFINES := IOTLB_ECO
+else
+DESIGN := design.json
+LEVEL_DEFINES :=
+endif
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 
-export FLOW_HOME THREADS FLOW_SDC RTL_FILES
+export FLOW_HOME THREADS FLOW_SDC RTL_FILES LEVEL
 export RESULTS_DIR := $(RESULTS)
 export REPORTS_DIR := $(REPORTS)
 
@@ -57,15 +70,15 @@ $(or $(4),$(STAMPS))/$(1).hash: $(2) FORCE | $(or $(4),$(STAMPS))
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(eval $(call stamp,synth,flow/synth.tcl $(RTL_FILES),$(RTL_FILES)))
-$(eval $(call stamp,floorplan,flow/floorplan.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/1_synth.v))
-$(eval $(call stamp,scan,flow/scan.tcl $(RESULTS)/2_1_floorplan.odb))
+$(eval $(call stamp,synth,flow/synth.tcl $(RTL_FILES),$(strip $(LEVEL_DEFINES) $(RTL_FILES))))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/level.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/1_synth.v))
+$(eval $(call stamp,scan,flow/scan.tcl flow/level.tcl $(RESULTS)/2_1_floorplan.odb))
 $(eval $(call stamp,pdn,flow/pdn.tcl $(RESULTS)/2_2_scan.odb))
-$(eval $(call stamp,global_place,flow/global_place.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/2_floorplan.odb))
-$(eval $(call stamp,stitch,flow/stitch.tcl $(RESULTS)/3_1_global.odb))
-$(eval $(call stamp,place,flow/place.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/3_2_stitch.odb))
-$(eval $(call stamp,cts,flow/cts.tcl flow/restitch.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/3_place.odb))
-$(eval $(call stamp,global_route,flow/global_route.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/4_cts.odb))
+$(eval $(call stamp,global_place,flow/global_place.tcl flow/level.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/2_floorplan.odb))
+$(eval $(call stamp,stitch,flow/stitch.tcl flow/level.tcl $(RESULTS)/3_1_global.odb))
+$(eval $(call stamp,place,flow/place.tcl flow/level.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/3_2_stitch.odb))
+$(eval $(call stamp,cts,flow/cts.tcl flow/restitch.tcl flow/level.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/3_place.odb))
+$(eval $(call stamp,global_route,flow/global_route.tcl flow/level.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/4_cts.odb))
 $(eval $(call stamp,detail_route,flow/detail_route.tcl $(PLATFORM_SCRIPT) $(RESULTS)/5_1_grt.odb))
 $(eval $(call stamp,port_eco,flow/port_eco.tcl flow/eco_hold.tcl $(PLATFORM_SCRIPT) $(RESULTS)/5_2_route.odb))
 $(eval $(call stamp,eco,flow/eco.tcl flow/eco_apply.tcl $(PLATFORM_SCRIPT) $(FLOW_SDC) $(RESULTS)/5_2_port.odb))
@@ -74,7 +87,7 @@ $(eval $(call stamp,gds,scripts/gds.sh $(RESULTS)/6_final.def))
 
 # stages
 $(RESULTS)/1_synth.v: $(STAMPS)/synth.hash | $(REPORTS) $(LOGS)
-	yosys -q -c flow/synth.tcl -l $(LOGS)/1_synth.log
+	$(if $(LEVEL_DEFINES),SYNTH_DEFINES="$(LEVEL_DEFINES)") yosys -q -c flow/synth.tcl -l $(LOGS)/1_synth.log
 
 $(RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan.hash | $(REPORTS) $(LOGS)
 	$(OPENROAD) flow/floorplan.tcl | tee $(LOGS)/2_1_floorplan.log
@@ -105,9 +118,16 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/detail_route.hash
 
 # The port ECO moves the clk root buffer beside its pin, so that the timing
 # ECO and sign-off see the long wire that the die's driver would otherwise
-# carry (runs/r18).
+# carry (runs/r18). The derivative's root buffers stand at their pins from
+# the floorplan on, which the floorplan check holds, so its routed database
+# passes on as it is.
+ifeq ($(LEVEL),iotlb_compact)
+$(RESULTS)/5_2_port.odb: $(RESULTS)/5_2_route.odb
+	cp $< $@
+else
 $(RESULTS)/5_2_port.odb: $(STAMPS)/port_eco.hash
 	PORT_ECO_INPUT=$(RESULTS)/5_2_route.odb PORT_ECO_OUTPUT=$@ $(OPENROAD) flow/port_eco.tcl | tee $(LOGS)/5_2_port_eco.log
+endif
 
 # The timing ECO repairs what the extracted routed wires still miss by
 # threshold voltage swaps, which keep every wire, and passes the database on
@@ -286,13 +306,29 @@ bench:
 	signoff run signoff/iotlb_eco.toml -j 6 --only design,bench --out build/signoff-bench-eco
 
 # constraints and taps of the placed block, then its floorplan and scan targets
+EARLY_OUT := $(if $(filter iotlb_compact,$(LEVEL)),build/signoff-early-compact,build/signoff-early)
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/iotlb.toml --early $(RESULTS)/3_place.odb --out build/signoff-early
+	signoff run signoff/$(LEVEL).toml --early $(RESULTS)/3_place.odb --out $(EARLY_OUT)
 	$(OPENROAD) scripts/check_floorplan.tcl | tee $(LOGS)/check_floorplan.log
 
-# The bench runs beside the flow, and either failing fails the run.
+# The bench runs beside the flow of the base and of the derivative, and any
+# of them failing fails the run.
 ci:
-	$(MAKE) -k -j2 bench early
+	$(MAKE) -k -j3 bench early early-compact
+
+# Derivative iotlb_compact
+# The ECO revision's function on its own outline, built by the base's stage
+# targets with LEVEL=iotlb_compact in build/iotlb_compact (*Specification*,
+# section Derivative iotlb_compact).
+.PHONY: compact compact-grt early-compact
+compact:
+	$(MAKE) LEVEL=iotlb_compact gds
+
+compact-grt:
+	$(MAKE) LEVEL=iotlb_compact build/iotlb_compact/5_1_grt.odb
+
+early-compact:
+	$(MAKE) LEVEL=iotlb_compact early
 
 # Sign-off: the command on the final layout, then the project's own checks.
 # Either failing fails the target, and every failure has a pending row.
@@ -360,6 +396,16 @@ freeze: $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.def | $(R
 picture: $(RESULTS)/3_place.odb
 	ODB=$< BOXES=$(REPORTS)/3_place_boxes.txt $(OPENROAD) scripts/layout_boxes.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(REPORTS)/3_place_boxes.txt -rd png=$(REPORTS)/3_place.png
+
+# layout picture and congestion map of the global route, for the run records
+.PHONY: picture-grt congestion-map
+picture-grt: $(RESULTS)/5_1_grt.odb
+	ODB=$< BOXES=$(REPORTS)/5_1_grt_boxes.txt $(OPENROAD) scripts/layout_boxes.tcl
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(REPORTS)/5_1_grt_boxes.txt -rd png=$(REPORTS)/5_1_grt.png
+
+congestion-map: $(RESULTS)/5_1_grt.odb
+	ODB=$< BOXES=$(REPORTS)/5_1_congestion_boxes.txt $(OPENROAD) scripts/congestion_map.tcl | tee $(LOGS)/congestion_map.log
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(REPORTS)/5_1_congestion_boxes.txt -rd png=$(REPORTS)/5_1_congestion.png
 
 # layout pictures of the final layouts; the ECO revision's marks its own cells
 .PHONY: picture-final picture-eco

@@ -2,6 +2,7 @@
 read_db $::env(RESULTS_DIR)/3_place.odb
 set corners {slow fast}
 source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/level.tcl
 read_constraints $::env(FLOW_SDC)
 set block [ord::get_db_block]
 
@@ -16,10 +17,11 @@ proc report_stage {stage} {
 
 # buffers on the clock ports
 # Placement repair treats the port nets as long wires and buffers them. The
-# tree builder starts from the port, so those buffers go.
+# tree builder starts from the port, or from the root buffer at the pin
+# where the floorplan placed one, so those buffers go.
 set port_buffers {}
 foreach port {clk ring_clk} {
-    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    foreach iterm [[inner_net $block $port] getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
             lappend port_buffers [$inst getName]
@@ -146,7 +148,7 @@ puts "clock gates: [llength $gates] gates, $clone_count clones"
 # size, at its centre. Every register then hangs one stage below a tree
 # leaf, and a buffer that is about as slow as a gate keeps the gated and
 # free registers together.
-set clock_net [[$block findBTerm clk] getNet]
+set clock_net [inner_net $block clk]
 set free_sinks {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
@@ -195,7 +197,7 @@ source [file dirname [info script]]/restitch.tcl
 # own, clustered as it would cluster SRAMs (four over 94 um), which reached
 # them 200 ps apart from the registers. One tree serves both here.
 clock_tree_synthesis \
-    -clk_nets {clk ring_clk} \
+    -clk_nets [list [[inner_net $block clk] getName] [[inner_net $block ring_clk] getName]] \
     -buf_list {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -root_buf BUFx16f_ASAP7_75t_SL \
     -sink_clustering_enable \
@@ -244,8 +246,9 @@ proc sram_driver {block pin index} {
     lassign [$pin getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 0
+    set clock [[inner_net $block clk] getName]
     foreach inst [$block getInsts] {
-        if {![string match clkbuf_leaf_*_clk [$inst getName]]} {
+        if {![string match clkbuf_leaf_*_$clock [$inst getName]]} {
             continue
         }
         lassign [$inst getLocation] x y
@@ -333,14 +336,14 @@ report_clock_latency
 # every input at every corner.
 repair_design
 report_stage "electrical repair"
-repair_timing -setup -repair_tns 100 -max_utilization 70
+repair_timing -setup -repair_tns 100 -max_utilization [setting cts_setup_cap]
 report_stage "setup repair"
 # The kit's delay cells (HB*) fix a hold miss with one cell where two or
 # three small buffers would be needed; the platform's *xp* pattern bars them.
 # The margin is small here because global route repairs hold again on
 # better parasitics.
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -max_utilization 75
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -max_utilization [setting cts_hold_cap]
 report_stage "hold repair"
 
 # No optimize_mirroring: it takes nets of equal length in the order of their

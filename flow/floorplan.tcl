@@ -9,6 +9,7 @@ read_lef $platform/lef/fakeram7_128x64.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 set corners {slow}
 source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/level.tcl
 
 read_verilog $results/1_synth.v
 link_design iotlb
@@ -45,11 +46,19 @@ proc snap {value pitch {offset 0.0}} {
 # The outline is frozen with the RTL, so a later netlist must fit it. Die and
 # core are whole sites (0.054 um) and M5 tracks (0.048 um) wide, whole rows
 # (0.27 um) and M4 tracks high, with one 2.16 um step around the core for
-# the pins.
-set die_width 254.448
-set die_height 170.640
-set core_width 250.128
-set core_height 166.320
+# the pins. The derivative's core is the largest 1.5:1 one on that grid at
+# 65% starting utilization.
+if {$level eq "iotlb_compact"} {
+    set die_width 215.136
+    set die_height 144.720
+    set core_width 210.816
+    set core_height 140.400
+} else {
+    set die_width 254.448
+    set die_height 170.640
+    set core_width 250.128
+    set core_height 166.320
+}
 set margin 2.16
 
 # starting utilization, each flop counted at the size of its scan flop
@@ -116,6 +125,11 @@ set line_height [microns [$line_master getHeight]]
 set grid 0.432
 set halo 2.0
 set back_gap [expr {2 * $halo}]
+# The derivative's macro backs stand 0.128 um apart, the least gap on the
+# grid, so that its channels keep 15 um of rows. The halos cover the gap.
+if {$level eq "iotlb_compact"} {
+    set back_gap 0.128
+}
 set channel [expr {($core_width - 8 * $ram_width - 3 * $back_gap) / 4}]
 set bank_pitch [expr {2 * $ram_width + $channel + $back_gap}]
 if {$channel - 2 * $halo < 14.0} {
@@ -132,6 +146,17 @@ set bank_row_y [snap [expr {$margin + 0.27 * $core_height}] 2.16]
 # 0.27 um rows and the 0.048 um M4 tracks, and lies inside the two 2 um halos,
 # so no row is cut into the gap.
 set stack_gap 2.16
+set tag_orientations {MY R0}
+# The derivative's south band is 30.24 um, set by its horizontal tracks. Its
+# tag SRAMs are flipped north to south, so that their read outputs face the
+# data SRAMs' across a strip of 8 rows between the tiers, where the compare
+# and way select sit. Flipped, their pins fall 24 nm off the M4 tracks on
+# the 2.16 um grid, so the tier stands 24 nm above it.
+if {$level eq "iotlb_compact"} {
+    set bank_row_y [expr {$margin + 30.24 + 0.024}]
+    set stack_gap [expr {$margin + 58.32 - $bank_row_y - $ram_height}]
+    set tag_orientations {R180 MX}
+}
 set column_top [expr {$bank_row_y + 2 * $ram_height + $stack_gap}]
 puts [format "floorplan bank channel %.2f um, bank row at y %.2f um" $channel $bank_row_y]
 
@@ -146,14 +171,14 @@ for {set bank 0} {$bank < 4} {incr bank} {
     set west [snap $west $grid]
     set east [snap $east $grid]
     set upper [expr {$bank_row_y + $ram_height + $stack_gap}]
-    place_ram [dict get $translation $bank tag0] $west $bank_row_y MY
+    place_ram [dict get $translation $bank tag0] $west $bank_row_y [lindex $tag_orientations 0]
     place_ram [dict get $translation $bank data0] $west $upper MY
-    place_ram [dict get $translation $bank tag1] $east $bank_row_y R0
+    place_ram [dict get $translation $bank tag1] $east $bank_row_y [lindex $tag_orientations 1]
     place_ram [dict get $translation $bank data1] $east $upper R0
 }
 
 # The back-to-back gaps stay empty, so no short row there lacks taps.
-for {set bank 0} {$bank < 3} {incr bank} {
+for {set bank 0} {$bank < 3 && $back_gap >= 2 * $halo} {incr bank} {
     set west_ram [dict get $translation $bank tag1]
     set east_ram [dict get $translation [expr {$bank + 1}] tag0]
     set gap_west [[$west_ram getBBox] xMax]
@@ -168,6 +193,15 @@ for {set bank 0} {$bank < 3} {incr bank} {
 set bitmap_channel 40.0
 set centre [expr {$margin + $core_width / 2}]
 set bitmap_y [expr {$margin + $core_height - $line_height}]
+# The derivative's halves stand 4.32 um below the north edge, which leaves
+# rows for the AXI4 port cells above them. Their channel is wider and lies
+# east of the core's centre, so that the north-west keeps room for the miss
+# table and the three north regions fill alike.
+if {$level eq "iotlb_compact"} {
+    set bitmap_channel 67.84
+    set centre [expr {$margin + 123.76}]
+    set bitmap_y [expr {$bitmap_y - 4.32}]
+}
 set bitmap_y [expr {floor($bitmap_y / 0.048) * 0.048}]
 place_ram [dict get $bitmap low] [snap [expr {$centre - $bitmap_channel / 2 - $line_width}] $grid] $bitmap_y MY
 place_ram [dict get $bitmap high] [snap [expr {$centre + $bitmap_channel / 2}] $grid] $bitmap_y R0
@@ -260,19 +294,35 @@ set memory_ports {}
 foreach channel {aw w b ar r} {
     lappend memory_ports {*}[ports "axi_${channel}\[a-z\]*"]
 }
-set memory_span [expr {0.6 * $core_width}]
-place_side $memory_ports north [expr {$centre - $memory_span / 2}] [expr {$centre + $memory_span / 2}]
-
-# page walker on the west edge of the north band, beside the miss table
-set north_band_y $column_top
 set core_top [expr {$margin + $core_height}]
-place_side [concat [ports ptw_miss*] [ports ptw_fill*]] west $north_band_y $core_top
+if {$level eq "iotlb_compact"} {
+    # The derivative's AXI4 pins span the bitmap block, so that each port
+    # cell stands under its pin in the rows above the halves. Walker, clocks
+    # and ring start at the first row above the bank row's halo, and scan
+    # ends below the east column's halo.
+    set memory_from [microns [[[dict get $bitmap low] getBBox] xMin]]
+    set memory_to [microns [[[dict get $bitmap high] getBBox] xMax]]
+    place_side $memory_ports north $memory_from $memory_to
+    set north_band_y [expr {$margin + 82.08}]
+    set clock_top [expr {$margin + 86.40}]
+    place_side [concat [ports ptw_miss*] [ports ptw_fill*]] west $north_band_y $core_top
+    place_side [concat [ports ring_in*] [ports ring_out*]] east $clock_top $core_top
+    place_side {clk rst_n ring_clk ring_rst_n} east $north_band_y $clock_top
+    place_side [concat [ports scan_en] [ports test_mode] [ports scan_in*] [ports scan_out*]] east $margin [expr {$margin + 28.08}]
+} else {
+    set memory_span [expr {0.6 * $core_width}]
+    place_side $memory_ports north [expr {$centre - $memory_span / 2}] [expr {$centre + $memory_span / 2}]
 
-# East edge: ring ports in the north band beside the ring node, clocks and
-# resets at the bank row, scan in the south band.
-place_side [concat [ports ring_in*] [ports ring_out*]] east $north_band_y $core_top
-place_side {clk rst_n ring_clk ring_rst_n} east $bank_row_y $north_band_y
-place_side [concat [ports scan_en] [ports test_mode] [ports scan_in*] [ports scan_out*]] east $margin $bank_row_y
+    # page walker on the west edge of the north band, beside the miss table
+    set north_band_y $column_top
+    place_side [concat [ports ptw_miss*] [ports ptw_fill*]] west $north_band_y $core_top
+
+    # East edge: ring ports in the north band beside the ring node, clocks and
+    # resets at the bank row, scan in the south band.
+    place_side [concat [ports ring_in*] [ports ring_out*]] east $north_band_y $core_top
+    place_side {clk rst_n ring_clk ring_rst_n} east $bank_row_y $north_band_y
+    place_side [concat [ports scan_en] [ports test_mode] [ports scan_in*] [ports scan_out*]] east $margin $bank_row_y
+}
 
 foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
@@ -285,5 +335,200 @@ foreach bterm [$block getBTerms] {
 # tap script, which leaves every cell well within the 30 um rule.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+
+# port cells
+# The derivative's boundary is a production block's: each signal port gets a
+# BUFx4_ASAP7_75t_L and each clock a BUFx16f_ASAP7_75t_SL root buffer, placed
+# at its pin and fixed before any other cell, so that no port carries a long
+# wire and each clock pin sees one buffer input. The base buffers its ports
+# in the placement stage instead.
+# The scan inputs reach their chains only in the stitch stage, so a port
+# that connects to nothing yet gets its cell and nets too.
+proc add_port_cell {block name master} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    set base [string map {[ _ ] {}} $name]
+    if {$name in {clk ring_clk}} {
+        set inst [odb::dbInst_create $block $master ${name}_root_buffer]
+        set inner [odb::dbNet_create $block ${name}_root]
+    } else {
+        set inst [odb::dbInst_create $block $master port_cell_$base]
+        set inner [odb::dbNet_create $block ${base}_inner]
+    }
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        [$inst findITerm A] connect $inner
+        [$inst findITerm Y] connect $net
+    } else {
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $inner
+    }
+    return $inst
+}
+
+# Rows by height, each with its site step, orientation and the stretches
+# that the taps and end caps already take, in order from the west.
+proc row_table {block} {
+    set table {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend table [$box yMin] [dict create x0 [$box xMin] x1 [$box xMax] \
+            step [[$row getSite] getWidth] orient [$row getOrient] taken {}]
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {![dict exists $table [$box yMin]]} {
+            continue
+        }
+        set rows [dict get $table [$box yMin]]
+        set index 0
+        foreach row $rows {
+            if {[$box xMin] >= [dict get $row x0] && [$box xMax] <= [dict get $row x1]} {
+                dict lappend row taken [list [$box xMin] [$box xMax]]
+                lset rows $index $row
+            }
+            incr index
+        }
+        dict set table [$box yMin] $rows
+    }
+    dict for {y rows} $table {
+        dict set table $y [lmap row $rows { dict set row taken [lsort -integer -index 0 [dict get $row taken]] }]
+    }
+    return $table
+}
+
+# The free site nearest x in a row, searching east (direction 1) or west
+# (-1) from it, or "" past the row's end.
+proc free_site {row x width direction} {
+    set x0 [dict get $row x0]
+    set step [dict get $row step]
+    set taken [dict get $row taken]
+    if {$direction > 0} {
+        set x [expr {$x0 + int(ceil(double($x - $x0) / $step)) * $step}]
+        foreach stretch $taken {
+            lassign $stretch start end
+            if {$start >= $x + $width} {
+                break
+            }
+            if {$end > $x} {
+                set x [expr {$x0 + int(ceil(double($end - $x0) / $step)) * $step}]
+            }
+        }
+    } else {
+        set x [expr {$x0 + int(floor(double($x - $x0) / $step)) * $step}]
+        foreach stretch [lreverse $taken] {
+            lassign $stretch start end
+            if {$end <= $x} {
+                break
+            }
+            if {$start < $x + $width} {
+                set x [expr {$x0 + int(floor(double($start - $width - $x0) / $step)) * $step}]
+            }
+        }
+    }
+    if {$x < $x0 || $x + $width > [dict get $row x1]} {
+        return ""
+    }
+    return $x
+}
+
+# Each cell goes to the free site nearest its pin, counted along x and y, in
+# the rows within 3 um: under the pin on the south and north edges, and in
+# from the core's edge on the west and east ones. Cells are taken in order
+# along each edge.
+proc place_port_cells {block cells} {
+    set table [row_table $block]
+    set core [$block getCoreArea]
+    set die [$block getDieArea]
+    set reach [ord::microns_to_dbu 3.0]
+    set wanted {}
+    foreach inst $cells {
+        set net [[$inst findITerm A] getNet]
+        if {![llength [$net getBTerms]]} {
+            set net [[$inst findITerm Y] getNet]
+        }
+        set pin [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        if {[$pin yMin] == [$die yMin]} {
+            lappend wanted [list $pin_x $inst $pin_x $pin_y [expr {$pin_x - $width / 2}] [$core yMin]]
+        } elseif {[$pin yMax] == [$die yMax]} {
+            lappend wanted [list $pin_x $inst $pin_x $pin_y [expr {$pin_x - $width / 2}] [expr {[$core yMax] - $height}]]
+        } elseif {[$pin xMin] == [$die xMin]} {
+            lappend wanted [list $pin_y $inst $pin_x $pin_y [$core xMin] [expr {$pin_y - $height / 2}]]
+        } else {
+            lappend wanted [list $pin_y $inst $pin_x $pin_y [expr {[$core xMax] - $width}] [expr {$pin_y - $height / 2}]]
+        }
+    }
+    set worst 0
+    foreach entry [lsort -integer -index 0 $wanted] {
+        lassign $entry along inst pin_x pin_y want_x want_y
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set best ""
+        dict for {y rows} $table {
+            if {abs($y - $want_y) > $reach} {
+                continue
+            }
+            set index 0
+            foreach row $rows {
+                foreach direction {1 -1} {
+                    set x [free_site $row $want_x $width $direction]
+                    if {$x eq ""} {
+                        continue
+                    }
+                    set cost [expr {abs($x - $want_x) + abs($y - $want_y)}]
+                    if {$best eq "" || $cost < [lindex $best 0]} {
+                        set best [list $cost $y $index $x]
+                    }
+                }
+                incr index
+            }
+        }
+        if {$best eq ""} {
+            error "port cell [$inst getName] finds no free site within 3 um of its pin"
+        }
+        lassign $best cost y index x
+        set rows [dict get $table $y]
+        set row [lindex $rows $index]
+        dict set row taken [lsort -integer -index 0 [concat [dict get $row taken] [list [list $x [expr {$x + $width}]]]]]
+        lset rows $index $row
+        dict set table $y $rows
+        $inst setOrient [dict get $row orient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        set distance [expr {abs($x + $width / 2 - $pin_x) + abs($y + $height / 2 - $pin_y)}]
+        set worst [expr {max($worst, $distance)}]
+    }
+    return $worst
+}
+
+if {[setting fixed_port_cells]} {
+    set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+    set cells {}
+    foreach name [lsort -command bit_order [lmap bterm [$block getBTerms] { $bterm getName }]] {
+        if {[[$block findBTerm $name] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set master [expr {$name in {clk ring_clk} ? $root_master : $port_master}]
+        lappend cells [add_port_cell $block $name $master]
+    }
+    set worst [place_port_cells $block $cells]
+    puts [format "floorplan %d port cells and clock roots fixed at their pins, the farthest %.2f um from its pin" \
+        [llength $cells] [microns $worst]]
+}
 
 write_db $results/2_1_floorplan.odb

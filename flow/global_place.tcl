@@ -2,7 +2,24 @@
 read_db $::env(RESULTS_DIR)/2_floorplan.odb
 set corners {slow}
 source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/level.tcl
 read_constraints $::env(FLOW_SDC)
+
+# The port cells that the floorplan fixed at their pins keep their size,
+# since a larger cell would overlap its neighbours, and the short nets from
+# the pins to them get no buffer. Hold repair would otherwise put its delay
+# between a pin and its cell, and it stops with an error when the cell that
+# it should buffer in front of may not move. The cells are marked only here,
+# because the grid stage's global connection passes marked cells by.
+if {[setting fixed_port_cells]} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set cell [port_cell [ord::get_db_block] [$bterm getName]]
+        if {$cell ne ""} {
+            $cell setDoNotTouch 1
+            [$bterm getNet] setDoNotTouch 1
+        }
+    }
+}
 
 # One tie cell for each constant input, placed beside it
 foreach tie_pin {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
@@ -53,7 +70,7 @@ proc spread {net loads master prefix group_size} {
 }
 
 set block [ord::get_db_block]
-set enable [[$block findBTerm scan_en] getNet]
+set enable [inner_net $block scan_en]
 set enable_loads [lmap iterm [$enable getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 set leaf_inputs [spread $enable $enable_loads [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_enable_leaf 48]
 set trunk_inputs [spread $enable $leaf_inputs [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] scan_enable_trunk 12]
@@ -63,8 +80,10 @@ puts "scan enable: [llength $enable_loads] pins under [llength $leaf_inputs] lea
 # The rows around the SRAMs are the only room, so the target density is kept
 # low enough for the channels to take their banks' logic. Timing weights and
 # buffering are applied once, at 20% overflow: at the default 64% the cells
-# are still clumped and repair_design took over 15 minutes.
+# are still clumped and repair_design took over 15 minutes. The derivative's
+# rows need a density of at least 0.747 with the padding, and the placer
+# would raise a lower target on its own.
 global_placement -timing_driven -timing_driven_net_reweight_overflow {20} -routability_driven \
-    -density 0.60 -pad_left 1 -pad_right 1
+    -density [setting place_density] -pad_left 1 -pad_right 1
 
 write_db $results/3_1_global.odb

@@ -2,6 +2,7 @@
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set corners {slow fast}
 source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/level.tcl
 
 proc report_stage {stage} {
     set time [clock format [clock seconds] -format %T]
@@ -49,8 +50,11 @@ report_stage "global route"
 # 7 ps from this stage's estimate to the extracted wires (+2.5 to -4.5 ps),
 # and scan enable pins that this stage had met came to 367 ps of slew at the
 # slow corner against 320 (15% over).
+# In the derivative the last global route, after the hold cells, took 21 ps
+# from the repaired estimate on the root ports' accept path, against 1 ps
+# in the base (runs/r20), so its setup margin covers that as well.
 repair_design -slew_margin 20
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 72
+repair_timing -setup -setup_margin [setting route_setup_margin] -repair_tns 100 -max_utilization [setting route_setup_cap]
 # Hold repair on routed parasitics reroutes the design's dirty nets after
 # every buffer (23 minutes without one buffer placed at 78,000 cells), so
 # hold is repaired on placement parasitics with a wider margin. With 15 ps,
@@ -64,7 +68,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 72
 # here than it is.
 estimate_parasitics -placement
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30 -max_utilization 76
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30 -max_utilization [setting route_hold_cap]
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing

@@ -2,6 +2,7 @@
 read_db $::env(RESULTS_DIR)/3_2_stitch.odb
 set corners {slow}
 source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/level.tcl
 read_constraints $::env(FLOW_SDC)
 
 proc report_stage {stage} {
@@ -12,11 +13,14 @@ proc report_stage {stage} {
 }
 
 # port buffers
-# buffer_ports leaves out inputs that case analysis holds, which switch in scan shift.
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
-foreach port {scan_en test_mode} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $port] \
-        -buffer_name ${port}_buffer -net_name ${port}_buffered
+# buffer_ports leaves out inputs that case analysis holds, which switch in
+# scan shift. Where the floorplan fixed a cell at each pin, none is added.
+if {![setting fixed_port_cells]} {
+    buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+    foreach port {scan_en test_mode} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $port] \
+            -buffer_name ${port}_buffer -net_name ${port}_buffered
+    }
 }
 
 # Every endpoint has a clock and every port a delay or a bound.
@@ -32,7 +36,7 @@ report_stage "repair_design"
 write_db $results/3_3_repair_design.odb
 
 # setup repair
-repair_timing -setup -repair_tns 100 -max_utilization 70
+repair_timing -setup -repair_tns 100 -max_utilization [setting place_setup_cap]
 report_stage "repair_timing"
 write_db $results/3_4_repair_timing.odb
 

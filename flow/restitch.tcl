@@ -11,7 +11,8 @@
 # The chain count, the lengths, the clock domains and the rule that no chain
 # ends on a synchronizer's first stage stay those of flow/stitch.tcl.
 
-# clock of a register: the port behind its gate clone or leaf buffer
+# clock of a register: the port behind its gate clone or leaf buffer, and
+# behind the root buffer where the floorplan placed one
 proc leaf_clock_root {net} {
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
@@ -29,7 +30,7 @@ proc leaf_clock_root {net} {
         set master [[$driver getMaster] getName]
         if {[string match ICG* $master]} {
             set net [[$driver findITerm CLK] getNet]
-        } elseif {[string match clock_leaf_* [$driver getName]]} {
+        } elseif {[string match clock_leaf_* [$driver getName]] || [string match *_root_buffer [$driver getName]]} {
             set net [[$driver findITerm A] getNet]
         } else {
             return ""

@@ -4,7 +4,8 @@ read_db $results/2_1_floorplan.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set scan_enable [[$block findBTerm scan_en] getNet]
+source [file dirname [info script]]/level.tcl
+set scan_enable [inner_net $block scan_en]
 
 # SDFH has the same CLK, D and QN as DFFHQN plus SE and SI, so each flop is
 # rebuilt under its own name. The reset synchronizers' flops have an

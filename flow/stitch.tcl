@@ -2,8 +2,10 @@
 set results $::env(RESULTS_DIR)
 read_db $results/3_1_global.odb
 set block [ord::get_db_block]
+source [file dirname [info script]]/level.tcl
 
-# clock domain of a net, traced back through clock gates to a clock port
+# clock domain of a net, traced back through clock gates and the root
+# buffer, where there is one, to a clock port
 proc clock_root {net} {
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
@@ -14,6 +16,10 @@ proc clock_root {net} {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
             }
+        }
+        if {$driver ne "" && [string match *_root_buffer [$driver getName]]} {
+            set net [[$driver findITerm A] getNet]
+            continue
         }
         if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
             return ""
@@ -62,8 +68,13 @@ proc first_stage {inst} {
     return 0
 }
 
+# A chain starts and ends on the inner side of its ports' cells, where the
+# floorplan placed them.
 proc port_net {name} {
     set block [ord::get_db_block]
+    if {[port_cell $block $name] ne ""} {
+        return [inner_net $block $name]
+    }
     set bterm [$block findBTerm $name]
     set net [$bterm getNet]
     if {$net eq "NULL"} {

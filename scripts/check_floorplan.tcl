@@ -5,6 +5,8 @@ read_db $database
 set block [ord::get_db_block]
 set db [ord::get_db]
 set misses {}
+source [file dirname [info script]]/../flow/level.tcl
+set compact [expr {$level eq "iotlb_compact"}]
 
 proc miss {text} {
     lappend ::misses $text
@@ -24,8 +26,9 @@ if {abs($aspect - 1.5) > 0.015} {
     miss [format "core is %.2f x %.2f um, %.3f:1 against 1.5:1" $core_width $core_height $aspect]
 }
 
-# starting utilization, 46% of the core by the synthesized cells, their flops
-# counted as scan flops, and the SRAMs
+# starting utilization of the core by the synthesized cells, their flops
+# counted as scan flops, and the SRAMs: 46% in the base, 65.0 to 66.5% in the
+# derivative
 set synthesized_area 0.0
 set handle [open $results/1_synth.v]
 while {[gets $handle line] >= 0} {
@@ -41,13 +44,19 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 set utilization [expr {100.0 * $synthesized_area / ($core_width * $core_height)}]
-if {abs($utilization - 46.0) > 1.5} {
+if {$compact} {
+    if {$utilization < 65.0 || $utilization > 66.5} {
+        miss [format "starting utilization %.1f%% against 65.0 to 66.5%%" $utilization]
+    }
+} elseif {abs($utilization - 46.0) > 1.5} {
     miss [format "starting utilization %.1f%% against 46%%" $utilization]
 }
 
 # SRAM places and orientations
 # Way 0 and the low bitmap half are mirrored so that their pins face east,
-# into the channel; way 1 and the high half face west.
+# into the channel; way 1 and the high half face west. The derivative's tag
+# SRAMs are also flipped north to south, and stand 24 nm off the 0.048 um
+# grid so that their pins meet the M4 tracks.
 set rams {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -57,6 +66,9 @@ foreach inst [$block getInsts] {
     if {[regexp {bank_slice\\?\[(\d+)\\?\].*u_(tag|data)_way(\d)} $name -> bank kind way]} {
         dict set rams $bank $kind$way $inst
         set expected [expr {$way == 0 ? "MY" : "R0"}]
+        if {$compact && $kind eq "tag"} {
+            set expected [expr {$way == 0 ? "R180" : "MX"}]
+        }
     } elseif {[regexp {u_half_(low|high)} $name -> half]} {
         dict set rams bitmap $half $inst
         set expected [expr {$half eq "low" ? "MY" : "R0"}]
@@ -75,7 +87,17 @@ foreach inst [$block getInsts] {
     if {$x % $grid || $y % $grid} {
         miss "$name at ([microns $x], [microns $y]) is off the manufacturing grid"
     }
-    if {$y % [ord::microns_to_dbu 0.048]} {
+    if {$compact} {
+        set off 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && ([lindex [$iterm getAvgXY] 2] - [ord::microns_to_dbu 0.012]) % [ord::microns_to_dbu 0.048]} {
+                incr off
+            }
+        }
+        if {$off} {
+            miss "$name at ([microns $x], [microns $y]) has $off pins off the M4 tracks"
+        }
+    } elseif {$y % [ord::microns_to_dbu 0.048]} {
         miss "$name at ([microns $x], [microns $y]) has its pins off the M4 tracks"
     }
 }
@@ -100,10 +122,13 @@ for {set bank 0} {$bank < 4} {incr bank} {
         }
     }
 }
+# The derivative's bitmap halves stand 4.32 um below the north edge, under
+# the rows of the AXI4 port cells.
 set low [[dict get $rams bitmap low] getBBox]
 set high [[dict get $rams bitmap high] getBBox]
-if {[$low xMax] >= [$high xMin] || [$low yMax] != [$core yMax] || [$high yMax] != [$core yMax]} {
-    miss "bitmap halves are not side by side against the north edge, low half west"
+set bitmap_top [expr {[$core yMax] - ($compact ? [ord::microns_to_dbu 4.32] : 0)}]
+if {[$low xMax] >= [$high xMin] || [$low yMax] != $bitmap_top || [$high yMax] != $bitmap_top} {
+    miss [format "bitmap halves are not side by side %.2f um below the north edge, low half west" [microns [expr {[$core yMax] - $bitmap_top}]]]
 }
 
 # keep-outs
@@ -122,7 +147,12 @@ foreach blockage [$block getBlockages] {
     lappend keepouts [list "blockage at ([microns [$box xMin]], [microns [$box yMin]])" \
         [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0]
 }
-if {[llength [$block getBlockages]] < 3} {
+# The derivative's macro backs nearly abut under their halos, with no blockage.
+if {$compact} {
+    if {[llength [$block getBlockages]]} {
+        miss "[llength [$block getBlockages]] placement blockages, none expected"
+    }
+} elseif {[llength [$block getBlockages]] < 3} {
     miss "[llength [$block getBlockages]] placement blockages, one expected between each pair of banks"
 }
 set intruders 0
@@ -197,6 +227,41 @@ for {set port 0} {$port < 8} {incr port} {
     if {$port > 0 && [lindex [dict get $port_span [expr {$port - 1}]] 1] >= [lindex $span 0]} {
         miss "root port $port's pins are not all east of port [expr {$port - 1}]'s"
     }
+}
+
+# port cells
+# Each of the derivative's signal ports drives or is driven by its port cell
+# alone, and each clock pin by its root buffer, within 5 um of the pin.
+if {$compact} {
+    set far 0
+    set cells 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set cell [port_cell $block $name]
+        set iterms [[$bterm getNet] getITerms]
+        if {$cell eq "" || [llength $iterms] != 1 || [[lindex $iterms 0] getInst] ne $cell} {
+            miss "$name does not connect to its port cell alone"
+            continue
+        }
+        incr cells
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        set box [$cell getBBox]
+        set distance [microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2)
+            + abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)}]]
+        if {$distance > 5.0 && [incr far] <= 10} {
+            miss [format "%s stands %.2f um from the pin of %s" [$cell getName] $distance $name]
+        }
+        if {![string match FIRM [$cell getPlacementStatus]] && ![string match LOCKED [$cell getPlacementStatus]]} {
+            miss "[$cell getName] is not fixed in place"
+        }
+    }
+    if {$far > 10} {
+        miss "[expr {$far - 10}] more port cells stand over 5 um from their pins"
+    }
+    puts "check_floorplan: $cells port cells and clock roots"
 }
 
 # supply pins and routing layers

@@ -7,6 +7,7 @@ colours = {
     "u_rsp_xbar": 0x9467bd, "u_miss": 0xd62728, "u_event_queue": 0xff7f0e, "u_bitmap": 0xbcbd22,
     "u_axi": 0x8c564b, "u_slot_table": 0xe377c2, "u_control": 0x7f7f7f, "u_ring_node": 0x000000,
     "other": 0xdddddd, "die": 0xffffff, "strap": 0x3050ff, "eco": 0xffee00,
+    "heat1": 0xffe680, "heat2": 0xffa040, "heat3": 0xff3020, "heat4": 0x800000,
 }
 
 layout = pya.Layout()

@@ -84,9 +84,10 @@ The tools are the machine's: Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench, coverage and mutant checks of the base revision and the bench of the ECO revision through `signoff`, the flow through placement, early sign-off of the placed database and the floorplan check |
+| `make ci` | The test command: the bench, coverage and mutant checks of the base revision and the bench of the ECO revision through `signoff`, and for the base and the derivative the flow through placement, early sign-off of the placed database and the floorplan check |
 | `make synth` ... `make gds` | Base flow stages (`synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds`), each saving its checkpoint under `build/iotlb/`; `eco` starts with the port ECO, which moves the `clk` root buffer beside its pin. A stage reruns when the content of its inputs or the thread count changes |
 | `make eco-revision` | The ECO revision's layout under `build/iotlb_eco/`: synthesis with `IOTLB_ECO`, the functional ECO on the base's final database with its new-cell short check, then the timing ECO, final stage and GDS |
+| `make compact`, `make compact-grt`, `make early-compact` | The derivative `iotlb_compact` (*Specification*, section Derivative iotlb_compact) under `build/iotlb_compact/`: its stages to GDS, its stages through global route, and its placement with early sign-off and the floorplan check. The stage targets take `LEVEL=iotlb_compact` for the same |
 | `make signoff` | Both revisions from scratch: base to GDS, its views, `signoff run --record` and the own checks, freeze figures, then the base's hand-off beside the ECO revision's build, and the ECO revision's views, sign-off, own checks and hand-off |
 | `make release` | `signoff run --release` on both revisions, side by side |
 | `make handoff`, `make handoff-eco` | Hand-off views of each revision and their checks against the layout, with the die harness check of the Liberty models and the port timing check at each mode and corner; they also write `doc/pin_order.rst` and `doc/pin_order_eco.rst` |
