@@ -1,5 +1,8 @@
 # Insertion delay and skew of the core clock tree at every corner, from the timer's own arrivals
-foreach {name value} {RESULTS_DIR build/iotlb THREADS 4 FLOW_HOME /opt/orfs/flow} {
+# The level's build folder is the default, and the SPEF is the one written
+# beside the database that is checked.
+source [file dirname [info script]]/../flow/level.tcl
+foreach {name value} [list RESULTS_DIR build/$level THREADS 4 FLOW_HOME /opt/orfs/flow] {
     if {![info exists ::env($name)]} {
         set ::env($name) $value
     }
@@ -42,7 +45,7 @@ source [file dirname [info script]]/../flow/platform.tcl
 # The kit has one extraction rule set, so one SPEF serves every corner. A
 # database other than the final one may go without, and its wires are then
 # estimated from placement, which is said in the output.
-set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$::env(RESULTS_DIR)/6_final.spef"}]
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "[file rootname $database].spef"}]
 if {[file exists $spef]} {
     foreach corner $corners {
         read_spef -corner $corner $spef

@@ -1,12 +1,15 @@
 # Holds the placed block to the floorplan and scan targets; any miss fails the run
-set results [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/iotlb"}]
+# The level's build folder is the default, and the synthesized netlist is
+# the one beside the database that is checked.
+source [file dirname [info script]]/../flow/level.tcl
+set compact [expr {$level eq "iotlb_compact"}]
+set results [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/$level"}]
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$results/3_place.odb"}]
+set netlist [file join [file dirname $database] 1_synth.v]
 read_db $database
 set block [ord::get_db_block]
 set db [ord::get_db]
 set misses {}
-source [file dirname [info script]]/../flow/level.tcl
-set compact [expr {$level eq "iotlb_compact"}]
 
 proc miss {text} {
     lappend ::misses $text
@@ -30,7 +33,7 @@ if {abs($aspect - 1.5) > 0.015} {
 # counted as scan flops, and the SRAMs: 46% in the base, 65.0 to 66.5% in the
 # derivative
 set synthesized_area 0.0
-set handle [open $results/1_synth.v]
+set handle [open $netlist]
 while {[gets $handle line] >= 0} {
     if {[regexp {^\s+(\S+)\s+\S+\s*\($} $line -> cell]} {
         regsub {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} $cell {SDFHx\1_ASAP7_75t_\2} cell

@@ -1,5 +1,6 @@
 # Threshold voltage mix of the final block, SLVT at most 32% of the standard cells
-set results [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/iotlb"}]
+source [file dirname [info script]]/../flow/level.tcl
+set results [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/$level"}]
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$results/6_final.odb"}]
 read_db $database
 

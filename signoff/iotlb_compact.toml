@@ -66,8 +66,10 @@ scheme = "qualified"
 from = ["access_error", "access_rdata"]
 reason = "the core holds the answer from its acknowledge toggle until the next request; the ring node takes it only after the synchronized acknowledge arrives"
 
-# Still to come with the derivative's final layout: [power] sources (the
-# feed points that the grid stage writes to build/iotlb_compact/reports/
-# power_sources.toml, for scripts/feed_points.py), the planted faults of the
-# own checks in this configuration, and [[rebuilt]] entries for its committed
-# LEF and Liberty models. Until then a whole run fails its IR drop check.
+# Still to come with the derivative's final layout: the [power] table with
+# its sources, the feed points that the grid stage writes to
+# build/iotlb_compact/reports/power_sources.toml (scripts/feed_points.py
+# refreshes the sources of a table once it is here), the planted faults of
+# the own checks in build/iotlb_compact, and [[rebuilt]] entries for the
+# derivative's committed LEF and Liberty models. Until then a whole run
+# fails its IR drop check.
