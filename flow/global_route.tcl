@@ -66,9 +66,17 @@ repair_timing -setup -setup_margin [setting route_setup_margin] -repair_tns 100 
 # 100 um nets of scan_in[5] and ptw_fill_data[88], where the router's
 # extracted wires carry 10.5 to 12 fF, so their hold reads several ps better
 # here than it is.
+# In the derivative the hold cells keep the setup margin that the setup
+# repair left. Without it, a hold cell for an input's ingress register went
+# on the stem of that input's accept path, whose setup it took to +0.4 ps
+# (runs/r20). The base passes no margin.
 estimate_parasitics -placement
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30 -max_utilization [setting route_hold_cap]
+set hold_options {}
+if {[setting route_hold_setup_margin] > 0} {
+    lappend hold_options -setup_margin [setting route_hold_setup_margin]
+}
+repair_timing -hold -hold_margin 15 {*}$hold_options -max_buffer_percent 30 -max_utilization [setting route_hold_cap]
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing

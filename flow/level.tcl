@@ -12,6 +12,7 @@ set level_defaults {
     cts_hold_cap 75
     route_setup_margin 10
     route_setup_cap 72
+    route_hold_setup_margin 0
     route_hold_cap 76
 }
 
@@ -23,6 +24,7 @@ set level_changes {
         cts_setup_cap 74
         route_setup_margin 30
         route_setup_cap 75
+        route_hold_setup_margin 30
     }
 }
 
