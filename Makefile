@@ -418,4 +418,4 @@ picture-eco: $(ECO_RESULTS)/6_final.odb
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(ECO_REPORTS)/6_final_boxes.txt -rd png=$(ECO_REPORTS)/6_final.png
 
 clean:
-	rm -rf $(BUILD) build/signoff-bench build/signoff-early
+	rm -rf $(BUILD) build/signoff-bench $(EARLY_OUT)

@@ -745,7 +745,7 @@ Derivative iotlb_compact
 
 The derivative ``iotlb_compact`` is the ECO revision's function on a smaller outline. It is built from the same checkout with ``design_eco.json`` (define ``IOTLB_ECO``, ``INGRESS_DEPTH`` 2), without any RTL change, and taken through the whole flow from synthesis. Its outline is a 1.5:1 rectangle at a starting utilization of at least 65%, and its limits hold the die to at most 31,140 um2. Every other target is the base revision's: clocks, uncertainty, port budgets, pin edges and order, layers M1 to M7, insertion delay and skew, SLVT share, IR drop with the macro allowances, throughput and hit latency.
 
-The floorplan is designed for the outline rather than scaled from the base's. Its sizes come from the ECO revision's synthesized netlist and from a trial floorplan of the arrangement below on that netlist, which gives the rows that the tap script leaves and the placer's own figures at its initialization, without placing. Figures called derived are worked by hand from the inputs named beside them. The derivative's flow has not been run yet.
+The floorplan is designed for the outline rather than scaled from the base's. Its sizes come from the ECO revision's synthesized netlist and from a trial floorplan of the arrangement below on that netlist, which gives the rows that the tap script leaves and the placer's own figures at its initialization, without placing. Figures called derived are worked by hand from the inputs named beside them. runs/r20 takes the derivative through global route, and its figures are named with that run.
 
 Outline
 ~~~~~~~
@@ -905,6 +905,10 @@ Pins keep the base's edges, layers and order. Spans are given along each edge fr
 
 The boundary is that of a production block. Every signal port, the scan ports and resets included, gets its port cell, a ``BUFx4_ASAP7_75t_L`` as in the base (1,926 cells there), in the floorplan stage, placed at its pin and fixed before global placement, so no port wire is longer than the 2 to 3 um from the pin to its cell. Each clock enters through a root buffer, ``BUFx16f_ASAP7_75t_SL``, fixed at its pin, and the clock tree is built from that buffer. The ``clk`` pin then presents one buffer input of 2.34 fF (slow Liberty view) and about 3 um of wire, about 0.6 fF behind 60 ohm by the platform's layer figures, or about 2.9 fF in all (derived). In release 1.0.2 the same pin presents 14.6 fF, 12.3 fF of it a wire behind 1.6 kohm to a buffer 86 um inside. The ``ring_clk`` pin presents the same as ``clk``.
 
+The floorplan stage puts each cell on the free site nearest its pin within 3 um, taking the cells in order along each edge, under the pin on the south and north edges and in from the core's edge on the west and east ones. Of the 1,966 cells (1,964 port cells and the two roots), the farthest stands 3.28 um from its pin (runs/r20). The scan inputs, which reach their chains only in the stitch stage, get their cells as well. The cells are named ``port_cell_`` and the port's name with its brackets as underscores, and ``clk_root_buffer`` and ``ring_clk_root_buffer`` for the roots, whose output nets ``clk_root`` and ``ring_clk_root`` carry the trees.
+
+From global placement on, every port cell and the net from its pin to it are marked so that no repair resizes the cell or buffers that net. A resized cell would overlap its fixed neighbours, and without the mark on the net the clock tree stage's hold repair tried to put its delay between ``ptw_fill_data[44]`` and its cell and stopped with an error (runs/r20). The grid stage's global connection passes marked cells by, so the marks are set after it.
+
 Clock tree, power grid and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -962,6 +966,8 @@ The resizer counts macros, taps and cells against the core. The base's placement
      - 71.2
      - 80
 
+The derivative's first build stood at 67.5%, 70.4% and 71.6% after the placement, clock tree and global route stages (runs/r20), close to the derived figures, and no repair reached its cap.
+
 .. list-table::
    :header-rows: 1
 
@@ -1005,17 +1011,25 @@ The resizer counts macros, taps and cells against the core. The base's placement
      - 70, 70, 75, 72, 76, 80
      - 72, 74, 75, 75, 76, 80
      - the table above
+   * - setup margin of the global route stage's repair
+     - 10 ps
+     - 30 ps
+     - the last global route took 21 ps from the repaired estimate on the root ports' accept path, against 1 ps in the base (runs/r20)
+   * - setup margin of the global route stage's hold repair
+     - none
+     - 30 ps
+     - without it a hold cell went on the stem of a root port's accept path and left it +0.4 ps of setup, with it on the branch to the ingress register that needed the hold (runs/r20)
    * - port ECO stage
      - moves ``clk``'s first buffer beside its pin when it stands more than 20 um away, and fails when it moves none
-     - checks that each clock pin's only load is its root buffer within 20 um and passes the database on unchanged
-     - the root buffer sits at its pin from the floorplan on
+     - skipped: the Makefile passes the routed database on as it is
+     - the root buffer sits at its pin from the floorplan on, which the floorplan check holds
    * - floorplan check
      - starting utilization 46% within 1.5 points, tags ``MY`` and ``R0`` on the 0.048 um grid, bitmap halves against the north edge, at least three blockages
-     - starting utilization 65.0 to 66.5%, tags ``R180`` and ``MX`` 24 nm above the 0.048 um grid, bitmap halves' tops 4.32 um below the north edge, no blockage, every port cell within 5 um of its pin, each clock pin's only load its root buffer
+     - starting utilization 65.0 to 66.5%, tags ``R180`` and ``MX`` with every signal pin on an M4 track, bitmap halves' tops 4.32 um below the north edge, no blockage, each signal port connected to its port cell alone and each clock pin to its root buffer alone, every such cell fixed and within 5 um of its pin
      - the derivative's floorplan and boundary
    * - feed points
      - 184 on ``VDD``, 161 on ``VSS``
-     - 133 on ``VDD``, 120 on ``VSS``, written by the grid stage
+     - 133 on ``VDD``, 120 on ``VSS``, written by the grid stage (runs/r20), and copied into the derivative's configuration by ``scripts/feed_points.py`` once its grid is final
      - the derivative's own ``power.sources``
 
-The tap script, halos, power grid pitches, routing layers, scan chains, clock tree options and constraints are the base's.
+The settings that differ are listed once, in ``flow/level.tcl``, which every stage that reads them names in its stamp, and ``LEVEL`` unset or ``iotlb`` gives the base's values. The tap script, halos, power grid pitches, routing layers, scan chains, clock tree options and constraints are the base's.

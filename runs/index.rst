@@ -337,6 +337,16 @@ One row for each run that decided something. Timing is setup in ``func`` at the 
      - no router marker in the port ECO; sign-off not run
      - 21,113 (51%)
      - 78,749
+   * - :doc:`r20_compact_floorplan`, the derivative ``iotlb_compact`` through global route on its own outline, the flow's settings by level; attempt 1 stopped in the clock tree stage's hold repair and reached -10.9 ps at global route by hand, attempt 2 +0.4 ps
+     - 8dc411d
+     - derivative: global route (attempt 3), early sign-off and floorplan check pass; base rebuilt byte for byte through every changed stage
+     - +16.3
+     - 0.0
+     - +7.6
+     - none (38.9% used)
+     - not routed
+     - 21,195 (72%)
+     - 78,997
 
 Cell area at placement counts macros, cells, taps and end caps over the core, as the placer's ``report_design_area`` does; at synthesis it counts standard cells only.
 

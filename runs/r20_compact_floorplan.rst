@@ -1,0 +1,214 @@
+r20: the derivative iotlb_compact through global route
+======================================================
+
+The derivative ``iotlb_compact`` is the ECO revision's function on the outline of *Specification*, section Derivative iotlb_compact: a core of 210.816 x 140.400 um at 65.1% starting utilization, tag macros flipped, macro backs 0.128 um apart, the bitmap halves 4.32 um below the north edge, and a port cell or clock root fixed at every pin. This run made the flow's stages take those settings by level and, after one synthesis, took the derivative through global route three times, with ``THREADS=4``, each attempt with the fixes that the one before it called for. The third meets setup and hold at global route. No detailed route was started. The base revision was rebuilt through every changed stage and repeats its databases byte for byte.
+
+Settings by level
+-----------------
+
+``make LEVEL=iotlb_compact`` builds the derivative under ``build/iotlb_compact`` with ``design_eco.json`` and ``IOTLB_ECO``, and ``make compact``, ``make compact-grt`` and ``make early-compact`` wrap it. The settings that differ are listed in ``flow/level.tcl``, which names the base's values as defaults, and every stage that sources it has it in its stamp. The floorplan script keeps the arrangement by level (outline, tiers, orientations, gaps, bitmap place, pin spans) and places the port cells. The scan, stitch and clock tree stages take their nets through the port cells where the floorplan placed them, and so find the base's nets when it placed none. The port ECO stage is skipped for the derivative, whose root buffers stand at their pins from the floorplan on, and the floorplan check takes the derivative's targets.
+
+The derivative's synthesis gave the ECO revision's netlist byte for byte (``1_synth.v`` ``a0a77811…``, the same as ``build/iotlb_eco/1_synth.v`` of this session's release build).
+
+Floorplan and placement
+-----------------------
+
+Every attempt shares these stages and their figures.
+
+.. code-block:: text
+
+   floorplan cells 10383.3 um2, macros 8890.6 um2, core 210.816 x 140.400 um, die 215.136 x 144.720 um, starting utilization 65.1%
+   [INFO TAP-0004] Inserted 2192 endcaps.
+   [INFO TAP-0005] Inserted 966 tapcells.
+   floorplan 1966 port cells and clock roots fixed at their pins, the farthest 3.28 um from its pin
+   pdn VDD: 133 feed points on M7, 21.6 um apart on each strap
+   pdn VSS: 120 feed points on M7, 21.6 um apart on each strap
+   [INFO GPL-0023] Placement target density:       0.7700
+   04:24:30 detailed_placement: WNS 28.9 ps, TNS 0.0 ps, 69617 cells
+   Design area 19984 um^2 68% utilization.
+
+The placer took the 0.77 target without raising it. The worst path at placement is the root ports' ready output, ``init_done`` to ``rp_req_ready[0]`` through its port cell, at +28.9 ps (the base: +5.7 ps). ``make early-compact`` passes on the placed database: early sign-off gives SIGNOFF PARTIAL with lock, placement (taps), sdc, constrained and exceptions passing, and ``check_floorplan: PASS`` with 1,966 port cells and clock roots and 16,603 flops in 23 chains. The same check on a copy of the placed database with the tag macros turned back to ``MY`` and ``R0`` fails: each of the eight is reported with its orientation and with 137 pins off the M4 tracks, and the turned macros also cover cells.
+
+Attempt 1: the plan as written
+------------------------------
+
+The clock tree stage stopped in hold repair:
+
+.. code-block:: text
+
+   [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'ptw_fill_data[44]'.
+
+The worst hold endpoint, ``u_miss.fill_in[44]``, is fed from ``ptw_fill_data[44]``, and hold repair tried to buffer the net from the pin to its port cell, whose only load was marked so that no repair touches it. The global placement stage now marks that net as well, for every port. We took attempt 1 on by hand from its placed database with those nets marked, through the clock tree and global route stages of that commit: the clock tree stage ended at -1.0 ps of setup and +0.8 ps of hold (75,396 cells), and global route at -10.9 ps with a TNS of -35.6 ps and -1.6 ps of hold (78,996 cells), without overflow.
+
+The misses were four clock gate enables of port 2's ingress slot 1 and one bitmap tag gate (-1.2 ps). The worst runs from ``rp_req_valid[2]`` through its port cell and an ``INVx1`` at x 49.5 um to an ``OR3x2`` at x 112.6 um, which sits beside ``init_done``'s placement buffer at x 108.1 um, and back to a ``NAND2x2`` at x 38.9 um that drives the gates: a round trip of about 136 um on the ports' accept path. The setup repair of the global route stage had brought the design to +10.1 ps, its 10 ps margin, and the same path read +27.4 ps on placement parasitics in the stage's final database. The loss came with the stage's last global route, after 3,113 hold cells: the ``INVx1`` then drove 15.0 fF against 11.5 fF on placement parasitics, and the ``OR3x2`` 21.6 fF against 16.5 fF. The base loses 1 ps over the same steps (+18.7 to +17.7 ps). Its hold cells moved its placement by 3,679 um in all, while the derivative's moved its placement by 11,096 um, three times as much at 72% against 51%. The setup margin of the global route stage's repair is therefore 30 ps for the derivative, the base's 10 ps and the 21 ps that the last route took.
+
+Attempt 2
+---------
+
+With both fixes in the flow (commit 11ed0ff), ``make LEVEL=iotlb_compact build/iotlb_compact/5_1_grt.odb THREADS=4`` ran from the floorplan through global route in 18 minutes, beside a rebuild of the base.
+
+.. code-block:: text
+
+   04:26:26 clock tree: WNS -226.5 ps, TNS -11410.2 ps, hold WNS -58.1 ps, 71540 cells
+   04:28:28 detailed placement: WNS -1.0 ps, TNS -1.0 ps, hold WNS 0.8 ps, 75396 cells
+   04:31:06 global route: WNS -63.4 ps, TNS -5393.6 ps, hold WNS -6.1 ps, 75396 cells
+       final |       0 |      67 |        0 |      0 |     0 |    +0.0% |   30.286 |        0.0 |        0.0 |      0 | u_bitmap.tag_slice\[43\].u_gate.u_cell_clone_2/ENA
+   [INFO RSZ-0032] Inserted 3114 hold buffers.
+   04:37:58 repair: WNS 0.4 ps, TNS 0.0 ps, hold WNS 8.3 ps, 78997 cells
+
+Port 2's gates now have +17.1 ps. The worst path is ``rp_req_valid[3]`` to ``port_slice[3].u_ingress.list[0].place[0].above[1]``, at +0.4 ps, and the next endpoint has +17.1 ps. That path carries ``hold11773``, a hold cell that the last hold repair put on the net behind the port cell, ahead of its fanout, for the hold of ``entry_valid[0]``. It adds 33.8 ps at the slow corner to the setup path. At the fast corner on the global routes ``entry_valid[0]`` has 28.6 ps of hold with it and would have about 14.5 ps without it, so the cell answers the hold margin on placement parasitics rather than a miss on the routes. The worst hold is +8.3 ps, from ``u_bitmap.stage_read_entry[0][2]``.
+
+Hold repair puts its cell on a driver of the failing path whose setup slack can pay for it, judged in this stage on placement parasitics and with no margin. The port cell's output was such a driver, on the stem that the setup-critical path to the ordering flops shares, and the last route then took that path to +0.4 ps. The hold repair of the global route stage therefore keeps the setup repair's margin of 30 ps for the derivative, so that a hold cell goes where the path's setup can still afford it.
+
+Attempt 3
+---------
+
+Commit 8dc411d changes only that, and the stages before global route gave the same databases as attempt 2, byte for byte. Global route ended at +16.3 ps of setup and +7.6 ps of hold, with the same count of hold cells:
+
+.. code-block:: text
+
+       final |       0 |    3114 |            0 |    +1.1% |  15.000 |   0.000 | u_miss.fifo_words[227]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 3114 hold buffers.
+   05:09:32 repair: WNS 16.3 ps, TNS 0.0 ps, hold WNS 7.6 ps, 78997 cells
+
+Port 3's port cell now drives its ``AND2x2`` directly, and ``hold11773`` stands on the branch after it towards ``entry_valid[0]``. A fresh global route of the final database in another session gives that accept path +39.0 ps and ``entry_valid[0]`` +31.9 ps of hold. The worst setup path is now ``u_core_reset_sync.stage_second`` to a clone of bank 0's fill gate, at +16.3 ps, and then a bitmap tag gate at +17.6 ps, both clock gate enables. The worst hold is +7.6 ps, ``u_bitmap.set_tags[1767]`` to ``u_bitmap.set_tags[393]``. The base's figures at this stage are +17.7 and +1.9 ps.
+
+In every attempt, right after the tree is built, its latency spans 124.4 ps (a bank macro, one gate ahead) to 288.0 ps (``ptw_miss_data[33]``) at the slow corner on placement parasitics, against 153.0 to 318.9 ps in the base. The clock gates were cloned 1,414 times and the free registers got 295 leaf buffers. The project's clock tree check on attempt 3's ``5_1_grt.odb``, with wires estimated from placement, passes:
+
+.. code-block:: text
+
+   slow: insertion 288.9 ps, register skew 70.3 ps (218.5 to 288.9, mean 256.7), SRAM lead 23.4 to 45.2 ps, skew over all sinks 77.4 ps
+   check_clock_tree: PASS
+
+The insertion is 32 ps below the base's at the same point (320.8 ps), as planned, but the skew over all sinks is 77.4 ps against the base's 55.9 ps and the limit of 80 ps. The latest registers are the bitmap cache's tags in flops (``u_bitmap.set_tags``, 288.9 ps), in the crowded bitmap channel. The resizer's standing in attempts 2 and 3 was 67.5% after placement, 70.4% after the clock tree stage and 71.6% after global route (19,984, 20,835 and 21,195 um2 of the 29,599 um2 core), below every cap of the derivative, and no repair reported its cap.
+
+Routing resources and congestion
+--------------------------------
+
+.. list-table:: Global route usage after the stage's repair, in percent of each layer's resources; no layer overflows in any of them
+   :header-rows: 1
+
+   * - Layer
+     - Base, this session's release build
+     - Attempt 1
+     - Attempt 2
+     - Attempt 3
+   * - M2
+     - 43.06
+     - 60.03
+     - 60.08
+     - 60.34
+   * - M3
+     - 38.74
+     - 52.81
+     - 53.15
+     - 53.05
+   * - M4
+     - 38.94
+     - 57.92
+     - 58.22
+     - 58.03
+   * - M5
+     - 12.10
+     - 26.28
+     - 26.47
+     - 26.59
+   * - M6
+     - 24.09
+     - 40.28
+     - 39.97
+     - 39.98
+   * - M7
+     - 0.46
+     - 3.33
+     - 3.35
+     - 3.20
+   * - Total
+     - 25.84
+     - 38.81
+     - 38.92
+     - 38.90
+
+The router's heat map needs the graphical interface, so ``make congestion-map`` (here with ``LEVEL=iotlb_compact THREADS=4``) counts one from the route guides in the database (``scripts/congestion_map.tcl``), in tiles of 5.7 um against each tile's tracks on M2 to M7 after the flow's derating. Of attempt 3's 988 tiles, 246 use 50 to 70% and 26 use 70 to 85%, and none more. The tiles over 70% lie in two places: the bitmap channel next to the low bitmap half, under the AXI4 write data pins, and the south band's lowest 10 um from about x 115 to 155 um, east of the core's centre. The bank channels stay under 70%. The maps of attempts 1 and 2 differ by a few tiles (240 and 28, 245 and 28).
+
+.. image:: r20_congestion_3.png
+   :width: 480
+
+Feed points
+-----------
+
+The derivative's grid stage wrote 133 feed points on ``VDD`` and 120 on ``VSS``, the plan's figures. ``scripts/feed_points.py`` now takes the report and the configuration of one level and changes only the ``sources`` lines of that configuration's ``[power]`` table and the count in the comment above it. Run on the base's configuration with the base's report of this session's rebuild, it left ``signoff/iotlb.toml`` unchanged (``git diff`` empty). Run with the derivative's report on a scratch copy of the base's configuration, it changed those three lines and kept the two ``[[rebuilt]]`` entries after the table. It refuses the derivative's own configuration, which has no ``[power]`` table yet, a report without points and a call without both arguments:
+
+.. code-block:: text
+
+   feed_points: no [power] table in signoff/iotlb_compact.toml, left as it is
+   feed_points: no points for VDD in build/feed_points/no_points.toml
+   feed_points: expected VDD and VSS in build/feed_points/empty.toml, found none
+   usage: feed_points.py REPORT CONFIG, the grid stage's report and the same level's configuration
+
+The base's configuration is unchanged after each of these.
+
+The base revision unchanged
+---------------------------
+
+The reference is this session's clean build of the base (release 1.0.3's base, ``6_final.v`` ``7d073967…``, ``6_final.def`` ``02f7145e…``, the hashes of runs/r18). On a copy of that build, a checkout of commit 8dc411d ran ``make build/iotlb/5_1_grt.odb THREADS=8`` and then ``make gds THREADS=8``. The first reran exactly the stages whose scripts are level-aware, floorplan, scan flops, global placement, stitch, placement, clock tree and global route, in 14 minutes, and each wrote its databases byte for byte again (every checkpoint from ``2_1_floorplan.odb`` to ``5_1_grt.odb`` against the reference's SHA-256). Synthesis and the power grid did not rerun, since their inputs are unchanged. ``make gds`` then reran nothing: the stamps of the detailed route, the port ECO, the timing ECO, the final stage and the GDS were unchanged, and the final netlist and DEF keep their hashes. The same check at commit 9badafb, before attempt 3's change, gave the same result, and a rebuild of the base from synthesis through global route in a scratch folder at attempt 2's scripts repeated every checkpoint as well.
+
+The ECO revision's stages read the base's final netlist and DEF and scripts that this run did not change. ``make -n gds eco-revision`` prints the same commands as at the commit before this run, except that the stamps of the seven level-aware stages now also hash ``flow/level.tcl``, so the ECO revision's stages would not rerun. Its own rebuild was not run here.
+
+Layout
+------
+
+The miss table fills the north-west and runs down bank 0's channel and along the south edge of the bank row, the event queue takes the strip between the tiers, the bitmap cache and AXI4 manager fill the bitmap channel, and the ingress queues and both crossbars stay in the south band. Attempts 1, 2 and 3 at global route differ only in their repair cells, which the picture does not tell apart:
+
+.. image:: r20_layout_1.png
+   :width: 480
+
+.. image:: r20_layout_2.png
+   :width: 480
+
+.. image:: r20_layout_3.png
+   :width: 480
+
+Results
+-------
+
+.. list-table:: Slow corner setup and fast corner hold in ps, cells and the resizer's standing over the core
+   :header-rows: 1
+
+   * - Stage
+     - Base (this session's release build)
+     - Attempt 1
+     - Attempt 2
+     - Attempt 3
+   * - Placement
+     - +5.7, 70,677 cells, 48%
+     - +28.9, 69,617 cells, 67.5%
+     - the same
+     - the same
+   * - Clock tree
+     - -0.2, hold +2.9, 75,825 cells
+     - stopped in hold repair; by hand -1.0, hold +0.8, 75,396 cells
+     - -1.0, hold +0.8, 75,396 cells, 70.4%
+     - the same
+   * - Global route
+     - +17.7, hold +1.9, 78,747 cells
+     - -10.9 (TNS -35.6), hold -1.6, 78,996 cells
+     - +0.4, hold +8.3, 78,997 cells, 71.6%
+     - +16.3, hold +7.6, 78,997 cells, 71.6%
+   * - Global route usage, overflow
+     - 25.84%, 0
+     - 38.81%, 0
+     - 38.92%, 0
+     - 38.90%, 0
+
+What failed or went unchecked
+-----------------------------
+
+* The base lost about 20 ps from this stage to the extracted wires of its detailed route (+17.7 to -2.2 ps before its timing ECO), and the derivative has +16.3 ps here, so its timing ECO may have to take up a few ps as well.
+* A fresh global route of a final database in another session does not repeat the stage's last route exactly: it gives -0.7 ps against +0.4 ps for attempt 2 and +8.1 ps against +16.3 ps for attempt 3. The stage's figures are those of the routes whose guides it keeps.
+* The detailed route and every later stage of the derivative were not run. They are wired as the base's, with the port ECO skipped.
+* The clock tree's skew over all sinks is 77.4 ps on placement parasitics, 2.6 ps under the limit, with the bitmap tags latest. Its cause was not traced further, and the routed figure was not measured.
+* The derivative's configuration has no ``[power]`` table, planted faults or ``[[rebuilt]]`` entries yet, so a whole sign-off run would fail its IR drop check.
+* ``scripts/cell_count.tcl`` classes port buffers by the names that ``buffer_ports`` gives, so it counts the derivative's ``port_cell_*`` cells and ``*_root_buffer`` roots into the units beside them.
+* ``make ci`` with the derivative beside the base was not timed on an idle machine.
