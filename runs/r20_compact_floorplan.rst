@@ -154,7 +154,7 @@ The base revision unchanged
 
 The reference is this session's clean build of the base (release 1.0.3's base, ``6_final.v`` ``7d073967…``, ``6_final.def`` ``02f7145e…``, the hashes of runs/r18). On a copy of that build, a checkout of commit 8dc411d ran ``make build/iotlb/5_1_grt.odb THREADS=8`` and then ``make gds THREADS=8``. The first reran exactly the stages whose scripts are level-aware, floorplan, scan flops, global placement, stitch, placement, clock tree and global route, in 14 minutes, and each wrote its databases byte for byte again (every checkpoint from ``2_1_floorplan.odb`` to ``5_1_grt.odb`` against the reference's SHA-256). Synthesis and the power grid did not rerun, since their inputs are unchanged. ``make gds`` then reran nothing: the stamps of the detailed route, the port ECO, the timing ECO, the final stage and the GDS were unchanged, and the final netlist and DEF keep their hashes. The same check at commit 9badafb, before attempt 3's change, gave the same result, and a rebuild of the base from synthesis through global route in a scratch folder at attempt 2's scripts repeated every checkpoint as well.
 
-The ECO revision's stages read the base's final netlist and DEF and scripts that this run did not change. ``make -n gds eco-revision`` prints the same commands as at the commit before this run, except that the stamps of the seven level-aware stages now also hash ``flow/level.tcl``, so the ECO revision's stages would not rerun. Its own rebuild was not run here.
+The ECO revision's stages read the base's final netlist and DEF and scripts that this run did not change. ``make -n gds eco-revision`` prints the same commands as at the commit before this run, except that the stamps of the seven level-aware stages now also hash ``flow/level.tcl``, so the ECO revision's stages would not rerun and its layout keeps release 1.0.3's hashes (``6_final.v`` ``de20346a…``, ``6_final.def`` ``551f7fa2…``). Its own rebuild was not run here.
 
 Layout
 ------
@@ -211,4 +211,4 @@ What failed or went unchecked
 * The clock tree's skew over all sinks is 77.4 ps on placement parasitics, 2.6 ps under the limit, with the bitmap tags latest. Its cause was not traced further, and the routed figure was not measured.
 * The derivative's configuration has no ``[power]`` table, planted faults or ``[[rebuilt]]`` entries yet, so a whole sign-off run would fail its IR drop check.
 * ``scripts/cell_count.tcl`` classes port buffers by the names that ``buffer_ports`` gives, so it counts the derivative's ``port_cell_*`` cells and ``*_root_buffer`` roots into the units beside them.
-* ``make ci`` with the derivative beside the base was not timed on an idle machine.
+* ``make ci`` with the derivative beside the base was not timed, because the machine was busy with the release runs. Here the derivative took 2.5 min to synthesize, 7 min from the floorplan to the placed database and 3 min for early sign-off and the floorplan check, at 4 threads on the loaded machine, and the base's part of CI took 12 min on its own, so we expect about 15 min for the whole at ``-j3`` (derived, not measured).
