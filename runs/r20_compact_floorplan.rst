@@ -81,7 +81,7 @@ In every attempt, right after the tree is built, its latency spans 124.4 ps (a b
    slow: insertion 288.9 ps, register skew 70.3 ps (218.5 to 288.9, mean 256.7), SRAM lead 23.4 to 45.2 ps, skew over all sinks 77.4 ps
    check_clock_tree: PASS
 
-The insertion is 32 ps below the base's at the same point (320.8 ps), as planned, but the skew over all sinks is 77.4 ps against the base's 55.9 ps and the limit of 80 ps. The latest registers are the bitmap cache's tags in flops (``u_bitmap.set_tags``, 288.9 ps), in the crowded bitmap channel. The resizer's standing in attempts 2 and 3 was 67.5% after placement, 70.4% after the clock tree stage and 71.6% after global route (19,984, 20,835 and 21,195 um2 of the 29,599 um2 core), below every cap of the derivative, and no repair reported its cap.
+The insertion is 32 ps below the base's at the same point (320.8 ps), as planned, but the skew over all sinks is 77.4 ps against the base's 55.9 ps and the limit of 80 ps. The latest registers are the bitmap cache's tags in flops (``u_bitmap.set_tags``, 288.9 ps). ``u_bitmap.set_tags[224]`` stands at 29.2, 129.1 um in the north-west corner, and its leaf buffer hangs 80 um from the tree buffer above it at 63.1, 88.8 um. The resizer's standing in attempts 2 and 3 was 67.5% after placement, 70.4% after the clock tree stage and 71.6% after global route (19,984, 20,835 and 21,195 um2 of the 29,599 um2 core), below every cap of the derivative, and no repair reported its cap.
 
 Routing resources and congestion
 --------------------------------
@@ -159,7 +159,7 @@ The ECO revision's stages read the base's final netlist and DEF and scripts that
 Layout
 ------
 
-The miss table fills the north-west and runs down bank 0's channel and along the south edge of the bank row, the event queue takes the strip between the tiers, the bitmap cache and AXI4 manager fill the bitmap channel, and the ingress queues and both crossbars stay in the south band. Attempts 1, 2 and 3 at global route differ only in their repair cells, which the picture does not tell apart:
+The ingress queues and both crossbars stay in the south band, the bank logic in its channels and the event queue in the strip between the tiers. The north band departs from the plan: 834 of the bitmap cache's 1,792 tag flops lie west of the low bitmap half, along the top of the north-west region that the plan gave the miss table, and the miss table in turn runs down bank 0's channel and along the south edge of the bank row. The bitmap channel holds the rest of the bitmap cache and the AXI4 manager. The tags' long clock branch there sets the tree's skew. Attempts 1, 2 and 3 at global route differ only in their repair cells, which the picture does not tell apart:
 
 .. image:: r20_layout_1.png
    :width: 480
@@ -208,7 +208,7 @@ What failed or went unchecked
 * The base lost about 20 ps from this stage to the extracted wires of its detailed route (+17.7 to -2.2 ps before its timing ECO), and the derivative has +16.3 ps here, so its timing ECO may have to take up a few ps as well.
 * A fresh global route of a final database in another session does not repeat the stage's last route exactly: it gives -0.7 ps against +0.4 ps for attempt 2 and +8.1 ps against +16.3 ps for attempt 3. The stage's figures are those of the routes whose guides it keeps.
 * The detailed route and every later stage of the derivative were not run. They are wired as the base's, with the port ECO skipped.
-* The clock tree's skew over all sinks is 77.4 ps on placement parasitics, 2.6 ps under the limit, with the bitmap tags latest. Its cause was not traced further, and the routed figure was not measured.
+* The clock tree's skew over all sinks is 77.4 ps on placement parasitics, 2.6 ps under the limit, with the bitmap tags in the north-west latest, and the routed figure was not measured. Keeping the tags beside the bitmap halves (a wider bitmap channel, or the block nearer the core's centre) would shorten that branch and give the miss table its region back, but it changes the north band's plan and was not tried.
 * The derivative's configuration has no ``[power]`` table, planted faults or ``[[rebuilt]]`` entries yet, so a whole sign-off run would fail its IR drop check.
 * ``scripts/cell_count.tcl`` classes port buffers by the names that ``buffer_ports`` gives, so it counts the derivative's ``port_cell_*`` cells and ``*_root_buffer`` roots into the units beside them.
 * ``make ci`` with the derivative beside the base was not timed, because the machine was busy with the release runs. Here the derivative took 2.5 min to synthesize, 7 min from the floorplan to the placed database and 3 min for early sign-off and the floorplan check, at 4 threads on the loaded machine, and the base's part of CI took 12 min on its own, so we expect about 15 min for the whole at ``-j3`` (derived, not measured).
