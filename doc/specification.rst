@@ -822,6 +822,8 @@ Coordinates are in um from the core's south-west corner. The base's three bands 
 
 The south band's height is set by its horizontal tracks, as in the base. Its 30.26 um hold 630 tracks on M4 and 472 on M6, about 805 of them usable at the base's share, and the about 500 wires that cross its middle take 62% of them, against 45% in the base. Both crossbars stay there, out of the macro field, and a grant travels at most about 92 um each way between an arbiter at the centre and the farthest queue, against about 105 um in the base. The band's cells fill only 44% of its rows, which leaves room under each channel for the bank's response-side registers. The bank row is two macros high with a strip of 6.456 um between the tag and data tiers, 8 rows between the halos. The north band takes the remaining 60.48 um: the bitmap macros (46.8 um), a strip of 4.32 um above them for the AXI4 port cells and registers (8 rows over the macros), and a strip of 9.36 um below them that joins the channels' north ends with the miss table, the event queue and the control region (19 rows under the macros).
 
+The first build (runs/r20) kept the south band and the bank row as planned, with no global route overflow and at most 85% of the tracks used in any 5.7 um tile. In the north band the placer put 834 of the bitmap cache's 1,792 tag flops west of the low bitmap half, along the top of the north-west region, and the miss table then ran down bank 0's channel. Their clock branch is the tree's longest, and the skew over all clock sinks came to 77.4 ps on placement parasitics against the limit of 80 ps (55.9 ps in the base at the same point).
+
 Macros
 ~~~~~~
 
