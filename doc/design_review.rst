@@ -208,28 +208,28 @@ Severity is high for lost or wrong data, a deadlock or a broken target, medium f
      - high
      - ``scripts/feed_points.py`` takes the report and the configuration of one level as arguments, replaces only the ``sources`` lines of the ``[power]`` table and keeps the rest of the file. The derivative's configuration gets its 133 and 120 points from its own grid stage, and the base's and the ECO revision's configurations stay as they are.
      - the script run for each level's report, with ``git diff`` showing only that level's ``sources`` lines changed, and the ``ir`` check of the derivative's sign-off reading its 133 and 120 feed points
-     - open
+     - partly covered: ``scripts/feed_points.py`` takes one level's report and configuration, rewrites only the ``sources`` lines, leaves ``signoff/iotlb.toml`` unchanged when run on the base's own report, and refuses a report without points (runs/r20). Open: the derivative's sign-off reading its own feed points, which waits for its final grid
    * - D2
      - The requirements have CI run ``signoff run --early`` on every level and hold each placed design to its floorplan and scan targets, but the plan gives the derivative no part in ``make ci``, which places and checks ``build/iotlb`` alone. The derivative's branches of the stage scripts (port cells and clock roots at the pins, the scan enable and chain ends taken from the port cells, density 0.77) and its floorplan check targets then run only in a full build of several hours. A landing that changes a shared stage script can break one of them, for example an edit of ``flow/floorplan.tcl`` that gives the derivative the base's unflipped tag macros again or drops its port cells, and CI still passes, since the base's branch and the base's floorplan check are all that it runs.
      - medium
      - ``make ci`` also synthesizes, floorplans and places the derivative in ``build/iotlb_compact``, beside the base, and runs ``signoff run --early`` and the floorplan check with the derivative's targets on its placed database.
      - ``make ci`` with the derivative's early sign-off and floorplan check, seen to fail once on a derivative database with its tag macros unflipped
-     - open
+     - covered: ``make ci`` runs ``make early-compact`` beside the base's early run, and the derivative's floorplan check failed on a copy of its placed database with the tag macros unflipped (runs/r20). A CI run on an idle machine was not timed
    * - D3
      - The plan keeps the base's and the ECO revision's hashes without saying which. Release 1.0.2's (base ``6_final.v`` ``56b192a4…`` and ``6_final.def`` ``15941c42…``, ECO revision ``eab71b02…`` and ``57b5f97d…``) no longer come out of the flow at all, since commit 5862bbf put the port ECO ahead of the timing ECO. The flow's latest layouts (runs/r18, base ``7d073967…`` and ``02f7145e…``, ECO revision ``de20346a…`` and ``551f7fa2…``) were made by redoing only the port ECO and the stages after it on runs/r16's build, and were neither built from a clean checkout nor signed off. A rebuild compared with release 1.0.2 fails whatever the derivative changes, and one compared with runs/r18 sets a clean build against a partial one. The Makefile's content stamps hash only the files that each stage rule names, so settings by level kept in a file of their own would neither rerun a stage when they change nor be part of the comparison.
      - medium
      - Before the settings by level land, both revisions are built from a clean checkout of the commit before them, and their four hashes are the reference, recorded in the derivative's run record (release 1.0.3's once it is signed off). The settings by level live in the stage scripts, or in a file that the stamp of every stage that reads it names.
      - a clean rebuild of both revisions through every changed stage, giving the reference hashes, in the derivative's run record
-     - open
+     - covered: both revisions were built from a clean checkout and signed off as release 1.0.3 with runs/r18's hashes (runs/r19), and a rebuild of every changed base stage on a copy of that build rewrote each database byte for byte, after which ``make gds`` reran nothing (runs/r20). The settings by level live in ``flow/level.tcl``, which the stamp of every stage that reads it names
    * - D4
      - The own checks and their planted faults find the build by the base's folder. The Makefile exports ``RESULTS_DIR=build/iotlb`` to every recipe, and ``scripts/check_clock_tree.tcl`` and ``scripts/check_floorplan.tcl`` take the SPEF and the synthesized netlist from ``RESULTS_DIR`` even when ``CHECK_DB`` names another database. A derivative target written like the base's ``check-floorplan`` then times the derivative's tree on the base's ``6_final.spef``, with nothing to show that the two belong together, and holds the derivative's starting utilization on the base's netlist (19,282.7 um2, 65.15% of the derivative's core, against 19,273.9 um2 and 65.12% from its own, both netlists counted as the floorplan stage counts them), and both checks would pass on the wrong inputs. The faults ``misplaced_pin_and_macro``, ``clock_tree_late_sram``, ``clock_tree_detached_register`` and ``vt_share_all_slvt`` read ``build/iotlb`` by name and write the fault back into it, so listed in the derivative's configuration they prove the base's branch of each check and never the derivative's targets.
      - medium
      - Each own check and planted fault takes its level's build folder and fails when none is given, and the clock tree check reads the SPEF written beside the database that it checks. The derivative's configuration plants its own faults in ``build/iotlb_compact``, among them a tag macro on the 0.048 um grid and a port cell 10 um from its pin.
      - the ``faults`` check of the derivative's sign-off, each fault failing the derivative's own check and none touching ``build/iotlb``
-     - open
+     - partly covered: the own checks take the level's build folder, the floorplan check the netlist beside its database and the clock tree check the SPEF beside it (runs/r20). Open: the derivative's own planted faults
    * - D5
      - The hand-off and count scripts know the base's two revisions and names. ``scripts/die_harness.py`` accepts only ``base`` and ``ECO`` as a revision and checks that the model and SDC headers name the same one, so the derivative's hand-off has to call itself the ECO revision, and that check no longer tells the derivative's models from the ECO revision's (only the outline check does, 31,134.5 against 43,419 um2). ``scripts/cell_count.tcl`` classes port buffers by the names that ``buffer_ports`` and the placement stage give them, so the derivative's port cells from the floorplan stage would be counted into the units beside them.
      - low
      - Revision names by level (``base``, ``ECO`` and one for the derivative) in ``flow/views.tcl``, ``scripts/handoff_sdc.tcl`` and ``scripts/die_harness.py``, and port cells and clock roots named so that ``scripts/cell_count.tcl`` classes them as port buffers.
      - the derivative's hand-off checks under its own revision name, and its cell counts by class in its placement record
-     - open
+     - open: noted in runs/r20, for the derivative's hand-off
