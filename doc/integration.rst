@@ -226,7 +226,7 @@ The tables cover the drivers that the die may put at an input, from the kit's we
 
 ``flow/views.tcl`` measures each table point on the final layout with its extracted wires, one mode and corner a session, and ``flow/models.py`` writes both libraries from the figures. Each load is put on the port node of the extracted output net (``flow/port_loads.py``). OpenSTA reduces a net with parasitics to its driver's pi model once, so a ``set_load`` given after the first timing is not added to the wire. Stepped that way within one session, ``axi_wdata[108]``, with 6.2 fF of its own, came out 13 ps early at 10 fF. A die that times the flat netlist should set its loads before anything is timed, as the block SDC does, or put them on the port nodes.
 
-An input's capacitance is its whole net, wire and gate pins. A long port wire shields part of it from the driver: ``clk`` has 14.6 fF, 12.3 fF of it wire behind 1.6 kohm, and some ``axi_rdata`` pins have up to 5.6 fF. Each input pin therefore also carries, as its rise and fall capacitance, the effective capacitance that OpenSTA's delay calculator gives the specified ``BUFx4_ASAP7_75t_L`` on its wire, found by ``flow/input_pins.tcl`` with that driver on every input of the flat netlist. For four fifths of the data pins it is within 0.1 fF of the whole net, and at most 2.3 fF below it (``axi_rdata[75]`` at the fast corner). The clock pins differ most:
+An input's capacitance is its whole net, wire and gate pins. A long port wire shields part of it from the driver: ``ring_clk`` has 5.7 fF behind 0.8 kohm, and some ``axi_rdata`` pins have up to 5.6 fF. Each input pin therefore also carries, as its rise and fall capacitance, the effective capacitance that OpenSTA's delay calculator gives the specified ``BUFx4_ASAP7_75t_L`` on its wire, found by ``flow/input_pins.tcl`` with that driver on every input of the flat netlist. For four fifths of the data pins it is within 0.1 fF of the whole net, and at most 2.3 fF below it (``axi_rdata[75]`` at the fast corner). The clock pins differ most:
 
 .. list-table::
    :header-rows: 1
@@ -237,19 +237,19 @@ An input's capacitance is its whole net, wire and gate pins. A long port wire sh
      - Rising, falling (typical)
      - Rising, falling (fast)
    * - ``clk``
-     - 14.6 to 15.1 fF
-     - 8.6, 8.0 fF
-     - 6.8, 6.5 fF
-     - 5.8, 5.6 fF
+     - 3.3 to 3.8 fF
+     - 3.2, 3.2 fF
+     - 3.3, 3.3 fF
+     - 3.4, 3.4 fF
    * - ``ring_clk``
      - 5.7 to 6.2 fF
      - 4.9, 4.9 fF
      - 4.7, 4.6 fF
      - 4.4, 4.3 fF
 
-As a lump, the whole 14.6 fF of ``clk`` would slow that driver by 8 ps at the slow corner. A driver much weaker or stronger than ``BUFx4`` sees a different effective capacitance, so its delay to the pin is less exact.
+Since release 1.0.3 the ``clk`` pin drives its root buffer through about 10 um of wire (0.26 kohm), so the driver sees nearly the whole net. In release 1.0.2 it had 14.6 fF, 12.3 fF of it wire behind 1.6 kohm, and an effective 8.6 fF at the slow corner. The figures are those of both revisions' builds in runs/r19. A driver much weaker or stronger than ``BUFx4`` sees a different effective capacitance, so its delay to the pin is less exact.
 
-The block SDC's driving cell gives a port wire its capacitance but no delay. In release 1.0.2's layouts the ``clk`` pin fed ``wire8031``, 86 um inside the east edge, and behind the specified driver as a cell that wire took 17 to 19 ps at the fast corner. The port budgets count from a register's clock pin, where OpenSTA removes no reconvergence pessimism, so 5% each way of that wire came off the setup and hold of every input, and the base's ``scan_in[10]`` missed hold by 0.4 ps (runs/r18). The base flow now moves that buffer beside its pin before the timing ECO, so that the long wire is the block's own and sign-off times it. On the rebuilt base every input figure with the driver as a cell lies within 0.3 ps of the block SDC's, and within 0.7 ps on the ``ring_clk`` inputs, whose root buffer stands 45 um from its pin.
+The block SDC's driving cell gives a port wire its capacitance but no delay. In release 1.0.2's layouts the ``clk`` pin fed ``wire8031``, 86 um inside the east edge, and behind the specified driver as a cell that wire took 17 to 19 ps at the fast corner. The port budgets count from a register's clock pin, where OpenSTA removes no reconvergence pessimism, so 5% each way of that wire came off the setup and hold of every input, and the base's ``scan_in[10]`` missed hold by 0.4 ps (runs/r18). The base flow now moves that buffer beside its pin before the timing ECO, so that the long wire is the block's own and sign-off times it. In release 1.0.3 every data input of both revisions with the driver as a cell lies within 0.3 ps of the block SDC's figure, the resets within 0.5 ps, and the ``ring_clk`` inputs within 0.8 ps, since their root buffer stands 45 um from its pin (runs/r19).
 
 The ``shift`` models time scan shift at 100 MHz with ``test_mode`` and both resets held high, as the block's shift SDC does, but with the scan enable left free. OpenSTA's case analysis of the clock gates' ``SE`` pin at 1 disables their clock arc (``report_disabled_edges`` gives ``CLK GCLK constant SE=1``) and leaves every gated register without a clock, so a model with the scan enable held would carry the scan paths of only 5 of the 23 chains. With the enable free, the shift models carry each chain's scan path and the functional paths beside it. The die must leave the scan enable free in its own shift analysis for the same reason.
 
@@ -260,27 +260,27 @@ Die harness check
 
 ``scripts/die_harness.py`` checks the models of each mode and corner in a small die. Each input bit of the block is driven by a die register through ``BUFx4_ASAP7_75t_L``, each output bit drives a die register behind 10 fF, and the die's clock ports feed the block's clock pins through ``BUFx4_ASAP7_75t_L`` and the die registers directly. The harness is timed twice in OpenSTA under the same die SDC (the mode's clocks, uncertainty and derates): once with the two models, and once with the flat final netlist and its SPEF. The worst setup and hold slack of every port group and each clock's latency to the block's registers must agree within 5 ps. The flat context joins each die pin to the block's port node with 0 ohm and puts the die's 10 fF there, as the models were measured, and every bit that the mode does not hold is timed in both contexts or in neither.
 
-On both revisions, in both modes and at all three corners, every figure agrees within 4.6 ps (runs/r17). Nearly all of the difference is the clock: the models' ``clk`` latency comes out up to 3.9 ps early at the slow corner (2.9 ps at the fast one). The tables were measured from an ideal edge at the pin, and the flat netlist sees the driver's waveform on the long ``clk`` port wire. The models are therefore up to 4.6 ps optimistic on the hold of inputs and the setup of outputs timed against ``clk`` at the slow corner, and pessimistic by a similar amount on the setup of inputs and the hold of outputs. The 5 ps tolerance allows for that and for the tables' interpolation, which adds well under 1 ps. ``ring_clk`` figures agree within 1 ps.
+On both revisions of release 1.0.3, in both modes and at all three corners, every figure agrees within 1.0 ps (runs/r19). With the ``clk`` root buffer beside its pin, the die's driver sees a short wire and one buffer input, so the models' clock latency, measured from an ideal edge at the pin, agrees with the flat netlist's. Release 1.0.2's models came out up to 3.9 ps early on ``clk`` at the slow corner, behind its 1.6 kohm port wire, and agreed within 4.6 ps (runs/r17). The 5 ps tolerance is kept for the tables' interpolation, which adds well under 1 ps, and for drivers other than the specified one.
 
 .. list-table::
    :header-rows: 1
 
-   * - Worst difference, model minus flat
+   * - Worst difference, model minus flat, both revisions
      - slow
      - typical
      - fast
    * - Setup slack of a port group
-     - +3.96 ps
-     - +3.52 ps
-     - +3.05 ps
+     - +0.84 ps
+     - +0.74 ps
+     - +0.76 ps
    * - Hold slack of a port group
-     - +4.54 ps
-     - +3.93 ps
-     - +3.25 ps
+     - +0.96 ps
+     - +0.94 ps
+     - +0.86 ps
    * - ``clk`` latency, earliest and latest
-     - -3.11, -3.89 ps
-     - -2.94, -3.49 ps
-     - -2.53, -2.94 ps
+     - +1.00, -0.13 ps
+     - +0.57, -0.13 ps
+     - +0.32, -0.18 ps
 
 The check runs in ``make handoff`` and ``make handoff-eco``. It fails on a model of another corner and on an early library that holds the late arcs, both planted as faults in the sign-off configuration of each revision. It also fails when a model prints a warning as OpenSTA reads or links it, or when its area is not the outline. The release 1.0.1 models needed margins at the die of up to 45 ps on the hold of paths from the outputs, and up to 34 ps for the on-chip variation that they left out. Those margins are gone.
 

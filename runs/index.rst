@@ -337,6 +337,16 @@ One row for each run that decided something. Timing is setup in ``func`` at the 
      - no router marker in the port ECO; sign-off not run
      - 21,113 (51%)
      - 78,749
+   * - :doc:`r19_release_1_0_3`, release 1.0.3: both revisions from a clean checkout with runs/r18's hashes, views compressed, sign-off and release
+     - 8b563a8 (build), dc73064 (release runs)
+     - both revisions: GDS, recording runs (base SIGNOFF FAIL on two faults that found no hand-off folder, ECO revision SIGNOFF PASS), hand-off checks pass, release runs SIGNOFF PASS with 31 and 32 checks
+     - +6.9, +4.4
+     - 0.0
+     - +2.2, +2.5
+     - none
+     - no router marker; DRC and LVS pass
+     - 21,113 (51%)
+     - 78,749
    * - :doc:`r20_compact_floorplan`, the derivative ``iotlb_compact`` through global route on its own outline, the flow's settings by level; attempt 1 stopped in the clock tree stage's hold repair and reached -10.9 ps at global route by hand, attempt 2 +0.4 ps
      - 8dc411d
      - derivative: global route (attempt 3), early sign-off and floorplan check pass; base rebuilt byte for byte through every changed stage
@@ -363,6 +373,11 @@ Release 1.0
 **ECO revision ``iotlb_eco``: SIGNOFF PASS** in ``signoff run signoff/iotlb_eco.toml --release`` (30 checks passed, 4 not applicable, 42 min) and in the recording run of ``make signoff-eco`` (29 passed, 44 min), both on runs/r14's build; own checks pass. Its final netlist and DEF are byte for byte those of runs/r12, whose build also passed the release bars. Its layout is the frozen base with ECOs A and B patched in by the functional ECO stage and routed with every other net held: 104 gates and 9 flops added, 32 base cells removed, 115 instances added and none moved in sign-off's ``frozen`` count, against the limit of 300. ECO A was changed after its first layout missed setup by 315 ps: a bank's responses now wait while it has any event in flight, and the term is registered (review row E6).
 
 runs/r13 built commit 7464175, runs/r12 the ECO revision with the stage scripts of commit cbc5ad2, and runs/r14 commit 13f9222; each revision's layout is the same in those runs, byte for byte.
+
+Release 1.0.2
+~~~~~~~~~~~~~
+
+**Release 1.0.2: both revisions signed off under the release bars with late and early timing models of each mode and corner, checked in a die harness (runs/r17, commit f96be0a).** The layouts were release 1.0's (``6_final.v`` ``56b192a4…`` and ``eab71b02…``). ``make release`` gave SIGNOFF PASS for both revisions, 31 checks in the base and 32 in the ECO revision: setup +6.9 and +7.3 ps at the slow corner, hold +1.6 and +2.6 ps at the fast one, IR drop 1.95%, power 127.9 and 128.0 mW, ``clk`` insertion 305.3 and 307.4 ps and skew 61.5 and 61.8 ps. Its base missed the hold of ``scan_in[10]`` by 0.4 ps once the die's driver sat on the long ``clk`` port wire as a cell (runs/r18), which release 1.0.3 fixes.
 
 Base netlist freeze
 ~~~~~~~~~~~~~~~~~~~
