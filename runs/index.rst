@@ -338,7 +338,7 @@ One row for each run that decided something. Timing is setup in ``func`` at the 
      - 21,113 (51%)
      - 78,749
    * - :doc:`r19_release_1_0_3`, release 1.0.3: both revisions from a clean checkout with runs/r18's hashes, views compressed, sign-off and release
-     - 8b563a8 (build), dc73064 (release runs)
+     - 8b563a8 (build), 176bf30 (release runs)
      - both revisions: GDS, recording runs (base SIGNOFF FAIL on two faults that found no hand-off folder, ECO revision SIGNOFF PASS), hand-off checks pass, release runs SIGNOFF PASS with 31 and 32 checks
      - +6.9, +4.4
      - 0.0
@@ -348,7 +348,7 @@ One row for each run that decided something. Timing is setup in ``func`` at the 
      - 21,113 (51%)
      - 78,749
    * - :doc:`r20_compact_floorplan`, the derivative ``iotlb_compact`` through global route on its own outline, the flow's settings by level; attempt 1 stopped in the clock tree stage's hold repair and reached -10.9 ps at global route by hand, attempt 2 +0.4 ps
-     - 8dc411d
+     - 52c26c8
      - derivative: global route (attempt 3), early sign-off and floorplan check pass; base rebuilt byte for byte through every changed stage
      - +16.3
      - 0.0

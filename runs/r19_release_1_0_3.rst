@@ -182,7 +182,7 @@ Against runs/r18 on release 1.0.2's layouts, ``scan_in`` hold went from -0.4 to 
 Release runs
 ------------
 
-The pending row ``check_port_timing`` was removed once the recording runs had passed, since the layouts are those on which runs/r18 found every port met (commit dc73064, which also holds the recorded figures). ``make release-base`` and ``make release-eco`` then ran at that commit, with nothing else large beside them but the ECO revision's hand-off checks.
+The pending row ``check_port_timing`` was removed once the recording runs had passed, since the layouts are those on which runs/r18 found every port met (commit 176bf30, which also holds the recorded figures, and whose files the release runs read). ``make release-base`` and ``make release-eco`` then ran at that commit, with nothing else large beside them but the ECO revision's hand-off checks.
 
 .. code-block:: text
 

@@ -8,7 +8,7 @@ Settings by level
 
 ``make LEVEL=iotlb_compact`` builds the derivative under ``build/iotlb_compact`` with ``design_eco.json`` and ``IOTLB_ECO``, and ``make compact``, ``make compact-grt`` and ``make early-compact`` wrap it. The settings that differ are listed in ``flow/level.tcl``, which names the base's values as defaults, and every stage that sources it has it in its stamp. The floorplan script keeps the arrangement by level (outline, tiers, orientations, gaps, bitmap place, pin spans) and places the port cells. The scan, stitch and clock tree stages take their nets through the port cells where the floorplan placed them, and so find the base's nets when it placed none. The port ECO stage is skipped for the derivative, whose root buffers stand at their pins from the floorplan on, and the floorplan check takes the derivative's targets.
 
-The derivative's synthesis gave the ECO revision's netlist byte for byte (``1_synth.v`` ``a0a77811…``, the same as ``build/iotlb_eco/1_synth.v`` of this session's release build).
+The derivative's synthesis gave the ECO revision's netlist byte for byte (``1_synth.v`` ``a0a77811…``, the same as ``build/iotlb_eco/1_synth.v`` of runs/r19's release build).
 
 Floorplan and placement
 -----------------------
@@ -46,7 +46,7 @@ The misses were four clock gate enables of port 2's ingress slot 1 and one bitma
 Attempt 2
 ---------
 
-With both fixes in the flow (commit 11ed0ff), ``make LEVEL=iotlb_compact build/iotlb_compact/5_1_grt.odb THREADS=4`` ran from the floorplan through global route in 18 minutes, beside a rebuild of the base.
+With both fixes in the flow (commit 101a4c8), ``make LEVEL=iotlb_compact build/iotlb_compact/5_1_grt.odb THREADS=4`` ran from the floorplan through global route in 18 minutes, beside a rebuild of the base.
 
 .. code-block:: text
 
@@ -64,7 +64,7 @@ Hold repair puts its cell on a driver of the failing path whose setup slack can 
 Attempt 3
 ---------
 
-Commit 8dc411d changes only that, and the stages before global route gave the same databases as attempt 2, byte for byte. Global route ended at +16.3 ps of setup and +7.6 ps of hold, with the same count of hold cells:
+Commit 52c26c8 changes only that, and the stages before global route gave the same databases as attempt 2, byte for byte. Global route ended at +16.3 ps of setup and +7.6 ps of hold, with the same count of hold cells:
 
 .. code-block:: text
 
@@ -90,7 +90,7 @@ Routing resources and congestion
    :header-rows: 1
 
    * - Layer
-     - Base, this session's release build
+     - Base, runs/r19's release build
      - Attempt 1
      - Attempt 2
      - Attempt 3
@@ -138,7 +138,7 @@ The router's heat map needs the graphical interface, so ``make congestion-map`` 
 Feed points
 -----------
 
-The derivative's grid stage wrote 133 feed points on ``VDD`` and 120 on ``VSS``, the plan's figures. ``scripts/feed_points.py`` now takes the report and the configuration of one level and changes only the ``sources`` lines of that configuration's ``[power]`` table and the count in the comment above it. Run on the base's configuration with the base's report of this session's rebuild, it left ``signoff/iotlb.toml`` unchanged (``git diff`` empty). Run with the derivative's report on a scratch copy of the base's configuration, it changed those three lines and kept the two ``[[rebuilt]]`` entries after the table. It refuses the derivative's own configuration, which has no ``[power]`` table yet, a report without points and a call without both arguments:
+The derivative's grid stage wrote 133 feed points on ``VDD`` and 120 on ``VSS``, the plan's figures. ``scripts/feed_points.py`` now takes the report and the configuration of one level and changes only the ``sources`` lines of that configuration's ``[power]`` table and the count in the comment above it. Run on the base's configuration with the base's report of runs/r19's rebuild, it left ``signoff/iotlb.toml`` unchanged (``git diff`` empty). Run with the derivative's report on a scratch copy of the base's configuration, it changed those three lines and kept the two ``[[rebuilt]]`` entries after the table. It refuses the derivative's own configuration, which has no ``[power]`` table yet, a report without points and a call without both arguments:
 
 .. code-block:: text
 
@@ -152,7 +152,7 @@ The base's configuration is unchanged after each of these.
 The base revision unchanged
 ---------------------------
 
-The reference is this session's clean build of the base (release 1.0.3's base, ``6_final.v`` ``7d073967…``, ``6_final.def`` ``02f7145e…``, the hashes of runs/r18). On a copy of that build, a checkout of commit 8dc411d ran ``make build/iotlb/5_1_grt.odb THREADS=8`` and then ``make gds THREADS=8``. The first reran exactly the stages whose scripts are level-aware, floorplan, scan flops, global placement, stitch, placement, clock tree and global route, in 14 minutes, and each wrote its databases byte for byte again (every checkpoint from ``2_1_floorplan.odb`` to ``5_1_grt.odb`` against the reference's SHA-256). Synthesis and the power grid did not rerun, since their inputs are unchanged. ``make gds`` then reran nothing: the stamps of the detailed route, the port ECO, the timing ECO, the final stage and the GDS were unchanged, and the final netlist and DEF keep their hashes. The same check at commit 9badafb, before attempt 3's change, gave the same result, and a rebuild of the base from synthesis through global route in a scratch folder at attempt 2's scripts repeated every checkpoint as well.
+The reference is runs/r19's clean build of the base (release 1.0.3's base, ``6_final.v`` ``7d073967…``, ``6_final.def`` ``02f7145e…``, the hashes of runs/r18). On a copy of that build, a checkout of commit 52c26c8 ran ``make build/iotlb/5_1_grt.odb THREADS=8`` and then ``make gds THREADS=8``. The first reran exactly the stages whose scripts are level-aware, floorplan, scan flops, global placement, stitch, placement, clock tree and global route, in 14 minutes, and each wrote its databases byte for byte again (every checkpoint from ``2_1_floorplan.odb`` to ``5_1_grt.odb`` against the reference's SHA-256). Synthesis and the power grid did not rerun, since their inputs are unchanged. ``make gds`` then reran nothing: the stamps of the detailed route, the port ECO, the timing ECO, the final stage and the GDS were unchanged, and the final netlist and DEF keep their hashes. The same check at commit f6c2641, before attempt 3's change, gave the same result, and a rebuild of the base from synthesis through global route in a scratch folder at attempt 2's scripts repeated every checkpoint as well.
 
 The ECO revision's stages read the base's final netlist and DEF and scripts that this run did not change. ``make -n gds eco-revision`` prints the same commands as at the commit before this run, except that the stamps of the seven level-aware stages now also hash ``flow/level.tcl``, so the ECO revision's stages would not rerun and its layout keeps release 1.0.3's hashes (``6_final.v`` ``de20346a…``, ``6_final.def`` ``551f7fa2…``). Its own rebuild was not run here.
 
@@ -177,7 +177,7 @@ Results
    :header-rows: 1
 
    * - Stage
-     - Base (this session's release build)
+     - Base (runs/r19's release build)
      - Attempt 1
      - Attempt 2
      - Attempt 3
@@ -211,4 +211,4 @@ What failed or went unchecked
 * The clock tree's skew over all sinks is 77.4 ps on placement parasitics, 2.6 ps under the limit, with the bitmap tags in the north-west latest, and the routed figure was not measured. Keeping the tags beside the bitmap halves (a wider bitmap channel, or the block nearer the core's centre) would shorten that branch and give the miss table its region back, but it changes the north band's plan and was not tried.
 * The derivative's configuration has no ``[power]`` table, planted faults or ``[[rebuilt]]`` entries yet, so a whole sign-off run would fail its IR drop check.
 * ``scripts/cell_count.tcl`` classes port buffers by the names that ``buffer_ports`` gives, so it counts the derivative's ``port_cell_*`` cells and ``*_root_buffer`` roots into the units beside them.
-* ``make ci`` was timed once, as ``.ci/run`` calls it (``make -j 2 ci THREADS=8`` with an empty home), on a clean clone of commit aafb412 while the release runs kept the machine busy (load average 23 to 29): the bench, both early sign-off runs and both floorplan checks passed, and it exited 0 after 811 s. It was not timed on an idle machine.
+* ``make ci`` was timed once, as ``.ci/run`` calls it (``make -j 2 ci THREADS=8`` with an empty home), on a clean clone of commit 134800d while the release runs kept the machine busy (load average 23 to 29): the bench, both early sign-off runs and both floorplan checks passed, and it exited 0 after 811 s. It was not timed on an idle machine.

@@ -14,7 +14,7 @@ The derivative `iotlb_compact`, the ECO revision's function on a 28% smaller out
 
 ## Release 1.0.3
 
-**Release 1.0.3: both revisions rebuilt from a clean checkout and signed off under the release bars (runs/r19; release runs at commit dc73064).** `make release` gave SIGNOFF PASS for both revisions: 31 checks passed in the base (`faults` 11 of 11, `rebuilt` 13 of 13, `record` 22 of 22) and 32 in the ECO revision (`frozen` 6 of 6, `faults` 2 of 2, `rebuilt` 13 of 13, `record` 25 of 25), with nothing pending. The final netlists and DEFs have new hashes (below), because the port ECO moved the `clk` root buffer. Every output meets its budget with its own wire and the specified 10 fF at sign-off's figures, and every input behind the specified driver as a cell, checked by `scripts/check_port_timing.py` in `make handoff` and `make handoff-eco`. The Liberty models in `views/` are now kept compressed.
+**Release 1.0.3: both revisions rebuilt from a clean checkout and signed off under the release bars (runs/r19; release runs at commit 176bf30).** `make release` gave SIGNOFF PASS for both revisions: 31 checks passed in the base (`faults` 11 of 11, `rebuilt` 13 of 13, `record` 22 of 22) and 32 in the ECO revision (`frozen` 6 of 6, `faults` 2 of 2, `rebuilt` 13 of 13, `record` 25 of 25), with nothing pending. The final netlists and DEFs have new hashes (below), because the port ECO moved the `clk` root buffer. Every output meets its budget with its own wire and the specified 10 fF at sign-off's figures, and every input behind the specified driver as a cell, checked by `scripts/check_port_timing.py` in `make handoff` and `make handoff-eco`. The Liberty models in `views/` are now kept compressed.
 
 | Target | Specification | Base revision `iotlb` | ECO revision `iotlb_eco` |
 |---|---|---|---|
