@@ -211,4 +211,4 @@ What failed or went unchecked
 * The clock tree's skew over all sinks is 77.4 ps on placement parasitics, 2.6 ps under the limit, with the bitmap tags in the north-west latest, and the routed figure was not measured. Keeping the tags beside the bitmap halves (a wider bitmap channel, or the block nearer the core's centre) would shorten that branch and give the miss table its region back, but it changes the north band's plan and was not tried.
 * The derivative's configuration has no ``[power]`` table, planted faults or ``[[rebuilt]]`` entries yet, so a whole sign-off run would fail its IR drop check.
 * ``scripts/cell_count.tcl`` classes port buffers by the names that ``buffer_ports`` gives, so it counts the derivative's ``port_cell_*`` cells and ``*_root_buffer`` roots into the units beside them.
-* ``make ci`` was timed once, as ``.ci/run`` calls it (``make -j 2 ci THREADS=8`` with an empty home), on a clean clone of commit 134800d while the release runs kept the machine busy (load average 23 to 29): the bench, both early sign-off runs and both floorplan checks passed, and it exited 0 after 811 s. It was not timed on an idle machine.
+* ``make ci`` was timed once, as ``.ci/run`` calls it (``make -j 2 ci THREADS=8`` with an empty home), on a clean clone of commit 134800d while the release runs kept the machine busy (load average 23 to 29): the bench, both early sign-off runs and both floorplan checks passed, and it exited 0 after 811 s. A second clean clone, of commit 16b3d80 on the earlier history (the same files as 7df386e), ran ``.ci/run`` itself in 719 s with the base's release run beside it for its first 7 minutes, every check passing. Neither was timed on an idle machine.
