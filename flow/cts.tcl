@@ -196,7 +196,19 @@ source [file dirname [info script]]/restitch.tcl
 # Without -no_insertion_delay the builder puts the gates on a tree of their
 # own, clustered as it would cluster SRAMs (four over 94 um), which reached
 # them 200 ps apart from the registers. One tree serves both here.
-clock_tree_synthesis \
+# The derivative's macros cover about 30% of its core, and its H-tree's root
+# and level 1 branch points fall on bank data macros. The builder's own
+# legalizer moved each to a macro corner and shifted the levels below with
+# it, onto the bitmap halves' south edges in the north band, where leaves
+# then hung up to 95 um from their level 4 buffers and the north-west corner
+# came about 70 ps later than the bank row (runs/r20, attempt 4). The
+# derivative keeps the branch points where the tree puts them, and detailed
+# placement below takes a buffer that lands on a macro to the nearest row.
+set tree_options {}
+if {![setting cts_obstruction_aware]} {
+    lappend tree_options -no_obstruction_aware
+}
+clock_tree_synthesis {*}$tree_options \
     -clk_nets [list [[inner_net $block clk] getName] [[inner_net $block ring_clk] getName]] \
     -buf_list {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -root_buf BUFx16f_ASAP7_75t_SL \

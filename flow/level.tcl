@@ -10,6 +10,7 @@ set level_defaults {
     place_setup_cap 70
     cts_setup_cap 70
     cts_hold_cap 75
+    cts_obstruction_aware 1
     route_setup_margin 10
     route_setup_cap 72
     route_hold_setup_margin 0
@@ -22,6 +23,7 @@ set level_changes {
         place_density 0.77
         place_setup_cap 72
         cts_setup_cap 74
+        cts_obstruction_aware 0
         route_setup_margin 30
         route_setup_cap 75
         route_hold_setup_margin 30
