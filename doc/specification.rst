@@ -822,7 +822,7 @@ Coordinates are in um from the core's south-west corner. The base's three bands 
 
 The south band's height is set by its horizontal tracks, as in the base. Its 30.26 um hold 630 tracks on M4 and 472 on M6, about 805 of them usable at the base's share, and the about 500 wires that cross its middle take 62% of them, against 45% in the base. Both crossbars stay there, out of the macro field, and a grant travels at most about 92 um each way between an arbiter at the centre and the farthest queue, against about 105 um in the base. The band's cells fill only 44% of its rows, which leaves room under each channel for the bank's response-side registers. The bank row is two macros high with a strip of 6.456 um between the tag and data tiers, 8 rows between the halos. The north band takes the remaining 60.48 um: the bitmap macros (46.8 um), a strip of 4.32 um above them for the AXI4 port cells and registers (8 rows over the macros), and a strip of 9.36 um below them that joins the channels' north ends with the miss table, the event queue and the control region (19 rows under the macros).
 
-The first build (runs/r20) kept the south band and the bank row as planned, with no global route overflow and at most 85% of the tracks used in any 5.7 um tile. In the north band the placer put 834 of the bitmap cache's 1,792 tag flops west of the low bitmap half, along the top of the north-west region, and the miss table then ran down bank 0's channel. Their clock branch is the tree's longest, and the skew over all clock sinks came to 77.4 ps on placement parasitics against the limit of 80 ps (55.9 ps in the base at the same point).
+The first build (runs/r20) kept the south band and the bank row as planned, with no global route overflow and at most 85% of the tracks used in any 5.7 um tile. In the north band the placer put 834 of the bitmap cache's 1,792 tag flops west of the low bitmap half, along the top of the north-west region, and the miss table's four per-bank miss FIFOs followed their banks into the channels and the south band's top rows, so the table proper took only about 1,300 um2 of the region's rows. The skew over all clock sinks came to 77.4 ps on placement parasitics against the limit of 80 ps (55.9 ps in the base at the same point), with every sink later than 280 ps in the north-west, the miss table's registers among them. The cause was the clock tree's shape around the macros rather than the tags' place (section Clock tree, power grid and scan below), and with the tree fixed the skew is 59.8 ps on the same placement.
 
 Macros
 ~~~~~~
@@ -915,6 +915,8 @@ Clock tree, power grid and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``clk`` tree has the base's three parts (section Clock tree), built from the root buffer's output net. The root stands at the east edge at y 82.6, just above the bank row and near the height of the registers' centre, about y 75 by the bands' flop counts. The tag macros' clock pins lie at the bank row's south edge, the data macros' at its north edge and the bitmap macros' at their north edges, each with its own ``BUFx4f`` beside its pin, fed from above its nearest leaf. The farthest sink is about 293 um from the pin, counted along x and y, against about 365 um from the base's pin, so we expect insertion delay no larger than the base's 305.3 ps and skew near its 61.5 ps (runs/r10), against the limits of 350 ps and 80 ps (derived). The project's clock tree check measures both over every sink. The ``ring_clk`` root stands beside the ring node.
+
+The macros cover about 30% of the core, and the tree builder's H-tree has its root and level 1 branch points on bank data macros. Left to the builder's own legalizer, each point moved to a macro corner and the levels below moved with it, onto the bitmap halves' south edges in the north band. The north-west corner's leaf buffers then hung up to 95 um from their level 4 buffer and came about 70 ps after the bank row's. The derivative's tree therefore keeps the branch points where the H-tree puts them, and the clock tree stage's detailed placement takes any tree buffer that lands on a macro to the nearest row, at most 23 um away. The leaf buffers then hang at most 64 um from their level 4 buffer, and the slow corner insertion delay and skew over all sinks are 282.7 ps and 59.8 ps on placement parasitics at global route (runs/r20, attempt 4).
 
 The power grid keeps the base's layers, widths and pitches (section Power grid). On this outline it has 19 ``VDD`` and 20 ``VSS`` straps on M7, and the feed points at 21.6 um on each strap are 133 on ``VDD`` and 120 on ``VSS``, against 184 and 161 (trial floorplan with the grid script). The grid stage writes them, so the derivative's ``power.sources`` are its own. The base's worst static drop is 1.95% on ``VDD`` and 1.94% on ``VSS``, at the tag macros of the outer banks (runs/r07, runs/r13). Our estimate rests on two premises: with unchanged pitches the drop at a point grows with the power per area around it, and the worst point stays at the outer banks' macros, whose 3 mW each are fixed. A bank takes 52.70 x 49.66 um against 63.53 x 45.36 um in the base, 9% less area for the same macros and logic and so 10% more power per area, which gives about 2.15% on each rail. Were the drop to follow the current per feed point instead, it would be 2.70% on ``VDD`` and 2.60% on ``VSS``. Both stay under 3% (derived). Sign-off measures the drop on the routed block.
 
@@ -1013,6 +1015,10 @@ The derivative's first build stood at 67.5%, 70.4% and 71.6% after the placement
      - 70, 70, 75, 72, 76, 80
      - 72, 74, 75, 75, 76, 80
      - the table above
+   * - tree builder's branch points
+     - moved off macros by the builder
+     - kept where the H-tree puts them (``-no_obstruction_aware``), buffers moved to rows by detailed placement
+     - moved points left the north-west's leaves up to 95 um from their buffers and 70 ps late (runs/r20)
    * - setup margin of the global route stage's repair
      - 10 ps
      - 30 ps
@@ -1034,4 +1040,4 @@ The derivative's first build stood at 67.5%, 70.4% and 71.6% after the placement
      - 133 on ``VDD``, 120 on ``VSS``, written by the grid stage (runs/r20), and copied into the derivative's configuration by ``scripts/feed_points.py`` once its grid is final
      - the derivative's own ``power.sources``
 
-The settings that differ are listed once, in ``flow/level.tcl``, which every stage that reads them names in its stamp, and ``LEVEL`` unset or ``iotlb`` gives the base's values. The tap script, halos, power grid pitches, routing layers, scan chains, clock tree options and constraints are the base's.
+The settings that differ are listed once, in ``flow/level.tcl``, which every stage that reads them names in its stamp, and ``LEVEL`` unset or ``iotlb`` gives the base's values. The tap script, halos, power grid pitches, routing layers, scan chains, constraints and the clock tree's other options are the base's.

@@ -347,16 +347,16 @@ One row for each run that decided something. Timing is setup in ``func`` at the 
      - no router marker; DRC and LVS pass
      - 21,113 (51%)
      - 78,749
-   * - :doc:`r20_compact_floorplan`, the derivative ``iotlb_compact`` through global route on its own outline, the flow's settings by level; attempt 1 stopped in the clock tree stage's hold repair and reached -10.9 ps at global route by hand, attempt 2 +0.4 ps
-     - 52c26c8
-     - derivative: global route (attempt 3), early sign-off and floorplan check pass; base rebuilt byte for byte through every changed stage
-     - +16.3
+   * - :doc:`r20_compact_floorplan`, the derivative ``iotlb_compact`` through global route on its own outline, the flow's settings by level; attempt 1 stopped in the clock tree stage's hold repair and reached -10.9 ps at global route by hand, attempt 2 +0.4 ps, attempt 3 (52c26c8) +16.3 ps and hold +7.6 ps with 77.4 ps of ``clk`` skew; attempt 4 keeps the tree builder's branch points on the macros, 59.8 ps of skew and 282.7 ps of insertion
+     - 0de58b8
+     - derivative: global route (attempt 4), early sign-off and floorplan check pass on the same placement; base rebuilt byte for byte through every changed stage at attempt 3, not after attempt 4
+     - +8.6
      - 0.0
-     - +7.6
+     - -4.0 (``scan_in[10]``, one endpoint)
      - none (38.9% used)
      - not routed
-     - 21,195 (72%)
-     - 78,997
+     - 21,156 (71%)
+     - 78,453
 
 Cell area at placement counts macros, cells, taps and end caps over the core, as the placer's ``report_design_area`` does; at synthesis it counts standard cells only.
 

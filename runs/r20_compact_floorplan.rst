@@ -1,7 +1,7 @@
 r20: the derivative iotlb_compact through global route
 ======================================================
 
-The derivative ``iotlb_compact`` is the ECO revision's function on the outline of *Specification*, section Derivative iotlb_compact: a core of 210.816 x 140.400 um at 65.1% starting utilization, tag macros flipped, macro backs 0.128 um apart, the bitmap halves 4.32 um below the north edge, and a port cell or clock root fixed at every pin. This run made the flow's stages take those settings by level and, after one synthesis, took the derivative through global route three times, with ``THREADS=4``, each attempt with the fixes that the one before it called for. The third meets setup and hold at global route. No detailed route was started. The base revision was rebuilt through every changed stage and repeats its databases byte for byte.
+The derivative ``iotlb_compact`` is the ECO revision's function on the outline of *Specification*, section Derivative iotlb_compact: a core of 210.816 x 140.400 um at 65.1% starting utilization, tag macros flipped, macro backs 0.128 um apart, the bitmap halves 4.32 um below the north edge, and a port cell or clock root fixed at every pin. This run made the flow's stages take those settings by level and, after one synthesis, took the derivative through global route four times, with ``THREADS=4``, each attempt with the fixes that the one before it called for. The third meets setup and hold at global route with 77.4 ps of clock skew. The fourth changes only the clock tree builder's handling of the macros and brings the skew to 59.8 ps, with +8.6 ps of setup and one input at -4.0 ps of hold. No detailed route was started. The base revision was rebuilt through every changed stage and repeats its databases byte for byte.
 
 Settings by level
 -----------------
@@ -83,6 +83,65 @@ In every attempt, right after the tree is built, its latency spans 124.4 ps (a b
 
 The insertion is 32 ps below the base's at the same point (320.8 ps), as planned, but the skew over all sinks is 77.4 ps against the base's 55.9 ps and the limit of 80 ps. The latest registers are the bitmap cache's tags in flops (``u_bitmap.set_tags``, 288.9 ps). ``u_bitmap.set_tags[224]`` stands at 29.2, 129.1 um in the north-west corner, and its leaf buffer hangs 80 um from the tree buffer above it at 63.1, 88.8 um. The resizer's standing in attempts 2 and 3 was 67.5% after placement, 70.4% after the clock tree stage and 71.6% after global route (19,984, 20,835 and 21,195 um2 of the 29,599 um2 core), below every cap of the derivative, and no repair reported its cap.
 
+Attempt 4: the clock tree around the macros
+-------------------------------------------
+
+Attempt 3's skew was first read as a placement fault, with the bitmap tags pulled into the north-west. Its databases say otherwise. Nothing in the tags' own nets pulls them west: their data inputs come from the head register in the bitmap channel (``u_bitmap.head_line``, driven at x 96 to 104 um), and their outputs go to three-pin nets of the set multiplexer beside them. Global placement fills every region to its density target (most 10 um tiles of rows hold 55 to 75% cells), and the 834 tags left the full bitmap channel along the rows above the low half as the least bound part of the bitmap cache. The miss table is not kept out of the north-west either. Its four per-bank miss FIFOs (``u_miss.fifo_words``, 1,040 flops) follow their banks into the channels and the south band's top rows, so the table proper needs only about 1,300 um2 of the region's 3,228 um2 of rows.
+
+The late corner is not the tags' alone. On attempt 3's global route database at the slow corner, all 716 sinks later than 280 ps lie in the north-west: 498 tags, 187 miss table registers, 14 walker registers and 15 ``lookup_domain`` flops. Moving the tags would therefore leave the skew as it was. The tree's shape sets it. The builder's H-tree has its root and level 1 branch points on bank data macros, at (106.8, 74.0) um and (58.2, 74.0) and (155.4, 74.0) um (from its normalized sink region in the stage's log, ``[(6.518, 4.998), (151.708, 104.651)]`` in steps of 1.35 um). Its own legalizer moved each point to a macro corner and shifted the levels below with it, so the north band's level 4 buffers ended on the bitmap halves' south edges:
+
+.. code-block:: text
+
+   attempt 3, 4_1_tree.odb, tree buffers and the centre of their loads (database query)
+   clkbuf_0_clk_root   at (106.8,82.1)
+   clkbuf_4_4_0_clk_root at (62.8,91.4), 12 loads centred (26.6,105.8)
+   clkbuf_4_5_0_clk_root at (62.8,91.4), 18 loads centred (44.1,134.2)
+   clkbuf_4_15_0_clk_root at (159.8,97.3), 8 loads centred (198.3,118.2)
+
+The leaf buffers then hung 38.7 um from their level 4 buffer on average and up to 94.7 um, against 22.6 um in the base (this session's release build). On the path to ``u_bitmap.set_tags[224]`` the wire from ``clkbuf_4_5_0`` to its leaf took 42.3 ps, against 3.2 ps on the path to the earliest register. The base's bitmap halves stand against the north edge, above the H-tree's upper branch points, and its level 4 buffers stand by their loads.
+
+The fix is the tree builder's own setting. From commit 0de58b8 the clock tree stage passes ``-no_obstruction_aware`` for the derivative (``cts_obstruction_aware`` 0 in ``flow/level.tcl``), so the branch points stay where the H-tree puts them, and the stage's detailed placement takes a tree buffer that lands on a macro to the nearest row (at most 23.1 um here). The base's value is 1, for which the stage passes no option, so its call of the tree builder is unchanged. A placement region for the bitmap cache was not chosen, because it would have left the miss table's late registers where they were. ``make LEVEL=iotlb_compact build/iotlb_compact/5_1_grt.odb THREADS=4`` reran every stage from the floorplan, since ``flow/level.tcl`` is in their stamps, in 23 minutes. The floorplan, scan, global placement, stitch and placement stages wrote their databases byte for byte again (SHA-256 against attempt 3's), so placement is attempt 3's.
+
+.. code-block:: text
+
+   07:37:35 clock tree: WNS -221.3 ps, TNS -10340.4 ps, hold WNS -48.2 ps, 71540 cells
+   max displacement           23.1 u
+   07:39:45 detailed placement: WNS -4.1 ps, TNS -4.8 ps, hold WNS -4.5 ps, 75329 cells
+   07:43:05 global route: WNS -53.7 ps, TNS -5622.0 ps, hold WNS -10.2 ps, 75329 cells
+   [INFO RSZ-0032] Inserted 2636 hold buffers.
+   07:50:15 repair: WNS 8.6 ps, TNS 0.0 ps, hold WNS -4.0 ps, 78453 cells
+
+The level 4 buffers now stand among their loads (``clkbuf_4_5_0`` at 44.5, 119.7 um in ``4_1_tree.odb``), and the leaf buffers hang 29.8 um from them on average and 63.7 um at most. The project's clock tree check on the global route database, with wires estimated from placement as for attempt 3:
+
+.. code-block:: text
+
+   slow: insertion 282.7 ps, register skew 55.5 ps (227.2 to 282.7, mean 260.3), SRAM lead 24.5 to 37.4 ps, skew over all sinks 59.8 ps
+   fast: insertion 195.7 ps, register skew 41.0 ps (154.6 to 195.7, mean 177.8), SRAM lead 14.7 to 27.9 ps, skew over all sinks 45.7 ps
+   check_clock_tree: PASS
+
+The clock tree stage's database gives the same slow corner figures (insertion 282.7 ps, skew over all sinks 59.8 ps). The tags now reach 237.3 to 272.7 ps. The latest sinks are the walker registers at the west edge (``ptw_miss_data[43]``, 282.7 ps) and the earliest the bank 3 tag macro of way 0 (222.9 ps), one stage ahead as planned.
+
+Setup at global route is +8.6 ps, on ``u_miss.fifo_count[10]`` to ``u_miss.request[22]``, a path whose launch register stands 36.5 ps later on the tree than its capture register. Hold misses by 4.0 ps at one endpoint, the next being +3.0 ps:
+
+.. code-block:: text
+
+   Startpoint: scan_in[10] (input port clocked by clk)
+   Endpoint: bank_slice[2].u_bank.first_tag_write[0]$_SDFF_PP0_
+        1   19.8   31.9   20.0  181.7 v port_cell_scan_in_10/Y (BUFx4_ASAP7_75t_L)
+                   54.9   14.4  196.1 v bank_slice[2].u_bank.first_tag_write[0]$_SDFF_PP0_/SI (SDFHx1_ASAP7_75t_L)
+                        187.0  187.0   clock network delay (propagated)
+                                -4.0   slack (VIOLATED)
+
+The stage's hold repair had brought every endpoint to its 15 ps margin on placement parasitics, and the miss appears on the last global route. The scan input's budget counts from the tree's mean arrival (160.8 ps at the fast corner), and this register is now clocked 26 ps after it. It is the same input that the base's port ECO repaired (runs/r18). The derivative skips that stage, and its timing ECO after the detailed route, which repairs hold on extracted wires, was not run. The stage's electrical report lists one slew of 325.6 ps against 320 ps (``place3431/A``), against four up to 418.5 ps in attempt 3.
+
+Global route used 38.89% of its resources without overflow. Of 988 congestion map tiles, 236 use 50 to 70% and 29 use 70 to 85%, and none more (attempt 3: 246 and 26), in the same two places. The resizer's standing was 70% after the clock tree stage and 71% after global route (20,830 and 21,156 um2). The picture is attempt 3's placement with the fourth attempt's repair cells:
+
+.. image:: r20_layout_4.png
+   :width: 480
+
+.. image:: r20_congestion_4.png
+   :width: 480
+
 Routing resources and congestion
 --------------------------------
 
@@ -94,41 +153,49 @@ Routing resources and congestion
      - Attempt 1
      - Attempt 2
      - Attempt 3
+     - Attempt 4
    * - M2
      - 43.06
      - 60.03
      - 60.08
      - 60.34
+     - 59.97
    * - M3
      - 38.74
      - 52.81
      - 53.15
      - 53.05
+     - 53.11
    * - M4
      - 38.94
      - 57.92
      - 58.22
      - 58.03
+     - 58.06
    * - M5
      - 12.10
      - 26.28
      - 26.47
      - 26.59
+     - 26.48
    * - M6
      - 24.09
      - 40.28
      - 39.97
      - 39.98
+     - 40.12
    * - M7
      - 0.46
      - 3.33
      - 3.35
      - 3.20
+     - 3.27
    * - Total
      - 25.84
      - 38.81
      - 38.92
      - 38.90
+     - 38.89
 
 The router's heat map needs the graphical interface, so ``make congestion-map`` (here with ``LEVEL=iotlb_compact THREADS=4``) counts one from the route guides in the database (``scripts/congestion_map.tcl``), in tiles of 5.7 um against each tile's tracks on M2 to M7 after the flow's derating. Of attempt 3's 988 tiles, 246 use 50 to 70% and 26 use 70 to 85%, and none more. The tiles over 70% lie in two places: the bitmap channel next to the low bitmap half, under the AXI4 write data pins, and the south band's lowest 10 um from about x 115 to 155 um, east of the core's centre. The bank channels stay under 70%. The maps of attempts 1 and 2 differ by a few tiles (240 and 28, 245 and 28).
 
@@ -156,10 +223,12 @@ The reference is runs/r19's clean build of the base (release 1.0.3's base, ``6_f
 
 The ECO revision's stages read the base's final netlist and DEF and scripts that this run did not change. ``make -n gds eco-revision`` prints the same commands as at the commit before this run, except that the stamps of the seven level-aware stages now also hash ``flow/level.tcl``, so the ECO revision's stages would not rerun and its layout keeps release 1.0.3's hashes (``6_final.v`` ``de20346a…``, ``6_final.def`` ``551f7fa2…``). Its own rebuild was not run here.
 
+Attempt 4's setting has the base's value 1 as its default, for which the clock tree stage calls the tree builder with exactly the options it had before. Since ``flow/level.tcl`` and ``flow/cts.tcl`` changed, a base build would rerun its level-aware stages from the floorplan on. That rebuild was not run after attempt 4, so the base's byte-for-byte repeat rests on attempt 3's check and on this reading of the scripts.
+
 Layout
 ------
 
-The ingress queues and both crossbars stay in the south band, the bank logic in its channels and the event queue in the strip between the tiers. The north band departs from the plan: 834 of the bitmap cache's 1,792 tag flops lie west of the low bitmap half, along the top of the north-west region that the plan gave the miss table, and the miss table in turn runs down bank 0's channel and along the south edge of the bank row. The bitmap channel holds the rest of the bitmap cache and the AXI4 manager. The tags' long clock branch there sets the tree's skew. Attempts 1, 2 and 3 at global route differ only in their repair cells, which the picture does not tell apart:
+The ingress queues and both crossbars stay in the south band, the bank logic in its channels and the event queue in the strip between the tiers. The north band departs from the plan: 834 of the bitmap cache's 1,792 tag flops lie west of the low bitmap half, along the top of the north-west region that the plan gave the miss table, and the miss table in turn runs down bank 0's channel and along the south edge of the bank row. The bitmap channel holds the rest of the bitmap cache and the AXI4 manager. In attempts 1 to 3 the tree's branch into this corner set the skew, for the reason given under attempt 4, which keeps the same placement. Attempts 1 to 4 at global route differ only in their repair cells, which the picture does not tell apart (attempt 4's picture is in its own section):
 
 .. image:: r20_layout_1.png
    :width: 480
@@ -181,9 +250,11 @@ Results
      - Attempt 1
      - Attempt 2
      - Attempt 3
+     - Attempt 4
    * - Placement
      - +5.7, 70,677 cells, 48%
      - +28.9, 69,617 cells, 67.5%
+     - the same
      - the same
      - the same
    * - Clock tree
@@ -191,16 +262,25 @@ Results
      - stopped in hold repair; by hand -1.0, hold +0.8, 75,396 cells
      - -1.0, hold +0.8, 75,396 cells, 70.4%
      - the same
+     - -4.1 (TNS -4.8), hold -4.5, 75,329 cells, 70%
    * - Global route
      - +17.7, hold +1.9, 78,747 cells
      - -10.9 (TNS -35.6), hold -1.6, 78,996 cells
      - +0.4, hold +8.3, 78,997 cells, 71.6%
      - +16.3, hold +7.6, 78,997 cells, 71.6%
+     - +8.6, hold -4.0 (one endpoint), 78,453 cells, 71%
    * - Global route usage, overflow
      - 25.84%, 0
      - 38.81%, 0
      - 38.92%, 0
      - 38.90%, 0
+     - 38.89%, 0
+   * - ``clk`` at global route, slow corner, placement parasitics: insertion, skew over all sinks
+     - 320.8, 55.9
+     - not measured
+     - not measured
+     - 288.9, 77.4
+     - 282.7, 59.8
 
 What failed or went unchecked
 -----------------------------
@@ -208,7 +288,8 @@ What failed or went unchecked
 * The base lost about 20 ps from this stage to the extracted wires of its detailed route (+17.7 to -2.2 ps before its timing ECO), and the derivative has +16.3 ps here, so its timing ECO may have to take up a few ps as well.
 * A fresh global route of a final database in another session does not repeat the stage's last route exactly: it gives -0.7 ps against +0.4 ps for attempt 2 and +8.1 ps against +16.3 ps for attempt 3. The stage's figures are those of the routes whose guides it keeps.
 * The detailed route and every later stage of the derivative were not run. They are wired as the base's, with the port ECO skipped.
-* The clock tree's skew over all sinks is 77.4 ps on placement parasitics, 2.6 ps under the limit, with the bitmap tags in the north-west latest, and the routed figure was not measured. Keeping the tags beside the bitmap halves (a wider bitmap channel, or the block nearer the core's centre) would shorten that branch and give the miss table its region back, but it changes the north band's plan and was not tried.
+* Attempt 4's clock skew over all sinks is 59.8 ps on placement parasitics (attempt 3: 77.4 ps), and the routed figure was not measured. The bitmap tags still lie in the north-west, which the plan gave the miss table, and the plan's north band was not changed.
+* Attempt 4 misses hold by 4.0 ps at ``scan_in[10]`` on the global routes and has 7.7 ps less setup than attempt 3 (+8.6 ps). The hold miss is left to the timing ECO on extracted wires, which was not run, and the setup margin against the about 20 ps that the base lost to its extracted wires is smaller than attempt 3's.
 * The derivative's configuration has no ``[power]`` table, planted faults or ``[[rebuilt]]`` entries yet, so a whole sign-off run would fail its IR drop check.
 * ``scripts/cell_count.tcl`` classes port buffers by the names that ``buffer_ports`` gives, so it counts the derivative's ``port_cell_*`` cells and ``*_root_buffer`` roots into the units beside them.
 * ``make ci`` was timed once, as ``.ci/run`` calls it (``make -j 2 ci THREADS=8`` with an empty home), on a clean clone of commit 134800d while the release runs kept the machine busy (load average 23 to 29): the bench, both early sign-off runs and both floorplan checks passed, and it exited 0 after 811 s. A second clean clone, of commit 16b3d80 on the earlier history (the same files as 7df386e), ran ``.ci/run`` itself in 719 s with the base's release run beside it for its first 7 minutes, every check passing. Neither was timed on an idle machine.
