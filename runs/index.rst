@@ -349,7 +349,7 @@ One row for each run that decided something. Timing is setup in ``func`` at the 
      - 78,749
    * - :doc:`r20_compact_floorplan`, the derivative ``iotlb_compact`` through global route on its own outline, the flow's settings by level; attempt 1 stopped in the clock tree stage's hold repair and reached -10.9 ps at global route by hand, attempt 2 +0.4 ps, attempt 3 (52c26c8) +16.3 ps and hold +7.6 ps with 77.4 ps of ``clk`` skew; attempt 4 keeps the tree builder's branch points on the macros, 59.8 ps of skew and 282.7 ps of insertion
      - 0de58b8
-     - derivative: global route (attempt 4), early sign-off and floorplan check pass on the same placement; base rebuilt byte for byte through every changed stage at attempt 3, not after attempt 4
+     - derivative: global route (attempt 4), early sign-off and floorplan check pass on the same placement; base rebuilt byte for byte through every changed stage at attempt 3 and again with attempt 4's scripts
      - +8.6
      - 0.0
      - -4.0 (``scan_in[10]``, one endpoint)

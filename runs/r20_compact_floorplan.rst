@@ -293,3 +293,4 @@ What failed or went unchecked
 * The derivative's configuration has no ``[power]`` table, planted faults or ``[[rebuilt]]`` entries yet, so a whole sign-off run would fail its IR drop check.
 * ``scripts/cell_count.tcl`` classes port buffers by the names that ``buffer_ports`` gives, so it counts the derivative's ``port_cell_*`` cells and ``*_root_buffer`` roots into the units beside them.
 * ``make ci`` was timed once, as ``.ci/run`` calls it (``make -j 2 ci THREADS=8`` with an empty home), on a clean clone of commit 134800d while the release runs kept the machine busy (load average 23 to 29): the bench, both early sign-off runs and both floorplan checks passed, and it exited 0 after 811 s. A second clean clone, of commit 16b3d80 on the earlier history (the same files as 7df386e), ran ``.ci/run`` itself in 719 s with the base's release run beside it for its first 7 minutes, every check passing. Neither was timed on an idle machine.
+* After attempt 4's change of ``flow/cts.tcl`` and ``flow/level.tcl``, the base was rebuilt again on a copy of runs/r19's build at commit b95db1e with ``make gds THREADS=8``: the seven stages that read the level's settings reran, each rewrote its databases byte for byte (all 19 checkpoint hashes equal runs/r19's), and no stage after global route reran, so the final netlist and DEF keep ``7d073967…`` and ``02f7145e…``.

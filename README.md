@@ -68,11 +68,11 @@ The LEF and the compressed Liberty models are committed. The netlist, SDC, GDS a
 - The hand-off SDC of each mode stands alone, with the port budgets' reference pins written out, and gives the flow's timing in OpenSTA to 0.001 ps.
 - Liberty models with early and late arcs, the block's on-chip variation, tables over transition and load, and a model of each mode, checked in a die harness against the flat netlist at every mode and corner (runs/r17, runs/r19). A model of another corner and an early library that holds the late arcs fail the check, as planted faults in both revisions' configurations.
 - Power figures by load that add up, for each revision, in the integration notes.
-- The derivative's plan (*Specification*, section Derivative iotlb_compact) and its review, rows D1 to D5 of the design review. The stage settings that differ are taken by level with the base's values as defaults, and a rebuild of the base's changed stages on a copy of release 1.0.3's build rewrote every database byte for byte (runs/r20).
+- The derivative's plan (*Specification*, section Derivative iotlb_compact) and its review, rows D1 to D5 of the design review. The stage settings that differ are taken by level with the base's values as defaults, and a rebuild of the base's changed stages on a copy of release 1.0.3's build rewrote every database byte for byte, after attempts 3 and 4 alike (runs/r20).
 - Earlier work is listed in `runs/index.rst`, section History.
 
 ### Open
-- **Release 1.1, the derivative `iotlb_compact`** (runs/r20): through global route at 65.1% starting utilization on the 215.136 x 144.720 um die, +16.3 ps of setup, +7.6 ps of hold and no overflow, with 38.9% of the routing resources used. Not run yet: the detailed route and every later stage, the views, sign-off and hand-off. Its `clk` skew over all sinks is 77.4 ps on placement parasitics against the 80 ps limit, set by bitmap tag flops placed in the north-west. `signoff/iotlb_compact.toml` has no `[power]` sources, planted faults or `[[rebuilt]]` entries yet, and `scripts/cell_count.tcl` and `scripts/die_harness.py` do not know the derivative's port cells and revision name (review row D5).
+- **Release 1.1, the derivative `iotlb_compact`** (runs/r20): through global route at 65.1% starting utilization on the 215.136 x 144.720 um die, without overflow and with 38.9% of the routing resources used. Attempt 3 gave +16.3 ps of setup and +7.6 ps of hold, but 77.4 ps of `clk` skew over all sinks against the 80 ps limit, because the tree builder moved its branch points off the bank macros and left the north-west's leaves far from their drivers. Attempt 4 keeps the branch points where the tree puts them: 59.8 ps of skew and 282.7 ps of insertion, +8.6 ps of setup, and hold missing by 4.0 ps at one endpoint (`scan_in[10]`) after the last global route, left to the timing ECO after the detailed route, which has not run. Not run yet: the detailed route and every later stage, the views, sign-off and hand-off. `signoff/iotlb_compact.toml` has no `[power]` sources, planted faults or `[[rebuilt]]` entries yet, and `scripts/cell_count.tcl` and `scripts/die_harness.py` do not know the derivative's port cells and revision name (review row D5).
 - `make signoff` with the hand-off folder ahead of sign-off has not run as one command. runs/r19 ran its steps as separate targets in that order, except the base's recording run, which came before the fix.
 - The models' pin capacitances are the effective ones of the specified `BUFx4_ASAP7_75t_L`, and a much weaker or stronger driver is modelled less exactly.
 - In the `shift` mode OpenSTA's case analysis of the clock gates' `SE` pin disables their clock arc, so the shift models and their check leave the scan enable free and carry the functional paths beside the scan paths.
