@@ -186,11 +186,11 @@ Severity is high for lost or wrong data, a deadlock or a broken target, medium f
      - ``logging`` on the ECO revision: with a 300-cycle line read the bitmap unit holds three events and stops, and the bench fails any response with logged clear that leaves while it can take no event, or sooner than 8 cycles after its request (the earliest offer, two cycles after the handshake)
      - covered from the ports: the bench can't see the handshake itself, so it checks the earliest release and the bitmap unit's capacity. The first-worded stall term (queue count alone) and a term without the output register part, each put into a copy of the ECO RTL, fail it (runs/r11); it passes on the ECO revision with the registered term (runs/r12)
    * - E2
-     - ECO A puts the memory's read latency into the latency of first writes. Four ports write four pages of one uncached bitmap line in one cycle. The bitmap unit accepts one event every two cycles and the later ones wait for the line read, so the fourth response leaves about the read latency plus 17 cycles after acceptance, against 5 in the base revision. A single first write with an idle bitmap unit takes 7 cycles, or 8 with a registered release.
+     - ECO A puts the memory's read latency into the latency of first writes. Four ports write four pages of one uncached bitmap line in one cycle. The bitmap unit accepts one event every two cycles and the later ones wait for the line read, so the fourth response leaves R + 18 cycles after acceptance, where R counts from the AR handshake to the first R handshake, against 5 in the base revision. A single first write with an idle bitmap unit takes 7 cycles, or 8 with a registered release.
      - high
      - The uncontended latency, a single first write with an idle bitmap unit included, stays within the specification's 8 cycles in both revisions. The contended bound is stated in *Interface* and in the integration notes of the ECO revision, for the approval that ECO A awaits.
      - ``latency`` on the ECO revision with a single first write, its line cached and not, and with the four-page case at memory read latencies of 12 and 100 cycles
-     - covered: with the registered term (row E6) a lone first write takes 8 cycles, its line cached or not (5 in the base revision), and the fourth of four pages of one uncached line leaves 31 and 119 cycles after acceptance at read latencies of 12 and 100 cycles, within the bound in *Interface* (runs/r12; 7, 30 and 118 with the first, combinational term, runs/r11)
+     - covered: with the registered term (row E6) a lone first write takes 8 cycles, its line cached or not (5 in the base revision), and the fourth of four pages of one uncached line leaves 31 and 119 cycles after acceptance at the bench memory's read latencies of 12 and 100 cycles (runs/r12; 7, 30 and 118 with the first, combinational term, runs/r11). That memory offers its first beat one cycle after its latency, so R is 13 and 101 and both figures are R + 18, as in *Interface*. The bench fails the case only above R + 19 cycles
    * - E5
      - The ECO B flag loses an error that arrives between software's read and its clear. Slot 3 sets the flag, software reads {1, 3}, a write error on slot 7 arrives, and the clear wipes the flag. Slot 7's failure is then reported nowhere, since a harvest's completion has cleared the per-buffer bits as well.
      - medium

@@ -8,9 +8,12 @@ Assumptions about the die
 
 * ``rst_n`` is the reset of the whole core clock domain of the quadrant. It also resets the page walker's link logic and the AXI4 subordinate that the block talks to, so that credits and outstanding bursts restart on both sides together. Each reset is held for the minimum length in *Interface*, section Clocks and resets.
 * ``ring_clk`` is asynchronous to ``clk``. The block synchronizes everything that crosses, so no phase relation is needed.
+* ``ring_clk`` runs through each reset and may stop between register accesses. The core does not need it to translate. A reset given while ``ring_clk`` is stopped leaves the ring node's flops at their power-up values, and a stale request toggle can then start a register access in the core.
 * The die drives ``scan_en`` and ``test_mode`` low in functional operation. In scan test it holds ``test_mode`` high, which bypasses the block's reset synchronizers, and shifts all 23 chains at 100 MHz on both clocks. Chain 22 holds the ``ring_clk`` flops and the others the ``clk`` flops.
 * The ring manager keeps one register access outstanding on the whole ring and waits for its answer before it sends the next.
+* The ring takes words from the third ``ring_clk`` edge after ``ring_rst_n`` rises, or from the fourth when the pin rises close to an edge. The ring manager sends no word before the fourth edge.
 * Software gives every slot of every instance its own bitmap memory and combines the bitmaps of instances that log one domain.
+* The harvest covers translations, not data. Software copies a page only after the root ports' writes translated before P have reached memory (*Interface*, section Harvest).
 * Every input is driven like ``BUFx4_ASAP7_75t_L`` and every output sees about 10 fF. The die meets the external delays of *Specification*, section Port budgets, counted from the mean clock arrival at the block's port registers.
 * Each output drives its own port wire, as extracted in the block's SPEF, and the die's 10 fF beyond the pin. Sign-off and the models time every output that way: the figures in the README and in runs/r18 are for the wire and the 10 fF together.
 
@@ -204,7 +207,7 @@ OpenSTA reads every file with no warning. The arcs, in both libraries, are:
 * ``rising_edge`` clock-to-output of every output, with its transition, over the clock transition and the load. The late library carries the latest arrival, the early library the earliest.
 * ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` and ``ring_clk``: the earliest and the latest clock arrival at the block's registers and SRAM clock pins, over the clock transition.
 
-The block's own on-chip variation is inside every arc. The models are measured with the derates of the block's SDC, 5% early and late on cell and net delay and 10% on the SRAMs, as sign-off times the block. The die therefore derates its own cells and nets and sets the model instance to 1.0, as above: an instance derate takes precedence over the global one in OpenSTA. The checks are not derated again either, as long as the die sets no ``-cell_check`` derate on the instance. The die's clock uncertainty is the die's own, and the models carry none.
+The models' figures at every corner are estimates, because the two SRAM macros have only a typical Liberty view, which every corner reads under a 10% derate. The block's own on-chip variation is inside every arc. The models are measured with the derates of the block's SDC, 5% early and late on cell and net delay and 10% on the SRAMs, as sign-off times the block. The die therefore derates its own cells and nets and sets the model instance to 1.0, as above: an instance derate takes precedence over the global one in OpenSTA. The checks are not derated again either, as long as the die sets no ``-cell_check`` derate on the instance. The die's clock uncertainty is the die's own, and the models carry none.
 
 The tables cover the drivers that the die may put at an input, from the kit's weakest buffer, ``BUFx2_ASAP7_75t_R``, to its strongest, ``BUFx24_ASAP7_75t_SL``, and output loads from one ``BUFx2`` input (0.51 fF) to twice the specified 10 fF:
 
@@ -294,6 +297,6 @@ ECO revision
 
 The ECO revision, ``iotlb_eco``, has the same pins, outline, supply and clock insertion as the base revision and is handed over with the same views. Two things differ at its ports and registers.
 
-A write that raises a dirty-bitmap event is answered only after the block's bitmap unit has taken the event. This is ECO A, which still awaits approval, and these figures are for that approval. With the bitmap unit idle this costs 3 cycles, so such a write is answered 8 cycles after acceptance, within the 8 that the root ports' request trackers allow. While a bank has such an event in flight, its other responses wait as well. Under contention the wait follows the memory behind the AXI4 port. When four root ports write four pages of one bitmap line that is not cached in the same cycle, the fourth answer comes about the memory's read latency plus 17 cycles after acceptance, and every response queued behind a held one in its bank waits with it. The root ports' request trackers must accept that figure for ECO A to be approved. *Interface*, section First writes in the ECO revision, gives the cases.
+A write that raises a dirty-bitmap event is answered only after the block's bitmap unit has taken the event. This is ECO A, which still awaits approval, and these figures are for that approval. With the bitmap unit idle this costs 3 cycles, so such a write is answered 8 cycles after acceptance, within the 8 that the root ports' request trackers allow. While a bank has such an event in flight, its other responses wait as well. Under contention the wait follows the memory behind the AXI4 port. When four root ports write four pages of one bitmap line that is not cached in the same cycle, the fourth answer comes R + 18 cycles after acceptance, where R counts from the AR handshake to the first R handshake, and every response queued behind a held one in its bank waits with it. The root ports' request trackers must accept that figure for ECO A to be approved. *Interface*, section First writes in the ECO revision, gives the cases.
 
 ``BITMAP_ERROR`` names the slot of a failed bitmap write for the RAS firmware (ECO B). It reads 0 in the base revision.

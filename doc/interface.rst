@@ -52,10 +52,12 @@ After ``rst_n`` is released, every bank clears the valid bits of its tag memorie
 
 While ``ring_rst_n`` is asserted, ``ring_out_valid`` is low and ring input words are ignored. The core keeps translating. A register access that was in flight is performed at most once and is not answered.
 
+The ring takes words from the third ``ring_clk`` edge after ``ring_rst_n`` rises. A word sampled at the first or second edge is dropped and never answered. The pin is asynchronous to ``ring_clk``, so a rise close to an edge can delay the first word taken to the fourth edge (*Specification*, section Resets). The ring manager therefore sends no word before the fourth edge.
+
 Root port requests
 ------------------
 
-Each of the eight ports has its own valid/ready handshake. A transfer takes place in every cycle in which ``valid`` and ``ready`` are both high. Once ``rp_rsp_valid`` is high, the response word is held unchanged until it is taken. ``rp_req_data`` and ``rp_rsp_data`` carry port ``p`` in bits ``[64*p+63:64*p]`` and ``[52*p+51:52*p]``. Port 0 is at the west end of the south edge.
+Each of the eight ports has its own valid/ready handshake. A transfer takes place in every cycle in which ``valid`` and ``ready`` are both high. Once ``rp_rsp_valid`` is high, the response word is held unchanged until it is taken. A request that has not been taken may be changed or withdrawn. ``rp_req_data`` and ``rp_rsp_data`` carry port ``p`` in bits ``[64*p+63:64*p]`` and ``[52*p+51:52*p]``. Port 0 is at the west end of the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -159,9 +161,11 @@ In the ECO revision a response with logged clear leaves the block only after the
      - 8 cycles
    * - four ports write four pages of one bitmap line that is not in the bitmap cache, all accepted in one cycle
      - 5 cycles
-     - the fourth response about R + 17 cycles, where R is the memory's read latency in cycles
+     - the fourth response R + 18 cycles, where R counts from the AR handshake to the first R handshake
 
 Both revisions therefore meet the root ports' limit of 8 cycles for every write that meets no contention, a first write included. A first write that waits behind a line read does not, and the third row is the bound that the approval of ECO A rests on. It grows with the memory's read latency and with the number of first writes that meet in the bitmap unit.
+
+The bitmap unit takes events in order, one at a time. An event whose line must evict a victim waits for the victim's write response before it issues its line read, and an event for a line that is being read waits for the read data. Every later event waits behind the one at the head, and so does every held response of a bank whose events are behind it.
 
 Ordering
 ~~~~~~~~
@@ -209,7 +213,7 @@ The link has two directions, each with valid and data in one direction and a one
      - 1
      - The block frees one walk result buffer.
 
-After reset the block holds 4 walk request credits and the walker holds 4 walk result credits.
+After reset the block holds 4 walk request credits and the walker holds 4 walk result credits. A result's credit returns once the block has started the result's last answer, which can wait for the bank's response credit. A dropped result's credit returns within a few cycles.
 
 Walk request word:
 
@@ -304,6 +308,8 @@ A harvest command for slot S is accepted in one core cycle, P. In that cycle the
 
 After a harvest completes, software reads the released buffer (``SLOT_STATUS.buffer`` inverted), clears it, and only then starts the next harvest of the slot, which releases the other buffer. A write accepted after P has its bit in the newly active buffer, so clearing the released buffer can lose no page.
 
+The harvest covers translations, not data. A root port writes its data after the answer, so a write answered just before P can reach memory after the harvest has completed, and no later bit shows it. Software copies a page only after the root ports' writes translated before P have reached memory.
+
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -384,7 +390,7 @@ Ring word:
      - 1 read request, 2 write request, 3 response. A word of kind 0 is forwarded unchanged.
    * - 45:42
      - hop
-     - For a request, the number of nodes still to pass. A node takes a request with hop 0 and forwards any other with hop decreased by one.
+     - For a request, the number of nodes still to pass. A node takes a request with hop 0 and forwards any other with hop decreased by one. A response that a node sends has hop 0.
    * - 41:40
      - status
      - In a response: 0 ok, 1 error.
@@ -404,7 +410,7 @@ Register map
 
 The two revisions share one register map. They differ only at ``IDENT``, which gives the revision, and at ``BITMAP_ERROR``, which the base revision reserves and the ECO revision fills.
 
-Registers are 32 bits wide. Bits that are not listed read 0 and ignore writes. A write to a read-only register is ignored and answers ok. The response to a write carries data 0. An access to an unlisted address answers with error status. Every register resets to 0 except ``IDENT``.
+Registers are 32 bits wide. Bits that are not listed read 0 and ignore writes. A write to a read-only register is ignored and answers ok. The response to a write carries data 0, and a read answered with error status carries undefined data. An access to an unlisted address answers with error status. Every register resets to 0 except ``IDENT``.
 
 .. list-table::
    :header-rows: 1
@@ -424,7 +430,7 @@ Registers are 32 bits wide. Bits that are not listed read 0 and ignore writes. A
    * - 0x02
      - ``COMMAND``
      - RW
-     - A write starts a command (below). A read gives bit 31 ``busy``, bit 30 ``error`` (status of the last completed command), bits 6:4 ``kind`` and bits 3:0 ``slot`` of the last command.
+     - A write starts a command (below). A read gives bit 31 ``busy``, bit 30 ``error`` (status of the last completed harvest or invalidation), and bits 6:4 ``kind`` and bits 3:0 ``slot`` as written with the last accepted command, an invalidation included.
    * - 0x03
      - ``INV_DOMAIN``
      - RW
@@ -456,7 +462,7 @@ Registers are 32 bits wide. Bits that are not listed read 0 and ignore writes. A
    * - 0x43 + 4s
      - ``SLOT_STATUS[s]``
      - RO, W1C
-     - Bit 0 ``buffer``: the active buffer (RO). Bit 1 ``error0``: sticky error of buffer 0, cleared by writing 1. Bit 2 ``busy``: an enable, disable or harvest of the slot is in progress (RO). Bit 3 ``error1``: sticky error of buffer 1, cleared by writing 1.
+     - Bit 0 ``buffer``: the active buffer (RO). Bit 1 ``error0``: sticky error of buffer 0, cleared by writing 1. Bit 2 ``busy``: an enable, disable or harvest of the slot is in progress (RO). Bit 3 ``error1``: sticky error of buffer 1, cleared by writing 1. ``buffer`` is kept across a disable and enable.
 
 Commands are written to ``COMMAND`` with ``kind`` in bits 6:4 and ``slot`` in bits 3:0:
 
@@ -479,7 +485,7 @@ One command runs at a time. A command written while ``busy`` is set, a harvest o
 Slot settings
 ~~~~~~~~~~~~~
 
-A slot's domain, size and base can change only while it is disabled and not busy. A ``SLOT_CONFIG`` write to an enabled or busy slot that changes ``domain`` or ``size``, a base write to an enabled or busy slot, and a ``size`` above 27 are refused with error status. Enabling or disabling a slot is a command too: it is refused while ``busy`` is set, and sets ``busy`` until it completes. It leaves the ``COMMAND`` fields of the last command as they were.
+A slot's domain, size and base can change only while it is disabled and not busy. A ``SLOT_CONFIG`` write to an enabled or busy slot that changes ``domain`` or ``size``, a base write to an enabled or busy slot, and a ``size`` above 27 are refused with error status. Enabling or disabling a slot is a command too: it is refused while ``busy`` is set, and sets ``busy`` in ``STATUS`` and ``COMMAND`` until it completes. It leaves ``COMMAND``'s ``error``, ``kind`` and ``slot`` as they were. A ``SLOT_CONFIG`` write that changes none of ``enable``, ``domain`` and ``size`` changes nothing and answers ok, also while ``busy`` is set.
 
 Enabling a slot invalidates every translation of its domain, so that refills take the logging setting. Disabling a slot invalidates them as well, waits until every event of the slot has reached the bitmap cache, and writes back and drops every line of the slot. It completes after the last write response. The events it waits for include those of fill ops that a bank holds while it waits for response credit, so after the disable completes the block makes no memory access for the slot. No two enabled slots may hold the same domain, and the result of doing so is undefined.
 

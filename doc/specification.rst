@@ -98,7 +98,7 @@ Sixteen slots each log one domain into a bitmap in memory. The slot table holds 
 
 A write hit with write permission, log enable set and logged bit clear raises an event (slot, buffer, GPN), and the bank writes the data word back with the logged bit set. Later writes through the translation raise nothing. Duplicate events are harmless, since setting a bit twice is the same as once.
 
-The events of the four banks wait in per-bank FIFOs and are merged into one stream for the bitmap unit. The bitmap cache holds 64 lines in 4 ways of 16 sets, with tags in flops. A line is named by slot, buffer and ``GPN[35:9]``, and an event looks up its line. On a miss the unit allocates a way, flushes the victim if it is dirty, reads the new line from memory over AXI, and only then sets the bit. The read is needed because AXI strobes are per byte, and a byte of the line can hold bits that an earlier flush of the same line wrote. A new line takes the lowest free way of its set. In a full set it takes the way of a victim, whose write-back must be answered first. The victim is the first way whose line is neither filling nor flushing, counting up from a pointer and wrapping after way 3. The pointer is shared by all sets, is 0 after reset and advances by one at every eviction, but not at the flush of a harvest or disable. For example, when lines A to E are read one at a time into one set after reset and no other set evicts meanwhile, A to D fill ways 0 to 3, E evicts A, and the next two new lines evict B and C.
+The events of the four banks wait in per-bank FIFOs and are merged into one stream for the bitmap unit. The bitmap cache holds 64 lines in 4 ways of 16 sets, with tags in flops. A line is named by slot, buffer and ``GPN[35:9]``, and an event looks up its line. The set of a line is ``GPN[12:9]`` XOR ``GPN[16:13]`` XOR the slot number, which spreads consecutive lines and the same line of different slots over the sets. On a miss the unit allocates a way, flushes the victim if it is dirty, reads the new line from memory over AXI, and only then sets the bit. The read is needed because AXI strobes are per byte, and a byte of the line can hold bits that an earlier flush of the same line wrote. A new line takes the lowest free way of its set. In a full set it takes the way of a victim, whose write-back must be answered first. The victim is the first way whose line is neither filling nor flushing, counting up from a pointer and wrapping after way 3. The pointer is shared by all sets, is 0 after reset and advances by one at every eviction, but not at the flush of a harvest or disable. For example, when lines A to E are read one at a time into one set after reset and no other set evicts meanwhile, A to D fill ways 0 to 3, E evicts A, and the next two new lines evict B and C.
 
 Several rules keep bits from being lost when events meet:
 
@@ -378,12 +378,12 @@ The block has one supply pair, ``VDD`` and ``VSS``. The grid uses these layers:
    * - M5
      - vertical
      - 0.12
-     - 2.16
+     - 5.4
      - Join the rows, and the macros' M4 supply pins under them.
    * - M6
      - horizontal
      - 0.288
-     - 4.32
+     - 5.4
      - Spread current across the block.
    * - M7
      - vertical
@@ -673,7 +673,7 @@ A first write with an idle bitmap unit then goes as follows, counting from its a
      -
      - ``rp_rsp_valid`` is high.
 
-So the first write is answered 8 cycles after acceptance, within the specification's limit of 8. Other responses keep the 5 cycles of the base revision unless their bank has an event in flight or they wait behind a held one. A first write that meets other first writes can wait much longer, because the bitmap unit accepts an event only when its next register is free. When four ports write four pages of one bitmap line that is not cached in one cycle, the bitmap unit accepts one event every two cycles, the later events wait behind the line read, and the fourth response leaves about the memory's read latency plus 17 cycles after acceptance. *Interface* states this bound for the ports.
+So the first write is answered 8 cycles after acceptance, within the specification's limit of 8. Other responses keep the 5 cycles of the base revision unless their bank has an event in flight or they wait behind a held one. A first write that meets other first writes can wait much longer, because the bitmap unit accepts an event only when its next register is free. When four ports write four pages of one bitmap line that is not cached in one cycle, the bitmap unit accepts one event every two cycles, the later events wait behind the line read, and the fourth response leaves R + 18 cycles after acceptance, where R counts from the AR handshake to the first R handshake. *Interface* states this bound for the ports.
 
 The hold cannot deadlock. It ends once the bitmap unit has taken the bank's events, and the bitmap unit waits only on AXI, never on a response. While a head is held, the bank's buffer fills, its response credits run out and its arbiter stops granting port requests, so no new events arise in the bank and the hold ends. Sweeps need no credit, so harvests, invalidations and disables still run.
 

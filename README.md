@@ -20,8 +20,8 @@ The derivative `iotlb_compact`, the ECO revision's function on a 28% smaller out
 |---|---|---|---|
 | Sustained lookups per cycle, uniform hits on all ports | at least 2.8 | 3.274 | 3.247 |
 | Uncontended hit latency | at most 8 cycles | 5 | 5, and 8 for a lone first write |
-| Setup, slow corner | no negative slack | +6.9 ps | +4.4 ps |
-| Hold, fast corner | no negative slack | +2.2 ps | +2.5 ps |
+| Setup, slow corner | no negative slack | +6.9 ps (estimate) | +4.4 ps (estimate) |
+| Hold, fast corner | no negative slack | +2.2 ps (estimate) | +2.5 ps (estimate) |
 | Routing, DRC, LVS | clean | clean | clean |
 | Slew, capacitance, fanout | Liberty and SDC limits | met | met |
 | IR drop | at most 3% on each rail | 1.95% | 1.95% |
@@ -32,10 +32,10 @@ The derivative `iotlb_compact`, the ECO revision's function on a 28% smaller out
 | `clk` skew over all sinks, slow corner | at most 80 ps | 61.6 ps | 62.6 ps |
 | SLVT share | at most 32% of cells | 2.9% | 4.1% |
 | Power, typical workload | reported | 127.9 mW | 128.0 mW |
-| Output budgets with the port wire and 10 fF | no negative slack | +64.4 ps setup (`rp_req_ready[0]`), +42.7 ps hold | +78.5 ps setup (`scan_out[13]`), +41.9 ps hold |
-| Input budgets behind a `BUFx4_ASAP7_75t_L` cell | no negative slack | +24.1 ps setup (`rp_rsp_ready[0]`), +2.1 ps hold (`rp_req_data[14]`) | +23.6 ps setup, +2.4 ps hold |
+| Output budgets with the port wire and 10 fF | no negative slack | +64.4 ps setup (`rp_req_ready[0]`), +42.7 ps hold (estimates) | +78.5 ps setup (`scan_out[13]`), +41.9 ps hold (estimates) |
+| Input budgets behind a `BUFx4_ASAP7_75t_L` cell | no negative slack | +24.1 ps setup (`rp_rsp_ready[0]`), +2.1 ps hold (`rp_req_data[14]`) (estimates) | +23.6 ps setup, +2.4 ps hold (estimates) |
 
-The figures come from runs/r19's recording runs, own checks and hand-off checks on the build of commit 8b563a8, whose stage inputs are those of 5862bbf. The insertion delay grew from release 1.0.2's 305.3 ps, mostly by the long `clk` wire that the moved root buffer now drives inside the block, where the SDC's driving cell had given it no delay. The sizes are explained in *Specification*, section Planned size, and the power in the integration notes, section Supply.
+The figures come from runs/r19's recording runs, own checks and hand-off checks on the build of commit 8b563a8, whose stage inputs are those of 5862bbf. The setup, hold and port budget figures are estimates, because they rest on the SRAMs' typical Liberty view, which every corner reads under a 10% derate. The insertion delay grew from release 1.0.2's 305.3 ps, mostly by the long `clk` wire that the moved root buffer now drives inside the block, where the SDC's driving cell had given it no delay. The sizes are explained in *Specification*, section Planned size, and the power in the integration notes, section Supply.
 
 ### Hand-off
 
@@ -77,7 +77,7 @@ The LEF and the compressed Liberty models are committed. The netlist, SDC, GDS a
 - The models' pin capacitances are the effective ones of the specified `BUFx4_ASAP7_75t_L`, and a much weaker or stronger driver is modelled less exactly.
 - In the `shift` mode OpenSTA's case analysis of the clock gates' `SE` pin disables their clock arc, so the shift models and their check leave the scan enable free and carry the functional paths beside the scan paths.
 - **ECO size against the estimate**: 104 gates and 9 flops against about 65 gates and 7 flops, because synthesis folds `BITMAP_ERROR`'s read into each read-data bit and ECO A needs one flop per bank (runs/r12).
-- ECO A holds every response of a bank with an event in flight. A first write takes 8 cycles, the limit, and sustained throughput fell from 3.274 to 3.247 lookups a cycle (runs/r12). Its approval rests on the contended bound in *Interface*.
+- ECO A holds every response of a bank with an event in flight. A first write takes 8 cycles, the limit, and sustained throughput fell from 3.274 to 3.247 lookups a cycle (runs/r12). Its approval rests on the contended bound in *Interface*, R + 18 cycles for the fourth of four first writes to one uncached line. The bench checks that case at two read latencies and fails it only above R + 19 cycles.
 - Yosys warns of multiple drivers on the module-level loop counters `index` and `way`, which several `always @*` blocks share. Nothing reads their final values and `equiv` passes; local counters would change the frozen base's RTL.
 - The ECO revision's sign-off configuration plants only the two model faults of the die harness. The other own checks' faults run in the base's configuration.
 - The new-cell check of the functional ECO also reports spacing and end-of-line markers in the unchanged base over its boxes, which the router finished clean and sign-off passes. The check takes only shorts, and those markers are not traced.
